@@ -1,0 +1,247 @@
+Offing-RSE implementation plan
+==============================
+
+Offing-RSE is the two-tier memory remap and swap engine of one DDR5 sub-channel. The processor carries 24 copies, one per sub-channel, each in the strip between the mesh stop (north) and the sub-channel's two channel controllers (south). Each copy pairs local DDR5 (the fast tier) with three times its capacity of CXL-attached memory (the slow tier), and presents the host with one flat line space. This document is the specification of the block's structure, floorplan and clocking. What is seen at the ports and registers is specified in the interface specification, and the core's cycle-level behaviour in the microarchitecture description.
+
+The block is one flat level, ``offing_rse``, in ASAP7 at 850 MHz, with about 50,000 instances and seven SRAM macros. It is signed off from one routed database in three modes (``func_hi``, ``func_lo``, ``scan_shift``) at the SS and FF corners.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``rse_host_if``
+     - host port registers, two-entry skid buffers, beat assembly, response output
+   * - ``rse_remap``
+     - remap cache lookup, pseudo-LRU, miss fill, tag write-through, row hold
+   * - ``rse_tracker``
+     - ordering tracker of ``TRACKER_DEPTH`` entries, match and allocation in one cycle
+   * - ``rse_swap``
+     - 16 swap slots, line buffer control, restore and promote sequencing
+   * - ``rse_linebuf``
+     - the four line-buffer SRAMs as one 256-bit, 64-entry two-port store with bit mask
+   * - ``rse_issue``
+     - fast and slow command arbitration, write-data store, tier port registers
+   * - ``rse_resp``
+     - routing of tier responses to the host, the line buffers and the remap fill
+   * - ``rse_regs``
+     - AHB-Lite slave on ``clk_fab`` and the register file on ``clk_mc``, joined by a handshake
+   * - ``rse_rate``
+     - drain, switch, pause and resume
+   * - ``rse_clk_mux``
+     - glitch-free mux of ``clk_mc_hi`` and ``clk_mc_lo``, with ``scan_clk`` folded into its combining gate
+   * - wrappers
+     - ``rse_sram_256x128``, ``rse_rf_64x64``, ``rse_icg``, ``rse_sync``, ``rse_rst_sync``, ``rse_clk_tmux`` (``scan_clk`` onto the ``clk_fab`` tree)
+
+Pipeline
+--------
+
+A remap hit moves through five stages of ``clk_mc``. The hit latency limit is six cycles, so two are spare for timing closure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0
+     - handshake at the host pins; the request is registered at the end of the cycle
+   * - 1
+     - set index to the three remap SRAMs; tracker match and allocation of an entry
+   * - 2
+     - SRAM data out; way compare, word select and 2-bit tag select, registered
+   * - 3
+     - location resolved; hazard resolution from the tracker; the tier port register is loaded, or the command queued behind older ones
+   * - 4
+     - tier command valid at the fast or slow pins
+
+The engine accepts at most one request every two cycles. A write brings two beats and a read one, after which the request channel is not ready for a cycle. This leaves every second cycle of the single-port remap SRAMs for writes (pseudo-LRU update, fill, tag update). The line rate of one line every two cycles holds for remap hits that start no swap while the tier round trip stays within 2 x ``TRACKER_DEPTH`` cycles (64 cycles, 75 ns at 850 MHz, for 32 entries). Reads that each start a swap put four beats on the fast command port and run at one line every four cycles.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Content
+   * - ``u_remap_tag``
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - per set, four ways of {valid, 15-bit cache tag} and a 3-bit pseudo-LRU
+   * - ``u_remap_loc0``, ``u_remap_loc1``
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - one 64-bit tag word per way, ways 0 and 1, then 2 and 3
+   * - ``u_linebuf0`` to ``u_linebuf3``
+     - ``fakeregfile_64x64``
+     - 8.36 x 28
+     - 64-bit lane k of every beat; address {slot[3:0], line A or B, beat}
+
+The remap SRAMs are single-port without a write mask, so ``rse_remap`` holds every row with a pending write by macro and set, and lookups and row writes take the newest copy. The line buffers are two-port with a bit mask. The kit gives the macros a typical timing view only (clock to output 218 ps, setup 50 ps), so every timing figure on a macro pin is an estimate, and the constraints derate the macros by 10% instead of 5%.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``clk_mc_hi``
+     - port, memory PLL output A
+     - 1.176 ns
+     - mux input and its enable flops
+   * - ``clk_mc_lo``
+     - port, memory PLL output B
+     - 1.666 ns
+     - mux input and its enable flops
+   * - ``clk_mc``
+     - generated at the mux output, one per functional mode
+     - as selected
+     - all engine logic and the seven SRAMs
+   * - ``clk_fab``
+     - port, fabric PLL
+     - 2.5 ns
+     - AHB-Lite slave
+   * - ``scan_clk``
+     - port, tester
+     - 10 ns
+     - every scan register in ``scan_shift``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func_hi``
+     - ``test_mode`` 0, ``scan_en`` 0, low-side gate off
+     - ``clk_mc`` from ``clk_mc_hi``
+   * - ``func_lo``
+     - ``test_mode`` 0, ``scan_en`` 0, high-side gate off
+     - ``clk_mc`` from ``clk_mc_lo``
+   * - ``scan_shift``
+     - ``test_mode`` 1, ``scan_en`` 1
+     - ``scan_clk`` on both trees
+
+The four input clocks are asynchronous to one another. ``func_hi`` is the main mode and the power mode. One clock tree is built behind the mux and serves both functional modes.
+
+The mux gates each source with a clock gate whose enable passes through two falling-edge flops of that source, and each side waits until the other side's gate is off before it turns on. A combining gate ORs the two gated clocks with ``scan_clk`` masked by ``test_mode``, so the test mux costs no extra stage. The mux flops and the reset synchronizers stay out of the scan chains. The switch from the end of the drain to the new source takes two falling edges of the old source, then two of the new one, plus the status synchronizer, well inside the limit of 16 cycles of ``clk_mc_lo``.
+
+Clock budget
+~~~~~~~~~~~~
+
+The ``clk_mc`` insertion delay from the pin through the mux must be at most 350 ps at SS, and the skew at most 80 ps, in both functional modes. With RVT clock cells the path sums to about 530 ps, so every cell on the clock path is SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget at SS (ps)
+   * - source clock gate and combining gate
+     - 80
+   * - buffer levels, about 50 ps each (four, or three behind a leaf clock gate)
+     - 200 (150)
+   * - leaf clock gate, where used
+     - (55)
+   * - wire
+     - 25
+   * - total, ungated (gated) leaf
+     - 305 (310)
+
+The trunk runs from the mux at the south centre to the middle of the sinks. Clock gates are used only on wide register banks that are idle most of the time, because a leaf gate is slower than the buffer it replaces. Registers on port paths must see the clock within 59 ps (5% of the period) of the mean arrival, so the port registers are kept on leaves of similar depth.
+
+Port budgets
+~~~~~~~~~~~~
+
+Interface budgets are given at SS, 0.63 V, 100 C with OCV, as shares of the ``clk_mc`` period for the host and tier ports and of ``clk_fab`` for AHB. Every port is registered at the edge, so the internal share is a single wire and buffer from the pin to a flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - External delay
+     - At 850 MHz (ps)
+     - Internal share less setup uncertainty (ps)
+   * - ``host_*``
+     - 40%
+     - 470
+     - 670
+   * - ``fast_*``
+     - 45%
+     - 530
+     - 611
+   * - ``slow_*``
+     - 55%
+     - 650
+     - 491
+   * - ``ahb_*``
+     - 50% of 2.5 ns
+     - 1,250
+     - 1,175
+
+Setup uncertainty is 3% of the period (35 ps at 850 MHz, 50 ps at 600 MHz, 75 ps on ``clk_fab``) and hold uncertainty 8 ps. The same budgets apply in ``func_lo`` as shares of 1.666 ns.
+
+Resets
+------
+
+``mc_rst_n`` and ``fab_rst_n`` assert asynchronously and release through ``rse_rst_sync`` in each clock that they reach. Valid and ready outputs are cleared asynchronously by the synchronized reset, so they fall as the reset asserts. Every other register resets synchronously. The minimum assertion of 10 ns covers four cycles of ``clk_fab``, the slowest clock involved, which clears the two synchronizer stages with two cycles of margin. The effects of each reset alone are given in the interface specification.
+
+Floorplan
+---------
+
+The outline is a 5:1 rectangle, and its height is set by the synthesized area at a starting utilization of 52%. The planned size of about 50,000 instances gives roughly 345 x 69 um. The placed figures of the trial netlist are in the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - three ``fakeram_256x128``
+     - 3 x 1,404 = 4,213
+   * - four ``fakeregfile_64x64``
+     - 4 x 234 = 936
+   * - standard cells at the planned size
+     - about 7,200
+   * - core at 52% utilization
+     - about 23,800 (345 x 69)
+
+The three remap SRAMs are turned a quarter (84 x 16.72 um) and stand in one row near the north edge, centred on the host pins, with their pin edge facing south to the lookup logic. An 8 um strip between them and the north edge holds the host and AHB port registers. The four line-buffer SRAMs stand upright (8.36 x 28 um) as two back-to-back pairs in the south centre, between the fast and slow port regions, with their pins facing the swap datapath. The tracker, write-data store and response arbiter take the centre, and the tier port registers a strip along the south edge.
+
+The 256-bit flows run north to south: host write data down to the issue logic, and read data up from the tiers and line buffers to the host port. The remap SRAMs block only M1 to M4, so these buses cross them on M5 and M7. The clock mux sits at the south centre beside the clock pins. The ``clk_fab`` tree stays in the north-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - north
+     - ``host_req_*`` and ``host_rsp_*`` (608 pins) centred on the remap SRAMs; ``ahb_*``, ``clk_fab`` and ``fab_rst_n`` (88 pins) at the west end
+   * - south
+     - ``fast_*`` (608 pins) on the west half, ``slow_*`` (608 pins) on the east half, ``clk_mc_hi``, ``clk_mc_lo`` and ``mc_rst_n`` at the centre
+   * - west
+     - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+
+The quarter-turned SRAM has its M4 pins on a horizontal edge, against the preferred direction of M4. Pin access to them is proven by detailed-routing the first trial placement before the floorplan is frozen. If they cannot be reached clean, the SRAMs stand upright, which needs a core 92 to 96 um tall with the north strip and halos (about 460 x 92 um at 29% utilization), and the area target then stays open with that reason.
+
+Power grid
+----------
+
+Signals use M1 to M7. Power uses the M1 and M2 rails, M5 and M6 straps, and a mesh on M8 and M9 whose straps are the block's supply pins. The quarter-turned SRAMs have their M4 supply pins running north to south and are reached from M6 straps. Static IR drop is held to 3% of the supply per rail (21 mV at 0.7 V), counting 2.0 mW per 256x128 macro and 0.8 mW per 64x64 macro (9.2 mW for the seven) on top of the logic's power from the workload run. The block is one level of the processor, so its 3% is its own share of the chip's drop budget.
+
+Test
+----
+
+Scan uses 16 chains stitched by placement, ``scan_en`` with its own buffer tree, and the ``clk_fab`` registers in chains of their own so that no chain crosses trees. No chain ends on a synchronizer's first stage. Flip-flops are RVT. SLVT is used on the clock path only, and stays at or under 28% of cells.
+
+Size
+----
+
+The ordering tracker moves the size most, through its entry storage and the address comparators that every entry needs. ``TRACKER_DEPTH`` is 32 as planned and may be set between 24 and 48 after trial synthesis to come nearest 50,000 instances. It bounds outstanding requests, not the line rate.
