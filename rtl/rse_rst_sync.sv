@@ -1,0 +1,20 @@
+module rse_rst_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic [1:0] stage;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in)
+      stage <= 2'b00;
+    else
+      stage <= {stage[0], 1'b1};
+  end
+
+  // scan drives the reset straight from the pin
+  assign rst_n_out = test_mode ? rst_n_in : stage[1];
+
+endmodule

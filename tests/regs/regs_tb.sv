@@ -1,0 +1,495 @@
+`timescale 1ns/1ps
+
+module regs_tb;
+
+  localparam logic [11:0] ID        = 12'h000;
+  localparam logic [11:0] CTRL      = 12'h004;
+  localparam logic [11:0] META_BASE = 12'h008;
+  localparam logic [11:0] RATE      = 12'h00c;
+  localparam logic [11:0] RESUME    = 12'h010;
+  localparam logic [11:0] STATUS    = 12'h014;
+  localparam logic [11:0] CNT_READ  = 12'h020;
+  localparam logic [11:0] CNT_ERROR = 12'h034;
+
+  localparam int RESP_OKAY = 0;
+  localparam int RESP_ERROR = 1;
+
+  // clocks with random phases
+  logic clk_fab = 1'b0;
+  logic clk_mc_hi = 1'b0;
+  logic clk_mc_lo = 1'b0;
+
+  initial begin
+    fork
+      begin
+        #($urandom_range(2499, 0) * 1ps);
+        forever #1.25ns clk_fab = ~clk_fab;
+      end
+      begin
+        #($urandom_range(1175, 0) * 1ps);
+        forever #0.588ns clk_mc_hi = ~clk_mc_hi;
+      end
+      begin
+        #($urandom_range(1665, 0) * 1ps);
+        forever #0.833ns clk_mc_lo = ~clk_mc_lo;
+      end
+    join
+  end
+
+  // periphery under test
+  logic        fab_rst_pin_n;
+  logic        mc_rst_pin_n;
+  logic        fab_rst_n;
+  logic        mc_rst_n;
+  logic        clk_mc;
+  logic        select_lo;
+  logic        mux_source_lo;
+  logic        mux_switching;
+
+  logic        hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0]  htrans = 2'b00;
+  logic        hwrite = 1'b0;
+  logic [2:0]  hsize = 3'b010;
+  logic [31:0] hwdata = '0;
+  logic        hreadyout;
+  logic [31:0] hrdata;
+  logic        hresp;
+
+  logic        cfg_enable;
+  logic [7:0]  cfg_meta_base;
+  logic        rate_write;
+  logic        rate_target_lo;
+  logic        resume_write;
+  logic        engine_ready = 1'b0;
+  logic        engine_idle = 1'b1;
+  logic [5:0]  count_events = '0;
+  logic        hold_requests;
+  logic        hold_ports;
+  logic        status_source_lo;
+  logic        status_draining;
+  logic        status_switching;
+  logic        status_paused;
+
+  rse_rst_sync u_fab_rst_sync (
+    .clk       (clk_fab),
+    .rst_n_in  (fab_rst_pin_n),
+    .test_mode (1'b0),
+    .rst_n_out (fab_rst_n)
+  );
+
+  rse_clk_mux u_clk_mux (
+    .clk_hi    (clk_mc_hi),
+    .clk_lo    (clk_mc_lo),
+    .scan_clk  (1'b0),
+    .test_mode (1'b0),
+    .rst_n     (mc_rst_pin_n),
+    .select_lo (select_lo),
+    .clk_out   (clk_mc),
+    .source_lo (mux_source_lo),
+    .switching (mux_switching)
+  );
+
+  rse_rst_sync u_mc_rst_sync (
+    .clk       (clk_mc),
+    .rst_n_in  (mc_rst_pin_n),
+    .test_mode (1'b0),
+    .rst_n_out (mc_rst_n)
+  );
+
+  rse_regs u_regs (
+    .clk_fab          (clk_fab),
+    .fab_rst_n        (fab_rst_n),
+    .clk_mc           (clk_mc),
+    .mc_rst_n         (mc_rst_n),
+    .mc_rst_n_raw     (mc_rst_pin_n),
+    .hsel             (hsel),
+    .haddr            (haddr),
+    .htrans           (htrans),
+    .hwrite           (hwrite),
+    .hsize            (hsize),
+    .hwdata           (hwdata),
+    .hready           (hreadyout),
+    .hreadyout        (hreadyout),
+    .hrdata           (hrdata),
+    .hresp            (hresp),
+    .cfg_enable       (cfg_enable),
+    .cfg_meta_base    (cfg_meta_base),
+    .rate_write       (rate_write),
+    .rate_target_lo   (rate_target_lo),
+    .resume_write     (resume_write),
+    .engine_ready     (engine_ready),
+    .engine_idle      (engine_idle),
+    .count_read       (count_events[0]),
+    .count_write      (count_events[1]),
+    .count_hit        (count_events[2]),
+    .count_miss       (count_events[3]),
+    .count_swap       (count_events[4]),
+    .count_error      (count_events[5]),
+    .status_source_lo (status_source_lo),
+    .status_draining  (status_draining),
+    .status_switching (status_switching),
+    .status_paused    (status_paused)
+  );
+
+  rse_rate u_rate (
+    .clk              (clk_mc),
+    .rst_n            (mc_rst_n),
+    .rate_write       (rate_write),
+    .rate_target_lo   (rate_target_lo),
+    .resume_write     (resume_write),
+    .engine_idle      (engine_idle),
+    .mux_source_lo    (mux_source_lo),
+    .mux_switching    (mux_switching),
+    .hold_requests    (hold_requests),
+    .hold_ports       (hold_ports),
+    .select_lo        (select_lo),
+    .status_source_lo (status_source_lo),
+    .status_draining  (status_draining),
+    .status_switching (status_switching),
+    .status_paused    (status_paused)
+  );
+
+  int errors = 0;
+
+  task automatic fail(string message);
+    errors++;
+    $error("%s at %t", message, $realtime);
+  endtask
+
+  // one AHB-Lite transfer, address phase then data phase
+  task automatic transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
+                          input logic [2:0] size, output int response, output logic [31:0] read_data);
+    int waits;
+    @(posedge clk_fab);
+    #0.1ns;
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = write;
+    haddr = address;
+    hsize = size;
+    do @(posedge clk_fab); while (hreadyout !== 1'b1);
+    #0.1ns;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = data;
+    waits = 0;
+    response = RESP_OKAY;
+    forever begin
+      @(posedge clk_fab);
+      if (hresp === 1'b1 && hreadyout === 1'b0) begin
+        response = RESP_ERROR;
+        @(posedge clk_fab);
+        if (hresp !== 1'b1 || hreadyout !== 1'b1)
+          fail("error response is not two cycles");
+        break;
+      end
+      if (hreadyout === 1'b1) begin
+        if (hresp !== 1'b0)
+          fail("one-cycle error response");
+        read_data = hrdata;
+        break;
+      end
+      waits++;
+      if (waits > 200) begin
+        fail("transfer never completed");
+        break;
+      end
+    end
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data);
+    int response;
+    logic [31:0] unused;
+    transfer(1'b1, address, data, 3'b010, response, unused);
+    if (response != RESP_OKAY)
+      fail($sformatf("write of %03h ended with ERROR", address));
+  endtask
+
+  task automatic check_register(logic [11:0] address, logic [31:0] expected);
+    int response;
+    logic [31:0] value;
+    transfer(1'b0, address, '0, 3'b010, response, value);
+    if (response != RESP_OKAY)
+      fail($sformatf("read of %03h ended with ERROR", address));
+    else if (value !== expected)
+      fail($sformatf("register %03h reads %08h, expected %08h", address, value, expected));
+  endtask
+
+  task automatic expect_error(logic write, logic [11:0] address, logic [2:0] size);
+    int response;
+    logic [31:0] unused;
+    transfer(write, address, 32'hffff_ffff, size, response, unused);
+    if (response != RESP_ERROR)
+      fail($sformatf("access to %03h of size %0d did not end with ERROR", address, size));
+  endtask
+
+  task automatic pulse_events(int index, int count);
+    repeat (count) begin
+      @(posedge clk_mc);
+      #0.05ns;
+      count_events[index] = 1'b1;
+      @(posedge clk_mc);
+      #0.05ns;
+      count_events[index] = 1'b0;
+    end
+  endtask
+
+  // wait for the clk_mc domain to answer again after a reset
+  realtime longest_error_window = 0.0ns;
+
+  task automatic wait_alive();
+    int response;
+    logic [31:0] value;
+    realtime release_time;
+    realtime start_time;
+    release_time = $realtime;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      start_time = $realtime;
+      transfer(1'b0, ID, '0, 3'b010, response, value);
+      if (response == RESP_OKAY) begin
+        if (value !== 32'h5253_4501)
+          fail("ID wrong after reset");
+        if (start_time - release_time > longest_error_window)
+          longest_error_window = start_time - release_time;
+        return;
+      end
+    end
+    fail("clk_mc domain never answered after reset");
+  endtask
+
+  task automatic check_status(logic [5:0] expected);
+    check_register(STATUS, {26'd0, expected});
+  endtask
+
+  task automatic wait_status(logic [5:0] expected, int limit);
+    int response;
+    logic [31:0] value;
+    for (int attempt = 0; attempt < limit; attempt++) begin
+      transfer(1'b0, STATUS, '0, 3'b010, response, value);
+      if (response == RESP_OKAY && value[5:0] === expected)
+        return;
+    end
+    fail($sformatf("STATUS never reached %06b", expected));
+  endtask
+
+  logic [11:0] unmapped [5] = '{12'h018, 12'h01c, 12'h038, 12'h100, 12'hffc};
+
+  // every register, written and read back
+  task automatic test_register_map();
+    check_register(ID, 32'h5253_4501);
+    check_register(CTRL, 32'h0);
+    check_register(META_BASE, 32'h0);
+    check_register(RATE, 32'h0);
+    check_register(RESUME, 32'h0);
+    for (int index = 0; index < 6; index++)
+      check_register(CNT_READ + 12'(4 * index), 32'h0);
+
+    write_register(ID, 32'h1234_5678);
+    check_register(ID, 32'h5253_4501);
+
+    write_register(META_BASE, 32'hffff_ffff);
+    check_register(META_BASE, 32'h0ff0_0000);
+    if (cfg_meta_base !== 8'hff)
+      fail("cfg_meta_base does not follow META_BASE");
+    write_register(META_BASE, 32'h0a50_0000);
+    check_register(META_BASE, 32'h0a50_0000);
+
+    write_register(CTRL, 32'hffff_fffe);
+    check_register(CTRL, 32'h0);
+    write_register(CTRL, 32'h0000_0001);
+    check_register(CTRL, 32'h1);
+    if (cfg_enable !== 1'b1)
+      fail("cfg_enable does not follow CTRL");
+    write_register(META_BASE, 32'h0330_0000);
+    check_register(META_BASE, 32'h0a50_0000);
+    write_register(CTRL, 32'h0);
+    check_register(CTRL, 32'h0);
+    write_register(META_BASE, 32'h0330_0000);
+    check_register(META_BASE, 32'h0330_0000);
+
+    write_register(RESUME, 32'hffff_ffff);
+    check_register(RESUME, 32'h0);
+    write_register(STATUS, 32'hffff_ffff);
+
+    // unmapped words read 0 and keep nothing
+    foreach (unmapped[index]) begin
+      write_register(unmapped[index], 32'hffff_ffff);
+      check_register(unmapped[index], 32'h0);
+    end
+
+    // counters
+    for (int index = 0; index < 6; index++) begin
+      pulse_events(index, index + 3);
+      check_register(CNT_READ + 12'(4 * index), 32'(index + 3));
+    end
+    for (int index = 0; index < 6; index++) begin
+      write_register(CNT_READ + 12'(4 * index), 32'hffff_ffff);
+      check_register(CNT_READ + 12'(4 * index), 32'h0);
+    end
+  endtask
+
+  // status bits and the rate sequence hi, lo, hi
+  task automatic test_rate();
+    engine_ready = 1'b1;
+    engine_idle = 1'b1;
+    check_status(6'b100001);
+
+    write_register(RATE, 32'h0);
+    check_register(RATE, 32'h0);
+    check_status(6'b100001);
+
+    engine_idle = 1'b0;
+    write_register(RATE, 32'h1);
+    check_register(RATE, 32'h1);
+    check_status(6'b000101);
+    if (hold_requests !== 1'b1 || hold_ports !== 1'b0)
+      fail("drain does not hold requests alone");
+    engine_idle = 1'b1;
+    wait_status(6'b110011, 20);
+    if (hold_ports !== 1'b1 || select_lo !== 1'b1)
+      fail("ports not held while paused on clk_mc_lo");
+    write_register(RESUME, 32'h0);
+    check_status(6'b110011);
+    write_register(RESUME, 32'h1);
+    check_status(6'b100011);
+    if (hold_requests !== 1'b0 || hold_ports !== 1'b0)
+      fail("hold not released by RESUME");
+
+    write_register(RATE, 32'h0);
+    wait_status(6'b110001, 20);
+    write_register(RESUME, 32'h1);
+    check_status(6'b100001);
+  endtask
+
+  task automatic test_bad_accesses();
+    write_register(CTRL, 32'h1);
+    expect_error(1'b1, CTRL, 3'b000);
+    expect_error(1'b1, CTRL, 3'b001);
+    expect_error(1'b1, CTRL, 3'b011);
+    expect_error(1'b0, ID, 3'b000);
+    expect_error(1'b0, 12'h005, 3'b010);
+    expect_error(1'b1, 12'h006, 3'b010);
+    check_register(CTRL, 32'h1);
+    write_register(CTRL, 32'h0);
+  endtask
+
+  // an access while the clk_mc domain is in reset, and writes cut by mc_rst_n
+  task automatic test_mc_reset();
+    write_register(CTRL, 32'h1);
+    #($urandom_range(3000, 0) * 1ps);
+    mc_rst_pin_n = 1'b0;
+    expect_error(1'b0, ID, 3'b010);
+    expect_error(1'b1, CTRL, 3'b010);
+    #10ns;
+    mc_rst_pin_n = 1'b1;
+    wait_alive();
+    check_register(CTRL, 32'h0);
+
+    for (int offset = 0; offset < 16; offset++) begin
+      int response;
+      logic [31:0] unused;
+      fork
+        transfer(1'b1, META_BASE, 32'h0550_0000, 3'b010, response, unused);
+        begin
+          repeat (offset) @(posedge clk_fab);
+          #($urandom_range(2400, 100) * 1ps);
+          mc_rst_pin_n = 1'b0;
+          #10ns;
+          mc_rst_pin_n = 1'b1;
+        end
+      join
+      wait_alive();
+      check_register(META_BASE, 32'h0);
+    end
+  endtask
+
+  // fab_rst_n in each cycle of a write crossing
+  task automatic test_fab_reset();
+    logic [7:0] old_value;
+    logic [7:0] new_value;
+    logic [31:0] value;
+    int response;
+    logic request_seen;
+    logic write_done;
+    int crossing_resets = 0;
+    old_value = 8'h5a;
+    write_register(META_BASE, {4'd0, old_value, 20'd0});
+    for (int offset = 0; offset < 16; offset++) begin
+      new_value = ~old_value;
+      request_seen = 1'b0;
+      write_done = 1'b0;
+      fork
+        begin
+          fork
+            begin
+              transfer(1'b1, META_BASE, {4'd0, new_value, 20'd0}, 3'b010, response, value);
+              write_done = 1'b1;
+            end
+          join_none
+          repeat (offset) @(posedge clk_fab);
+          #($urandom_range(2400, 100) * 1ps);
+          request_seen = u_regs.request;
+          fab_rst_pin_n = 1'b0;
+          disable fork;
+          #0.1ns;
+          hsel = 1'b0;
+          htrans = 2'b00;
+          #10ns;
+          fab_rst_pin_n = 1'b1;
+        end
+      join
+
+      // first cycle after the reset pin releases
+      transfer(1'b0, META_BASE, '0, 3'b010, response, value);
+      if (response != RESP_OKAY)
+        fail("read after fab_rst_n ended with ERROR");
+      if (value[27:20] !== old_value && value[27:20] !== new_value)
+        fail($sformatf("META_BASE %02h is neither %02h nor %02h", value[27:20], old_value, new_value));
+      if ((request_seen || write_done) && value[27:20] !== new_value)
+        fail("a write that had begun to cross was lost in fab_rst_n");
+      if (value[31:28] !== 4'd0 || value[19:0] !== 20'd0)
+        fail("META_BASE reads bits outside 27:20");
+      if (request_seen)
+        crossing_resets++;
+      old_value = value[27:20];
+    end
+    $display("fab_rst_n in 16 cycles of a write, %0d of them after the request rose", crossing_resets);
+    if (crossing_resets < 2 || crossing_resets > 14)
+      fail("fab_rst_n offsets do not cover both sides of the request");
+  endtask
+
+  // the resets start unknown and fall, as at power-up
+  initial begin
+    #1ps;
+    fab_rst_pin_n = 1'b0;
+    mc_rst_pin_n = 1'b0;
+    #10ns;
+    #($urandom_range(5000, 0) * 1ps);
+    fab_rst_pin_n = 1'b1;
+    #($urandom_range(5000, 0) * 1ps);
+    mc_rst_pin_n = 1'b1;
+    wait_alive();
+
+    test_register_map();
+    test_rate();
+    test_bad_accesses();
+    test_mc_reset();
+    test_fab_reset();
+    check_register(ID, 32'h5253_4501);
+
+    $display("accesses answered within %.1f ns of the mc_rst_n release", longest_error_window / 1ns);
+    if (errors == 0)
+      $display("REGS BENCH PASS");
+    else
+      $display("REGS BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #200us;
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
