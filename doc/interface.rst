@@ -426,7 +426,7 @@ The registers are 32 bits wide at byte offsets of the AHB address. Only word acc
      - 0
      - error responses sent to the host
 
-Every accepted request that is in range and not reserved counts once in CNT_HIT or in CNT_MISS. The counters are 32 bits and wrap. STATUS.READY is set once every set has been invalidated after ``mc_rst_n``. SOURCE_LO is 1 while the mux reports ``clk_mc_lo`` as its source. IDLE is 1 when no request, swap, fill or response is in flight. ``host_req_ready`` is high only while READY and ENABLE are 1 and no switch is in progress (DRAINING, SWITCHING and PAUSED all 0).
+Every accepted request that is in range and not reserved counts once in CNT_HIT or in CNT_MISS. The counters are 32 bits and wrap. A write to a counter clears it, and an event in the cycle of that write is not counted. STATUS.READY is set once every set has been invalidated after ``mc_rst_n``. SOURCE_LO is 1 while the mux reports ``clk_mc_lo`` as its source. IDLE is 1 when no request, swap, fill or response is in flight. ``host_req_ready`` is high only while READY and ENABLE are 1 and no switch is in progress (DRAINING, SWITCHING and PAUSED all 0).
 
 Software sets the block up after ``mc_rst_n`` by waiting for READY, writing META_BASE, and setting ENABLE.
 
@@ -435,7 +435,7 @@ Rate switch
 
 The channel drops to the low bin under thermal throttling and later returns. The block changes the source of ``clk_mc`` without a reset, in step with the channel controllers.
 
-1. Software writes RATE with the new bin. STATUS.DRAINING rises and ``host_req_ready`` falls.
+1. Software writes RATE with the new bin. STATUS.DRAINING rises and ``host_req_ready`` falls. Writing the old bin back while the block drains cancels the switch, and a RATE write while paused starts a new switch with the ports still idle.
 2. The block waits until no request, swap, fill or response is in flight. Responses still flow while it drains.
 3. DRAINING falls and SWITCHING rises. The mux turns its current source off and the new one on.
 4. Once the mux reports the new source, SOURCE_LO shows it, SWITCHING falls and PAUSED rises. Every port is idle: no valid and no ready is high.
@@ -463,9 +463,9 @@ Resets
      - the register file and the engine; a register write that has started to cross completes
      - 10 ns
 
-Both resets assert asynchronously and release through a synchronizer in every clock they reach. 10 ns is four cycles of ``clk_fab``, the slowest clock that either reset must clear, and more than four cycles of every other clock. While a reset is asserted no port behind it accepts a transfer: every valid and ready output of its domain is low from the moment it asserts, not from the next clock edge. During ``fab_rst_n`` the AHB master must not start a transfer, and ``ahb_hreadyout`` is high.
+Both resets assert asynchronously and release through a synchronizer in every clock they reach. 10 ns is four cycles of ``clk_fab``, the slowest clock that either reset must clear, and more than four cycles of every other clock. While a reset is asserted no port behind it accepts a transfer: every valid and ready output of its domain is low from the moment it asserts, not from the next clock edge. ``ahb_hreadyout`` is low from the moment ``fab_rst_n`` asserts until the AHB interface has left reset, two to three cycles of ``clk_fab`` after the release, so a transfer presented in that time is stalled, not lost.
 
-``mc_rst_n`` is shared with the mesh stop's side of the host port and with both channel controllers' engine-side interfaces, and it returns the controllers to the high bin, so no transfer survives it and both sides restart on ``clk_mc_hi``. No register write survives it, even one whose crossing had started; such an access ends with ERROR. After its release the block invalidates all 256 sets (about 260 cycles of ``clk_mc``), sets STATUS.READY, and stays disabled with ``host_req_ready`` low until software has written META_BASE and set ENABLE. The two lines of a swap in flight at that reset hold undefined data. Every other line stays valid, because tags are written through only once both lines of an exchange have been read.
+``mc_rst_n`` is shared with the mesh stop's side of the host port and with both channel controllers' engine-side interfaces, and it returns the controllers to the high bin, so no transfer survives it and both sides restart on ``clk_mc_hi``. No register write survives it, even one whose crossing had started; such an access ends with ERROR. For up to 13 ns after its release a register access can still end with ERROR, while the reset is released in both clock domains. After its release the block invalidates all 256 sets (about 260 cycles of ``clk_mc``), sets STATUS.READY, and stays disabled with ``host_req_ready`` low until software has written META_BASE and set ENABLE. The two lines of a swap in flight at that reset hold undefined data. Every other line stays valid, because tags are written through only once both lines of an exchange have been read.
 
 ``fab_rst_n`` alone leaves the engine running. An access in flight at that reset is abandoned on the bus, but a register write that has begun to cross keeps its address and data until it is acknowledged, and the next access waits for that acknowledge.
 
