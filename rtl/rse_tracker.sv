@@ -1,0 +1,579 @@
+module rse_tracker
+  import rse_pkg::*;
+#(
+  parameter int TRACKER_DEPTH = 32
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [7:0]   meta_base,
+
+  // requests from the host port
+  input  logic         request_valid,
+  input  logic         request_write,
+  input  logic [39:0]  request_addr,
+  input  logic [7:0]   request_tag,
+  output logic         request_take,
+  input  logic         data_ready,
+  input  logic [255:0] data_beat0,
+  input  logic [31:0]  data_mask0,
+  input  logic [255:0] data_beat1,
+  input  logic [31:0]  data_mask1,
+  output logic         data_take,
+
+  // remap cache
+  input  logic         lookup_allowed,
+  output logic         lookup_valid,
+  output logic [27:0]  lookup_group,
+  input  logic         result_hit,
+  input  logic [1:0]   result_way,
+  input  logic [1:0]   result_tag,
+  output logic         lookup_taken,
+  output logic         lookup_counted,
+  input  logic         fill_done,
+  input  logic         fill_error,
+  input  logic [1:0]   fill_tag,
+  input  logic [1:0]   fill_way,
+  input  logic         broadcast_valid,
+  input  logic [27:0]  broadcast_group,
+  input  logic [1:0]   broadcast_tag,
+
+  // swap slots
+  output logic         probe_valid,
+  output logic [27:0]  probe_group,
+  input  logic         probe_match,
+  input  logic [3:0]   probe_slot,
+  output logic         held_valid,
+  output logic [3:0]   held_slot,
+  input  logic [1:0]   probe_a_member,
+  input  logic [1:0]   probe_b_member,
+  input  logic         probe_a_out,
+  input  logic         probe_b_out,
+  input  logic         probe_a_fast,
+  input  logic         probe_b_fast,
+  input  logic [1:0]   probe_bank,
+  input  logic [1:0]   probe_complete,
+  input  logic [1:0]   probe_error,
+  input  logic         slot_available,
+  input  logic [3:0]   free_slot,
+  output logic         start,
+  output logic [27:0]  start_group,
+  output logic [1:0]   start_way,
+  output logic [1:0]   start_member,
+  output logic [1:0]   start_tag,
+  output logic         start_waiting,
+  output logic [$clog2(TRACKER_DEPTH)-1:0] start_entry,
+  output logic         merge_valid,
+  output logic [3:0]   merge_slot,
+  output logic         merge_line,
+  output logic         merge_beat,
+  output logic [255:0] merge_data,
+  output logic [31:0]  merge_mask,
+  input  logic         merge_grant,
+  input  logic         line_done,
+  input  logic [3:0]   line_done_slot,
+  input  logic         line_done_line,
+  input  logic         line_done_error,
+  input  logic [SLOT_COUNT-1:0]   slot_freed,
+  output logic [SLOT_COUNT-1:0]   slot_referenced,
+
+  // host commands to the tier ports
+  output logic         fast_push,
+  input  logic         fast_grant,
+  output logic         slow_push,
+  input  logic         slow_grant,
+  output logic         push_write,
+  output logic [39:0]  push_addr,
+  output logic [7:0]   push_tag,
+  output logic [255:0] push_data0,
+  output logic [31:0]  push_mask0,
+  output logic [255:0] push_data1,
+  output logic [31:0]  push_mask1,
+
+  // responses
+  output logic [TRACKER_DEPTH-1:0][7:0] entry_host_tag,
+  output logic [TRACKER_DEPTH-1:0]      entry_write,
+  output logic         answer_valid,
+  output logic [$clog2(TRACKER_DEPTH)-1:0] answer_entry,
+  output logic         answer_error,
+  output logic         answer_buffer,
+  output logic [3:0]   answer_slot,
+  output logic         answer_line,
+  input  logic         answer_take,
+  input  logic         finish,
+  input  logic [$clog2(TRACKER_DEPTH)-1:0] finish_entry,
+
+  output logic         idle
+);
+
+  localparam int EW = $clog2(TRACKER_DEPTH);
+
+  // entries
+  logic [TRACKER_DEPTH-1:0][2:0]  entry_state;
+  logic [TRACKER_DEPTH-1:0][1:0]  entry_member;
+  logic [TRACKER_DEPTH-1:0][27:0] entry_group;
+  logic [TRACKER_DEPTH-1:0][3:0]  entry_slot;
+  logic [TRACKER_DEPTH-1:0]       entry_line;
+  logic [TRACKER_DEPTH-1:0]       entry_error;
+  logic [TRACKER_DEPTH-1:0]       entry_buffer;
+  logic [TRACKER_DEPTH-1:0]       entry_defer;
+  logic [TRACKER_DEPTH-1:0]       entry_defer_any;
+  logic [TRACKER_DEPTH-1:0][3:0]  entry_defer_slot;
+  logic [TRACKER_DEPTH-1:0]       entry_retry_ready;
+  logic [TRACKER_DEPTH-1:0]       entry_retrying;
+
+  logic [TRACKER_DEPTH-1:0] entry_free;
+  logic [TRACKER_DEPTH-1:0] reader_waiting;
+  logic [TRACKER_DEPTH-1:0] line_waiter;
+
+  always_comb begin
+    slot_referenced = '0;
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      entry_free[i] = entry_state[i] == ENTRY_FREE;
+      line_waiter[i] = line_done && entry_state[i] == ENTRY_BUFFER && entry_slot[i] == line_done_slot && entry_line[i] == line_done_line;
+      reader_waiting[i] = entry_state[i] == ENTRY_BUFFER || (entry_buffer[i] && (entry_state[i] == ENTRY_ANSWER || entry_state[i] == ENTRY_SENDING));
+      if (reader_waiting[i])
+        slot_referenced[entry_slot[i]] = 1'b1;
+    end
+  end
+
+  // pipeline registers of cycles 2 and 3
+  logic                     s2_valid;
+  logic                     s2_retry;
+  logic [EW-1:0]            s2_entry;
+  logic                     s2_write;
+  logic [1:0]               s2_member;
+  logic [27:0]              s2_group;
+  logic                     s2_error;
+  logic                     s2_fresh;
+  logic [TRACKER_DEPTH-1:0] s2_same_line;
+
+  logic                     s3_valid;
+  logic                     s3_retry;
+  logic [EW-1:0]            s3_entry;
+  logic                     s3_write;
+  logic [1:0]               s3_member;
+  logic [27:0]              s3_group;
+  logic                     s3_error;
+  logic                     s3_hit;
+  logic [1:0]               s3_way;
+  logic [1:0]               s3_tag;
+  logic [TRACKER_DEPTH-1:0] s3_same_line;
+  logic                     s3_merge_second;
+  logic                     s3_swapping;
+  logic [3:0]               s3_slot;
+
+  // cycle 1, where a deferred swap comes back ahead of new requests
+  logic          retry_found;
+  logic [EW-1:0] retry_entry;
+  logic          retry_take;
+  logic          host_take;
+  logic          free_found;
+  logic [EW-1:0] free_entry;
+  logic          request_error;
+  logic [1:0]    request_member;
+  logic [27:0]   request_group;
+  logic [TRACKER_DEPTH-1:0] same_line;
+
+  always_comb begin
+    retry_found = 1'b0;
+    retry_entry = '0;
+    free_found = 1'b0;
+    free_entry = '0;
+    for (int i = TRACKER_DEPTH - 1; i >= 0; i--) begin
+      if (entry_defer[i] && entry_retry_ready[i] && !entry_retrying[i]) begin
+        retry_found = 1'b1;
+        retry_entry = EW'(i);
+      end
+      if (entry_free[i]) begin
+        free_found = 1'b1;
+        free_entry = EW'(i);
+      end
+    end
+  end
+
+  assign request_member = request_addr[29:28];
+  assign request_group = request_addr[27:0];
+  assign request_error = request_addr[39:30] != '0 || request_group[27:20] == meta_base;
+
+  assign retry_take = !s2_valid && retry_found && lookup_allowed;
+  assign host_take = !s2_valid && !retry_found && request_valid && free_found && (request_error || lookup_allowed);
+  assign request_take = host_take;
+
+  // tracker match in the allocation cycle
+  always_comb begin
+    for (int i = 0; i < TRACKER_DEPTH; i++)
+      same_line[i] = !entry_free[i] && entry_group[i] == request_group && entry_member[i] == request_member;
+  end
+
+  // cycle 2, where a request that cannot move on looks up again later
+  logic s3_done;
+  logic s3_free;
+  logic s2_move;
+  logic s2_relookup;
+  logic [1:0] s2_result_tag;
+
+  // cycle 3 is taken only when it is empty, which keeps its outcome off this
+  // path, and at the line rate a request stays there one cycle, so none is lost
+  assign s3_free = !s3_valid;
+  assign s2_move = s2_valid && (s2_error || s2_fresh) && s3_free;
+  assign s2_relookup = s2_valid && !s2_error && !s2_fresh && !s3_valid && lookup_allowed;
+  assign s2_result_tag = broadcast_valid && broadcast_group == s2_group ? broadcast_tag : result_tag;
+
+  assign lookup_valid = (host_take && !request_error) || retry_take || s2_relookup;
+  assign lookup_group = s2_valid ? s2_group : retry_take ? entry_group[retry_entry] : request_group;
+  assign lookup_taken = s2_move && s2_fresh;
+  assign lookup_counted = !s2_retry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+      s2_fresh <= 1'b0;
+    end else if (host_take || retry_take) begin
+      s2_valid <= 1'b1;
+      s2_fresh <= retry_take || !request_error;
+    end else if (s2_move) begin
+      s2_valid <= 1'b0;
+      s2_fresh <= 1'b0;
+    end else begin
+      s2_fresh <= s2_relookup;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (host_take) begin
+      s2_retry <= 1'b0;
+      s2_entry <= free_entry;
+      s2_write <= request_write;
+      s2_member <= request_member;
+      s2_group <= request_group;
+      s2_error <= request_error;
+      s2_same_line <= same_line;
+    end else if (retry_take) begin
+      s2_retry <= 1'b1;
+      s2_entry <= retry_entry;
+      s2_write <= 1'b0;
+      s2_member <= entry_member[retry_entry];
+      s2_group <= entry_group[retry_entry];
+      s2_error <= 1'b0;
+      s2_same_line <= '0;
+    end
+  end
+
+  // cycle 3, location and hazards
+  logic       location_fast;
+  logic [1:0] location_bank;
+  logic       on_line;
+  logic       line_b;
+  logic       line_out;
+  logic       line_fast;
+  logic       older_reader;
+  logic       single_exchange;
+
+  assign location_fast = s3_member == s3_tag;
+  assign location_bank = s3_member == 2'd0 ? s3_tag : s3_member;
+  assign probe_valid = s2_valid && !s2_error;
+  assign probe_group = s2_group;
+  assign held_valid = s3_valid && s3_swapping;
+  assign held_slot = s3_slot;
+  assign on_line = s3_member == probe_a_member || s3_member == probe_b_member;
+  assign line_b = s3_member == probe_b_member;
+  assign line_out = line_b ? probe_b_out : probe_a_out;
+  assign line_fast = line_b ? probe_b_fast : probe_a_fast;
+  assign older_reader = (s3_same_line & reader_waiting) != '0;
+  assign single_exchange = s3_tag == 2'd0 || s3_member == 2'd0;
+
+  // outcome of the request in cycle 3
+  logic          want_push;
+  logic          want_fast;
+  logic          push_granted;
+  logic          done_now;
+  logic          start_now;
+  logic          start_on_grant;
+  logic          waits_for_line;
+  logic [2:0]    next_state;
+  logic          next_buffer;
+  logic          next_error;
+  logic [3:0]    next_slot;
+  logic          next_line;
+  logic          defer_set;
+  logic          defer_clear;
+  logic          defer_any;
+
+  assign push_granted = want_fast ? fast_grant : slow_grant;
+
+  always_comb begin
+    done_now = 1'b0;
+    want_push = 1'b0;
+    want_fast = 1'b0;
+    push_addr = fast_address(s3_group);
+    start_now = 1'b0;
+    start_on_grant = 1'b0;
+    waits_for_line = 1'b0;
+    merge_valid = 1'b0;
+    next_state = ENTRY_TIER;
+    next_buffer = 1'b0;
+    next_error = 1'b0;
+    next_slot = s3_slot;
+    next_line = line_b;
+    defer_set = 1'b0;
+    defer_clear = 1'b0;
+    defer_any = 1'b0;
+
+    if (s3_valid && (s3_retry || !s3_write || data_ready)) begin
+      if (s3_error) begin
+        done_now = 1'b1;
+        next_state = ENTRY_ANSWER;
+        next_error = 1'b1;
+      end else if (!s3_hit) begin
+        // a miss waits for its fill, and a deferred swap whose word has gone is dropped
+        if (s3_retry) begin
+          done_now = 1'b1;
+          defer_clear = 1'b1;
+        end
+      end else if (s3_swapping) begin
+        if (s3_retry) begin
+          done_now = 1'b1;
+          defer_set = 1'b1;
+        end else if (on_line && !line_out) begin
+          if (!s3_write) begin
+            done_now = 1'b1;
+            next_state = probe_complete[line_b] ? ENTRY_ANSWER : ENTRY_BUFFER;
+            next_error = probe_complete[line_b] && probe_error[line_b];
+            next_buffer = 1'b1;
+          end else if (!older_reader) begin
+            merge_valid = 1'b1;
+            if (s3_merge_second && merge_grant) begin
+              done_now = 1'b1;
+              next_state = ENTRY_ANSWER;
+            end
+          end
+        end else begin
+          want_push = 1'b1;
+          want_fast = on_line && line_fast;
+          push_addr = want_fast ? fast_address(s3_group) : slow_address(on_line ? probe_bank : s3_member, s3_group);
+          defer_set = !on_line && !s3_write;
+        end
+      end else if (s3_retry) begin
+        done_now = 1'b1;
+        if (location_fast) begin
+          defer_clear = 1'b1;
+        end else if (slot_available) begin
+          start_now = 1'b1;
+          defer_clear = 1'b1;
+        end else begin
+          defer_set = 1'b1;
+          defer_any = 1'b1;
+        end
+      end else if (!s3_write && !location_fast && slot_available && single_exchange) begin
+        // the read is answered by line A of its own swap as it arrives
+        done_now = 1'b1;
+        start_now = 1'b1;
+        waits_for_line = 1'b1;
+        next_state = ENTRY_BUFFER;
+        next_buffer = 1'b1;
+        next_slot = free_slot;
+        next_line = 1'b0;
+      end else begin
+        want_push = 1'b1;
+        want_fast = location_fast;
+        push_addr = location_fast ? fast_address(s3_group) : slow_address(location_bank, s3_group);
+        // restore and promote answer the read from its slow slot at once
+        start_on_grant = !s3_write && !location_fast && slot_available;
+        defer_set = !s3_write && !location_fast && !slot_available;
+        defer_any = 1'b1;
+      end
+    end
+  end
+
+  assign s3_done = done_now || (want_push && push_granted);
+  assign start = start_now || (start_on_grant && push_granted);
+
+  assign fast_push = want_push && want_fast;
+  assign slow_push = want_push && !want_fast;
+  assign push_write = s3_write;
+  assign push_tag = {1'b0, 7'(s3_entry)};
+  assign push_data0 = data_beat0;
+  assign push_mask0 = data_mask0;
+  assign push_data1 = data_beat1;
+  assign push_mask1 = data_mask1;
+  assign data_take = s3_done && !s3_retry;
+
+  assign start_group = s3_group;
+  assign start_way = s3_way;
+  assign start_member = s3_member;
+  assign start_tag = s3_tag;
+  assign start_waiting = waits_for_line;
+  assign start_entry = s3_entry;
+
+  assign merge_slot = s3_slot;
+  assign merge_line = line_b;
+  assign merge_beat = s3_merge_second;
+  assign merge_data = s3_merge_second ? data_beat1 : data_beat0;
+  assign merge_mask = s3_merge_second ? data_mask1 : data_mask0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+      s3_merge_second <= 1'b0;
+    end else begin
+      if (s2_move)
+        s3_valid <= 1'b1;
+      else if (s3_done)
+        s3_valid <= 1'b0;
+      if (s3_done)
+        s3_merge_second <= 1'b0;
+      else if (merge_valid && merge_grant)
+        s3_merge_second <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_move) begin
+      s3_retry <= s2_retry;
+      s3_entry <= s2_entry;
+      s3_write <= s2_write;
+      s3_member <= s2_member;
+      s3_group <= s2_group;
+      s3_error <= s2_error;
+      s3_hit <= result_hit;
+      s3_way <= result_way;
+      s3_tag <= s2_result_tag;
+      s3_same_line <= s2_same_line;
+      s3_swapping <= probe_match;
+      s3_slot <= probe_slot;
+    end else if (s3_valid) begin
+      if (!s3_hit && fill_done) begin
+        s3_error <= fill_error;
+        s3_hit <= !fill_error;
+        s3_tag <= fill_tag;
+        s3_way <= fill_way;
+      end
+      if (broadcast_valid && broadcast_group == s3_group)
+        s3_tag <= broadcast_tag;
+    end
+  end
+
+  // a deferred swap that is settled in the cycle of the last response beat frees the entry at once
+  logic finish_parks;
+
+  assign finish_parks = entry_defer[finish_entry] && !(s3_done && s3_retry && defer_clear && s3_entry == finish_entry);
+
+  // entry updates
+  always_ff @(posedge clk) begin
+    if (host_take) begin
+      entry_host_tag[free_entry] <= request_tag;
+      entry_write[free_entry] <= request_write;
+      entry_member[free_entry] <= request_member;
+      entry_group[free_entry] <= request_group;
+    end
+    if (s3_done && !s3_retry) begin
+      entry_slot[s3_entry] <= next_slot;
+      entry_line[s3_entry] <= next_line;
+    end
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      if (line_waiter[i])
+        entry_error[i] <= line_done_error;
+    end
+    if (s3_done && !s3_retry)
+      entry_error[s3_entry] <= next_error;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_state <= '0;
+      entry_buffer <= '0;
+      entry_defer <= '0;
+      entry_defer_any <= '0;
+      entry_defer_slot <= '0;
+      entry_retry_ready <= '0;
+      entry_retrying <= '0;
+    end else begin
+      for (int i = 0; i < TRACKER_DEPTH; i++) begin
+        if (line_waiter[i])
+          entry_state[i] <= ENTRY_ANSWER;
+        if (entry_defer[i] && (entry_defer_any[i] ? slot_freed != '0 : slot_freed[entry_defer_slot[i]]))
+          entry_retry_ready[i] <= 1'b1;
+      end
+
+      if (host_take) begin
+        entry_state[free_entry] <= ENTRY_PIPE;
+        entry_defer[free_entry] <= 1'b0;
+        entry_retrying[free_entry] <= 1'b0;
+      end
+
+      if (retry_take) begin
+        entry_retrying[retry_entry] <= 1'b1;
+        entry_retry_ready[retry_entry] <= 1'b0;
+      end
+
+      if (s3_done && !s3_retry) begin
+        entry_state[s3_entry] <= next_state;
+        entry_buffer[s3_entry] <= next_buffer;
+      end
+
+      if (s3_done && defer_set) begin
+        entry_defer[s3_entry] <= 1'b1;
+        entry_defer_any[s3_entry] <= defer_any;
+        entry_defer_slot[s3_entry] <= s3_slot;
+        entry_retry_ready[s3_entry] <= 1'b0;
+      end
+
+      if (s3_done && s3_retry) begin
+        entry_retrying[s3_entry] <= 1'b0;
+        if (defer_clear) begin
+          entry_defer[s3_entry] <= 1'b0;
+          if (entry_state[s3_entry] == ENTRY_PARKED)
+            entry_state[s3_entry] <= ENTRY_FREE;
+        end
+      end
+
+      if (answer_take)
+        entry_state[answer_entry] <= ENTRY_SENDING;
+
+      if (finish)
+        entry_state[finish_entry] <= finish_parks ? ENTRY_PARKED : ENTRY_FREE;
+    end
+  end
+
+  // answer candidates, rotating first choice
+  logic [EW-1:0] answer_pointer;
+  logic [TRACKER_DEPTH-1:0] answer_ready;
+  logic          low_found;
+  logic [EW-1:0] low_entry;
+  logic          high_found;
+  logic [EW-1:0] high_entry;
+
+  always_comb begin
+    low_found = 1'b0;
+    low_entry = '0;
+    high_found = 1'b0;
+    high_entry = '0;
+    for (int i = TRACKER_DEPTH - 1; i >= 0; i--) begin
+      answer_ready[i] = entry_state[i] == ENTRY_ANSWER;
+      if (answer_ready[i]) begin
+        low_found = 1'b1;
+        low_entry = EW'(i);
+        if (EW'(i) >= answer_pointer) begin
+          high_found = 1'b1;
+          high_entry = EW'(i);
+        end
+      end
+    end
+    answer_valid = low_found;
+    answer_entry = high_found ? high_entry : low_entry;
+    answer_error = entry_error[answer_entry];
+    answer_buffer = entry_buffer[answer_entry];
+    answer_slot = entry_slot[answer_entry];
+    answer_line = entry_line[answer_entry];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      answer_pointer <= '0;
+    else if (answer_take)
+      answer_pointer <= answer_entry + 1'b1;
+  end
+
+  assign idle = entry_free == '1 && !s2_valid && !s3_valid;
+
+endmodule

@@ -1,0 +1,806 @@
+`timescale 1ns/1ps
+
+module core_smoke_tb #(
+  parameter int TRACKER_DEPTH = 32,
+  parameter int RANDOM_COUNT = 2000,
+  parameter bit BREAK_METADATA = 1'b0
+);
+
+  localparam logic [7:0] META_BASE = 8'hF0;
+
+  logic clk_mc_hi = 1'b0;
+  logic clk_mc_lo = 1'b0;
+  logic clk_fab = 1'b0;
+  logic mc_rst_n = 1'b0;
+  logic fab_rst_n = 1'b0;
+
+  always #0.588 clk_mc_hi = ~clk_mc_hi;
+  always #0.833 clk_mc_lo = ~clk_mc_lo;
+  always #1.25 clk_fab = ~clk_fab;
+
+  logic         host_req_valid;
+  logic         host_req_ready;
+  logic         host_req_write;
+  logic [39:0]  host_req_addr;
+  logic [7:0]   host_req_tag;
+  logic [255:0] host_req_data;
+  logic [31:0]  host_req_mask;
+  logic         host_req_last;
+  logic         host_rsp_valid;
+  logic         host_rsp_ready;
+  logic [7:0]   host_rsp_tag;
+  logic [255:0] host_rsp_data;
+  logic         host_rsp_last;
+  logic         host_rsp_error;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+
+  assign ahb_hready = ahb_hreadyout;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+  logic [1:0]         cmd_valid;
+  logic [1:0]         cmd_ready;
+  logic [1:0]         cmd_write;
+  logic [1:0][39:0]   cmd_addr;
+  logic [1:0][7:0]    cmd_tag;
+  logic [1:0][255:0]  cmd_data;
+  logic [1:0][31:0]   cmd_mask;
+  logic [1:0]         cmd_last;
+  logic [1:0]         rsp_valid;
+  logic [1:0]         rsp_ready;
+  logic [1:0][7:0]    rsp_tag;
+  logic [1:0][255:0]  rsp_data;
+  logic [1:0]         rsp_last;
+  logic [1:0]         rsp_error;
+  logic [15:0]  scan_out;
+
+  offing_rse #(
+    .TRACKER_DEPTH (TRACKER_DEPTH)
+  ) dut (
+    .clk_mc_hi (clk_mc_hi), .clk_mc_lo (clk_mc_lo), .mc_rst_n (mc_rst_n), .clk_fab (clk_fab), .fab_rst_n (fab_rst_n),
+    .host_req_valid (host_req_valid), .host_req_ready (host_req_ready), .host_req_write (host_req_write),
+    .host_req_addr (host_req_addr), .host_req_tag (host_req_tag), .host_req_data (host_req_data),
+    .host_req_mask (host_req_mask), .host_req_last (host_req_last),
+    .host_rsp_valid (host_rsp_valid), .host_rsp_ready (host_rsp_ready), .host_rsp_tag (host_rsp_tag),
+    .host_rsp_data (host_rsp_data), .host_rsp_last (host_rsp_last), .host_rsp_error (host_rsp_error),
+    .ahb_hsel (ahb_hsel), .ahb_haddr (ahb_haddr), .ahb_htrans (ahb_htrans), .ahb_hwrite (ahb_hwrite),
+    .ahb_hsize (ahb_hsize), .ahb_hwdata (ahb_hwdata), .ahb_hready (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout), .ahb_hrdata (ahb_hrdata), .ahb_hresp (ahb_hresp),
+    .fast_cmd_valid (cmd_valid[0]), .fast_cmd_ready (cmd_ready[0]), .fast_cmd_write (cmd_write[0]),
+    .fast_cmd_addr (cmd_addr[0]), .fast_cmd_tag (cmd_tag[0]), .fast_cmd_data (cmd_data[0]),
+    .fast_cmd_mask (cmd_mask[0]), .fast_cmd_last (cmd_last[0]),
+    .fast_rsp_valid (rsp_valid[0]), .fast_rsp_ready (rsp_ready[0]), .fast_rsp_tag (rsp_tag[0]),
+    .fast_rsp_data (rsp_data[0]), .fast_rsp_last (rsp_last[0]), .fast_rsp_error (rsp_error[0]),
+    .slow_cmd_valid (cmd_valid[1]), .slow_cmd_ready (cmd_ready[1]), .slow_cmd_write (cmd_write[1]),
+    .slow_cmd_addr (cmd_addr[1]), .slow_cmd_tag (cmd_tag[1]), .slow_cmd_data (cmd_data[1]),
+    .slow_cmd_mask (cmd_mask[1]), .slow_cmd_last (cmd_last[1]),
+    .slow_rsp_valid (rsp_valid[1]), .slow_rsp_ready (rsp_ready[1]), .slow_rsp_tag (rsp_tag[1]),
+    .slow_rsp_data (rsp_data[1]), .slow_rsp_last (rsp_last[1]), .slow_rsp_error (rsp_error[1]),
+    .scan_clk (1'b0), .test_mode (1'b0), .scan_en (1'b0), .scan_in (16'd0), .scan_out (scan_out)
+  );
+
+  wire clk = dut.clk_mc;
+  wire fab_clk = dut.clk_fab_tree;
+
+  int errors = 0;
+  logic trace = 1'b0;
+  int cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // initial content of every tier line
+  function automatic logic [511:0] tier_pattern(input int port, input logic [39:0] addr);
+    logic [511:0] line;
+    if (port == 0 && addr[27:20] == META_BASE)
+      return '0;
+    for (int k = 0; k < 16; k++)
+      line[32*k +: 32] = {port[3:0], addr[27:0]} ^ (32'h9e37_79b9 * (k + 1));
+    return line;
+  endfunction
+
+  // tiers carry out commands when accepted and answer in any order
+  logic [511:0] tier_memory [2][logic [39:0]];
+  int  tier_ready_percent [2];
+  int  tier_latency_max [2];
+  logic [39:0] error_addr [2];
+  logic        error_armed [2];
+  logic        error_on_write [2];
+
+  typedef struct {
+    logic [7:0]   tag;
+    logic         write;
+    logic         error;
+    logic [511:0] data;
+    int           due;
+  } answer_t;
+
+  answer_t pending [2][$];
+  logic [39:0]  beat_addr [2];
+  logic [255:0] beat_data [2];
+  logic [31:0]  beat_mask [2];
+  logic         in_second [2];
+  int           sending [2];
+  int           commands [2];
+
+  function automatic logic [511:0] tier_read(input int port, input logic [39:0] addr);
+    if (tier_memory[port].exists(addr))
+      return tier_memory[port][addr];
+    return tier_pattern(port, addr);
+  endfunction
+
+  task automatic tier_write(input int port, input logic [39:0] addr, input logic [511:0] data, input logic [63:0] mask);
+    logic [511:0] line;
+    line = tier_read(port, addr);
+    for (int b = 0; b < 64; b++)
+      if (mask[b])
+        line[8*b +: 8] = data[8*b +: 8];
+    tier_memory[port][addr] = line;
+  endtask
+
+  for (genvar port = 0; port < 2; port++) begin : g_tier
+    always @(posedge clk) begin
+      if (!mc_rst_n) begin
+        cmd_ready[port] <= 1'b0;
+        rsp_valid[port] <= 1'b0;
+        in_second[port] = 1'b0;
+        sending[port] = -1;
+      end else begin
+        if (cmd_valid[port] && latency_probe && probe_accept >= 0 && cmd_tag[port][7] == 1'b0) begin
+          $display("FIGURE core_hit_latency_cycles %0d", cycle - probe_accept);
+          probe_accept = -1;
+        end
+        if (cmd_valid[port] && cmd_ready[port]) begin
+          if (trace)
+            $display("%0d tier %0d cmd w=%b addr=%h tag=%h last=%b mask=%h", cycle, port, cmd_write[port], cmd_addr[port], cmd_tag[port], cmd_last[port], cmd_mask[port]);
+          if (cmd_write[port] && !in_second[port]) begin
+            if (cmd_last[port] !== 1'b0) begin
+              $error("tier %0d: write beat 0 with last", port);
+              errors++;
+            end
+            beat_addr[port] = cmd_addr[port];
+            beat_data[port] = cmd_data[port];
+            beat_mask[port] = cmd_mask[port];
+            in_second[port] = 1'b1;
+          end else begin
+            answer_t answer;
+            answer.tag = cmd_tag[port];
+            answer.write = cmd_write[port];
+            answer.due = cycle + 2 + $urandom_range(0, tier_latency_max[port]);
+            answer.error = 1'b0;
+            for (int i = 0; i < pending[port].size(); i++)
+              if (pending[port][i].tag == cmd_tag[port]) begin
+                $error("tier %0d: tag %h reused while outstanding", port, cmd_tag[port]);
+                errors++;
+              end
+            if (cmd_write[port]) begin
+              if (cmd_addr[port] != beat_addr[port]) begin
+                $error("tier %0d: write beats differ in address", port);
+                errors++;
+              end
+              if (!(error_armed[port] && error_on_write[port] && cmd_addr[port] == error_addr[port]))
+                tier_write(port, cmd_addr[port], {cmd_data[port], beat_data[port]}, {cmd_mask[port], beat_mask[port]});
+              answer.data = '0;
+              in_second[port] = 1'b0;
+              if (error_armed[port] && error_on_write[port] && cmd_addr[port] == error_addr[port]) begin
+                answer.error = 1'b1;
+                error_armed[port] = 1'b0;
+              end
+            end else begin
+              answer.data = tier_read(port, cmd_addr[port]);
+              if (error_armed[port] && !error_on_write[port] && cmd_addr[port] == error_addr[port]) begin
+                answer.error = 1'b1;
+                answer.data = {16{32'hdead_beef}};
+                error_armed[port] = 1'b0;
+              end
+            end
+            commands[port]++;
+            pending[port].push_back(answer);
+          end
+        end
+        cmd_ready[port] <= $urandom_range(1, 100) <= tier_ready_percent[port];
+
+        // response beats
+        if (rsp_valid[port] && rsp_ready[port]) begin
+          if (trace)
+            $display("%0d tier %0d rsp tag=%h last=%b err=%b", cycle, port, rsp_tag[port], rsp_last[port], rsp_error[port]);
+          if (rsp_last[port]) begin
+            pending[port].delete(sending[port]);
+            sending[port] = -1;
+            rsp_valid[port] <= 1'b0;
+          end else begin
+            rsp_data[port] <= pending[port][sending[port]].data[511:256];
+            rsp_last[port] <= 1'b1;
+          end
+        end
+        if (sending[port] < 0 || (rsp_valid[port] && rsp_ready[port] && rsp_last[port])) begin
+          int choices[$];
+          choices.delete();
+          for (int i = 0; i < pending[port].size(); i++)
+            if (pending[port][i].due <= cycle)
+              choices.push_back(i);
+          if (choices.size() > 0 && sending[port] < 0) begin
+            int pick;
+            pick = choices[$urandom_range(0, choices.size() - 1)];
+            sending[port] = pick;
+            rsp_valid[port] <= 1'b1;
+            rsp_tag[port] <= pending[port][pick].tag;
+            rsp_error[port] <= pending[port][pick].error;
+            rsp_data[port] <= pending[port][pick].data[255:0];
+            rsp_last[port] <= pending[port][pick].write;
+          end
+        end
+      end
+    end
+  end
+
+  // host view of memory
+  logic [511:0] host_memory [logic [29:0]];
+  logic         touched_groups [logic [27:0]];
+
+  function automatic logic [511:0] host_initial(input logic [29:0] line);
+    logic [1:0] member;
+    member = line[29:28];
+    if (member == 2'd0)
+      return tier_pattern(0, {12'd0, line[27:0]});
+    return tier_pattern(1, {10'd0, member - 2'd1, line[27:0]});
+  endfunction
+
+  function automatic logic [511:0] host_read(input logic [29:0] line);
+    if (host_memory.exists(line))
+      return host_memory[line];
+    return host_initial(line);
+  endfunction
+
+  // host requests
+  typedef struct {
+    logic         write;
+    logic [39:0]  addr;
+    logic [511:0] data;
+    logic [63:0]  mask;
+    logic         error;
+  } request_t;
+
+  request_t     requests[$];
+  request_t     outstanding [256];
+  logic [511:0] expected [256];
+  logic         busy [256];
+  logic         tag_lost [256];
+  int           issued = 0;
+  int           pushed = 0;
+  int           answered = 0;
+  logic [7:0]   next_tag = 8'd0;
+  logic         second_beat = 1'b0;
+  logic [7:0]   current_tag;
+  int           host_ready_percent = 100;
+  int           first_beat_cycle [256];
+  logic         latency_probe = 1'b0;
+  int           probe_accept = -1;
+  int           rate_start = 0;
+  int           rate_first = -1;
+  int           rate_last = -1;
+
+  always @(posedge clk) begin
+    if (!mc_rst_n) begin
+      host_req_valid <= 1'b0;
+      second_beat = 1'b0;
+    end else begin
+      logic accepted;
+      accepted = host_req_valid && host_req_ready;
+      if (accepted && !second_beat) begin
+        request_t request;
+        request = requests.pop_front();
+        outstanding[current_tag] = request;
+        busy[current_tag] = 1'b1;
+        if (rate_first < 0)
+          rate_first = cycle;
+        rate_last = cycle;
+        if (latency_probe)
+          probe_accept = cycle;
+        if (trace)
+          $display("%0d host req tag=%h w=%b addr=%h", cycle, current_tag, request.write, request.addr);
+        first_beat_cycle[current_tag] = cycle;
+        issued++;
+        if (!request.error)
+          touched_groups[request.addr[27:0]] = 1'b1;
+        if (!request.error || !request.write) begin
+          if (request.write) begin
+            logic [511:0] line;
+            line = host_read(request.addr[29:0]);
+            for (int b = 0; b < 64; b++)
+              if (request.mask[b])
+                line[8*b +: 8] = request.data[8*b +: 8];
+            host_memory[request.addr[29:0]] = line;
+          end else begin
+            expected[current_tag] = host_read(request.addr[29:0]);
+          end
+        end
+        if (request.write) begin
+          second_beat = 1'b1;
+          host_req_data <= request.data[511:256];
+          host_req_mask <= request.mask[63:32];
+          host_req_last <= 1'b1;
+        end else begin
+          host_req_valid <= 1'b0;
+        end
+      end else if (accepted && second_beat) begin
+        second_beat = 1'b0;
+        host_req_valid <= 1'b0;
+      end
+      if (!second_beat && (!host_req_valid || accepted) && requests.size() > 0 && !busy[next_tag]) begin
+        current_tag = next_tag;
+        next_tag = next_tag + 8'd1;
+        host_req_valid <= 1'b1;
+        host_req_write <= requests[0].write;
+        host_req_addr <= requests[0].addr;
+        host_req_tag <= current_tag;
+        host_req_data <= requests[0].data[255:0];
+        host_req_mask <= requests[0].mask[31:0];
+        host_req_last <= !requests[0].write;
+      end
+    end
+  end
+
+  // host responses
+  logic [255:0] first_data [256];
+  logic         first_error [256];
+  logic         in_response = 1'b0;
+  logic [7:0]   response_tag;
+
+  always @(posedge clk) begin
+    if (!mc_rst_n) begin
+      host_rsp_ready <= 1'b0;
+    end else begin
+      if (host_rsp_valid && host_rsp_ready) begin
+        logic [7:0] tag;
+        logic       complete;
+        tag = host_rsp_tag;
+        complete = 1'b0;
+        if (trace)
+          $display("%0d host rsp tag=%h last=%b err=%b", cycle, tag, host_rsp_last, host_rsp_error);
+        if (!busy[tag]) begin
+          $error("response for idle tag %h", tag);
+          errors++;
+        end else if (in_response) begin
+          if (tag != response_tag || !host_rsp_last) begin
+            $error("response beats of tags %h and %h interleaved or too long", response_tag, tag);
+            errors++;
+          end
+          in_response = 1'b0;
+          complete = 1'b1;
+        end else if (outstanding[tag].write) begin
+          if (!host_rsp_last) begin
+            $error("tag %h: write response without last", tag);
+            errors++;
+          end
+          first_data[tag] = '0;
+          first_error[tag] = host_rsp_error;
+          complete = 1'b1;
+        end else begin
+          if (host_rsp_last) begin
+            $error("tag %h: read response of one beat", tag);
+            errors++;
+          end
+          in_response = 1'b1;
+          response_tag = tag;
+          first_data[tag] = host_rsp_data;
+          first_error[tag] = host_rsp_error;
+        end
+        if (complete && busy[tag]) begin
+          logic [511:0] line;
+          line = {host_rsp_data, first_data[tag]};
+          if (first_error[tag] != host_rsp_error) begin
+            $error("tag %h: error differs between beats", tag);
+            errors++;
+          end
+          if (host_rsp_error != outstanding[tag].error) begin
+            $error("tag %h addr %h: error %b, expected %b", tag, outstanding[tag].addr, host_rsp_error, outstanding[tag].error);
+            errors++;
+          end else if (!outstanding[tag].write && !host_rsp_error && line != expected[tag]) begin
+            $error("tag %h addr %h: read data %h, expected %h", tag, outstanding[tag].addr, line, expected[tag]);
+            errors++;
+          end else if ((outstanding[tag].write || host_rsp_error) && line != '0) begin
+            $error("tag %h: data not zero", tag);
+            errors++;
+          end
+          busy[tag] = 1'b0;
+          answered++;
+        end
+      end
+      host_rsp_ready <= $urandom_range(1, 100) <= host_ready_percent;
+    end
+  end
+
+  // AHB-Lite master
+  task automatic ahb_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata, output logic [31:0] rdata, output logic resp);
+    @(posedge fab_clk);
+    #0.1;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = addr;
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
+    do @(posedge fab_clk); while (!ahb_hreadyout);
+    #0.1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = wdata;
+    do @(posedge fab_clk); while (!ahb_hreadyout && !ahb_hresp);
+    resp = ahb_hresp;
+    if (trace)
+      $display("%t ahb %b %h wdata %h -> rdata %h resp %b", $realtime, write, addr, wdata, ahb_hrdata, ahb_hresp);
+    if (resp)
+      @(posedge fab_clk);
+    rdata = ahb_hrdata;
+  endtask
+
+  task automatic register_write(input logic [11:0] addr, input logic [31:0] value);
+    logic [31:0] rdata;
+    logic resp;
+    ahb_access(1'b1, addr, value, rdata, resp);
+    if (resp) begin
+      $error("register write %h ended with ERROR", addr);
+      errors++;
+    end
+  endtask
+
+  task automatic register_read(input logic [11:0] addr, output logic [31:0] value);
+    logic resp;
+    ahb_access(1'b0, addr, 32'd0, value, resp);
+    if (resp) begin
+      $error("register read %h ended with ERROR", addr);
+      errors++;
+    end
+  endtask
+
+  // request builders
+  function automatic logic [39:0] line_address(input int member, input int group);
+    return {10'd0, 2'(member), 28'(group)};
+  endfunction
+
+  task automatic read(input logic [39:0] addr, input logic error = 1'b0);
+    request_t request;
+    request.write = 1'b0;
+    request.addr = addr;
+    request.data = '0;
+    request.mask = '0;
+    request.error = error;
+    requests.push_back(request);
+    pushed++;
+  endtask
+
+  task automatic write(input logic [39:0] addr, input logic [63:0] mask, input logic error = 1'b0);
+    request_t request;
+    request.write = 1'b1;
+    request.addr = addr;
+    for (int k = 0; k < 16; k++)
+      request.data[32*k +: 32] = $urandom();
+    request.mask = mask;
+    request.error = error;
+    requests.push_back(request);
+    pushed++;
+  endtask
+
+  task automatic arm(input int port, input logic [39:0] addr, input logic on_write);
+    error_addr[port] = addr;
+    error_on_write[port] = on_write;
+    error_armed[port] = 1'b1;
+  endtask
+
+  // a write that the tier fails, answered with an error and never applied
+  task automatic write_lost(input logic [39:0] addr, input logic [63:0] mask);
+    request_t request;
+    request.write = 1'b1;
+    request.addr = addr;
+    for (int k = 0; k < 16; k++)
+      request.data[32*k +: 32] = $urandom();
+    request.mask = mask;
+    request.error = 1'b1;
+    requests.push_back(request);
+    pushed++;
+  endtask
+
+  task automatic dump_state();
+    $display("tier rsp valid %b ready %b pending %0d %0d sending %0d %0d cmd valid %b ready %b cycle %0d", rsp_valid, rsp_ready,
+      pending[0].size(), pending[1].size(), sending[0], sending[1], cmd_valid, cmd_ready, cycle);
+    for (int p = 0; p < 2; p++)
+      for (int i = 0; i < pending[p].size(); i++)
+        $display("pending %0d tag %h due %0d", p, pending[p][i].tag, pending[p][i].due);
+    $display("remap fill %0d engine %0d hold %b; swap active %b; resp owner %0d answer %0d buffers %b; s2 %b s3 %b",
+      dut.u_remap.fill_state, dut.u_remap.engine_state, dut.u_remap.hold_valid, dut.u_swap.active,
+      dut.u_resp.owner, dut.u_resp.answer_state, dut.u_resp.buffer_valid, dut.u_tracker.s2_valid, dut.u_tracker.s3_valid);
+    $display("resp head %h valid %b grant %b merge %b lookup_now %b lookup_valid %b allowed %b engine_set %h way %b",
+      dut.u_resp.head_tag[0], dut.u_resp.head_valid, dut.fast_data_grant, dut.merge_valid, dut.u_remap.lookup_now,
+      dut.lookup_valid, dut.lookup_allowed, dut.u_remap.engine_set, dut.u_remap.engine_way);
+    for (int i = 0; i < 32; i++)
+      if (dut.u_tracker.entry_state[i] != 0)
+        $display("entry %0d state %0d defer %b ready %b retrying %b group %h member %0d", i, dut.u_tracker.entry_state[i], dut.u_tracker.entry_defer[i],
+          dut.u_tracker.entry_retry_ready[i], dut.u_tracker.entry_retrying[i], dut.u_tracker.entry_group[i], dut.u_tracker.entry_member[i]);
+    for (int s = 0; s < 16; s++)
+      if (dut.u_swap.active[s])
+        $display("slot %0d state %0d group %h a %0d b %0d out %b pushed %b b0 %b b1 %b waits %b%b%b ref %b", s, dut.u_swap.state[s], dut.u_swap.group[s],
+          dut.u_swap.a_member[s], dut.u_swap.b_member[s], dut.u_swap.written_out[s], dut.u_swap.read_pushed[s], dut.u_swap.beat0_seen[s], dut.u_swap.beat1_seen[s],
+          dut.u_swap.fast_write_wait[s], dut.u_swap.slow_write_wait[s], dut.u_swap.tag_write_wait[s], dut.u_swap.slot_referenced[s]);
+  endtask
+
+  // fails when no response arrives for the given number of cycles
+  task automatic drain(input int limit = 20000);
+    int last_progress;
+    int last_answered;
+    last_progress = cycle;
+    last_answered = answered;
+    while ((requests.size() > 0 || answered != issued) && cycle - last_progress < limit) begin
+      @(posedge clk);
+      if (answered != last_answered) begin
+        last_answered = answered;
+        last_progress = cycle;
+      end
+    end
+    if (answered != issued || requests.size() > 0) begin
+      $error("%0d of %0d requests unanswered, %0d not issued", issued - answered, issued, requests.size());
+      errors++;
+      dump_state();
+      for (int t = 0; t < 256; t++)
+        if (busy[t])
+          $display("waiting tag %h w %b addr %h", t, outstanding[t].write, outstanding[t].addr);
+    end
+    repeat (40) @(posedge clk);
+  endtask
+
+  // directed cases and a random mix
+  int random_count = RANDOM_COUNT;
+  int random_words = 4;
+  int random_latency = 60;
+  int random_host_ready = 80;
+  int seed_value = 1;
+  logic [31:0] value;
+
+  initial begin
+    if ($value$plusargs("count=%d", random_count))
+      ;
+    if ($value$plusargs("words=%d", random_words))
+      ;
+    if ($value$plusargs("latency=%d", random_latency))
+      ;
+    if ($value$plusargs("host_ready=%d", random_host_ready))
+      ;
+    if ($test$plusargs("trace"))
+      trace = 1'b1;
+    for (int i = 0; i < 256; i++)
+      busy[i] = 1'b0;
+    tier_ready_percent[0] = 100;
+    tier_ready_percent[1] = 100;
+    tier_latency_max[0] = 4;
+    tier_latency_max[1] = 8;
+    error_armed[0] = 1'b0;
+    error_armed[1] = 1'b0;
+    host_req_valid = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = '0;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = '0;
+    #20;
+    $display("reset released at %t", $realtime);
+    mc_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+
+    // wait for the sets to be cleared, then configure
+    value = 0;
+    while (!value[0])
+      register_read(12'h014, value);
+    register_write(12'h008, {4'd0, META_BASE, 20'd0});
+    register_write(12'h004, 32'd1);
+    $display("enabled at %t, cycle %0d", $realtime, cycle);
+    repeat (20) @(posedge clk);
+    if (trace)
+      $display("valid %b ready %b enable %b ready %b hold %b queue %0d", host_req_valid, host_req_ready, dut.cfg_enable, dut.engine_ready, dut.hold_requests, requests.size());
+    repeat (10) @(posedge clk);
+
+    // miss, fill, then a hit
+    read(line_address(0, 5));
+    drain();
+    read(line_address(0, 5));
+    drain();
+    write(line_address(0, 5), 64'hffff_0000_ffff_00ff);
+    read(line_address(0, 5));
+    drain();
+
+    // hit latency and line rate on lines that stay in the fast slot
+    for (int g = 0; g < 32; g++)
+      read(line_address(0, 1024 + g));
+    drain();
+    latency_probe = 1'b1;
+    read(line_address(0, 1024));
+    drain();
+    latency_probe = 1'b0;
+    rate_start = cycle;
+    rate_first = -1;
+    for (int n = 0; n < 200; n++)
+      write(line_address(0, 1024 + n % 32), '1);
+    drain();
+    $display("FIGURE core_write_cycles_per_line %0.2f", real'(rate_last - rate_first) / 199.0);
+    rate_first = -1;
+    for (int n = 0; n < 200; n++)
+      read(line_address(0, 1024 + n % 32));
+    drain();
+    $display("FIGURE core_read_cycles_per_line %0.2f", real'(rate_last - rate_first) / 199.0);
+
+    // back-to-back write and read of one line, on both tiers
+    write(line_address(2, 37), '1);
+    read(line_address(2, 37));
+    write(line_address(2, 37), 64'h0f0f);
+    read(line_address(2, 37));
+    drain();
+
+    // a read that starts a swap, then reads and writes of the swapping line
+    read(line_address(1, 6));
+    read(line_address(1, 6));
+    write(line_address(1, 6), 64'h00ff_00ff_00ff_00ff);
+    read(line_address(1, 6));
+    write(line_address(0, 6), 64'hffff_ffff_0000_0000);
+    read(line_address(0, 6));
+    drain();
+    read(line_address(1, 6));
+    read(line_address(0, 6));
+    drain();
+
+    // restore and promote
+    read(line_address(3, 8));
+    drain();
+    read(line_address(2, 8));
+    write(line_address(3, 8), 64'h1);
+    write(line_address(0, 8), 64'h3);
+    read(line_address(0, 8));
+    read(line_address(3, 8));
+    drain();
+    read(line_address(2, 8));
+    read(line_address(3, 8));
+    read(line_address(0, 8));
+    read(line_address(1, 8));
+    drain();
+
+    // out of range and reserved
+    read({1'b1, 39'd7}, 1'b1);
+    write({1'b1, 39'd7}, '1, 1'b1);
+    read(line_address(1, {META_BASE, 20'd3}), 1'b1);
+    write(line_address(0, {META_BASE, 20'd99}), '1, 1'b1);
+    drain();
+
+    // swaps in adjacent groups of one tag word
+    for (int g = 64; g < 72; g++)
+      read(line_address(1 + g % 3, g));
+    drain();
+    for (int g = 64; g < 72; g++)
+      read(line_address(0, g));
+    drain();
+
+    // tier errors: fill, host read, both reads of a swap, host write
+    arm(0, {12'd0, META_BASE, 20'd1}, 1'b0);
+    read(line_address(0, 300), 1'b1);
+    drain();
+    read(line_address(0, 300));
+    drain();
+    arm(0, 40'd300, 1'b0);
+    read(line_address(0, 300), 1'b1);
+    drain();
+    arm(1, {10'd0, 2'd0, 28'd301}, 1'b0);
+    read(line_address(1, 301), 1'b1);
+    write(line_address(1, 301), 64'h00ff_0000_0000_ff00);
+    write(line_address(0, 301), 64'hf0);
+    read(line_address(0, 301));
+    drain();
+    read(line_address(1, 301));
+    read(line_address(0, 301));
+    drain();
+    arm(0, 40'd302, 1'b0);
+    read(line_address(2, 302));
+    write(line_address(0, 302), 64'h0f00_0000_0000_0000);
+    read(line_address(0, 302), 1'b1);
+    drain();
+    read(line_address(2, 302));
+    read(line_address(0, 302));
+    drain();
+    arm(0, 40'd303, 1'b1);
+    write_lost(line_address(0, 303), 64'hffff);
+    drain();
+    read(line_address(0, 303));
+    drain();
+
+    // random mix over a few words with back-pressure
+    tier_ready_percent[0] = 70;
+    tier_ready_percent[1] = 60;
+    tier_latency_max[0] = random_latency / 2;
+    tier_latency_max[1] = random_latency;
+    host_ready_percent = random_host_ready;
+    for (int n = 0; n < random_count; n++) begin
+      int group;
+      int member;
+      group = $urandom_range(0, 2) * 32 + $urandom_range(0, 5) + ($urandom_range(0, random_words - 1) << 13);
+      member = $urandom_range(0, 3);
+      if ($urandom_range(0, 1))
+        read(line_address(member, group));
+      else
+        write(line_address(member, group), {$urandom(), $urandom()});
+    end
+    drain();
+
+    // every line touched reads back as the model holds it
+    tier_ready_percent[0] = 100;
+    tier_ready_percent[1] = 100;
+    host_ready_percent = 100;
+    foreach (host_memory[line])
+      read({10'd0, line});
+    drain();
+
+    for (int poll = 0; poll < 2000; poll++) begin
+      register_read(12'h014, value);
+      if (value[5])
+        break;
+    end
+    if (!value[5]) begin
+      $error("STATUS.IDLE low after the traffic: %h (host %b tracker %b remap %b swap %b fast %b slow %b resp %b)", value,
+        dut.host_idle, dut.tracker_idle, dut.remap_idle, dut.swap_idle, dut.fast_idle, dut.slow_idle, dut.resp_idle);
+      dump_state();
+      errors++;
+    end
+
+    // memory as the tags in the metadata region place it
+    if (BREAK_METADATA || $test$plusargs("break_metadata")) begin
+      logic [39:0] meta_addr;
+      meta_addr = {12'd0, META_BASE, 20'd0};
+      tier_memory[0][meta_addr] = tier_read(0, meta_addr) ^ 512'h1000;
+    end
+    foreach (touched_groups[touched])
+      for (int m = 0; m < 4; m++) begin
+      logic [29:0]  line;
+      logic [27:0]  group;
+      logic [1:0]   member;
+      logic [1:0]   tag;
+      logic [511:0] meta_line;
+      logic [39:0]  meta_addr;
+      logic [511:0] stored;
+      line = {2'(m), touched};
+      group = line[27:0];
+      member = line[29:28];
+      meta_addr = {12'd0, META_BASE, group[27:8]};
+      meta_line = tier_read(0, meta_addr);
+      tag = meta_line[64*group[7:5] + 2*group[4:0] +: 2];
+      if (member == tag)
+        stored = tier_read(0, {12'd0, group});
+      else
+        stored = tier_read(1, {10'd0, (member == 2'd0 ? tag : member) - 2'd1, group});
+      if (stored != host_read(line)) begin
+        $error("line %h is not where its tag %0d places it", line, tag);
+        errors++;
+      end
+      end
+
+    if (issued != pushed || issued == 0) begin
+      $error("%0d requests issued of %0d", issued, pushed);
+      errors++;
+    end
+
+    register_read(12'h030, value);
+    $display("swaps %0d, fast commands %0d, slow commands %0d, requests %0d", value, commands[0], commands[1], issued);
+    if (errors == 0)
+      $display("PASS core smoke");
+    else
+      $display("FAIL core smoke, %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $error("time-out");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# the simulator is reached through a hook, called as HOOK FILE_LIST TOP SEED
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${1:-$root/build/core_smoke}
+simulate=${SIMULATE:-$root/tools/simulate.sh}
+seeds=${CORE_SEEDS:-"1 2 3"}
+
+fail() {
+  echo "TEST FAIL: $*"
+  exit 1
+}
+
+[ -x "$simulate" ] || fail "simulator hook $simulate not found"
+cells=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
+for model in asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v; do
+  [ -f "$cells/$model" ] || fail "kit cell model $cells/$model not found"
+done
+mkdir -p "$out" || fail "cannot make $out"
+
+list=$out/core_smoke.f
+{
+  echo "$root/tests/cells/asap7_slvt_shim.v"
+  echo "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+  echo "$cells/asap7sc7p5t_AO_RVT_TT_201020.v"
+  echo "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+  echo "$root/tb/macros/fakeram_256x128.sv"
+  echo "$root/tb/macros/fakeregfile_64x64.sv"
+  for unit in rse_pkg rse_sync rse_rst_sync rse_icg rse_clk_mux rse_clk_tmux rse_sram_256x128 rse_rf_64x64 \
+              rse_linebuf rse_regs rse_rate rse_host_if rse_remap rse_tracker rse_swap rse_issue rse_resp offing_rse; do
+    echo "$root/rtl/$unit.sv"
+  done
+  echo "$root/tests/core/core_smoke_tb.sv"
+  echo "$root/tests/cases/core_smoke_broken_tag.sv"
+} > "$list"
+
+# the bad input first: a flipped tag in the metadata region must be caught
+log=$out/broken_tag.log
+"$simulate" "$list" core_smoke_broken_tag 1 > "$log" 2>&1
+if grep -q '^PASS core smoke' "$log"; then
+  fail "the test passed a metadata region with a flipped tag ($log)"
+fi
+grep -q 'is not where its tag' "$log" || fail "the broken tag was not reported ($log)"
+echo "bad input failed, as it must"
+
+misses=0
+for seed in $seeds; do
+  log=$out/seed$seed.log
+  "$simulate" "$list" core_smoke_tb "$seed" > "$log" 2>&1
+  status=$?
+  if [ $status -eq 0 ] && grep -q '^PASS core smoke' "$log"; then
+    echo "  seed $seed: pass"
+    grep '^FIGURE' "$log" | sed 's/^/    /'
+  else
+    echo "  seed $seed: fail, exit $status ($log)"
+    grep -m 3 -E 'ERROR|FAIL' "$log" | sed 's/^/    /'
+    misses=$((misses + 1))
+  fi
+done
+[ $misses -eq 0 ] || fail "$misses seeds failed"
+echo "TEST PASS: core smoke"
