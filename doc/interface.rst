@@ -185,7 +185,7 @@ The fast tier port (``fast_cmd_*``, ``fast_rsp_*``, south west) and the slow tie
      - 1
      - the command failed
 
-Commands follow the beat rules of the host request: a write is two beats with a byte mask on each, a read is one beat. The tier must carry out commands to one address in the order in which it accepted them, and it may answer commands in any order. A read is answered by two beats of data with ``last`` on the second, a write by one beat with ``last``. ``error`` on a read response means that the data is not valid. On a write response it means that the write was not done. The block never has two commands outstanding with one tag on one port. Tags below ``0x80`` name host requests, and tags with bit 7 set name the block's own operations (swap reads and writes, fills, tag write-through).
+Commands follow the beat rules of the host request: a write is two beats with a byte mask on each, a read is one beat. The tier must carry out commands to one address in the order in which it accepted them, and it may answer commands in any order. A read is answered by two consecutive beats of data with ``last`` on the second (no other response between them), a write by one beat with ``last``. ``error`` on a read response means that the data is not valid. On a write response it means that the write was not done. The block never has two commands outstanding with one tag on one port. Tags below ``0x80`` name host requests, and tags with bit 7 set name the block's own operations (swap reads and writes, fills, tag write-through).
 
 AHB-Lite (north, west end)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,7 +293,7 @@ A read of a member that sits in slow memory starts a swap that brings that membe
 
 An exchange reads both lines into a line buffer (16 swap slots, two lines each), then writes the slow line to the fast slot and the fast line to the slow slot. The tag changes, and is written through, only after both reads of the exchange have returned without error. The triggering read is answered from its line as it arrives. In a restore and promote, the triggering read is answered from slow slot ``m`` at once.
 
-A group has at most one swap in flight. A read of a slow member whose group is already swapping, or that finds no free swap slot, is answered from the member's current location. Its swap waits and is decided again from the tag as it then stands, once the group's swap completes or a slot frees.
+A group has at most one swap in flight. A read of a slow member whose group is already swapping, or that finds no free swap slot, is answered from the member's current location. Its swap waits and is decided again from the tag as it then stands, once the group's swap completes or a slot frees. A waiting swap whose tag word has meanwhile left the remap cache is dropped, since its read has been answered already.
 
 If either read of an exchange returns an error, the exchange writes each line's bytes merged from host writes, masked, back to that line's old slot, leaves the tag unchanged and ends. Each read waiting on a line is answered once, with that line's data, or with an error if that line's read failed. The triggering read gets an error only if its own line's read failed.
 
