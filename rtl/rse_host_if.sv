@@ -212,11 +212,19 @@ module rse_host_if #(
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_rsp_last <= 1'b0;
+      host_rsp_error <= 1'b0;
+    end else if (output_load) begin
+      host_rsp_last <= next_last;
+      host_rsp_error <= next_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (output_load) begin
       host_rsp_tag <= next_tag;
       host_rsp_data <= next_data;
-      host_rsp_last <= next_last;
-      host_rsp_error <= next_error;
     end
     if (queue_push) begin
       queue_tag[queue_write] <= response_tag;

@@ -313,13 +313,21 @@ module rse_issue
   end
 
   always_ff @(posedge clk) begin
-    if (port_free && next_valid) begin
+    if (!rst_n) begin
+      cmd_write <= 1'b0;
+      cmd_last <= 1'b0;
+    end else if (port_free && next_valid) begin
       cmd_write <= next_write;
+      cmd_last <= next_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_free && next_valid) begin
       cmd_addr <= next_addr;
       cmd_tag <= next_tag;
       cmd_data <= next_data;
       cmd_mask <= next_mask;
-      cmd_last <= next_last;
     end
   end
 

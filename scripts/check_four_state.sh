@@ -8,7 +8,7 @@ out=$build/four_state
 simulate=$root/tools/simulate.sh
 seeds=${FOUR_STATE_SEEDS:-"1 2 3 4"}
 wall_limit_s=${FOUR_STATE_WALL_LIMIT_S:-600}
-bad_case=$root/tests/cases/four_state_rsp_valid_no_reset.patch
+bad_case=$root/tests/cases/four_state_rsp_last_no_reset.patch
 bench=$root/tests/four_state/four_state_tb.sv
 
 fail() {
@@ -131,15 +131,15 @@ if grep -qx 127 "$out"/*.status; then
   fail "the hook found no simulator to run (exit 127, see $out/*.log)"
 fi
 
-echo "bad input: $target without the reset of host_rsp_valid (tests/cases/$(basename "$bad_case"))"
+echo "bad input: $target without the reset of host_rsp_last (tests/cases/$(basename "$bad_case"))"
 unknown_total=0
 if judge bad_input; then
-  fail "the check passed a design whose host_rsp_valid has no reset"
+  fail "the check passed a design whose host_rsp_last has no reset"
 fi
 # the design may have unknowns of its own, so the one that the patch makes must be among them
 for seed in $seeds; do
-  grep -q '^FOUR_STATE UNKNOWN host_rsp_valid:' "$out/bad_input.seed$seed.log" ||
-    fail "seed $seed of the bad input did not show host_rsp_valid unknown"
+  grep -q '^FOUR_STATE UNKNOWN host_rsp_last:' "$out/bad_input.seed$seed.log" ||
+    fail "seed $seed of the bad input did not show host_rsp_last unknown"
 done
 echo "bad input failed with $unknown_total unknown samples, as it must"
 

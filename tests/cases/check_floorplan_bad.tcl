@@ -1,0 +1,37 @@
+# a placed layout with four faults that the floorplan check must report
+
+# a remap SRAM stands upright
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *u_remap_tag* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+  }
+}
+
+# a host pin moves to the south edge
+set pin [lindex [[[ord::get_db_block] findBTerm host_req_valid] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer [ord::microns_to_dbu 200.012] 0 [ord::microns_to_dbu 200.036] [ord::microns_to_dbu 0.192]
+
+# a cell sits in the keep-out beside a line buffer
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *u_linebuf0/u_macro [string map {\\ ""} [$inst getName]]]} {
+    set macro_box [$inst getBBox]
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match INVx1* [[$inst getMaster] getName]]} {
+    $inst setLocation [expr {[$macro_box xMin] - [ord::microns_to_dbu 1.0]}] [$macro_box yMin]
+    break
+  }
+}
+
+# a scan chain is cut
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    [$inst findITerm SI] disconnect
+    break
+  }
+}
