@@ -22,26 +22,83 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_mc_hi", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "clk_mc_lo", "period_ns": 1.666, "target_ns": 1.666},
-    {"port": "clk_fab", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_mc_hi",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "clk_mc_lo",
+      "period_ns": 1.666,
+      "target_ns": 1.666
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "mc_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "mc_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "offing_rse_tb",
-    "files": ["tb/rse_ref_pkg.sv", "tb/rse_tier_model.sv", "tb/rse_ahb_master.sv", "tb/rse_host_agent.sv", "tb/offing_rse_tb.sv"],
+    "files": [
+      "tb/rse_ref_pkg.sv",
+      "tb/rse_tier_model.sv",
+      "tb/rse_host_agent.sv",
+      "tb/rse_ahb_master.sv",
+      "tb/offing_rse_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=ordering",
+      "+test=misses",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=rate",
+      "+test=resets",
+      "+test=regs",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/rse_ref_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func_hi.sdc"]},
-  "goal": {"figure": "bench_hit_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func_hi.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hit_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

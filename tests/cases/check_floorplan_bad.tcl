@@ -1,10 +1,10 @@
 # a placed layout with four faults that the floorplan check must report
 
-# a remap SRAM stands upright
+# a remap SRAM lies quarter-turned
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match *u_remap_tag* [$inst getName]] && [[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
-    $inst setOrient R0
+    $inst setOrient R90
   }
 }
 
