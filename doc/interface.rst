@@ -291,7 +291,7 @@ A read of a member that sits in slow memory starts a swap that brings that membe
      - restore (exchange ``t`` and 0, tag 0), then promote (exchange 0 and ``m``)
      - ``m``
 
-An exchange reads both lines into a line buffer (16 swap slots, two lines each), then writes the slow line to the fast slot and the fast line to the slow slot. The tag changes, and is written through, only after both reads of the exchange have returned without error. The triggering read is answered from its line as it arrives. In a restore and promote, the triggering read is answered from slow slot ``m`` at once.
+An exchange reads both lines into a line buffer (16 swap slots, two lines each), then writes the slow line to the fast slot and the fast line to the slow slot. The tag changes, and is written through, only after both reads of the exchange have returned without error. The triggering read is answered from its line as it arrives. In a restore and promote, the triggering read is answered from slow slot ``m`` at once. The promote starts only after the restore's writes and its tag write-through have completed, and it is dropped if the restore failed.
 
 A group has at most one swap in flight. A read of a slow member whose group is already swapping, or that finds no free swap slot, is answered from the member's current location. Its swap waits and is decided again from the tag as it then stands, once the group's swap completes or a slot frees. A waiting swap whose tag word has meanwhile left the remap cache is dropped, since its read has been answered already.
 
@@ -309,6 +309,8 @@ Where requests meet
      - carried out in acceptance order, so a read sees every older write and no younger one; back-to-back requests at the minimum spacing are included
    * - one line that is swapping
      - the same outcome: a read is answered from the line buffer once its line is complete there and every older write to that line has merged; a write merges into the buffer with its byte mask, after every older read of that line has its data; once the write-out has started, requests go to the line's new location behind the swap's write
+   * - two writes waiting on one buffer line
+     - they merge in age order, so a later read returns the younger write's bytes
    * - a line and a swap that starts in the same cycle
      - the request is ordered after the swap and follows the swapping-line rules
    * - different members of one group
