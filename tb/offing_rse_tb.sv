@@ -1,0 +1,1691 @@
+`timescale 1ns/1ps
+
+module offing_rse_tb;
+  import rse_ref_pkg::*;
+
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CTRL = 12'h004;
+  localparam bit [11:0] REG_META_BASE = 12'h008;
+  localparam bit [11:0] REG_RATE = 12'h00c;
+  localparam bit [11:0] REG_RESUME = 12'h010;
+  localparam bit [11:0] REG_STATUS = 12'h014;
+  localparam bit [11:0] REG_CNT_READ = 12'h020;
+  localparam bit [11:0] REG_CNT_WRITE = 12'h024;
+  localparam bit [11:0] REG_CNT_HIT = 12'h028;
+  localparam bit [11:0] REG_CNT_MISS = 12'h02c;
+  localparam bit [11:0] REG_CNT_SWAP = 12'h030;
+  localparam bit [11:0] REG_CNT_ERROR = 12'h034;
+
+  localparam bit [31:0] ID_VALUE = 32'h5253_4501;
+
+  localparam int ST_READY = 0;
+  localparam int ST_SOURCE_LO = 1;
+  localparam int ST_DRAINING = 2;
+  localparam int ST_SWITCHING = 3;
+  localparam int ST_PAUSED = 4;
+  localparam int ST_IDLE = 5;
+
+  localparam real PERIOD_LO = 1.666;
+  localparam real PERIOD_FAB = 2.5;
+  localparam real PERIOD_SCAN = 10.0;
+
+  string test_name = "workload";
+  int    seed = 1;
+
+  // clocks
+  real  period_hi = 1.176;
+  logic clk_mc_hi = 0;
+  logic clk_mc_lo = 0;
+  logic clk_fab = 0;
+  logic scan_clk = 0;
+  logic bench_lo = 0;
+  wire  bench_clk = bench_lo ? clk_mc_lo : clk_mc_hi;
+
+  initial begin
+    #0.31;
+    forever #(period_hi / 2.0) clk_mc_hi = ~clk_mc_hi;
+  end
+
+  initial begin
+    #0.47;
+    forever #(PERIOD_LO / 2.0) clk_mc_lo = ~clk_mc_lo;
+  end
+
+  initial begin
+    #0.93;
+    forever #(PERIOD_FAB / 2.0) clk_fab = ~clk_fab;
+  end
+
+  initial begin
+    #1.7;
+    forever #(PERIOD_SCAN / 2.0) scan_clk = ~scan_clk;
+  end
+
+  always @(posedge bench_clk)
+    cycle++;
+
+  // resets and test pins
+  logic        mc_rst_n = 1;
+  logic        fab_rst_n = 1;
+  logic        test_mode = 0;
+  logic        scan_en = 0;
+  logic [15:0] scan_in = 0;
+  wire  [15:0] scan_out;
+
+  // host port
+  wire         host_req_valid;
+  wire         host_req_ready;
+  wire         host_req_write;
+  wire [39:0]  host_req_addr;
+  wire [7:0]   host_req_tag;
+  wire [255:0] host_req_data;
+  wire [31:0]  host_req_mask;
+  wire         host_req_last;
+  wire         host_rsp_valid;
+  wire         host_rsp_ready;
+  wire [7:0]   host_rsp_tag;
+  wire [255:0] host_rsp_data;
+  wire         host_rsp_last;
+  wire         host_rsp_error;
+
+  // register port
+  wire         ahb_hsel;
+  wire [11:0]  ahb_haddr;
+  wire [1:0]   ahb_htrans;
+  wire         ahb_hwrite;
+  wire [2:0]   ahb_hsize;
+  wire [31:0]  ahb_hwdata;
+  wire         ahb_hready;
+  wire         ahb_hreadyout;
+  wire [31:0]  ahb_hrdata;
+  wire         ahb_hresp;
+
+  // tier ports
+  wire         fast_cmd_valid;
+  wire         fast_cmd_ready;
+  wire         fast_cmd_write;
+  wire [39:0]  fast_cmd_addr;
+  wire [7:0]   fast_cmd_tag;
+  wire [255:0] fast_cmd_data;
+  wire [31:0]  fast_cmd_mask;
+  wire         fast_cmd_last;
+  wire         fast_rsp_valid;
+  wire         fast_rsp_ready;
+  wire [7:0]   fast_rsp_tag;
+  wire [255:0] fast_rsp_data;
+  wire         fast_rsp_last;
+  wire         fast_rsp_error;
+  wire         slow_cmd_valid;
+  wire         slow_cmd_ready;
+  wire         slow_cmd_write;
+  wire [39:0]  slow_cmd_addr;
+  wire [7:0]   slow_cmd_tag;
+  wire [255:0] slow_cmd_data;
+  wire [31:0]  slow_cmd_mask;
+  wire         slow_cmd_last;
+  wire         slow_rsp_valid;
+  wire         slow_rsp_ready;
+  wire [7:0]   slow_rsp_tag;
+  wire [255:0] slow_rsp_data;
+  wire         slow_rsp_last;
+  wire         slow_rsp_error;
+
+  // random start: every input is driven from $urandom until the first reset
+  bit          random_inputs = 0;
+  logic        rnd_host_req_valid;
+  logic        rnd_host_req_write;
+  logic [39:0] rnd_host_req_addr;
+  logic        rnd_host_rsp_ready;
+  logic        rnd_ahb_hsel;
+  logic [1:0]  rnd_ahb_htrans;
+  logic        rnd_ahb_hwrite;
+  logic [11:0] rnd_ahb_haddr;
+  logic        rnd_fast_cmd_ready;
+  logic        rnd_fast_rsp_valid;
+  logic        rnd_slow_cmd_ready;
+  logic        rnd_slow_rsp_valid;
+  logic [7:0]  rnd_tag;
+  logic [255:0] rnd_data;
+
+  wire         agent_host_req_valid;
+  wire         agent_host_req_write;
+  wire [39:0]  agent_host_req_addr;
+  wire         agent_host_rsp_ready;
+  wire         agent_ahb_hsel;
+  wire [1:0]   agent_ahb_htrans;
+  wire         agent_ahb_hwrite;
+  wire [11:0]  agent_ahb_haddr;
+  wire         agent_fast_cmd_ready;
+  wire         agent_fast_rsp_valid;
+  wire         agent_slow_cmd_ready;
+  wire         agent_slow_rsp_valid;
+  wire [7:0]   agent_fast_rsp_tag;
+  wire [7:0]   agent_slow_rsp_tag;
+  wire [255:0] agent_fast_rsp_data;
+  wire [255:0] agent_slow_rsp_data;
+
+  assign host_req_valid = random_inputs ? rnd_host_req_valid : agent_host_req_valid;
+  assign host_req_write = random_inputs ? rnd_host_req_write : agent_host_req_write;
+  assign host_req_addr = random_inputs ? rnd_host_req_addr : agent_host_req_addr;
+  assign host_rsp_ready = random_inputs ? rnd_host_rsp_ready : agent_host_rsp_ready;
+  assign ahb_hsel = random_inputs ? rnd_ahb_hsel : agent_ahb_hsel;
+  assign ahb_htrans = random_inputs ? rnd_ahb_htrans : agent_ahb_htrans;
+  assign ahb_hwrite = random_inputs ? rnd_ahb_hwrite : agent_ahb_hwrite;
+  assign ahb_haddr = random_inputs ? rnd_ahb_haddr : agent_ahb_haddr;
+  assign fast_cmd_ready = random_inputs ? rnd_fast_cmd_ready : agent_fast_cmd_ready;
+  assign fast_rsp_valid = random_inputs ? rnd_fast_rsp_valid : agent_fast_rsp_valid;
+  assign slow_cmd_ready = random_inputs ? rnd_slow_cmd_ready : agent_slow_cmd_ready;
+  assign slow_rsp_valid = random_inputs ? rnd_slow_rsp_valid : agent_slow_rsp_valid;
+  assign fast_rsp_tag = random_inputs ? rnd_tag : agent_fast_rsp_tag;
+  assign slow_rsp_tag = random_inputs ? ~rnd_tag : agent_slow_rsp_tag;
+  assign fast_rsp_data = random_inputs ? rnd_data : agent_fast_rsp_data;
+  assign slow_rsp_data = random_inputs ? ~rnd_data : agent_slow_rsp_data;
+
+  always @(posedge clk_mc_hi) begin
+    #0.1;
+    if (random_inputs) begin
+      rnd_host_req_valid = $urandom();
+      rnd_host_req_write = $urandom();
+      rnd_host_req_addr = {$urandom(), $urandom()};
+      rnd_host_rsp_ready = $urandom();
+      rnd_fast_cmd_ready = $urandom();
+      rnd_fast_rsp_valid = $urandom();
+      rnd_slow_cmd_ready = $urandom();
+      rnd_slow_rsp_valid = $urandom();
+      rnd_tag = $urandom();
+      rnd_data = {8{$urandom()}};
+    end
+  end
+
+  always @(posedge clk_fab) begin
+    #0.2;
+    if (random_inputs) begin
+      rnd_ahb_hsel = $urandom();
+      rnd_ahb_htrans = $urandom();
+      rnd_ahb_hwrite = $urandom();
+      rnd_ahb_haddr = $urandom();
+    end
+  end
+
+  offing_rse dut (
+    .clk_mc_hi      (clk_mc_hi),
+    .clk_mc_lo      (clk_mc_lo),
+    .mc_rst_n       (mc_rst_n),
+    .clk_fab        (clk_fab),
+    .fab_rst_n      (fab_rst_n),
+    .scan_clk       (scan_clk),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .host_req_valid (host_req_valid),
+    .host_req_ready (host_req_ready),
+    .host_req_write (host_req_write),
+    .host_req_addr  (host_req_addr),
+    .host_req_tag   (host_req_tag),
+    .host_req_data  (host_req_data),
+    .host_req_mask  (host_req_mask),
+    .host_req_last  (host_req_last),
+    .host_rsp_valid (host_rsp_valid),
+    .host_rsp_ready (host_rsp_ready),
+    .host_rsp_tag   (host_rsp_tag),
+    .host_rsp_data  (host_rsp_data),
+    .host_rsp_last  (host_rsp_last),
+    .host_rsp_error (host_rsp_error),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hrdata     (ahb_hrdata),
+    .ahb_hresp      (ahb_hresp),
+    .fast_cmd_valid (fast_cmd_valid),
+    .fast_cmd_ready (fast_cmd_ready),
+    .fast_cmd_write (fast_cmd_write),
+    .fast_cmd_addr  (fast_cmd_addr),
+    .fast_cmd_tag   (fast_cmd_tag),
+    .fast_cmd_data  (fast_cmd_data),
+    .fast_cmd_mask  (fast_cmd_mask),
+    .fast_cmd_last  (fast_cmd_last),
+    .fast_rsp_valid (fast_rsp_valid),
+    .fast_rsp_ready (fast_rsp_ready),
+    .fast_rsp_tag   (fast_rsp_tag),
+    .fast_rsp_data  (fast_rsp_data),
+    .fast_rsp_last  (fast_rsp_last),
+    .fast_rsp_error (fast_rsp_error),
+    .slow_cmd_valid (slow_cmd_valid),
+    .slow_cmd_ready (slow_cmd_ready),
+    .slow_cmd_write (slow_cmd_write),
+    .slow_cmd_addr  (slow_cmd_addr),
+    .slow_cmd_tag   (slow_cmd_tag),
+    .slow_cmd_data  (slow_cmd_data),
+    .slow_cmd_mask  (slow_cmd_mask),
+    .slow_cmd_last  (slow_cmd_last),
+    .slow_rsp_valid (slow_rsp_valid),
+    .slow_rsp_ready (slow_rsp_ready),
+    .slow_rsp_tag   (slow_rsp_tag),
+    .slow_rsp_data  (slow_rsp_data),
+    .slow_rsp_last  (slow_rsp_last),
+    .slow_rsp_error (slow_rsp_error)
+  );
+
+  rse_host_agent u_host (
+    .clk       (bench_clk),
+    .rst_n     (mc_rst_n && !random_inputs),
+    .req_valid (agent_host_req_valid),
+    .req_ready (host_req_ready),
+    .req_write (agent_host_req_write),
+    .req_addr  (agent_host_req_addr),
+    .req_tag   (host_req_tag),
+    .req_data  (host_req_data),
+    .req_mask  (host_req_mask),
+    .req_last  (host_req_last),
+    .rsp_valid (host_rsp_valid),
+    .rsp_ready (agent_host_rsp_ready),
+    .rsp_tag   (host_rsp_tag),
+    .rsp_data  (host_rsp_data),
+    .rsp_last  (host_rsp_last),
+    .rsp_error (host_rsp_error)
+  );
+
+  rse_tier_model #(.TIER(FAST)) u_fast (
+    .clk       (bench_clk),
+    .rst_n     (mc_rst_n && !random_inputs),
+    .cmd_valid (fast_cmd_valid),
+    .cmd_ready (agent_fast_cmd_ready),
+    .cmd_write (fast_cmd_write),
+    .cmd_addr  (fast_cmd_addr),
+    .cmd_tag   (fast_cmd_tag),
+    .cmd_data  (fast_cmd_data),
+    .cmd_mask  (fast_cmd_mask),
+    .cmd_last  (fast_cmd_last),
+    .rsp_valid (agent_fast_rsp_valid),
+    .rsp_ready (fast_rsp_ready),
+    .rsp_tag   (agent_fast_rsp_tag),
+    .rsp_data  (agent_fast_rsp_data),
+    .rsp_last  (fast_rsp_last),
+    .rsp_error (fast_rsp_error)
+  );
+
+  rse_tier_model #(.TIER(SLOW)) u_slow (
+    .clk       (bench_clk),
+    .rst_n     (mc_rst_n && !random_inputs),
+    .cmd_valid (slow_cmd_valid),
+    .cmd_ready (agent_slow_cmd_ready),
+    .cmd_write (slow_cmd_write),
+    .cmd_addr  (slow_cmd_addr),
+    .cmd_tag   (slow_cmd_tag),
+    .cmd_data  (slow_cmd_data),
+    .cmd_mask  (slow_cmd_mask),
+    .cmd_last  (slow_cmd_last),
+    .rsp_valid (agent_slow_rsp_valid),
+    .rsp_ready (slow_rsp_ready),
+    .rsp_tag   (agent_slow_rsp_tag),
+    .rsp_data  (agent_slow_rsp_data),
+    .rsp_last  (slow_rsp_last),
+    .rsp_error (slow_rsp_error)
+  );
+
+  rse_ahb_master u_ahb (
+    .clk       (clk_fab),
+    .rst_n     (fab_rst_n && !random_inputs),
+    .hsel      (agent_ahb_hsel),
+    .haddr     (agent_ahb_haddr),
+    .htrans    (agent_ahb_htrans),
+    .hwrite    (agent_ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hready    (ahb_hready),
+    .hreadyout (ahb_hreadyout),
+    .hrdata    (ahb_hrdata),
+    .hresp     (ahb_hresp)
+  );
+
+  // checks on the clk_mc side
+  bit checks_on = 0;
+  bit paused_check = 0;
+
+  task automatic check_mc_quiet(string when);
+    if (host_req_ready !== 1'b0 || host_rsp_valid !== 1'b0 || fast_cmd_valid !== 1'b0 ||
+        slow_cmd_valid !== 1'b0 || fast_rsp_ready !== 1'b0 || slow_rsp_ready !== 1'b0)
+      fail($sformatf("%s: a valid or ready is high (host req_ready %b rsp_valid %b, fast cmd_valid %b rsp_ready %b, slow cmd_valid %b rsp_ready %b)",
+                     when, host_req_ready, host_rsp_valid, fast_cmd_valid, fast_rsp_ready, slow_cmd_valid, slow_rsp_ready));
+  endtask
+
+  always @(negedge mc_rst_n) begin
+    if (checks_on) begin
+      foreach (swap_seen[group])
+        if (swap_seen[group] + 1500 >= cycle)
+          rse_ref::ref_forget_group(group);
+      swap_seen.delete();
+      rse_ref::clear_counts();
+      host_ready_forbidden = 1;
+      bench_lo = 0;
+      #0.001;
+      check_mc_quiet("as mc_rst_n asserts");
+    end
+  end
+
+  always @(posedge bench_clk) begin
+    #0.1;
+    if (checks_on) begin
+      if (!mc_rst_n)
+        check_mc_quiet("during mc_rst_n");
+      else if (paused_check)
+        check_mc_quiet("while paused after a rate switch");
+      if (mc_rst_n && scan_out !== 16'h0000)
+        fail($sformatf("scan_out is 0x%04h in operation", scan_out));
+    end
+  end
+
+  // helpers
+  int     next_word = 'h2000;
+  longint watchdog_ns = 100000;
+
+  function automatic longint unsigned fresh_group();
+    longint unsigned group;
+    group = longint'(next_word) * 32;
+    next_word++;
+    return group;
+  endfunction
+
+  task automatic mc_cycles(int count);
+    repeat (count) @(posedge bench_clk);
+  endtask
+
+  task automatic reg_read(bit [11:0] addr, output bit [31:0] value);
+    u_ahb.read(addr, value);
+  endtask
+
+  task automatic reg_write(bit [11:0] addr, bit [31:0] value);
+    u_ahb.write(addr, value);
+  endtask
+
+  task automatic reg_expect(bit [11:0] addr, bit [31:0] expected, bit [31:0] care = '1);
+    bit [31:0] value;
+    u_ahb.read(addr, value);
+    if ((value & care) !== (expected & care))
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (bits 0x%08h)", addr, value, expected, care));
+  endtask
+
+  // a register access may end with ERROR for up to 13 ns after mc_rst_n is released
+  realtime mc_released_at = 0;
+
+  always @(posedge mc_rst_n)
+    mc_released_at = $realtime;
+
+  function automatic bit error_expected_now();
+    return !mc_rst_n || $realtime - 0.2 <= mc_released_at + 13.0;
+  endfunction
+
+  task automatic wait_status(int bit_index, bit level, int limit, string what);
+    bit [31:0] value;
+    int        resp;
+    for (int poll = 0; poll < limit; poll++) begin
+      u_ahb.transfer(0, REG_STATUS, 3'd2, 0, value, resp);
+      if (resp == 1 && !error_expected_now())
+        fail($sformatf("STATUS read ended with ERROR %0.1f ns after mc_rst_n was released", $realtime - mc_released_at));
+      if (resp == 0 && value[bit_index] == level)
+        return;
+    end
+    fail($sformatf("STATUS bit %0d never became %0d (%s), STATUS 0x%08h", bit_index, level, what, value));
+  endtask
+
+  task automatic setup();
+    wait_status(ST_READY, 1, 200, "READY after mc_rst_n");
+    reg_write(REG_META_BASE, 32'(meta_base));
+    reg_expect(REG_META_BASE, 32'(meta_base) & 32'h0ff0_0000);
+    host_ready_forbidden = 0;
+    reg_write(REG_CTRL, 32'h1);
+    reg_expect(REG_CTRL, 32'h1, 32'h1);
+  endtask
+
+  task automatic drain_host(int limit = 40000);
+    int waited;
+    waited = 0;
+    @(posedge bench_clk);
+    while ((host_queue.size() > 0 || host_active || rse_ref::inflight_count() > 0) && waited < limit) begin
+      @(posedge bench_clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%0d requests queued and %0d in flight after %0d cycles", host_queue.size(), rse_ref::inflight_count(), limit));
+      for (int tag = 0; tag < 256; tag++)
+        if (inflight_valid[tag])
+          $display("  in flight: %s 0x%0h tag 0x%02h accepted in cycle %0d",
+                   inflight[tag].write ? "write" : "read", inflight[tag].addr, tag, inflight[tag].accept_cycle);
+      host_queue.delete();
+    end
+  endtask
+
+  task automatic wait_quiet();
+    bit [31:0] value;
+    drain_host();
+    for (int poll = 0; poll < 300; poll++) begin
+      u_ahb.read(REG_STATUS, value);
+      if (value[ST_IDLE] && u_fast.idle() && u_slow.idle())
+        return;
+    end
+    fail($sformatf("block not idle after its requests ended: STATUS 0x%08h, fast tier idle %0d, slow tier idle %0d",
+                   value, u_fast.idle(), u_slow.idle()));
+  endtask
+
+  task automatic check_counters();
+    bit [31:0] reads;
+    bit [31:0] writes;
+    bit [31:0] hits;
+    bit [31:0] misses;
+    bit [31:0] swaps;
+    bit [31:0] errors;
+    reg_read(REG_CNT_READ, reads);
+    reg_read(REG_CNT_WRITE, writes);
+    reg_read(REG_CNT_HIT, hits);
+    reg_read(REG_CNT_MISS, misses);
+    reg_read(REG_CNT_SWAP, swaps);
+    reg_read(REG_CNT_ERROR, errors);
+    $display("counters: read %0d write %0d hit %0d miss %0d swap %0d error %0d", reads, writes, hits, misses, swaps, errors);
+    if (reads != 32'(count_read))
+      fail($sformatf("CNT_READ is %0d, %0d reads were accepted", reads, count_read));
+    if (writes != 32'(count_write))
+      fail($sformatf("CNT_WRITE is %0d, %0d writes were accepted", writes, count_write));
+    if (hits + misses != 32'(count_lookup))
+      fail($sformatf("CNT_HIT + CNT_MISS is %0d, %0d lookups were due", hits + misses, count_lookup));
+    if (misses != 32'(count_fill))
+      fail($sformatf("CNT_MISS is %0d, %0d fills were seen", misses, count_fill));
+    if (longint'(swaps) > count_own_slow_read || 2 * longint'(swaps) < count_own_slow_read)
+      fail($sformatf("CNT_SWAP is %0d, with %0d swap reads of slow lines", swaps, count_own_slow_read));
+    if (errors != 32'(count_error))
+      fail($sformatf("CNT_ERROR is %0d, %0d error responses were seen", errors, count_error));
+  endtask
+
+  task automatic final_checks();
+    wait_quiet();
+    rse_ref::check_location_map();
+    check_counters();
+  endtask
+
+  task automatic select_bin(bit lo);
+    forever begin
+      @(negedge clk_mc_hi);
+      if (!clk_mc_lo)
+        break;
+    end
+    bench_lo = lo;
+  endtask
+
+  // traffic
+  longint unsigned pool [$];
+  int              traffic_read_pct = 50;
+  int              traffic_bad_pct = 0;
+  bit              traffic_run = 0;
+  int              traffic_sent = 0;
+
+  task automatic send_random(longint unsigned group);
+    longint unsigned addr;
+    int              member;
+    member = $urandom_range(3);
+    addr = line_addr(member, group);
+    if (int'($urandom_range(99)) < traffic_bad_pct) begin
+      if ($urandom_range(1))
+        addr = addr | (longint'($urandom_range(1023, 1)) << 30);
+      else
+        addr = line_addr(member, (meta_base & ~(META_LINES - 1)) | longint'($urandom_range(1048575)));
+    end
+    if (int'($urandom_range(99)) < traffic_read_pct)
+      rse_ref::send_read(addr);
+    else
+      rse_ref::send_write(addr, rse_ref::random_line(), rse_ref::random_mask());
+    traffic_sent++;
+  endtask
+
+  task automatic random_traffic(int count, int depth = 6);
+    repeat (count) begin
+      while (host_queue.size() >= depth)
+        @(posedge bench_clk);
+      send_random(pool[$urandom_range(pool.size() - 1)]);
+    end
+  endtask
+
+  task automatic background_traffic();
+    while (traffic_run) begin
+      if (host_queue.size() < 4)
+        send_random(pool[$urandom_range(pool.size() - 1)]);
+      else
+        @(posedge bench_clk);
+    end
+  endtask
+
+  function automatic void add_word(int word, int count = 32);
+    for (int index = 0; index < count; index++)
+      pool.push_back(longint'(word) * 32 + longint'(index));
+  endfunction
+
+  function automatic void default_tiers();
+    rse_ref::set_tier(FAST, 12, 12, 100, 100);
+    rse_ref::set_tier(SLOW, 20, 20, 100, 100);
+    tier_cfg[FAST].stall_until = 0;
+    tier_cfg[SLOW].stall_until = 0;
+    host_gap_pct = 0;
+    host_beat_gap_pct = 0;
+    host_rsp_ready_pct = 100;
+  endfunction
+
+  function automatic longint find_command(int tier, bit write, longint unsigned addr, longint earliest);
+    foreach (cmd_log[index])
+      if (cmd_log[index].tier == tier && cmd_log[index].write == write &&
+          cmd_log[index].addr == addr && cmd_log[index].cycle >= earliest)
+        return cmd_log[index].cycle;
+    return -1;
+  endfunction
+
+  function automatic void note_spacing(string what, int expected);
+    if (accept_log.size() < 2)
+      return;
+    for (int index = 1; index < accept_log.size(); index++)
+      if (accept_log[index] - accept_log[index - 1] != expected) begin
+        $display("note: %s accepted %0d cycles apart, not %0d", what, accept_log[index] - accept_log[index - 1], expected);
+        return;
+      end
+  endfunction
+
+  function automatic longint unsigned slow_slot(int slot, longint unsigned group);
+    return (longint'(slot - 1) << 28) | group;
+  endfunction
+
+  task automatic warm(longint unsigned group);
+    rse_ref::send_read(line_addr(0, group ^ 1));
+    drain_host();
+  endtask
+
+  task automatic wait_tier_response(int tier, longint unsigned addr, int previous, int limit = 3000);
+    for (int waited = 0; waited < limit; waited++) begin
+      if (rsp_done.exists(tier_key(tier, addr)) && rsp_done[tier_key(tier, addr)] > previous)
+        return;
+      @(posedge bench_clk);
+    end
+    fail($sformatf("no %s tier response for address 0x%0h", tier == FAST ? "fast" : "slow", addr));
+  endtask
+
+  function automatic int responses_of(int tier, longint unsigned addr);
+    return rsp_done.exists(tier_key(tier, addr)) ? rsp_done[tier_key(tier, addr)] : 0;
+  endfunction
+
+  task automatic read_all_members(longint unsigned group);
+    for (int member = 0; member < 4; member++)
+      rse_ref::send_read(line_addr(member, group));
+  endtask
+
+  function automatic void check_injections_used();
+    foreach (injections[index])
+      if (injections[index].error)
+        fail($sformatf("the error injected on the next %s %s of 0x%0h never happened", injections[index].tier == FAST ? "fast" : "slow",
+                       injections[index].write ? "write" : "read", injections[index].addr));
+    injections.delete();
+  endfunction
+
+  // rate switch as the power manager runs it
+  task automatic start_switch(bit to_lo);
+    bit [31:0] value;
+    tier_cfg_t saved [2];
+
+    // slow tiers keep the drain going long enough for STATUS to show it
+    saved = tier_cfg;
+    rse_ref::set_tier(FAST, 150, 0, saved[FAST].cmd_ready_pct, saved[FAST].rsp_valid_pct);
+    rse_ref::set_tier(SLOW, 200, 0, saved[SLOW].cmd_ready_pct, saved[SLOW].rsp_valid_pct);
+    mc_cycles(40);
+    reg_write(REG_RATE, 32'(to_lo));
+    host_ready_forbidden = 1;
+    reg_read(REG_STATUS, value);
+    if (traffic_run && (!value[ST_DRAINING] || value[ST_IDLE] || value[ST_PAUSED]))
+      fail($sformatf("rate switch to %s: STATUS 0x%08h while requests drain", to_lo ? "lo" : "hi", value));
+    tier_cfg = saved;
+  endtask
+
+  task automatic wait_paused(bit to_lo, output real bound_lo_cycles);
+    bit [31:0] value;
+    realtime   started;
+    realtime   finished;
+    value = 0;
+    for (int poll = 0; poll < 400; poll++) begin
+      started = $realtime;
+      reg_read(REG_STATUS, value);
+      if (value[ST_PAUSED] && value[ST_SOURCE_LO] == to_lo)
+        break;
+    end
+    finished = $realtime;
+    bound_lo_cycles = (finished - last_activity) / PERIOD_LO;
+    if (!value[ST_PAUSED] || value[ST_SOURCE_LO] != to_lo || value[ST_DRAINING] || value[ST_SWITCHING]) begin
+      fail($sformatf("rate switch to %s: STATUS 0x%08h, not paused on the new source", to_lo ? "lo" : "hi", value));
+      bound_lo_cycles = -1;
+    end
+    paused_check = 1;
+    $display("rate switch to %s: last port transfer at %0.3f ns, STATUS read from %0.3f to %0.3f ns (%0.1f cycles of clk_mc_lo) showed PAUSED",
+             to_lo ? "lo" : "hi", last_activity, started, finished, (finished - started) / PERIOD_LO);
+  endtask
+
+  task automatic resume(bit to_lo);
+    mc_cycles(8);
+    paused_check = 0;
+    host_ready_forbidden = 0;
+    reg_write(REG_RESUME, 32'h1);
+    reg_expect(REG_STATUS, (32'(to_lo) << ST_SOURCE_LO) | 32'h1, 32'h1f);
+    reg_expect(REG_RATE, 32'(to_lo), 32'h1);
+    reg_expect(REG_RESUME, 32'h0);
+  endtask
+
+  task automatic rate_switch(bit to_lo, output real bound_lo_cycles);
+    start_switch(to_lo);
+    wait_paused(to_lo, bound_lo_cycles);
+
+    // channel controllers move to the new bin
+    mc_cycles(8);
+    select_bin(to_lo);
+    resume(to_lo);
+  endtask
+
+  task automatic test_workload();
+    longint unsigned groups [$];
+    longint          worst;
+    longint          latency;
+    longint          issued;
+    int              tier;
+    bit              write;
+    longint unsigned addr;
+    real             rate;
+
+    rse_ref::set_tier(FAST, 20, 8, 100, 100);
+    rse_ref::set_tier(SLOW, 24, 8, 100, 100);
+    setup();
+    for (int word = 0; word < 4; word++)
+      for (int index = 0; index < 32; index++)
+        groups.push_back(longint'('h1000 + word) * 32 + longint'(index));
+    for (int word = 0; word < 4; word++)
+      rse_ref::send_read(line_addr(0, groups[word * 32]));
+    wait_quiet();
+
+    // latency of single hits
+    worst = 0;
+    cmd_log_enable = 1;
+    for (int trial = 0; trial < 6; trial++) begin
+      longint unsigned group;
+      group = groups[1 + trial];
+      cmd_log.delete();
+      case (trial % 3)
+        0: begin
+          rse_ref::send_read(line_addr(0, group));
+          tier = FAST;
+          write = 0;
+          addr = group;
+        end
+        1: begin
+          rse_ref::send_write(line_addr(0, group), rse_ref::random_line(), '1);
+          tier = FAST;
+          write = 1;
+          addr = group;
+        end
+        default: begin
+          rse_ref::send_write(line_addr(1, group), rse_ref::random_line(), '1);
+          tier = SLOW;
+          write = 1;
+          addr = slow_slot(1, group);
+        end
+      endcase
+      drain_host();
+      issued = find_command(tier, write, addr, host_last_accept);
+      if (verbose)
+        foreach (cmd_log[index])
+          $display("  log: tier %0d cycle %0d write %0d addr 0x%0h tag 0x%02h (accepted %0d)", cmd_log[index].tier,
+                   cmd_log[index].cycle, cmd_log[index].write, cmd_log[index].addr, cmd_log[index].tag, host_last_accept);
+      if (issued < 0) begin
+        fail($sformatf("no tier command seen for the hit on group 0x%0h", group));
+        continue;
+      end
+      latency = issued - host_last_accept;
+      $display("hit latency: %s of member %0d, %s tier command valid %0d cycles after the request was accepted",
+               write ? "write" : "read", trial % 3 == 2 ? 1 : 0, tier == FAST ? "fast" : "slow", latency);
+      if (latency > worst)
+        worst = latency;
+      mc_cycles(60);
+    end
+    cmd_log_enable = 0;
+    cmd_log.delete();
+    $display("FIGURE hit_latency_cycles %0d", worst);
+
+    // line rate on hits that start no swap
+    $display("tier latency: fast 20 to 28 cycles, slow 24 to 32 cycles; tier commands and host responses never stalled");
+    accept_log.delete();
+    for (int index = 0; index < 256; index++)
+      rse_ref::send_write(line_addr(index % 4, groups[index % 128]), rse_ref::random_line(), '1);
+    drain_host();
+    rate = real'(accept_log[$] - accept_log[0]) / real'(accept_log.size() - 1);
+    $display("write hits: %0d lines accepted in %0d cycles", accept_log.size(), accept_log[$] - accept_log[0] + 1);
+    $display("FIGURE hit_write_cycles_per_line %0.2f", rate);
+    mc_cycles(100);
+    accept_log.delete();
+    for (int index = 0; index < 256; index++)
+      rse_ref::send_read(line_addr(0, groups[(index * 5) % 128]));
+    drain_host();
+    rate = real'(accept_log[$] - accept_log[0]) / real'(accept_log.size() - 1);
+    $display("read hits of fast lines: %0d lines accepted in %0d cycles", accept_log.size(), accept_log[$] - accept_log[0] + 1);
+    $display("FIGURE hit_read_cycles_per_line %0.2f", rate);
+    accept_log.delete();
+    wait_quiet();
+
+    // mixed traffic with swaps, for power
+    pool = groups;
+    traffic_read_pct = 60;
+    host_gap_pct = 10;
+    $display("FIGURE power_window_start_ns %0.1f", $realtime);
+    random_traffic(2000);
+    drain_host();
+    $display("FIGURE power_window_end_ns %0.1f", $realtime);
+    final_checks();
+  endtask
+
+  task automatic test_ordering();
+    longint unsigned group;
+    longint unsigned base;
+    longint unsigned restore_groups [$];
+    int              previous;
+
+    // groups whose tags software set before enabling
+    base = fresh_group();
+    for (int index = 0; index < 8; index++) begin
+      rse_ref::preload_tag(base + longint'(index), 1 + index % 3);
+      restore_groups.push_back(base + longint'(index));
+    end
+    setup();
+
+    // one line at the minimum spacing
+    for (int member = 0; member < 2; member++) begin
+      group = fresh_group();
+      warm(group);
+      accept_log.delete();
+      rse_ref::send_write(line_addr(member, group), rse_ref::random_line(), rse_ref::random_mask());
+      rse_ref::send_read(line_addr(member, group));
+      rse_ref::send_write(line_addr(member, group), rse_ref::random_line(), rse_ref::random_mask());
+      rse_ref::send_write(line_addr(member, group), rse_ref::random_line(), rse_ref::random_mask());
+      rse_ref::send_read(line_addr(member, group));
+      rse_ref::send_read(line_addr(member, group));
+      rse_ref::send_write(line_addr(member, group), rse_ref::random_line(), rse_ref::random_mask());
+      rse_ref::send_read(line_addr(member, group));
+      drain_host();
+    end
+    wait_quiet();
+
+    // read of member 2 in cycle 0, write of member 0 in cycle 2, cached word and missing word
+    for (int cold = 0; cold < 2; cold++) begin
+      group = fresh_group();
+      if (!cold)
+        warm(group);
+      accept_log.delete();
+      rse_ref::send_read(line_addr(2, group));
+      rse_ref::send_write(line_addr(0, group), rse_ref::random_line(), rse_ref::random_mask());
+      drain_host();
+      note_spacing("read and write of one group", 2);
+      wait_quiet();
+      read_all_members(group);
+      drain_host();
+    end
+
+    // the slow read of line A fails after a host write merged into line B
+    group = fresh_group();
+    warm(group);
+    rse_ref::inject(SLOW, 0, slow_slot(2, group), CLASS_OWN, 150, 1);
+    previous = responses_of(FAST, group);
+    rse_ref::send(0, line_addr(2, group), '0, '0, RULE_ALWAYS, WRITE_DONE);
+    wait_tier_response(FAST, group, previous);
+    rse_ref::send(1, line_addr(0, group), rse_ref::random_line(), rse_ref::random_mask(), RULE_NEVER, WRITE_DONE);
+    drain_host();
+    wait_quiet();
+    read_all_members(group);
+    drain_host();
+
+    // line A arrives and answers the read, then line B fails
+    group = fresh_group();
+    warm(group);
+    rse_ref::inject(FAST, 0, group, CLASS_OWN, 150, 1);
+    previous = responses_of(SLOW, slow_slot(2, group));
+    rse_ref::send(0, line_addr(2, group), '0, '0, RULE_NEVER, WRITE_DONE);
+    wait_tier_response(SLOW, slow_slot(2, group), previous);
+    rse_ref::send(0, line_addr(0, group), '0, '0, RULE_ALWAYS, WRITE_DONE);
+    rse_ref::send(0, line_addr(0, group), '0, '0, RULE_ALWAYS, WRITE_DONE);
+    rse_ref::send(1, line_addr(0, group), rse_ref::random_line(), rse_ref::random_mask(), RULE_NEVER, WRITE_DONE);
+    drain_host();
+    wait_quiet();
+    read_all_members(group);
+    drain_host();
+
+    // read, write, read of a slow member
+    for (int slow = 0; slow < 2; slow++) begin
+      group = fresh_group();
+      warm(group);
+      if (slow)
+        rse_ref::inject(SLOW, 0, slow_slot(2, group), CLASS_OWN, 120, 0);
+      rse_ref::send_read(line_addr(2, group));
+      rse_ref::send_write(line_addr(2, group), rse_ref::random_line(), rse_ref::random_mask());
+      rse_ref::send_read(line_addr(2, group));
+      drain_host();
+    end
+
+    // swaps in adjacent groups of one word, and in one set
+    group = fresh_group();
+    warm(group + 8);
+    rse_ref::send_read(line_addr(1, group));
+    rse_ref::send_read(line_addr(2, group + 1));
+    rse_ref::send_read(line_addr(3, group + 2));
+    rse_ref::send_read(line_addr(1, group + 3));
+    rse_ref::send_read(line_addr(2, group + 4));
+    rse_ref::send_read(line_addr(1, group + 256 * 32));
+    rse_ref::send_read(line_addr(3, group + 512 * 32 + 1));
+    drain_host();
+    rse_ref::send_read(line_addr(0, group));
+    rse_ref::send_read(line_addr(2, group + 1));
+    rse_ref::send_read(line_addr(1, group + 2));
+    rse_ref::send_read(line_addr(2, group + 3));
+    rse_ref::send_write(line_addr(0, group + 4), rse_ref::random_line(), rse_ref::random_mask());
+    drain_host();
+    wait_quiet();
+
+    // a write waits at a stalled fast port while a read of another member starts a swap
+    for (int member = 1; member < 3; member++) begin
+      group = fresh_group();
+      warm(group);
+      tier_cfg[FAST].stall_until = cycle + 80;
+      rse_ref::send_write(line_addr(0, group), rse_ref::random_line(), rse_ref::random_mask());
+      rse_ref::send_read(line_addr(member, group));
+      drain_host();
+      wait_quiet();
+      read_all_members(group);
+      drain_host();
+    end
+    group = fresh_group();
+    warm(group);
+    tier_cfg[SLOW].stall_until = cycle + 80;
+    rse_ref::send_write(line_addr(1, group), rse_ref::random_line(), rse_ref::random_mask());
+    rse_ref::send_read(line_addr(1, group));
+    drain_host();
+
+    // read, read, write of one line that is swapping
+    group = fresh_group();
+    warm(group);
+    rse_ref::inject(SLOW, 0, slow_slot(1, group), CLASS_OWN, 120, 0);
+    rse_ref::send_read(line_addr(1, group));
+    rse_ref::send_read(line_addr(1, group));
+    rse_ref::send_write(line_addr(1, group), rse_ref::random_line(), rse_ref::random_mask());
+    rse_ref::send_read(line_addr(1, group));
+    drain_host();
+
+    // three members of one group two cycles apart
+    group = fresh_group();
+    warm(group);
+    rse_ref::send_read(line_addr(1, group));
+    rse_ref::send_read(line_addr(2, group));
+    rse_ref::send_read(line_addr(3, group));
+    drain_host();
+    wait_quiet();
+    read_all_members(group);
+    drain_host();
+
+    // read-modify-write of a swapping line
+    group = fresh_group();
+    warm(group);
+    rse_ref::inject(SLOW, 0, slow_slot(3, group), CLASS_OWN, 60, 0);
+    rse_ref::send_read(line_addr(3, group));
+    rse_ref::send_write(line_addr(3, group), rse_ref::random_line(), rse_ref::random_mask());
+    rse_ref::send_read(line_addr(3, group));
+    rse_ref::send_write(line_addr(3, group), rse_ref::random_line(), rse_ref::random_mask());
+    rse_ref::send_read(line_addr(0, group));
+    drain_host();
+
+    // restore and promote, with every member requested while it runs
+    foreach (restore_groups[index]) begin
+      int tag;
+      int target;
+      group = restore_groups[index];
+      tag = 1 + index % 3;
+      target = 1 + (tag % 3);
+      rse_ref::send_read(line_addr(target, group));
+      case (index % 4)
+        0: rse_ref::send_write(line_addr(tag, group), rse_ref::random_line(), rse_ref::random_mask());
+        1: rse_ref::send_read(line_addr(0, group));
+        2: rse_ref::send_write(line_addr(0, group), rse_ref::random_line(), rse_ref::random_mask());
+        default: rse_ref::send_read(line_addr(tag, group));
+      endcase
+      rse_ref::send_read(line_addr(target, group));
+      rse_ref::send_write(line_addr(target, group), rse_ref::random_line(), rse_ref::random_mask());
+      if (index % 2)
+        drain_host();
+    end
+    drain_host();
+    wait_quiet();
+    foreach (restore_groups[index])
+      read_all_members(restore_groups[index]);
+    drain_host();
+
+    // dense traffic on two groups
+    pool.delete();
+    group = fresh_group();
+    pool.push_back(group);
+    pool.push_back(group + 1);
+    pool.push_back(restore_groups[0]);
+    traffic_read_pct = 50;
+    random_traffic(800, 12);
+    final_checks();
+    check_injections_used();
+  endtask
+
+  task automatic test_misses();
+    int              set_words [8];
+    longint unsigned group;
+    longint unsigned promote_group;
+
+    for (int index = 0; index < 8; index++)
+      set_words[index] = 'h4040 + 256 * index;
+    for (int index = 0; index < 32; index += 3)
+      rse_ref::preload_tag(longint'(set_words[6]) * 32 + longint'(index), 1 + index % 3);
+    promote_group = longint'(set_words[6]) * 32 + 9;
+    setup();
+
+    // eight words in one set: every way is evicted many times
+    pool.delete();
+    for (int index = 0; index < 8; index++)
+      for (int member = 0; member < 4; member++)
+        pool.push_back(longint'(set_words[index]) * 32 + longint'($urandom_range(31)));
+    traffic_read_pct = 60;
+    random_traffic(500);
+    wait_quiet();
+
+    // swaps in four words pin every way of the set; a fifth word then misses
+    rse_ref::set_tier(SLOW, 250, 0, 100, 100);
+    for (int index = 0; index < 4; index++) begin
+      rse_ref::send_read(line_addr(0, longint'(set_words[index]) * 32 + 5));
+      drain_host();
+    end
+    accept_log.delete();
+    for (int index = 0; index < 4; index++)
+      rse_ref::send_read(line_addr(1, longint'(set_words[index]) * 32 + 5));
+    mc_cycles(12);
+    rse_ref::send_read(line_addr(0, longint'(set_words[4]) * 32 + 5));
+    rse_ref::send_write(line_addr(2, longint'(set_words[5]) * 32 + 7), rse_ref::random_line(), rse_ref::random_mask());
+    rse_ref::send_write(line_addr(1, longint'(set_words[0]) * 32 + 5), rse_ref::random_line(), rse_ref::random_mask());
+    rse_ref::send_read(line_addr(0, longint'(set_words[1]) * 32 + 5));
+    rse_ref::send_read(line_addr(1, longint'(set_words[7]) * 32 + 5));
+    drain_host();
+    wait_quiet();
+    for (int index = 0; index < 8; index++)
+      read_all_members(longint'(set_words[index]) * 32 + 5);
+    drain_host();
+    wait_quiet();
+
+    // evictions while a restore and promote holds its way
+    rse_ref::set_tier(SLOW, 150, 20, 100, 100);
+    rse_ref::send_read(line_addr(1 + rse_ref::stored_tag(promote_group) % 3, promote_group));
+    for (int index = 0; index < 8; index++)
+      if (index != 6)
+        rse_ref::send_read(line_addr(0, longint'(set_words[index]) * 32 + 20));
+    rse_ref::send_write(line_addr(0, promote_group), rse_ref::random_line(), rse_ref::random_mask());
+    for (int index = 0; index < 8; index++)
+      if (index != 6)
+        rse_ref::send_write(line_addr(3, longint'(set_words[index]) * 32 + 21), rse_ref::random_line(), rse_ref::random_mask());
+    read_all_members(promote_group);
+    drain_host();
+    default_tiers();
+    wait_quiet();
+
+    // more swapping reads than swap slots
+    rse_ref::set_tier(SLOW, 200, 40, 100, 100);
+    for (int index = 0; index < 20; index++) begin
+      group = longint'('h4100 + index) * 32 + longint'(index);
+      warm(group);
+    end
+    for (int index = 0; index < 20; index++)
+      rse_ref::send_read(line_addr(1 + index % 3, longint'('h4100 + index) * 32 + longint'(index)));
+    for (int index = 0; index < 20; index++) begin
+      group = longint'('h4100 + index) * 32 + longint'(index);
+      rse_ref::send_write(line_addr(0, group), rse_ref::random_line(), rse_ref::random_mask());
+      rse_ref::send_read(line_addr(1 + index % 3, group));
+    end
+    drain_host();
+    default_tiers();
+    wait_quiet();
+    for (int index = 0; index < 20; index++)
+      read_all_members(longint'('h4100 + index) * 32 + longint'(index));
+    drain_host();
+
+    // misses with swaps and back-pressure
+    rse_ref::set_tier(FAST, 6, 30, 70, 80);
+    rse_ref::set_tier(SLOW, 10, 60, 60, 80);
+    random_traffic(500);
+    default_tiers();
+    final_checks();
+  endtask
+
+  task automatic test_backpressure();
+    longint unsigned group;
+    bit              stalls_run;
+
+    for (int index = 0; index < 8; index++)
+      rse_ref::preload_tag(longint'('h5100) * 32 + longint'(index), 1 + index % 3);
+    setup();
+    pool.delete();
+    for (int word = 0; word < 3; word++)
+      for (int index = 0; index < 8; index++)
+        pool.push_back(longint'('h5100 + 256 * word) * 32 + longint'(index));
+    // more requests in flight than the tracker holds
+    rse_ref::set_tier(FAST, 150, 50, 100, 100);
+    rse_ref::set_tier(SLOW, 250, 50, 100, 100);
+    for (int index = 0; index < 64; index++)
+      send_random(pool[index % pool.size()]);
+    drain_host();
+    wait_quiet();
+
+    rse_ref::set_tier(FAST, 4, 30, 40, 50);
+    rse_ref::set_tier(SLOW, 8, 50, 35, 50);
+    host_rsp_ready_pct = 30;
+    host_gap_pct = 20;
+    host_beat_gap_pct = 30;
+    traffic_read_pct = 55;
+
+    // long stalls on one port at a time
+    stalls_run = 1;
+    fork
+      begin
+        int turn;
+        turn = 0;
+        while (stalls_run) begin
+          mc_cycles(250);
+          case (turn % 4)
+            0: tier_cfg[FAST].stall_until = cycle + 120;
+            1: tier_cfg[SLOW].stall_until = cycle + 120;
+            2: begin
+              host_rsp_ready_pct = 0;
+              mc_cycles(120);
+              host_rsp_ready_pct = 30;
+            end
+            default: begin
+              tier_cfg[FAST].rsp_valid_pct = 0;
+              tier_cfg[SLOW].rsp_valid_pct = 0;
+              mc_cycles(100);
+              tier_cfg[FAST].rsp_valid_pct = 50;
+              tier_cfg[SLOW].rsp_valid_pct = 50;
+            end
+          endcase
+          turn++;
+        end
+      end
+    join_none
+    random_traffic(1500, 10);
+    stalls_run = 0;
+    drain_host();
+    host_rsp_ready_pct = 100;
+    default_tiers();
+    final_checks();
+  endtask
+
+  task automatic test_errors();
+    longint unsigned group;
+    longint unsigned promote_group;
+    int              previous;
+
+    promote_group = fresh_group() + 3;
+    rse_ref::preload_tag(promote_group, 1);
+    rse_ref::preload_tag(promote_group + 1, 3);
+    setup();
+
+    // out of range and reserved groups
+    group = fresh_group();
+    warm(group);
+    for (int bit_index = 30; bit_index < 40; bit_index += 3) begin
+      rse_ref::send_read(line_addr(bit_index % 4, group) | (64'd1 << bit_index));
+      rse_ref::send_write(line_addr(bit_index % 4, group + 1) | (64'd1 << bit_index), rse_ref::random_line(), '1);
+    end
+    rse_ref::send_read(line_addr(1, group) | (64'h3ff << 30));
+    for (int member = 0; member < 4; member++) begin
+      rse_ref::send_read(line_addr(member, meta_base + longint'(member) * 'h3_3333));
+      rse_ref::send_write(line_addr(member, meta_base + 'hf_ffff - longint'(member)), rse_ref::random_line(), '1);
+    end
+    rse_ref::send_read(line_addr(2, meta_base + 'h10));
+    rse_ref::send_write(line_addr(0, meta_base), rse_ref::random_line(), '1);
+    drain_host();
+    wait_quiet();
+
+    // fill errors on a read, a write and a read that would swap
+    for (int trial = 0; trial < 3; trial++) begin
+      group = fresh_group();
+      rse_ref::inject(FAST, 0, meta_line_of(group), CLASS_OWN, 0, 1);
+      case (trial)
+        0: rse_ref::send(0, line_addr(0, group), '0, '0, RULE_ALWAYS, WRITE_DONE);
+        1: rse_ref::send(1, line_addr(1, group), rse_ref::random_line(), rse_ref::random_mask(), RULE_ALWAYS, WRITE_LOST);
+        default: rse_ref::send(0, line_addr(2, group), '0, '0, RULE_ALWAYS, WRITE_DONE);
+      endcase
+      drain_host();
+      wait_quiet();
+      read_all_members(group);
+      drain_host();
+    end
+
+    // tier read error on a host read of a fast line
+    group = fresh_group();
+    warm(group);
+    rse_ref::inject(FAST, 0, group, CLASS_HOST, 0, 1);
+    rse_ref::send(0, line_addr(0, group), '0, '0, RULE_ALWAYS, WRITE_DONE);
+    drain_host();
+    rse_ref::send_read(line_addr(0, group));
+    drain_host();
+
+    // tier read error on a read answered from slow memory while its group swaps
+    group = fresh_group();
+    warm(group);
+    rse_ref::inject(SLOW, 0, slow_slot(1, group), CLASS_OWN, 200, 0);
+    rse_ref::send_read(line_addr(1, group));
+    drain_host();
+    rse_ref::inject(SLOW, 0, slow_slot(2, group), CLASS_HOST, 0, 1);
+    rse_ref::send(0, line_addr(2, group), '0, '0, RULE_ALWAYS, WRITE_DONE);
+    drain_host();
+    wait_quiet();
+    read_all_members(group);
+    drain_host();
+
+    // tier read error on the read that a restore and promote answers at once
+    rse_ref::inject(SLOW, 0, slow_slot(2, promote_group), CLASS_ANY, 0, 1);
+    rse_ref::send(0, line_addr(2, promote_group), '0, '0, RULE_ALWAYS, WRITE_DONE);
+    drain_host();
+    wait_quiet();
+    read_all_members(promote_group);
+    drain_host();
+
+    // tier write errors on host writes, fast and slow
+    group = fresh_group();
+    warm(group);
+    rse_ref::inject(FAST, 1, group, CLASS_HOST, 0, 1);
+    rse_ref::send(1, line_addr(0, group), rse_ref::random_line(), rse_ref::random_mask(), RULE_ALWAYS, WRITE_UNSURE);
+    drain_host();
+    rse_ref::inject(SLOW, 1, slow_slot(1, group), CLASS_HOST, 0, 1);
+    rse_ref::send(1, line_addr(1, group), rse_ref::random_line(), rse_ref::random_mask(), RULE_ALWAYS, WRITE_UNSURE);
+    drain_host();
+    rse_ref::send_write(line_addr(0, group), rse_ref::random_line(), '1);
+    rse_ref::send_write(line_addr(1, group), rse_ref::random_line(), '1);
+    read_all_members(group);
+    drain_host();
+
+    // swap read errors: line A fails, then line B fails, with waiting reads and merged writes
+    for (int failing = 0; failing < 2; failing++) begin
+      group = fresh_group();
+      warm(group);
+      if (failing == 0)
+        rse_ref::inject(SLOW, 0, slow_slot(1, group), CLASS_OWN, 100, 1);
+      else
+        rse_ref::inject(FAST, 0, group, CLASS_OWN, 100, 1);
+      rse_ref::send(0, line_addr(1, group), '0, '0, failing == 0 ? RULE_ALWAYS : RULE_NEVER, WRITE_DONE);
+      rse_ref::send(0, line_addr(1, group), '0, '0, failing == 0 ? RULE_ALWAYS : RULE_NEVER, WRITE_DONE);
+      rse_ref::send(0, line_addr(0, group), '0, '0, failing == 1 ? RULE_ALWAYS : RULE_NEVER, WRITE_DONE);
+      rse_ref::send(1, line_addr(0, group), rse_ref::random_line(), rse_ref::random_mask(), RULE_NEVER, WRITE_DONE);
+      rse_ref::send(1, line_addr(1, group), rse_ref::random_line(), rse_ref::random_mask(), RULE_NEVER, WRITE_DONE);
+      rse_ref::send_read(line_addr(2, group));
+      drain_host();
+      wait_quiet();
+      read_all_members(group);
+      drain_host();
+      wait_quiet();
+    end
+
+    // swap read error during a restore and promote
+    rse_ref::inject(FAST, 0, promote_group + 1, CLASS_OWN, 40, 1);
+    rse_ref::send(0, line_addr(1, promote_group + 1), '0, '0, RULE_NEVER, WRITE_DONE);
+    rse_ref::send_read(line_addr(3, promote_group + 1));
+    rse_ref::send_read(line_addr(0, promote_group + 1));
+    drain_host();
+    wait_quiet();
+    read_all_members(promote_group + 1);
+    drain_host();
+
+    final_checks();
+    check_injections_used();
+  endtask
+
+  task automatic test_rate();
+    real bound_down;
+    real bound_up;
+    real bound;
+
+    setup();
+    pool.delete();
+    add_word('h6000, 16);
+    add_word('h6101, 16);
+    traffic_read_pct = 55;
+    traffic_run = 1;
+    fork
+      background_traffic();
+    join_none
+    mc_cycles(1500);
+    rate_switch(1, bound_down);
+    mc_cycles(1500);
+    rate_switch(0, bound_up);
+    mc_cycles(1000);
+
+    // the old bin written back while the block drains cancels the switch
+    start_switch(1);
+    host_ready_forbidden = 0;
+    reg_write(REG_RATE, 32'h0);
+    wait_status(ST_DRAINING, 0, 100, "DRAINING after the switch was cancelled");
+    reg_expect(REG_STATUS, 32'h1, 32'h1f);
+    reg_expect(REG_RATE, 32'h0, 32'h1);
+    mc_cycles(1000);
+
+    // a RATE write while paused starts a new switch with the ports idle
+    start_switch(1);
+    wait_paused(1, bound);
+    reg_write(REG_RATE, 32'h0);
+    wait_paused(0, bound);
+    resume(0);
+    mc_cycles(1000);
+    traffic_run = 0;
+    drain_host();
+    // the bench sees the switch only through STATUS, so the figure includes one register read
+    $display("switch time in clk_mc_lo cycles, from the last port transfer to the end of the STATUS read that showed the new source: to lo %0.1f, to hi %0.1f",
+             bound_down, bound_up);
+    $display("FIGURE rate_switch_bound_lo_cycles %0.1f", bound_down > bound_up ? bound_down : bound_up);
+    final_checks();
+  endtask
+
+  // reset pulses start just after a clk_fab edge, so the next access can use the first cycle after release
+  task automatic reset_pulse(bit mc, bit fab, real length);
+    @(posedge clk_fab);
+    #0.1;
+    if (mc)
+      mc_rst_n = 0;
+    if (fab)
+      fab_rst_n = 0;
+    #(length);
+    mc_rst_n = 1;
+    fab_rst_n = 1;
+  endtask
+
+  task automatic first_access_after_reset(bit mc_side);
+    bit [31:0] value;
+    int        resp;
+    u_ahb.transfer(0, REG_ID, 3'd2, 0, value, resp, 1);
+    if (resp == 0 && value != ID_VALUE)
+      fail($sformatf("ID read in the first cycle after reset returned 0x%08h", value));
+    if (resp != 0 && !(mc_side && resp == 1 && error_expected_now()))
+      fail($sformatf("ID read in the first cycle after %s returned response %0d", mc_side ? "mc_rst_n" : "fab_rst_n", resp));
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] value;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    int        resp;
+    int        length;
+    real       bound;
+
+    setup();
+    pool.delete();
+    add_word('h7000, 12);
+    add_word('h7100, 12);
+    traffic_read_pct = 55;
+    traffic_run = 1;
+    fork
+      background_traffic();
+    join_none
+    mc_cycles(700);
+
+    // mc_rst_n alone, at its minimum length, in mid-traffic
+    #($urandom_range(999) * 0.001);
+    reset_pulse(1, 0, 10.0);
+    first_access_after_reset(1);
+    setup();
+    mc_cycles(600);
+
+    // fab_rst_n alone in mid-traffic, with a register read in flight
+    fork
+      u_ahb.transfer(0, REG_CNT_READ, 3'd2, 0, value, resp);
+      begin
+        repeat (3) @(posedge clk_fab);
+        reset_pulse(0, 1, 10.0);
+      end
+    join
+    first_access_after_reset(0);
+    reg_expect(REG_CTRL, 32'h1, 32'h1);
+    reg_expect(REG_META_BASE, 32'(meta_base) & 32'h0ff0_0000);
+    mc_cycles(600);
+
+    // mc_rst_n alone while in the low bin
+    rate_switch(1, bound);
+    mc_cycles(600);
+    reset_pulse(1, 0, 10.0);
+    first_access_after_reset(1);
+    setup();
+    reg_expect(REG_STATUS, 32'h1, 32'h1f);
+    reg_expect(REG_RATE, 32'h0);
+    mc_cycles(600);
+
+    // register accesses while the clk_mc domain is in reset
+    @(posedge clk_fab);
+    #0.1;
+    mc_rst_n = 0;
+    u_ahb.transfer(0, REG_ID, 3'd2, 0, value, resp);
+    if (resp != 1)
+      fail($sformatf("ID read during mc_rst_n ended with response %0d", resp));
+    u_ahb.transfer(1, REG_CTRL, 3'd2, 1, value, resp);
+    if (resp != 1)
+      fail($sformatf("CTRL write during mc_rst_n ended with response %0d", resp));
+    #20;
+    mc_rst_n = 1;
+    setup();
+    mc_cycles(600);
+
+    // both resets together at their minimum length
+    reset_pulse(1, 1, 10.0);
+    first_access_after_reset(1);
+    setup();
+    mc_cycles(600);
+    traffic_run = 0;
+    drain_host();
+    wait_quiet();
+
+    // fab_rst_n in each cycle of a register write: the write lands whole or not at all
+    reg_write(REG_CTRL, 32'h0);
+    host_ready_forbidden = 1;
+    old_value = 32'h0550_0000;
+    reg_write(REG_META_BASE, old_value);
+    u_ahb.transfer(1, REG_META_BASE, 3'd2, 32'h0aa0_0000, value, resp);
+    length = u_ahb.last_wait + 3;
+    old_value = 32'h0aa0_0000;
+    $display("a register write takes %0d cycles of clk_fab", length);
+    for (int offset = 1; offset <= length + 1; offset++) begin
+      new_value = {4'h0, ~old_value[27:20], 20'h0};
+      fork
+        u_ahb.transfer(1, REG_META_BASE, 3'd2, new_value, value, resp);
+        begin
+          repeat (offset) @(posedge clk_fab);
+          #0.1;
+          fab_rst_n = 0;
+          #10.0;
+          fab_rst_n = 1;
+        end
+      join
+      u_ahb.transfer(0, REG_META_BASE, 3'd2, 0, value, resp, 1);
+      if (resp != 0)
+        fail($sformatf("META_BASE read after fab_rst_n in cycle %0d of a write: response %0d", offset, resp));
+      if (value != old_value && value != new_value)
+        fail($sformatf("fab_rst_n in cycle %0d of a write: META_BASE reads 0x%08h, neither 0x%08h nor 0x%08h",
+                       offset, value, old_value, new_value));
+      if (offset >= 4 && value != new_value)
+        fail($sformatf("fab_rst_n in cycle %0d of a write that had begun to cross: META_BASE keeps 0x%08h", offset, value));
+      old_value = value;
+      mc_cycles(20);
+      reg_expect(REG_META_BASE, old_value);
+    end
+
+    // mc_rst_n in each cycle of a register write: nothing survives it
+    for (int offset = 1; offset <= length + 1; offset++) begin
+      fork
+        u_ahb.transfer(1, REG_META_BASE, 3'd2, 32'h0660_0000, value, resp);
+        begin
+          repeat (offset) @(posedge clk_fab);
+          #0.1;
+          mc_rst_n = 0;
+          #10.0;
+          mc_rst_n = 1;
+        end
+      join
+      if (offset <= 2 + (length - 3) / 2 && resp != 1)
+        fail($sformatf("register write with mc_rst_n in cycle %0d of %0d ended with response %0d", offset, length, resp));
+      wait_status(ST_READY, 1, 200, "READY after mc_rst_n");
+      reg_expect(REG_META_BASE, 32'h0);
+    end
+    setup();
+
+    // traffic again after all of it
+    pool.delete();
+    add_word('h7000, 12);
+    add_word('h7200, 12);
+    random_traffic(500);
+    final_checks();
+  endtask
+
+  task automatic illegal_access(bit write, bit [11:0] addr, bit [2:0] size);
+    bit [31:0] value;
+    int        resp;
+    u_ahb.transfer(write, addr, size, 32'hffff_ffff, value, resp);
+    if (resp != 1)
+      fail($sformatf("%s of 0x%03h with hsize %0d ended with response %0d, not ERROR",
+                     write ? "write" : "read", addr, size, resp));
+  endtask
+
+  task automatic read_counters(output bit [31:0] values [6]);
+    for (int index = 0; index < 6; index++)
+      reg_read(REG_CNT_READ + 12'(4 * index), values[index]);
+  endtask
+
+  task automatic test_regs();
+    bit [31:0] value;
+    bit [31:0] earlier [6];
+    bit [31:0] later [6];
+    bit [11:0] unmapped [$];
+    bit [11:0] writable [$];
+    int        resp;
+    real       bound;
+
+    // reset values
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CTRL, 32'h0, 32'h1);
+    reg_expect(REG_META_BASE, 32'h0);
+    reg_expect(REG_RATE, 32'h0, 32'h1);
+    reg_expect(REG_RESUME, 32'h0);
+    wait_status(ST_READY, 1, 200, "READY after mc_rst_n");
+    reg_expect(REG_STATUS, 32'h21, 32'h3f);
+    for (int index = 0; index < 6; index++)
+      reg_expect(REG_CNT_READ + 12'(4 * index), 32'h0);
+
+    // read-only registers and unmapped offsets
+    u_ahb.transfer(1, REG_ID, 3'd2, 32'h0, value, resp);
+    reg_expect(REG_ID, ID_VALUE);
+    u_ahb.transfer(1, REG_STATUS, 3'd2, 32'hffff_ffff, value, resp);
+    reg_expect(REG_STATUS, 32'h21, 32'h3f);
+    unmapped = '{12'h018, 12'h01c, 12'h038, 12'h03c, 12'h040, 12'h100, 12'h7fc, 12'hffc};
+    foreach (unmapped[index]) begin
+      reg_write(unmapped[index], 32'hffff_ffff);
+      reg_expect(unmapped[index], 32'h0);
+    end
+    reg_expect(REG_CTRL, 32'h0, 32'h1);
+    reg_expect(REG_META_BASE, 32'h0);
+    reg_expect(REG_RATE, 32'h0, 32'h1);
+
+    // META_BASE keeps only bits 27:20
+    reg_write(REG_META_BASE, 32'hffff_ffff);
+    reg_expect(REG_META_BASE, 32'h0ff0_0000);
+    reg_write(REG_META_BASE, 32'h0);
+    reg_expect(REG_META_BASE, 32'h0);
+
+    // only aligned word accesses are legal
+    writable = '{REG_CTRL, REG_META_BASE, REG_RATE, REG_RESUME, REG_CNT_READ, REG_ID, 12'h018};
+    foreach (writable[index]) begin
+      illegal_access(1, writable[index], 3'd0);
+      illegal_access(1, writable[index], 3'd1);
+      illegal_access(1, writable[index], 3'd3);
+      illegal_access(1, writable[index] + 12'd1, 3'd0);
+      illegal_access(1, writable[index] + 12'd2, 3'd1);
+      illegal_access(1, writable[index] + 12'd2, 3'd2);
+      illegal_access(0, writable[index], 3'd1);
+      illegal_access(0, writable[index] + 12'd3, 3'd2);
+    end
+    reg_expect(REG_CTRL, 32'h0, 32'h1);
+    reg_expect(REG_META_BASE, 32'h0);
+    reg_expect(REG_RATE, 32'h0, 32'h1);
+    reg_expect(REG_STATUS, 32'h21, 32'h3f);
+
+    // counters under traffic with errors
+    setup();
+    reg_expect(REG_STATUS, 32'h21, 32'h3f);
+    pool.delete();
+    add_word('h7800, 8);
+    add_word('h7900, 8);
+    traffic_read_pct = 50;
+    traffic_bad_pct = 10;
+    random_traffic(300);
+    traffic_bad_pct = 0;
+    final_checks();
+
+    // META_BASE is frozen while ENABLE is set
+    reg_write(REG_META_BASE, 32'h0aa0_0000);
+    reg_expect(REG_META_BASE, 32'(meta_base) & 32'h0ff0_0000);
+
+    // ENABLE cleared holds requests back
+    reg_write(REG_CTRL, 32'h0);
+    host_ready_forbidden = 1;
+    reg_expect(REG_CTRL, 32'h0, 32'h1);
+    rse_ref::send_read(line_addr(0, pool[0]));
+    rse_ref::send_write(line_addr(1, pool[1]), rse_ref::random_line(), rse_ref::random_mask());
+    mc_cycles(100);
+    if (rse_ref::inflight_count() != 0)
+      fail("requests were accepted with ENABLE cleared");
+    host_ready_forbidden = 0;
+    reg_write(REG_CTRL, 32'h1);
+    drain_host();
+
+    // writing the current bin, and RESUME without a pause, change nothing
+    reg_write(REG_RATE, 32'h0);
+    reg_expect(REG_STATUS, 32'h1, 32'h1f);
+    reg_write(REG_RESUME, 32'h1);
+    reg_expect(REG_STATUS, 32'h1, 32'h1f);
+    reg_expect(REG_RESUME, 32'h0);
+    random_traffic(60);
+    drain_host();
+
+    // a switch there and back with the status bits
+    rate_switch(1, bound);
+    random_traffic(60);
+    drain_host();
+    reg_write(REG_RATE, 32'h1);
+    reg_expect(REG_STATUS, 32'h3, 32'h1f);
+    rate_switch(0, bound);
+    random_traffic(60);
+    wait_quiet();
+
+    // each counter clears alone on a write
+    check_counters();
+    for (int index = 0; index < 6; index++) begin
+      read_counters(earlier);
+      reg_write(REG_CNT_READ + 12'(4 * index), 32'h1234_5678);
+      read_counters(later);
+      for (int other = 0; other < 6; other++)
+        if (other == index && later[other] != 0)
+          fail($sformatf("counter at 0x%03h reads %0d after its write", REG_CNT_READ + 12'(4 * index), later[other]));
+        else if (other != index && later[other] != earlier[other])
+          fail($sformatf("counter at 0x%03h changed from %0d to %0d when another was cleared",
+                         REG_CNT_READ + 12'(4 * other), earlier[other], later[other]));
+    end
+    rse_ref::clear_counts();
+    random_traffic(200);
+    final_checks();
+  endtask
+
+  task automatic test_random();
+    int words [$];
+    int word_count;
+
+    // a metadata region and set of groups of this seed's own
+    meta_base = longint'($urandom_range(255, 8)) << 20;
+    word_count = $urandom_range(8, 3);
+    for (int index = 0; index < word_count; index++) begin
+      int word;
+      if (index > 0 && $urandom_range(1))
+        word = words[$urandom_range(index - 1)] + 256 * $urandom_range(3, 1);
+      else
+        word = $urandom_range('hffff, 'h100);
+      words.push_back(word);
+    end
+    pool.delete();
+    foreach (words[index])
+      for (int count = $urandom_range(8, 2); count > 0; count--) begin
+        longint unsigned group;
+        group = longint'(words[index]) * 32 + longint'($urandom_range(31));
+        if ($urandom_range(3) == 0 && !touched.exists(group))
+          rse_ref::preload_tag(group, $urandom_range(3));
+        pool.push_back(group);
+      end
+    $display("metadata base 0x%0h, %0d groups in %0d words", meta_base, pool.size(), word_count);
+    setup();
+
+    rse_ref::set_tier(FAST, $urandom_range(30, 2), $urandom_range(40), $urandom_range(100, 40), $urandom_range(100, 40));
+    rse_ref::set_tier(SLOW, $urandom_range(60, 4), $urandom_range(80), $urandom_range(100, 30), $urandom_range(100, 40));
+    host_rsp_ready_pct = $urandom_range(100, 40);
+    host_gap_pct = $urandom_range(30);
+    host_beat_gap_pct = $urandom_range(20);
+    traffic_read_pct = $urandom_range(80, 30);
+    traffic_bad_pct = $urandom_range(3);
+    random_traffic(3000, $urandom_range(12, 2));
+    traffic_bad_pct = 0;
+    drain_host();
+    host_rsp_ready_pct = 100;
+    default_tiers();
+    final_checks();
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "ordering": test_ordering();
+      "misses": test_misses();
+      "backpressure": test_backpressure();
+      "errors": test_errors();
+      "rate": test_rate();
+      "resets": test_resets();
+      "regs": test_regs();
+      "random": test_random();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+  endtask
+
+  // run
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_hi));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    default_tiers();
+  end
+
+  initial begin
+    #1;
+    #(watchdog_ns * 1.0);
+    $display("error: watchdog ended the run after %0d ns", watchdog_ns);
+    $display("BENCH FAIL");
+    $finish(0);
+  end
+
+  initial begin
+    #0.5;
+    $display("run %s, seed %0d, clk_mc_hi period %0.3f ns", test_name, seed, period_hi);
+    if (test_name == "resets") begin
+      random_inputs = 1;
+      #60;
+      random_inputs = 0;
+    end
+    mc_rst_n = 0;
+    fab_rst_n = 0;
+    #0.01;
+    checks_on = 1;
+    checks_enabled = 1;
+    #(test_name == "resets" ? 9.99 : 19.99);
+    mc_rst_n = 1;
+    fab_rst_n = 1;
+    run_test();
+    if (error_count == 0) begin
+      $display("run %s ended at %0.1f ns after %0d cycles of clk_mc", test_name, $realtime, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("run %s ended at %0.1f ns with %0d errors", test_name, $realtime, error_count);
+      $display("BENCH FAIL");
+    end
+    $finish(0);
+  end
+
+endmodule
