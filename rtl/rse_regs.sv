@@ -101,7 +101,9 @@ module rse_regs (
     .q     (ack_fab)
   );
 
-  assign start_crossing = bus_state == BUS_START && !request && !ack_fab && mc_alive;
+  // a crossing starts only while the bus interface is out of reset, because the
+  // master drives no write data once fab_rst_n has asserted
+  assign start_crossing = bus_state == BUS_START && fab_rst_n && !request && !ack_fab && mc_alive;
 
   // bus interface
   bus_state_t  bus_state_next;
