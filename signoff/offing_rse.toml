@@ -67,3 +67,8 @@ reason = "each source's gate state into the other source's enable chain, and the
 scheme = "reset"
 from = ["mc_rst_n", "fab_rst_n"]
 reason = "both resets assert asynchronously and release through rse_rst_sync; mc_rst_n also enters the clock mux's enable chains and clears the pending register request"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata"]
+reason = "the AHB-Lite slave treats sequential and non-sequential transfers alike, and its registers store only some bits of the write data"

@@ -1,4 +1,7 @@
-# a placed layout with four faults that the floorplan check must report
+# a placed layout with five faults that the floorplan check must report
+
+# signals may use M8
+[ord::get_db_block] setMaxRoutingLayer 8
 
 # a remap SRAM lies quarter-turned
 foreach inst [[ord::get_db_block] getInsts] {

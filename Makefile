@@ -1,0 +1,108 @@
+TOP := offing_rse
+BUILD := build/flow
+THREADS := 8
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+MAIN_SDC := constraints/func_hi.sdc
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+
+export BUILD_DIR := $(BUILD)
+export SDC := $(MAIN_SDC)
+
+.PHONY: synth floorplan scan global-place place eqcheck eqcheck-global early check-floorplan check-floorplan-bad check-flow-bad ci-flow ci route-estimate route-trial picture clean-flow
+
+# synthesis
+synth: $(BUILD)/synth/$(TOP).v
+$(BUILD)/synth/$(TOP).v: $(RTL) $(CONSTRAINTS) tools/synth.tcl design.json
+	mkdir -p $(@D)
+	$(SYNTHESIZE) $(@D) $(MAIN_SDC) $(RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	$(SYNTHESIS_SUMMARY) $(@D)/synth.log
+
+# floorplan, pins, macros, taps and power grid
+floorplan: $(BUILD)/floorplan/$(TOP).odb
+$(BUILD)/floorplan/$(TOP).odb: $(BUILD)/synth/$(TOP).v $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl
+	mkdir -p $(@D)
+	$(LAYOUT) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || (tail -20 $(@D)/floorplan.log; exit 1)
+	grep '^outline' $(@D)/floorplan.log
+
+# scan flops
+scan: $(BUILD)/scan/$(TOP).odb
+$(BUILD)/scan/$(TOP).odb: $(BUILD)/floorplan/$(TOP).odb $(FLOW_COMMON) flow/scan.tcl
+	mkdir -p $(@D)
+	$(LAYOUT) flow/scan.tcl > $(@D)/scan.log 2>&1 || (tail -20 $(@D)/scan.log; exit 1)
+	grep '^scan:' $(@D)/scan.log
+
+# global placement, scan stitching and the flow's checks
+global-place: $(BUILD)/global_place/$(TOP).odb
+$(BUILD)/global_place/$(TOP).odb: $(BUILD)/scan/$(TOP).odb $(CONSTRAINTS) $(FLOW_COMMON) flow/global_place.tcl flow/stitch.tcl flow/checks.tcl
+	mkdir -p $(@D)
+	$(LAYOUT) flow/global_place.tcl > $(@D)/global_place.log 2>&1 || (tail -20 $(@D)/global_place.log; exit 1)
+	! $(CONSTRAINT_MISSES) $(@D)/global_place.log
+	grep -E '^(stitch|flow checks)' $(@D)/global_place.log
+
+# repair, legalization and placed timing
+place: $(BUILD)/place/$(TOP).def
+$(BUILD)/place/$(TOP).def: $(BUILD)/global_place/$(TOP).odb $(CONSTRAINTS) $(FLOW_COMMON) flow/detail_place.tcl
+	mkdir -p $(@D)
+	$(LAYOUT) flow/detail_place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
+	grep -E '^(worst slack|tns|Design area)' $(@D)/place.log
+
+$(BUILD)/place/$(TOP).odb: $(BUILD)/place/$(TOP).def ;
+
+# equivalence with the RTL of the placed netlist, or of the globally placed one
+eqcheck: $(BUILD)/place/$(TOP).def
+	$(call equivalence,$(BUILD)/equivalence/place,$(BUILD)/place/$(TOP).v)
+
+eqcheck-global: $(BUILD)/global_place/$(TOP).odb
+	$(call equivalence,$(BUILD)/equivalence/global_place,$(BUILD)/global_place/$(TOP).v)
+
+# sign-off's early checks of constraints and taps
+EARLY_DEF ?= $(BUILD)/place/$(TOP).def
+early: $(EARLY_DEF)
+	signoff run signoff/$(TOP).toml --early $(EARLY_DEF) --out $(BUILD)/signoff_early -j $(THREADS)
+
+# floorplan and scan targets of the placed design
+CHECK_DB ?= $(BUILD)/place/$(TOP).odb
+check-floorplan: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) $(LAYOUT) scripts/check_floorplan.tcl > $(CHECK_DB:.odb=.check.log) 2>&1; status=$$?; grep -E '^(CHECK|FLOORPLAN)' $(CHECK_DB:.odb=.check.log); exit $$status
+
+# the same check on a layout spoiled by tests/cases/check_floorplan_bad.tcl, which must fail
+check-floorplan-bad: $(CHECK_DB)
+	! CHECK_DB=$(CHECK_DB) CHECK_EDIT=tests/cases/check_floorplan_bad.tcl $(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1
+	grep '^CHECK FAIL' $(BUILD)/check_floorplan_bad.log
+
+# the flow's own checks on a layout and constraints spoiled by tests/cases/flow_checks_bad.*, which must fail
+check-flow-bad: $(BUILD)/global_place/$(TOP).odb
+	! CHECK_DB=$< SDC=tests/cases/flow_checks_bad.sdc CHECK_EDIT=tests/cases/flow_checks_bad.tcl $(LAYOUT) flow/check_layout.tcl > $(BUILD)/flow_checks_bad.log 2>&1
+	$(CONSTRAINT_MISSES) $(BUILD)/flow_checks_bad.log
+	grep '^FLOW CHECK FAILED' $(BUILD)/flow_checks_bad.log
+
+# the continuous integration flow: the stages through placement with the flow's own checks, equivalence
+# of the placed netlist, sign-off's early checks, and the floorplan check on the layout and on its bad case
+ci-flow: place
+	$(MAKE) eqcheck early check-floorplan check-floorplan-bad check-flow-bad
+
+ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff_ci -j $(THREADS)
+	$(MAKE) ci-flow
+
+# global route of the placement for congestion, and a detailed route of the macro nets alone for pin access
+route-estimate: $(BUILD)/place/$(TOP).def
+	mkdir -p $(BUILD)/route_estimate
+	$(LAYOUT) flow/route_estimate.tcl > $(BUILD)/route_estimate/route_estimate.log 2>&1 || (tail -20 $(BUILD)/route_estimate/route_estimate.log; exit 1)
+
+route-trial: $(BUILD)/place/$(TOP).def
+	mkdir -p $(BUILD)/route_trial
+	$(LAYOUT) flow/route_trial.tcl > $(BUILD)/route_trial/route_trial.log 2>&1 || (tail -20 $(BUILD)/route_trial/route_trial.log; exit 1)
+	grep '^route trial' $(BUILD)/route_trial/route_trial.log
+	test ! -s $(BUILD)/route_trial/drc.rpt
+
+picture: $(BUILD)/place/$(TOP).def
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/place/$(TOP).def IMAGE_STEM=$(BUILD)/place/$(TOP) openroad -exit -no_init flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,33 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] libraries.tcl]
+set_thread_count $threads
+read_db $build_dir/global_place/offing_rse.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+# repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# supplies, now that every cell sits on a row
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+file mkdir $build_dir/place
+write_db $build_dir/place/offing_rse.odb
+write_def $build_dir/place/offing_rse.def
+write_verilog $build_dir/place/offing_rse.v
+
+# placed timing
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area

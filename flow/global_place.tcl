@@ -1,0 +1,20 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] libraries.tcl]
+set_thread_count $threads
+read_db $build_dir/scan/offing_rse.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+# placement
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+
+source [file join [file dirname [info script]] stitch.tcl]
+global_placement -incremental -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+
+file mkdir $build_dir/global_place
+write_db $build_dir/global_place/offing_rse.odb
+write_verilog $build_dir/global_place/offing_rse.v
+write_def $build_dir/global_place/offing_rse.def
+
+source [file join [file dirname [info script]] checks.tcl]

@@ -1,0 +1,10 @@
+foreach lef $lefs {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+
+# the platform gives M8 and M9 no resistance, which stops the supply checks
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

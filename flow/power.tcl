@@ -1,0 +1,31 @@
+# power grid
+# M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose straps are the block's supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap5_width -spacing [expr {$strap5_pitch / 2 - $strap5_width}] -pitch $strap5_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width $strap6_width -spacing [expr {$strap6_pitch / 2 - $strap6_width}] -pitch $strap6_pitch -offset 0.5 -starts_with POWER
+# each M8 strap lies midway between two M6 straps (offsets are to strap centres), because the
+# generator builds no stack from M5 to M8 through an M6 strap
+set mesh8_offset [expr {0.5 + $strap6_pitch / 4 + $strap6_pitch}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$strap6_pitch / 2 - $mesh_width}] -pitch $mesh8_pitch -offset $mesh8_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh9_pitch / 2 - $mesh_width}] -pitch $mesh9_pitch -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# M6 and M8 run alike, so the mesh comes down by stacks from M8 to M5; a stack from M9 to M6
+# would cross the M8 straps of the other net. Via arrays at the default cut pitch break the V6 and V8 spacing rules.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# macros: their M4 supply pins run east to west, so M5 straps cross them
+define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeregfile_64x64} -voltage_domains CORE -orient {R0 R180 MX MY} \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
