@@ -58,7 +58,7 @@ A request moves through the stages below. Cycle 0 is the cycle in which its firs
      - tracker match against every entry, allocation of a free entry, and set index to the three remap SRAMs
    * - 2
      - ``s2_*``
-     - SRAM rows out, held-row substitution, way compare, word select and 2-bit tag select, and swap slot probe on the group
+     - SRAM rows out, way compare against the SRAM rows and the held rows, word select and 2-bit tag select, and swap slot probe on the group
    * - 3
      - ``s3_*``
      - location resolved from the tag and the swapping-line rules applied, then the command is pushed to the port's command buffer, or loaded into the empty port register
@@ -70,12 +70,14 @@ A remap hit that starts no swap reaches the tier pins four cycles after its firs
 
 A request that cannot leave cycle 2 when its SRAM rows are out drops them. It looks up again in a later cycle in which ``s3`` is empty, so its lookup result is never older than one cycle when it enters ``s3``.
 
+Cycle 2 keeps the SRAM data path short. The cache tags of the SRAM row and of both held rows are compared at once, and the held-row match, which comes from registers, only chooses among the compare results. The hits are one-hot, because a tag word is cached in one way at most, so the way and the 2-bit tag are formed by AND-OR and not by a priority chain. The probe of the swap slots also registers the slot's line A and B members and its bank into ``s3``, since these cannot change while cycle 2 or 3 holds the slot.
+
 Host port
 ---------
 
 ``host_req_ready`` is a register. It is high in the next cycle when the clk_mc domain is ready and enabled, no rate switch holds requests, and the request store has room after this cycle's accept and release. It is low in the cycle after a read beat is accepted, which gives the line rate of one request every two cycles. After the first beat of a write it is held high for the second beat whatever else happens, so no write is left half accepted.
 
-Responses leave through ``host_rsp_*``, which are driven by an output register with a two-entry queue behind it. The beat to load is chosen without ``host_rsp_ready``, which only enables the output register. The response router sees the number of free places and never pushes into a full queue.
+Responses leave through ``host_rsp_*``, which are driven by an output register with a two-entry queue behind it. The beat to load is chosen without ``host_rsp_ready``, which only enables the output register. The response router registers each beat before it enters the queue, so its arbitration reaches only that register and not the queue's wide enables. It counts the registered beat against the free places and never pushes into a full queue.
 
 Remap cache
 -----------
@@ -118,7 +120,7 @@ A lookup that misses leaves its request waiting in cycle 3 and starts a fill, an
 Tag update and write-through
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A swap asks for its tag change once both reads of an exchange have returned without error. The location engine changes the 2-bit tag in the held row and, in the same cycle, broadcasts the group and new tag, so a request in cycle 2 or 3 of that group takes the new tag. It then writes the row and pushes the write-through: a two-beat fast write to the metadata line, tag ``0xA0`` plus the slot, whose mask enables the 8 bytes of the word in beat ``w[2]`` and none in the other beat. Write-throughs leave the engine in the order of the changes, so two changes of one word reach memory in order. The way that holds a swapping group's word is pinned from the swap's start until the slot frees, which is after its last write-through has completed.
+A swap asks for its tag change once both reads of an exchange have returned without error. The location engine changes the 2-bit tag in the held row and, in the same cycle, broadcasts the group and new tag, so a request in cycle 2 or 3 of that group takes the new tag. The engine holds its group for at least one cycle before the broadcast, so each stage compares the engine's group with the group that it will hold one cycle ahead and keeps the result in a register. An assertion in ``rse_tracker`` checks that the group does not change into the broadcast cycle. It then writes the row and pushes the write-through: a two-beat fast write to the metadata line, tag ``0xA0`` plus the slot, whose mask enables the 8 bytes of the word in beat ``w[2]`` and none in the other beat. Write-throughs leave the engine in the order of the changes, so two changes of one word reach memory in order. The way that holds a swapping group's word is pinned from the swap's start until the slot frees, which is after its last write-through has completed.
 
 After ``mc_rst_n`` the engine writes zero rows into all 256 sets of ``u_remap_tag`` in 256 cycles and then reports ready. The location SRAMs are not cleared, because no way is valid.
 
@@ -195,15 +197,17 @@ Cycle 3 is the single point at which requests are ordered against swaps, and it 
 
 The swapping-line rules for a request to line ``L`` of slot ``s``:
 
-* Before ``L`` has been written out, a read goes to ``ENTRY_BUFFER``, or straight to ``ENTRY_ANSWER`` when ``L`` is already complete. A write waits while any older read of the same line waits for its data or is still being answered from the buffer, then merges its two beats into the buffer in two consecutive cycles, adds its byte masks to the line's merge mask, and goes to ``ENTRY_ANSWER``.
+* Before ``L`` has been written out, a read goes to ``ENTRY_BUFFER``, or straight to ``ENTRY_ANSWER`` when ``L`` is already complete. A write waits while any older read of the same line waits for its data or is still being answered from the buffer, then merges its two beats into the buffer in two consecutive cycles, adds its byte masks to the line's merge mask, and goes to ``ENTRY_ANSWER``. The older readers are taken from a register (``s3_older_reader``), one cycle late. While a request is in cycle 3 no younger entry can start to wait, and none starts in the cycle that it enters, so the late copy can only delay a merge by one cycle.
 * After ``L`` has been written out, the request is sent to the line's new location (line A to the fast slot, line B to slow slot ``k``, or the old slots after a failed exchange). The port's command buffer places it behind the write-out.
 
 A write merges in two consecutive cycles and the next request waits for it, so a younger read of the line always finds both beats merged.
 
+Nothing reads the answer fields of an entry in ``ENTRY_PIPE``, so cycle 3 writes its entry's slot, line, buffer flag and error in every cycle, and only the entry state waits for the decision.
+
 Deferred swaps
 ~~~~~~~~~~~~~~
 
-A deferred swap waits in its entry for a slot to free, the slot of its group or any slot. It then comes back through cycle 1 ahead of new requests, without a new entry, looks the group up again and is decided in cycle 3 from the tag as it stands: no swap if the member is now in the fast slot, a swap if the group is free and a slot is free, and another wait otherwise. A deferred swap whose word has been evicted meanwhile is dropped, since a fill would be needed to decide it. Deferred lookups count neither as hits nor as misses.
+A deferred swap waits in its entry for a slot to free, the slot of its group or any slot. The lowest ready entry is found in one cycle and its group and member are read out into registers in the next, where the entry is checked again. Nothing but its own return clears a found entry's flags, so it stays ready. It then comes back through cycle 1 ahead of new requests, without a new entry, looks the group up again and is decided in cycle 3 from the tag as it stands: no swap if the member is now in the fast slot, a swap if the group is free and a slot is free, and another wait otherwise. A deferred swap whose word has been evicted meanwhile is dropped, since a fill would be needed to decide it. Deferred lookups count neither as hits nor as misses.
 
 Swap slots
 ----------
@@ -256,6 +260,8 @@ A failed exchange writes back only the lines that host writes merged into, each 
 
 While the request in cycle 2 has found a slot, the slot neither frees nor turns to its promote. While the request in cycle 3 holds it, the slot also starts no write-out and does not enter failed mode, so the slot state that cycle 3 reads stays as the decision assumes.
 
+The next write-out and the next read on each port are chosen one cycle ahead from the slot state, and the chosen slot and line are registered. A chosen line stays eligible until its command is taken, and no choice is registered in the cycle of a take. The held slot is passed over after the choice, so while cycle 3 holds the chosen slot no write-out starts at all. A slot that is not active takes the fields of the swap offered by cycle 3 in every cycle, and a start only sets it active.
+
 Line buffer ports
 ~~~~~~~~~~~~~~~~~
 
@@ -266,9 +272,9 @@ Each line completion is announced once, in the first cycle in which the line is 
 Tier ports
 ----------
 
-Each port has a command buffer of two entries, which hold a command with both data beats, and the port register behind it. Commands enter from three pushers, one a cycle, with swap commands first, then fill and write-through, then host commands. A write-out enters with its data still to come from the line buffer, one beat in each of the next two cycles.
+Each port has a command buffer of two entries, which hold a command with both data beats, and the port register behind it. Commands enter from three pushers, one a cycle, with swap commands first, then fill and write-through, then host commands. A write-out enters with its data still to come from the line buffer, one beat in each of the next two cycles. A free entry takes the offered command's fields in every cycle, and a push only sets its control bits. The address of a new command is compared with the entries once for each pusher, and the push then chooses one result. A swap read carries no data and a write-out's data comes later, so the data offered to the buffer is that of a fill or write-through, else that of the host command.
 
-The port register is loaded with the highest class ready in the buffer, and within a class the oldest. A command never passes an older command to the same address in the buffer, so priority only chooses between addresses. When the buffer is empty a pushed command goes straight into the port register, which gives the four-cycle hit latency. The two beats of a write leave in consecutive port register loads. The next command is chosen without the port's ready, which only enables the port register.
+The port register is loaded with the highest class ready in the buffer, and within a class the oldest. A command never passes an older command to the same address in the buffer, so priority only chooses between addresses. When the buffer is empty a pushed command goes straight into the port register, which gives the four-cycle hit latency. The two beats of a write leave in consecutive port register loads. The next command is chosen without the port's ready. The ready enables the port register and is the last gate of the buffer's few control bits. The port register's address, tag, data and mask load whenever the port is free, so they are defined only while ``*_cmd_valid`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -315,16 +321,16 @@ Each tier response channel has a two-entry input buffer behind a registered read
    * - ``0xC0``
      - fill data
 
-A slot whose read started it passes each beat of line A from the slow port to the host port in the cycle in which the beat is written into the buffer, so that read is answered as its line arrives. The beat waits in the input buffer until both the host port and the buffer's write port take it.
+A slot whose read started it passes each beat of line A from the slow port to the host response path in the cycle in which the beat is written into the buffer, so that read is answered as its line arrives. The beat waits in the input buffer until both the response router and the buffer's write port take it.
 
-The host response port is shared by the two tier channels and by answers from the tracker, with a rotating first choice. A source keeps the port until its last beat, so the beats of one response are consecutive. An answer takes zero data for an error or a write, or reads its line from the buffer, which it starts only when two places are free in the host queue. The tier's two beats of one response are taken to be consecutive on their channel, and other beats of that channel wait behind them.
+The host response port is shared by the two tier channels and by answers from the tracker, with a rotating first choice. The tracker chooses the next answer one cycle ahead and offers it from registers. An entry leaves ``ENTRY_ANSWER`` only when it is taken, so the offer stays true, and no offer is made in the cycle after a take. A source keeps the port until its last beat, so the beats of one response are consecutive. An answer takes zero data for an error or a write, or reads its line from the buffer, which it starts only when two places are free in the host queue. The tier's two beats of one response are taken to be consecutive on their channel, and other beats of that channel wait behind them.
 
 Resets and idle
 ---------------
 
 ``rst_n`` is ``mc_rst_n`` through ``u_mc_rst_sync``. ``host_req_ready``, ``host_rsp_valid``, ``fast_cmd_valid``, ``slow_cmd_valid``, ``fast_rsp_ready`` and ``slow_rsp_ready`` are cleared asynchronously by it. Every other control register has a synchronous reset, and registers that only carry data, addresses or tags have none. The macro enables are gated with ``rst_n`` so that no macro sees an unknown enable during reset.
 
-``engine_idle`` is the registered AND of the idle outputs of every unit: empty request store and response queue, no tracker entry and no request in cycles 2 or 3, no fill, location engine or held row, no active slot or buffer read, empty command buffers and port registers, and empty response buffers with no answer in progress.
+``engine_idle`` is the registered AND of the idle outputs of every unit: empty request store and response queue, no tracker entry and no request in cycles 2 or 3, no fill, location engine or held row, no active slot or buffer read, empty command buffers and port registers, and empty response buffers with no answer in progress and no beat in the router's register.
 
 Sizes
 -----
@@ -337,7 +343,7 @@ Sizes
    * - request store
      - 2 requests x (header and 576 bits of data and mask)
    * - response output
-     - 3 beats x 266 bits
+     - 4 beats x 266 bits (the router's beat register, the output register and its queue)
    * - tracker
      - ``TRACKER_DEPTH`` x 57 bits, and two 1-bit match vectors of ``TRACKER_DEPTH``
    * - swap slots
@@ -349,7 +355,7 @@ Sizes
    * - held rows
      - 2 rows of 67 bits, one location row of 128 bits
 
-A trial synthesis of the RTL at ``TRACKER_DEPTH`` 32, with the project's synthesis script against the func_hi constraints, gave 59,100 cells, of which 12,531 are registers, and met the 1.176 ns clock with 20 ps to spare by the synthesis estimate of the layout. Its latest paths run from the tracker entry states through the answer selection, and from ``s3_slot`` to the write mask of the line buffer. These are estimates before placement, with the macros' typical-only timing views.
+Synthesis of the RTL at ``TRACKER_DEPTH`` 32 with the project's synthesis script against the func_hi constraints gives 60,575 cells, of which 12,878 are registers (run ``rtl-timing-after`` of the run record on RTL setup timing at placement). After placement the worst setup slack of func_hi at the slow corner, with ideal clocks, is +25.6 ps, and the latest path runs from ``slow_cmd_ready`` to the enable of the slow port register. These figures rest on the macros' typical-only timing views and are estimates.
 
 Verification
 ------------
@@ -361,11 +367,11 @@ The core smoke test (``tests/core/core_smoke_tb.sv``, run by ``tests/core/run_co
 
    * - Run
      - Result
-   * - run script through the simulator hook, seeds 1 to 3, 2,000 random requests each
+   * - run script through the simulator hook, seeds 1 to 30, 2,000 random requests each
      - pass, with a hit latency of 4 cycles and 2.00 cycles per line for writes and for reads
    * - 36 runs in Verilator of 8,000 random requests each, over 6 seeds, 4 to 12 cache tags per set, tier latencies of up to 20 to 500 cycles and host ready 10% to 100% of cycles
      - pass
-   * - ``TRACKER_DEPTH`` 24 and 48 in Verilator, 6,000 random requests each
+   * - ``TRACKER_DEPTH`` 24 and 48 in Verilator, 6 runs of 6,000 random requests each
      - pass
 
 The line rate figures come from 200 writes and 200 reads of lines in the fast slot with the tier always ready. The test was not run with resets during traffic or with a rate switch, which the top-level testbench covers, and it checks no timing of the swaps beyond their effect on data.
@@ -374,4 +380,5 @@ Departures and open points
 --------------------------
 
 * A deferred swap whose tag word has been evicted is dropped rather than filled again.
+* The broadcast of tag changes into cycles 2 and 3 is not observed by the core smoke test, which passes with the broadcast removed. A group's tag changes only while its swap slot is active, and a request that finds the slot active does not use the tag, so no test has yet shown a case that needs it.
 * The two beats of one tier response are taken to be consecutive on their channel.

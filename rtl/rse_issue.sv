@@ -119,9 +119,7 @@ module rse_issue
       push_write = swap_write;
       push_addr = swap_addr;
       push_tag = swap_tag;
-      push_data0 = '0;
       push_mask0 = swap_mask0;
-      push_data1 = '0;
       push_mask1 = swap_mask1;
       push_later = swap_write;
     end else if (meta_push) begin
@@ -129,10 +127,14 @@ module rse_issue
       push_write = meta_write;
       push_addr = meta_addr;
       push_tag = meta_tag;
-      push_data0 = meta_data0;
       push_mask0 = meta_mask0;
-      push_data1 = meta_data1;
       push_mask1 = meta_mask1;
+    end
+    // a swap read carries no data and a swap write takes its data from the
+    // line buffer later, so the swap push does not steer the data
+    if (meta_push) begin
+      push_data0 = meta_data0;
+      push_data1 = meta_data1;
     end
   end
 
@@ -144,10 +146,6 @@ module rse_issue
   logic                have_choice;
   logic [EW-1:0]       choice;
   logic                buffer_empty;
-  logic                bypass;
-  logic                load_second;
-  logic                load_first;
-  logic [DEPTH-1:0]    leaving;
 
   assign port_free = !cmd_valid || cmd_ready;
   assign buffer_empty = entry_valid == '0;
@@ -173,37 +171,46 @@ module rse_issue
         choice = EW'(i);
   end
 
-  // the choice does not wait for the port's ready, which only loads the port register
+  // the choice does not wait for the port's ready, and the ready reaches only
+  // the port register's enable and the last gate of each control bit below
   logic pick_second;
   logic pick_first;
   logic pick_bypass;
   logic next_valid;
+  logic [DEPTH-1:0] leave_on_load;
+  logic [DEPTH-1:0] leaving;
+  logic bypass;
 
   assign pick_second = !hold_ports && second_pending && entry_ready1[second_entry];
   assign pick_first = !hold_ports && !second_pending && have_choice;
   assign pick_bypass = !hold_ports && !second_pending && buffer_empty && push && !push_later;
   assign next_valid = pick_second || pick_first || pick_bypass;
-  assign load_second = port_free && pick_second;
-  assign load_first = port_free && pick_first;
   assign bypass = port_free && pick_bypass;
 
   always_comb begin
-    leaving = '0;
-    if (load_second)
-      leaving[second_entry] = 1'b1;
-    if (load_first && !entry_write[choice])
-      leaving[choice] = 1'b1;
+    leave_on_load = '0;
+    if (pick_second)
+      leave_on_load[second_entry] = 1'b1;
+    if (pick_first && !entry_write[choice])
+      leave_on_load[choice] = 1'b1;
+    leaving = port_free ? leave_on_load : '0;
   end
 
   // command buffer
-  logic          allocate;
+  // a free entry takes the offered command in every cycle, so its wide fields
+  // never wait for the push decision or the port's ready
+  logic [DEPTH-1:0] same_swap;
+  logic [DEPTH-1:0] same_meta;
+  logic [DEPTH-1:0] same_host;
   logic [DEPTH-1:0] same_address;
 
-  assign allocate = push && !(bypass && !push_write);
-
   always_comb begin
-    for (int i = 0; i < DEPTH; i++)
-      same_address[i] = entry_valid[i] && !leaving[i] && entry_addr[i] == push_addr;
+    for (int i = 0; i < DEPTH; i++) begin
+      same_swap[i] = entry_valid[i] && entry_addr[i] == swap_addr;
+      same_meta[i] = entry_valid[i] && entry_addr[i] == meta_addr;
+      same_host[i] = entry_valid[i] && entry_addr[i] == host_addr;
+    end
+    same_address = swap_push ? same_swap : meta_push ? same_meta : same_host;
   end
 
   always_ff @(posedge clk) begin
@@ -220,18 +227,18 @@ module rse_issue
         if (leaving[i])
           entry_valid[i] <= 1'b0;
       end
-      if (load_first && entry_write[choice])
+      if (port_free && pick_first && entry_write[choice])
         entry_sent[choice] <= 1'b1;
       if (fill_valid && !fill_beat)
         entry_ready0[fill_entry] <= 1'b1;
       if (fill_valid && fill_beat)
         entry_ready1[fill_entry] <= 1'b1;
-      if (allocate) begin
-        entry_valid[free_index] <= 1'b1;
+      if (push) begin
+        entry_valid[free_index] <= !(bypass && !push_write);
         entry_sent[free_index] <= bypass;
         entry_ready0[free_index] <= !push_later;
         entry_ready1[free_index] <= !push_later;
-        entry_blocked[free_index] <= same_address;
+        entry_blocked[free_index] <= same_address & ~leaving;
         entry_older[free_index] <= entry_valid & ~leaving;
         for (int i = 0; i < DEPTH; i++)
           entry_older[i][free_index] <= 1'b0;
@@ -240,37 +247,41 @@ module rse_issue
   end
 
   always_ff @(posedge clk) begin
-    if (allocate) begin
-      entry_class[free_index] <= push_class;
-      entry_write[free_index] <= push_write;
-      entry_addr[free_index] <= push_addr;
-      entry_tag[free_index] <= push_tag;
-      entry_mask0[free_index] <= push_mask0;
-      entry_mask1[free_index] <= push_mask1;
-      if (!push_later) begin
-        entry_data0[free_index] <= push_data0;
-        entry_data1[free_index] <= push_data1;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (!entry_valid[i]) begin
+        entry_class[i] <= push_class;
+        entry_write[i] <= push_write;
+        entry_addr[i] <= push_addr;
+        entry_tag[i] <= push_tag;
+        entry_mask0[i] <= push_mask0;
+        entry_mask1[i] <= push_mask1;
+        entry_data0[i] <= push_data0;
+        entry_data1[i] <= push_data1;
+      end else if (fill_valid && fill_entry == EW'(i)) begin
+        if (fill_beat)
+          entry_data1[i] <= fill_data;
+        else
+          entry_data0[i] <= fill_data;
       end
     end
-    if (fill_valid && !fill_beat)
-      entry_data0[fill_entry] <= fill_data;
-    if (fill_valid && fill_beat)
-      entry_data1[fill_entry] <= fill_data;
   end
 
+  // the entry of a second beat is kept whenever none is pending, since it is
+  // read only while one is
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       second_pending <= 1'b0;
-      second_entry <= '0;
-    end else if (load_second) begin
-      second_pending <= 1'b0;
-    end else if (load_first && entry_write[choice]) begin
-      second_pending <= 1'b1;
-      second_entry <= choice;
-    end else if (bypass && push_write) begin
-      second_pending <= 1'b1;
-      second_entry <= free_index;
+    end else if (port_free) begin
+      if (pick_second)
+        second_pending <= 1'b0;
+      else if (pick_first ? entry_write[choice] : pick_bypass && push_write)
+        second_pending <= 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!second_pending)
+      second_entry <= pick_first ? choice : free_index;
   end
 
   // tier port register
@@ -322,8 +333,11 @@ module rse_issue
     end
   end
 
+  // the wide fields load whenever the port is free, so that the late ready
+  // meets one gate before their enable; they are read only with cmd_valid
+
   always_ff @(posedge clk) begin
-    if (port_free && next_valid) begin
+    if (port_free) begin
       cmd_addr <= next_addr;
       cmd_tag <= next_tag;
       cmd_data <= next_data;

@@ -56,4 +56,22 @@ package rse_pkg;
     end
   endfunction
 
+  // lowest set bit of up to 64, found by halving, so its depth grows with the
+  // logarithm of the width and not with the width
+  function automatic logic [5:0] lowest_set(input logic [63:0] bits);
+    logic [63:0]      any;
+    logic [63:0][5:0] index;
+    for (int i = 0; i < 64; i++) begin
+      any[i] = bits[i];
+      index[i] = '0;
+    end
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 0; i < (32 >> level); i++) begin
+        index[i] = any[2*i] ? index[2*i] : index[2*i+1] | (6'd1 << level);
+        any[i] = any[2*i] || any[2*i+1];
+      end
+    end
+    lowest_set = index[0];
+  endfunction
+
 endpackage

@@ -162,45 +162,56 @@ module rse_remap
   end
 
   // newest copy of the looked-up rows
-  logic [66:0]  tag_row;
-  logic [127:0] loc0_row;
-  logic [127:0] loc1_row;
+  // the held copies are compared in parallel with the SRAM rows, and only the
+  // compare results are chosen, so the choice stays off the SRAM data path
+  logic [HOLD_DEPTH-1:0] hold_use;
+  logic                  hold_any;
+  logic                  engine_use;
+  logic [66:0]           tag_row;
 
   always_comb begin
+    hold_use = '0;
+    for (int h = 0; h < HOLD_DEPTH; h++)
+      hold_use[h] = hold_valid[h] && hold_set[h] == lookup_set;
+    hold_any = hold_use != '0;
+    engine_use = engine_state == ENGINE_WRITE && engine_set == lookup_set;
     tag_row = tag_read_data[66:0];
     for (int h = 0; h < HOLD_DEPTH; h++)
-      if (hold_valid[h] && hold_set[h] == lookup_set)
+      if (hold_use[h])
         tag_row = hold_row[h];
-    loc0_row = loc0_read_data;
-    loc1_row = loc1_read_data;
-    if (engine_state == ENGINE_WRITE && engine_set == lookup_set) begin
-      if (engine_way[1])
-        loc1_row = engine_row;
-      else
-        loc0_row = engine_row;
-    end
   end
 
   // way compare, word and tag select
-  logic [3:0]       way_hit;
-  logic [3:0][1:0]  way_tag;
+  // a word is cached in one way at most, so the hits are one-hot
+  logic [3:0]      sram_hit;
+  logic [HOLD_DEPTH-1:0][3:0] held_hit;
+  logic [3:0]      way_hit;
+  logic [3:0][1:0] sram_tag;
+  logic [1:0][1:0] engine_tag_of;
+  logic [3:0][1:0] way_tag;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       logic [63:0] word;
-      word = w[1] ? (w[0] ? loc1_row[127:64] : loc1_row[63:0]) : (w[0] ? loc0_row[127:64] : loc0_row[63:0]);
-      way_hit[w] = tag_row[16*w+15] && tag_row[16*w +: 15] == lookup_cache_tag;
-      way_tag[w] = word[2*lookup_position +: 2];
+      word = w[1] ? (w[0] ? loc1_read_data[127:64] : loc1_read_data[63:0]) : (w[0] ? loc0_read_data[127:64] : loc0_read_data[63:0]);
+      sram_hit[w] = tag_read_data[16*w+15] && tag_read_data[16*w +: 15] == lookup_cache_tag;
+      for (int h = 0; h < HOLD_DEPTH; h++)
+        held_hit[h][w] = hold_row[h][16*w+15] && hold_row[h][16*w +: 15] == lookup_cache_tag;
+      sram_tag[w] = word[2*lookup_position +: 2];
+    end
+    engine_tag_of[0] = engine_row[2*lookup_position +: 2];
+    engine_tag_of[1] = engine_row[64 + 2*lookup_position +: 2];
+    for (int w = 0; w < 4; w++) begin
+      way_hit[w] = sram_hit[w] && !hold_any;
+      for (int h = 0; h < HOLD_DEPTH; h++)
+        way_hit[w] = way_hit[w] || (held_hit[h][w] && hold_use[h]);
+      way_tag[w] = engine_use && engine_way[1] == w[1] ? engine_tag_of[w[0]] : sram_tag[w];
     end
     result_hit = way_hit != 4'd0;
-    result_way = 2'd0;
-    result_tag = 2'd0;
-    for (int w = 0; w < 4; w++) begin
-      if (way_hit[w]) begin
-        result_way = 2'(w);
-        result_tag = way_tag[w];
-      end
-    end
+    result_way = {way_hit[2] || way_hit[3], way_hit[1] || way_hit[3]};
+    result_tag = '0;
+    for (int w = 0; w < 4; w++)
+      result_tag = result_tag | (way_tag[w] & {2{way_hit[w]}});
   end
 
   // fill of a missed tag word

@@ -236,7 +236,11 @@ module rse_resp
   logic       grant_answer;
   logic       room;
 
-  assign room = response_free != 3'd0;
+  // the registered beat on its way to the host port's queue holds a place
+  logic [2:0] places;
+
+  assign places = response_free - {2'd0, response_push};
+  assign room = places != 3'd0;
 
   always_comb begin
     for (int c = 0; c < 2; c++)
@@ -290,7 +294,7 @@ module rse_resp
   logic answer_last;
   logic answer_start_read;
 
-  assign answer_start_read = answer_state == ANSWER_READ && response_free >= 3'd2;
+  assign answer_start_read = answer_state == ANSWER_READ && places >= 3'd2;
   assign buffer_request = answer_start_read;
   assign buffer_slot = answer_held_slot;
   assign buffer_line = answer_held_line;
@@ -358,32 +362,61 @@ module rse_resp
   end
 
   // response beat
-  logic [EW-1:0] tier_entry;
+  // each channel's entry and zero data are found before the grant, which
+  // then only chooses between the two channels
+  logic [1:0][EW-1:0] channel_entry;
+  logic [1:0]         channel_zero;
+  logic [EW-1:0]      tier_entry;
+  logic               beat_push;
+  logic [7:0]         beat_tag;
+  logic [255:0]       beat_data;
+  logic               beat_last;
+  logic               beat_error;
 
   assign tier_push[0] = grant_tier[0];
   assign tier_push[1] = grant_tier[1] && (head_host[1] || slow_data_grant);
 
   always_comb begin
-    if (grant_tier[1])
-      tier_entry = head_forward ? slow_forward_entry : EW'(head_tag[1][6:0]);
-    else
-      tier_entry = EW'(head_tag[0][6:0]);
-    response_push = tier_push != '0 || answer_push;
+    channel_entry[0] = EW'(head_tag[0][6:0]);
+    channel_entry[1] = head_forward ? slow_forward_entry : EW'(head_tag[1][6:0]);
+    for (int c = 0; c < 2; c++)
+      channel_zero[c] = head_error[c] || entry_write[channel_entry[c]];
+    tier_entry = grant_tier[1] ? channel_entry[1] : channel_entry[0];
+    beat_push = tier_push != '0 || answer_push;
     if (answer_push) begin
-      response_tag = entry_host_tag[answer_held_entry];
-      response_data = answer_state == ANSWER_BEAT0 || answer_state == ANSWER_BEAT1 ? buffer_data : '0;
-      response_last = answer_last;
-      response_error = answer_held_error;
+      beat_tag = entry_host_tag[answer_held_entry];
+      beat_data = answer_state == ANSWER_BEAT0 || answer_state == ANSWER_BEAT1 ? buffer_data : '0;
+      beat_last = answer_last;
+      beat_error = answer_held_error;
+    end else if (grant_tier[1]) begin
+      beat_tag = entry_host_tag[channel_entry[1]];
+      beat_data = channel_zero[1] ? '0 : head_data[1];
+      beat_last = head_last[1];
+      beat_error = head_error[1];
     end else begin
-      response_tag = entry_host_tag[tier_entry];
-      response_data = grant_tier[1] ? head_data[1] : head_data[0];
-      response_last = grant_tier[1] ? head_last[1] : head_last[0];
-      response_error = grant_tier[1] ? head_error[1] : head_error[0];
-      if (response_error || entry_write[tier_entry])
-        response_data = '0;
+      beat_tag = entry_host_tag[channel_entry[0]];
+      beat_data = channel_zero[0] ? '0 : head_data[0];
+      beat_last = head_last[0];
+      beat_error = head_error[0];
     end
-    finish = response_push && response_last;
+    finish = beat_push && beat_last;
     finish_entry = answer_push ? answer_held_entry : tier_entry;
+  end
+
+  // the beat is registered on its way to the host port, so the grant reaches
+  // only the valid bit and not the wide enables of the queue behind it
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      response_push <= 1'b0;
+    else
+      response_push <= beat_push;
+  end
+
+  always_ff @(posedge clk) begin
+    response_tag <= beat_tag;
+    response_data <= beat_data;
+    response_last <= beat_last;
+    response_error <= beat_error;
   end
 
   // head beats leave when they are used
@@ -403,7 +436,7 @@ module rse_resp
       turn <= 2'd0;
       count_error <= 1'b0;
     end else begin
-      count_error <= finish && response_error;
+      count_error <= finish && beat_error;
       if (grant_answer)
         owner <= OWNER_ANSWER;
       else if (tier_push[0])
@@ -417,6 +450,6 @@ module rse_resp
     end
   end
 
-  assign idle = buffer_valid == '0 && owner == OWNER_NONE && answer_state == ANSWER_IDLE;
+  assign idle = buffer_valid == '0 && owner == OWNER_NONE && answer_state == ANSWER_IDLE && !response_push;
 
 endmodule

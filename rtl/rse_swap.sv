@@ -183,22 +183,27 @@ module rse_swap
     end
   end
 
+  // a group has one slot at most, so the probe is one-hot; the members and
+  // bank of a probed or held slot cannot change, and cycle 3 keeps them
   always_comb begin
     probe_match = 1'b0;
     probe_slot = '0;
+    probe_a_member = '0;
+    probe_b_member = '0;
+    probe_bank = '0;
     for (int s = 0; s < SLOT_COUNT; s++) begin
       if (probed[s]) begin
         probe_match = 1'b1;
-        probe_slot = 4'(s);
+        probe_slot = probe_slot | 4'(s);
+        probe_a_member = probe_a_member | a_member[s];
+        probe_b_member = probe_b_member | b_member[s];
+        probe_bank = probe_bank | bank[s];
       end
     end
-    probe_a_member = a_member[held_slot];
-    probe_b_member = b_member[held_slot];
     probe_a_out = written_out[held_slot][0];
     probe_b_out = written_out[held_slot][1];
     probe_a_fast = !failed[held_slot];
     probe_b_fast = failed[held_slot];
-    probe_bank = bank[held_slot];
     probe_complete = complete[held_slot];
     probe_error = read_error[held_slot];
   end
@@ -218,20 +223,24 @@ module rse_swap
   assign slow_forward = trigger_waiting[slow_data_slot];
   assign slow_forward_entry = trigger_entry[slow_data_slot];
 
+  // a free slot takes the offered swap's fields in every cycle, and a start
+  // only sets active, which keeps the late start decision off the wide slot state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       trigger_waiting <= '0;
     end else begin
       if (slow_data_grant && slow_data_beat)
         trigger_waiting[slow_data_slot] <= 1'b0;
-      if (start)
-        trigger_waiting[free_slot] <= start_waiting;
+      for (int s = 0; s < SLOT_COUNT; s++)
+        if (!active[s])
+          trigger_waiting[s] <= start_waiting;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start)
-      trigger_entry[free_slot] <= start_entry;
+    for (int s = 0; s < SLOT_COUNT; s++)
+      if (!active[s])
+        trigger_entry[s] <= start_entry;
   end
 
   // line buffer write port, merges before tier data
@@ -250,9 +259,17 @@ module rse_swap
   assign tier_line = tier_from_fast;
   assign tier_beat = tier_from_fast ? fast_data_beat : slow_data_beat;
 
+  // tier data keeps the merged bytes; both ports' masks are found before the
+  // late choice between them
+  logic [31:0] fast_kept;
+  logic [31:0] slow_kept;
+  logic [31:0] kept;
+
+  assign fast_kept = fast_data_beat ? merge_bytes[fast_data_slot][1][63:32] : merge_bytes[fast_data_slot][1][31:0];
+  assign slow_kept = slow_data_beat ? merge_bytes[slow_data_slot][0][63:32] : merge_bytes[slow_data_slot][0][31:0];
+  assign kept = tier_from_fast ? fast_kept : slow_kept;
+
   always_comb begin
-    logic [31:0] kept;
-    kept = '0;
     buffer_write_enable = rst_n && (merge_valid || tier_write);
     if (merge_valid) begin
       buffer_write_address = {merge_slot, merge_line, merge_beat};
@@ -262,7 +279,6 @@ module rse_swap
     end else begin
       buffer_write_address = {tier_slot, tier_line, tier_beat};
       buffer_write_data = tier_from_fast ? fast_data : slow_data;
-      kept = tier_beat ? merge_bytes[tier_slot][tier_line][63:32] : merge_bytes[tier_slot][tier_line][31:0];
       for (int b = 0; b < 32; b++)
         buffer_write_mask[8*b +: 8] = {8{~kept[b]}};
     end
@@ -279,19 +295,46 @@ module rse_swap
   logic [3:0]   candidate_slot;
   logic         candidate_line;
 
+  logic [3:0] read_slot_fast;
+  logic       read_candidate_fast;
+  logic [3:0] read_slot_slow;
+  logic       read_candidate_slow;
+  logic       fast_read_start;
+  logic       slow_read_start;
+
+  // the next write-out and reads are chosen a cycle ahead, which keeps the
+  // search over the slots off the command address; a chosen line stays
+  // eligible until its command is taken, and no choice follows a take, since
+  // the search still sees the line that was taken
+  logic [2*SLOT_COUNT-1:0] write_out_ready;
+  logic [SLOT_COUNT-1:0]   fast_read_ready;
+  logic [SLOT_COUNT-1:0]   slow_read_ready;
+
   always_comb begin
-    write_out_candidate = 1'b0;
-    candidate_slot = '0;
-    candidate_line = 1'b0;
-    for (int s = SLOT_COUNT - 1; s >= 0; s--) begin
-      for (int l = 1; l >= 0; l--) begin
-        if (active[s] && state[s] == SLOT_OUT && !held[s] && !written_out[s][l] && (!failed[s] || merged[s][l])) begin
-          write_out_candidate = 1'b1;
-          candidate_slot = 4'(s);
-          candidate_line = 1'(l);
-        end
-      end
+    for (int s = 0; s < SLOT_COUNT; s++) begin
+      for (int l = 0; l < 2; l++)
+        write_out_ready[2*s+l] = active[s] && state[s] == SLOT_OUT && !written_out[s][l] && (!failed[s] || merged[s][l]);
+      fast_read_ready[s] = active[s] && state[s] == SLOT_READ && !read_pushed[s][1];
+      slow_read_ready[s] = active[s] && state[s] == SLOT_READ && !read_pushed[s][0];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_out_candidate <= 1'b0;
+      read_candidate_fast <= 1'b0;
+      read_candidate_slow <= 1'b0;
+    end else begin
+      write_out_candidate <= write_out_ready != '0 && !write_out_start;
+      read_candidate_fast <= fast_read_ready != '0 && !fast_read_start;
+      read_candidate_slow <= slow_read_ready != '0 && !slow_read_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    {candidate_slot, candidate_line} <= 5'(lowest_set(64'(write_out_ready)));
+    read_slot_fast <= 4'(lowest_set(64'(fast_read_ready)));
+    read_slot_slow <= 4'(lowest_set(64'(slow_read_ready)));
   end
 
   // a line goes to the fast slot when it is A of a good exchange or B of a failed one
@@ -299,35 +342,15 @@ module rse_swap
   assign write_out_line = candidate_line;
   assign write_out_fast = candidate_line == failed[candidate_slot];
 
-  logic [3:0] read_slot_fast;
-  logic       read_candidate_fast;
-  logic [3:0] read_slot_slow;
-  logic       read_candidate_slow;
-
-  always_comb begin
-    read_candidate_fast = 1'b0;
-    read_slot_fast = '0;
-    read_candidate_slow = 1'b0;
-    read_slot_slow = '0;
-    for (int s = SLOT_COUNT - 1; s >= 0; s--) begin
-      if (active[s] && state[s] == SLOT_READ && !read_pushed[s][1]) begin
-        read_candidate_fast = 1'b1;
-        read_slot_fast = 4'(s);
-      end
-      if (active[s] && state[s] == SLOT_READ && !read_pushed[s][0]) begin
-        read_candidate_slow = 1'b1;
-        read_slot_slow = 4'(s);
-      end
-    end
-  end
-
   logic write_out_try;
   logic fast_write_try;
   logic slow_write_try;
   logic write_out_line_mask_sel;
   logic [63:0] write_back_mask;
 
-  assign write_out_try = write_out_candidate && !read_second;
+  // the slot held by cycle 3 is passed over after the choice, which keeps the
+  // tracker's slot off the write-out address at the cost of a wait
+  assign write_out_try = write_out_candidate && !read_second && !held[write_out_slot];
   assign fast_write_try = write_out_try && write_out_fast;
   assign slow_write_try = write_out_try && !write_out_fast;
   assign write_back_mask = merge_bytes[write_out_slot][write_out_line];
@@ -349,6 +372,8 @@ module rse_swap
   end
 
   assign write_out_start = (fast_write_try && fast_push_grant) || (slow_write_try && slow_push_grant);
+  assign fast_read_start = read_candidate_fast && !fast_write_try && fast_push_grant;
+  assign slow_read_start = read_candidate_slow && !slow_write_try && slow_push_grant;
   assign answer_grant = answer_request && !read_second && !write_out_start;
 
   // read pipeline, data of a read comes back the next cycle
@@ -532,9 +557,9 @@ module rse_swap
           tag_write_wait[s] <= 1'b0;
       end
 
-      if (read_candidate_fast && !fast_write_try && fast_push_grant)
+      if (fast_read_start)
         read_pushed[read_slot_fast][1] <= 1'b1;
-      if (read_candidate_slow && !slow_write_try && slow_push_grant)
+      if (slow_read_start)
         read_pushed[read_slot_slow][0] <= 1'b1;
 
       if (write_out_start) begin
@@ -562,35 +587,37 @@ module rse_swap
           merge_bytes[merge_slot][merge_line][31:0] <= merge_bytes[merge_slot][merge_line][31:0] | merge_mask;
       end
 
-      // new swap, restore first when neither the tag nor the member is 0
-      if (start) begin
-        state[free_slot] <= SLOT_READ;
-        group[free_slot] <= start_group;
-        way[free_slot] <= start_way;
-        failed[free_slot] <= 1'b0;
-        read_pushed[free_slot] <= '0;
-        beat0_seen[free_slot] <= '0;
-        beat1_seen[free_slot] <= '0;
-        read_error[free_slot] <= '0;
-        merged[free_slot] <= '0;
-        written_out[free_slot] <= '0;
-        merge_bytes[free_slot] <= '0;
-        fast_write_wait[free_slot] <= 1'b0;
-        slow_write_wait[free_slot] <= 1'b0;
-        tag_write_wait[free_slot] <= 1'b0;
-        promote_member[free_slot] <= start_member;
-        if (start_tag == 2'd0) begin
-          a_member[free_slot] <= start_member;
-          b_member[free_slot] <= 2'd0;
-          bank[free_slot] <= start_member;
-          new_tag[free_slot] <= start_member;
-          promote[free_slot] <= 1'b0;
-        end else begin
-          a_member[free_slot] <= 2'd0;
-          b_member[free_slot] <= start_tag;
-          bank[free_slot] <= start_tag;
-          new_tag[free_slot] <= 2'd0;
-          promote[free_slot] <= start_member != 2'd0;
+      // fields of the next swap, restore first when neither the tag nor the member is 0
+      for (int s = 0; s < SLOT_COUNT; s++) begin
+        if (!active[s]) begin
+          state[s] <= SLOT_READ;
+          group[s] <= start_group;
+          way[s] <= start_way;
+          failed[s] <= 1'b0;
+          read_pushed[s] <= '0;
+          beat0_seen[s] <= '0;
+          beat1_seen[s] <= '0;
+          read_error[s] <= '0;
+          merged[s] <= '0;
+          written_out[s] <= '0;
+          merge_bytes[s] <= '0;
+          fast_write_wait[s] <= 1'b0;
+          slow_write_wait[s] <= 1'b0;
+          tag_write_wait[s] <= 1'b0;
+          promote_member[s] <= start_member;
+          if (start_tag == 2'd0) begin
+            a_member[s] <= start_member;
+            b_member[s] <= 2'd0;
+            bank[s] <= start_member;
+            new_tag[s] <= start_member;
+            promote[s] <= 1'b0;
+          end else begin
+            a_member[s] <= 2'd0;
+            b_member[s] <= start_tag;
+            bank[s] <= start_tag;
+            new_tag[s] <= 2'd0;
+            promote[s] <= start_member != 2'd0;
+          end
         end
       end
     end

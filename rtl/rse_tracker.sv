@@ -159,8 +159,12 @@ module rse_tracker
   logic [1:0]               s3_tag;
   logic [TRACKER_DEPTH-1:0] s3_same_line;
   logic                     s3_merge_second;
+  logic                     s3_older_reader;
   logic                     s3_swapping;
   logic [3:0]               s3_slot;
+  logic [1:0]               s3_a_member;
+  logic [1:0]               s3_b_member;
+  logic [1:0]               s3_bank;
 
   // cycle 1, where a deferred swap comes back ahead of new requests
   logic          retry_found;
@@ -174,21 +178,38 @@ module rse_tracker
   logic [27:0]   request_group;
   logic [TRACKER_DEPTH-1:0] same_line;
 
+  // the deferred swap to come back is found in one cycle and read out in the
+  // next, which keeps the search over the entries off the SRAM address; a
+  // found entry is checked again as it is read out, and stays eligible after
+  // that until it is taken, because nothing else clears its flags
+  logic [TRACKER_DEPTH-1:0] retry_eligible;
+  logic          retry_search_found;
+  logic [EW-1:0] retry_search_entry;
+  logic [1:0]    retry_member;
+  logic [27:0]   retry_group;
+
   always_comb begin
-    retry_found = 1'b0;
-    retry_entry = '0;
-    free_found = 1'b0;
-    free_entry = '0;
-    for (int i = TRACKER_DEPTH - 1; i >= 0; i--) begin
-      if (entry_defer[i] && entry_retry_ready[i] && !entry_retrying[i]) begin
-        retry_found = 1'b1;
-        retry_entry = EW'(i);
-      end
-      if (entry_free[i]) begin
-        free_found = 1'b1;
-        free_entry = EW'(i);
-      end
+    for (int i = 0; i < TRACKER_DEPTH; i++)
+      retry_eligible[i] = entry_defer[i] && entry_retry_ready[i] && !entry_retrying[i];
+    free_found = entry_free != '0;
+    free_entry = EW'(lowest_set(64'(entry_free)));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_search_found <= 1'b0;
+      retry_found <= 1'b0;
+    end else begin
+      retry_search_found <= retry_eligible != '0;
+      retry_found <= retry_search_found && retry_eligible[retry_search_entry] && !retry_take;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    retry_search_entry <= EW'(lowest_set(64'(retry_eligible)));
+    retry_entry <= retry_search_entry;
+    retry_member <= entry_member[retry_search_entry];
+    retry_group <= entry_group[retry_search_entry];
   end
 
   assign request_member = request_addr[29:28];
@@ -217,10 +238,30 @@ module rse_tracker
   assign s3_free = !s3_valid;
   assign s2_move = s2_valid && (s2_error || s2_fresh) && s3_free;
   assign s2_relookup = s2_valid && !s2_error && !s2_fresh && !s3_valid && lookup_allowed;
-  assign s2_result_tag = broadcast_valid && broadcast_group == s2_group ? broadcast_tag : result_tag;
+
+  // the broadcast group is matched a cycle early against the groups that the
+  // stages will hold, because the location engine sets its group at least a
+  // cycle before it broadcasts and keeps it through the broadcast
+  logic [27:0] s2_group_next;
+  logic [27:0] s3_group_next;
+  logic        s2_broadcast_match;
+  logic        s3_broadcast_match;
+
+  assign s2_group_next = host_take ? request_group : retry_take ? retry_group : s2_group;
+  assign s3_group_next = s2_move ? s2_group : s3_group;
+
+  always_ff @(posedge clk) begin
+    s2_broadcast_match <= broadcast_group == s2_group_next;
+    s3_broadcast_match <= broadcast_group == s3_group_next;
+  end
+
+  broadcast_group_settled: assert property (@(posedge clk) disable iff (!rst_n)
+    broadcast_valid |-> $stable(broadcast_group));
+
+  assign s2_result_tag = broadcast_valid && s2_broadcast_match ? broadcast_tag : result_tag;
 
   assign lookup_valid = (host_take && !request_error) || retry_take || s2_relookup;
-  assign lookup_group = s2_valid ? s2_group : retry_take ? entry_group[retry_entry] : request_group;
+  assign lookup_group = s2_valid ? s2_group : retry_take ? retry_group : request_group;
   assign lookup_taken = s2_move && s2_fresh;
   assign lookup_counted = !s2_retry;
 
@@ -252,8 +293,8 @@ module rse_tracker
       s2_retry <= 1'b1;
       s2_entry <= retry_entry;
       s2_write <= 1'b0;
-      s2_member <= entry_member[retry_entry];
-      s2_group <= entry_group[retry_entry];
+      s2_member <= retry_member;
+      s2_group <= retry_group;
       s2_error <= 1'b0;
       s2_same_line <= '0;
     end
@@ -266,7 +307,6 @@ module rse_tracker
   logic       line_b;
   logic       line_out;
   logic       line_fast;
-  logic       older_reader;
   logic       single_exchange;
 
   assign location_fast = s3_member == s3_tag;
@@ -275,11 +315,10 @@ module rse_tracker
   assign probe_group = s2_group;
   assign held_valid = s3_valid && s3_swapping;
   assign held_slot = s3_slot;
-  assign on_line = s3_member == probe_a_member || s3_member == probe_b_member;
-  assign line_b = s3_member == probe_b_member;
+  assign on_line = s3_member == s3_a_member || s3_member == s3_b_member;
+  assign line_b = s3_member == s3_b_member;
   assign line_out = line_b ? probe_b_out : probe_a_out;
   assign line_fast = line_b ? probe_b_fast : probe_a_fast;
-  assign older_reader = (s3_same_line & reader_waiting) != '0;
   assign single_exchange = s3_tag == 2'd0 || s3_member == 2'd0;
 
   // outcome of the request in cycle 3
@@ -340,7 +379,7 @@ module rse_tracker
             next_state = probe_complete[line_b] ? ENTRY_ANSWER : ENTRY_BUFFER;
             next_error = probe_complete[line_b] && probe_error[line_b];
             next_buffer = 1'b1;
-          end else if (!older_reader) begin
+          end else if (!s3_older_reader) begin
             merge_valid = 1'b1;
             if (s3_merge_second && merge_grant) begin
               done_now = 1'b1;
@@ -350,7 +389,7 @@ module rse_tracker
         end else begin
           want_push = 1'b1;
           want_fast = on_line && line_fast;
-          push_addr = want_fast ? fast_address(s3_group) : slow_address(on_line ? probe_bank : s3_member, s3_group);
+          push_addr = want_fast ? fast_address(s3_group) : slow_address(on_line ? s3_bank : s3_member, s3_group);
           defer_set = !on_line && !s3_write;
         end
       end else if (s3_retry) begin
@@ -427,6 +466,16 @@ module rse_tracker
     end
   end
 
+  // older readers of the line, a cycle late; while a request sits in cycle 3
+  // no younger entry can start waiting, so the set only shrinks and the late
+  // copy only delays a merge, and nothing starts waiting as cycle 3 is entered
+  always_ff @(posedge clk) begin
+    if (s2_move)
+      s3_older_reader <= (s2_same_line & reader_waiting) != '0;
+    else
+      s3_older_reader <= (s3_same_line & reader_waiting) != '0;
+  end
+
   always_ff @(posedge clk) begin
     if (s2_move) begin
       s3_retry <= s2_retry;
@@ -441,6 +490,9 @@ module rse_tracker
       s3_same_line <= s2_same_line;
       s3_swapping <= probe_match;
       s3_slot <= probe_slot;
+      s3_a_member <= probe_a_member;
+      s3_b_member <= probe_b_member;
+      s3_bank <= probe_bank;
     end else if (s3_valid) begin
       if (!s3_hit && fill_done) begin
         s3_error <= fill_error;
@@ -448,7 +500,7 @@ module rse_tracker
         s3_tag <= fill_tag;
         s3_way <= fill_way;
       end
-      if (broadcast_valid && broadcast_group == s3_group)
+      if (broadcast_valid && s3_broadcast_match)
         s3_tag <= broadcast_tag;
     end
   end
@@ -466,7 +518,9 @@ module rse_tracker
       entry_member[free_entry] <= request_member;
       entry_group[free_entry] <= request_group;
     end
-    if (s3_done && !s3_retry) begin
+    // an entry in ENTRY_PIPE is read by nothing, so cycle 3 writes its answer
+    // fields in every cycle and its state alone waits for the decision
+    if (s3_valid && !s3_retry) begin
       entry_slot[s3_entry] <= next_slot;
       entry_line[s3_entry] <= next_line;
     end
@@ -474,7 +528,7 @@ module rse_tracker
       if (line_waiter[i])
         entry_error[i] <= line_done_error;
     end
-    if (s3_done && !s3_retry)
+    if (s3_valid && !s3_retry)
       entry_error[s3_entry] <= next_error;
   end
 
@@ -506,10 +560,10 @@ module rse_tracker
         entry_retry_ready[retry_entry] <= 1'b0;
       end
 
-      if (s3_done && !s3_retry) begin
-        entry_state[s3_entry] <= next_state;
+      if (s3_valid && !s3_retry)
         entry_buffer[s3_entry] <= next_buffer;
-      end
+      if (s3_done && !s3_retry)
+        entry_state[s3_entry] <= next_state;
 
       if (s3_done && defer_set) begin
         entry_defer[s3_entry] <= 1'b1;
@@ -536,42 +590,43 @@ module rse_tracker
   end
 
   // answer candidates, rotating first choice
+  // the answer is chosen a cycle ahead and offered from registers; an entry
+  // leaves ENTRY_ANSWER only when it is taken, so the offer stays true, and
+  // no offer follows a take, since the search still sees the taken entry
   logic [EW-1:0] answer_pointer;
   logic [TRACKER_DEPTH-1:0] answer_ready;
+  logic [TRACKER_DEPTH-1:0] answer_upper;
   logic          low_found;
-  logic [EW-1:0] low_entry;
   logic          high_found;
-  logic [EW-1:0] high_entry;
+  logic [EW-1:0] answer_search_entry;
 
   always_comb begin
-    low_found = 1'b0;
-    low_entry = '0;
-    high_found = 1'b0;
-    high_entry = '0;
-    for (int i = TRACKER_DEPTH - 1; i >= 0; i--) begin
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
       answer_ready[i] = entry_state[i] == ENTRY_ANSWER;
-      if (answer_ready[i]) begin
-        low_found = 1'b1;
-        low_entry = EW'(i);
-        if (EW'(i) >= answer_pointer) begin
-          high_found = 1'b1;
-          high_entry = EW'(i);
-        end
-      end
+      answer_upper[i] = answer_ready[i] && EW'(i) >= answer_pointer;
     end
-    answer_valid = low_found;
-    answer_entry = high_found ? high_entry : low_entry;
-    answer_error = entry_error[answer_entry];
-    answer_buffer = entry_buffer[answer_entry];
-    answer_slot = entry_slot[answer_entry];
-    answer_line = entry_line[answer_entry];
+    low_found = answer_ready != '0;
+    high_found = answer_upper != '0;
+    answer_search_entry = EW'(lowest_set(64'(high_found ? answer_upper : answer_ready)));
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      answer_valid <= 1'b0;
       answer_pointer <= '0;
-    else if (answer_take)
-      answer_pointer <= answer_entry + 1'b1;
+    end else begin
+      answer_valid <= low_found && !answer_take;
+      if (answer_take)
+        answer_pointer <= answer_entry + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    answer_entry <= answer_search_entry;
+    answer_error <= entry_error[answer_search_entry];
+    answer_buffer <= entry_buffer[answer_search_entry];
+    answer_slot <= entry_slot[answer_search_entry];
+    answer_line <= entry_line[answer_search_entry];
   end
 
   assign idle = entry_free == '1 && !s2_valid && !s3_valid;
