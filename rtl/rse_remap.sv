@@ -307,7 +307,9 @@ module rse_remap
     touch_row = touch_base;
     touch_row[66:64] = plru_touch(touch_base[66:64], touch_way);
     install_row = fill_base;
-    install_row[16*fill_victim +: 16] = {1'b1, fill_group[27:13]};
+    for (int w = 0; w < 4; w++)
+      if (fill_victim == w)
+        install_row[16*w +: 16] = {1'b1, fill_group[27:13]};
     install_row[66:64] = plru_touch(fill_base[66:64], fill_victim);
     hold_update = touch || install;
     hold_update_set = touch ? touch_set : fill_group[12:5];
@@ -409,7 +411,9 @@ module rse_remap
     if (engine_fill)
       engine_new_word = engine_word;
     else
-      engine_new_word[2*engine_group[4:0] +: 2] = engine_tag;
+      for (int i = 0; i < 32; i++)
+        if (engine_group[4:0] == i)
+          engine_new_word[2*i +: 2] = engine_tag;
   end
 
   always_ff @(posedge clk) begin
@@ -567,9 +571,13 @@ module rse_remap
 
   always_comb begin
     through_beat = '0;
-    through_beat[64*engine_group[6:5] +: 64] = through_word;
     through_mask = '0;
-    through_mask[8*engine_group[6:5] +: 8] = 8'hff;
+    for (int k = 0; k < 4; k++) begin
+      if (engine_group[6:5] == k) begin
+        through_beat[64*k +: 64] = through_word;
+        through_mask[8*k +: 8] = 8'hff;
+      end
+    end
   end
 
   always_comb begin
