@@ -7,12 +7,14 @@ MAIN_SDC := constraints/func_hi.sdc
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
 
 include tools/tools.mk
+include model/model.mk
 
 .DELETE_ON_ERROR:
 
 export BUILD_DIR := $(BUILD)
 export SDC := $(MAIN_SDC)
 
+.PHONY: checks check-four-state check-clk-mux check-regs check-core check-slvt-share
 .PHONY: synth floorplan scan global-place place eqcheck eqcheck-global early check-floorplan check-floorplan-bad check-flow-bad ci-flow ci route-estimate route-trial picture clean-flow
 
 # synthesis
@@ -86,9 +88,31 @@ check-flow-bad: $(BUILD)/global_place/$(TOP).odb
 ci-flow: place
 	$(MAKE) eqcheck early check-floorplan check-floorplan-bad check-flow-bad
 
+# the project's own checks of what sign-off does not measure
+CHECKS := build/checks
+check-four-state:
+	scripts/check_four_state.sh $(CHECKS)/four_state
+
+check-clk-mux:
+	scripts/check_clk_mux.sh $(CHECKS)/clk_mux
+
+check-regs:
+	tests/regs/run_regs_test.sh $(CHECKS)/regs
+
+check-core:
+	tests/core/run_core_smoke.sh $(CHECKS)/core
+
+check-slvt-share: $(BUILD)/synth/$(TOP).v
+	scripts/check_slvt_share.py $(CHECKS)/slvt_share --netlist $(BUILD)/synth/$(TOP).v
+
+checks: check-four-state check-clk-mux check-regs check-core check-slvt-share
+
+# continuous integration: sign-off's source checks, the flow through placement with its checks, and the project's checks
+CI_CHECKS := lock,design,bench,coverage,mutants
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff_ci -j $(THREADS)
+	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(BUILD)/signoff_ci -j $(THREADS)
 	$(MAKE) ci-flow
+	$(MAKE) checks
 
 # global route of the placement for congestion, and a detailed route of the macro nets alone for pin access
 route-estimate: $(BUILD)/place/$(TOP).def

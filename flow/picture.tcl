@@ -8,6 +8,10 @@ read_def $::env(DEF)
 
 proc draw_pictures {} {
   set stem $::env(IMAGE_STEM)
+  set resolution 0.2
+  if {[info exists ::env(RESOLUTION)]} {
+    set resolution $::env(RESOLUTION)
+  }
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Layers/M4" visible true
@@ -15,12 +19,12 @@ proc draw_pictures {} {
   gui::set_display_controls "Misc/Instances/Pins" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution 0.2 $stem.cells.png
+  save_image -resolution $resolution $stem.cells.png
 
   gui::set_display_controls "Instances/*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Shape Types/*" visible true
-  save_image -resolution 0.2 $stem.grid.png
+  save_image -resolution $resolution $stem.grid.png
 }
 gui::show draw_pictures false
