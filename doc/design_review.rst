@@ -74,7 +74,7 @@ Findings
      - The fallback outline with upright remap SRAMs was understated.
      - minor
      - A core 92 to 96 um tall, about 460 x 92 um at 29% utilization. Pin access to the quarter-turned SRAMs is proven by a detailed route of the first trial placement.
-     - run record of that route
+     - run record of that route: turned, 1,672 violations on M4 (run ``trial-turned-52``); upright, none (run ``trial-upright``), so the SRAMs stand upright
    * - R13
      - Half of 1.17647 ns is 588.24 ps, but the simulated 1.176 ns clock has 588 ps phases.
      - minor

@@ -57,7 +57,7 @@ A remap hit moves through five stages of ``clk_mc``. The hit latency limit is si
    * - 4
      - tier command valid at the fast or slow pins
 
-The engine accepts at most one request every two cycles. A write brings two beats and a read one, after which the request channel is not ready for a cycle. This leaves every second cycle of the single-port remap SRAMs for writes (pseudo-LRU update, fill, tag update). The line rate of one line every two cycles holds for remap hits that start no swap while the tier round trip stays within 2 x ``TRACKER_DEPTH`` cycles (64 cycles, 75 ns at 850 MHz, for 32 entries). Reads that each start a swap put four beats on the fast command port and run at one line every four cycles.
+The engine accepts at most one request every two cycles. A write brings two beats and a read one, after which the request channel is not ready for a cycle. This leaves every second cycle of the single-port remap SRAMs for writes (pseudo-LRU update, fill, tag update). The line rate of one line every two cycles holds for remap hits that start no swap while the tier round trip stays within 2 x ``TRACKER_DEPTH`` cycles (48 cycles, 56 ns at 850 MHz, for 24 entries). Reads that each start a swap put four beats on the fast command port and run at one line every four cycles.
 
 Memories
 --------
@@ -229,7 +229,9 @@ The 256-bit flows run north to south: host write data down to the issue logic, a
    * - west
      - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 
-The quarter-turned SRAM has its M4 pins on a horizontal edge, against the preferred direction of M4. Pin access to them is proven by detailed-routing the first trial placement before the floorplan is frozen. If they cannot be reached clean, the SRAMs stand upright, which needs a core 92 to 96 um tall with the north strip and halos (about 460 x 92 um at 29% utilization), and the area target then stays open with that reason.
+The quarter-turned SRAM has its M4 pins on a horizontal edge, against the preferred direction of M4. Pin access to them was tried by detailed-routing the SRAM nets of the first trial placement, and it failed: 1,672 violations remained on M4 at the pin edge, against the macro's own supply stripes (run ``trial-turned-52``). The SRAMs therefore stand upright, with their pins on a vertical edge. The core is then 94 um tall (the 84 um macro, the 8 um north strip and a 2 um halo), and the 5:1 die is 481.95 x 96.39 um at 30.1% utilization, so the area target stays open for that reason. Upright, the SRAMs block M2 and M4 over their whole height, so they stand in a row just east of the slow-tier pins, where they divide no logic, and every macro net routes clean there (run ``trial-upright``).
+
+A detailed route of the whole placement on that floorplan did not converge (run ``route-full-adjacent``, 7.6 million violations after the first pass, nearly all inside the block that the logic forms). The routable outline is open. The run records on pin access, congestion and the full route give the figures.
 
 Power grid
 ----------
@@ -244,4 +246,26 @@ Scan uses 16 chains stitched by placement, ``scan_en`` with its own buffer tree,
 Size
 ----
 
-The ordering tracker moves the size most, through its entry storage and the address comparators that every entry needs. ``TRACKER_DEPTH`` is 32 as planned and may be set between 24 and 48 after trial synthesis to come nearest 50,000 instances. It bounds outstanding requests, not the line rate.
+The ordering tracker moves the size most, through its entry storage and the address comparators that every entry needs. ``TRACKER_DEPTH`` was planned at 32 and may be set between 24 and 48 to come nearest 50,000 instances. It bounds outstanding requests, not the line rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - ``TRACKER_DEPTH``
+     - Cells
+     - Registers
+   * - first synthesis of the complete RTL (run ``synth-first``)
+     - 32
+     - 80,253
+     - 16,572
+   * - RTL after the setup fixes (run ``rtl-timing-after``)
+     - 32
+     - 60,575
+     - 12,878
+   * - the same RTL (run ``synth-depth-24``)
+     - 24
+     - 56,608
+     - 12,406
+
+Every register bit costs about three cells in this library (a flop with an inverted output, its inverter and a load-enable gate), so the count stays above the estimate at every depth. ``TRACKER_DEPTH`` is therefore set to 24, the end of the accepted range nearest 50,000 instances. With 24 entries the line rate holds for a tier round trip of up to 48 cycles.

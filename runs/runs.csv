@@ -16,3 +16,4 @@ place-latest,global route,24.7,0.0,14.1,46.2,,15796,a later RTL (59570 cells); s
 route-full-adjacent,detailed route (all nets),,,,46.2,7596209,15796,the whole placement of place-latest without a clock tree; the router stopped after its first pass
 place-spread-35,global route,-202.0,-12464.8,16.7,89.2,,17039,placement density 0.35 on the same floorplan; wire 3.58 m against 1.89 m; not routed further
 ci-final,detailed placement,25.6,0.0,13.7,,,15865,the whole CI flow in 6 min 45 s on the latest RTL with synthesis that leaves out the rewrites hardest to prove (60575 cells); every check passed
+synth-depth-24,synthesis,24,,,,,13235,TRACKER_DEPTH 24 on the RTL of rtl-timing-after: 56608 cells and 12406 registers; slack is the synthesis estimate
