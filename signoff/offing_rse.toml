@@ -70,5 +70,5 @@ reason = "both resets assert asynchronously and release through rse_rst_sync; mc
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata"]
-reason = "the AHB-Lite slave treats sequential and non-sequential transfers alike, and its registers store only some bits of the write data"
+names = ["ahb_htrans[0]", "ahb_hwdata", "host_req_last"]
+reason = "the AHB-Lite slave treats sequential and non-sequential transfers alike, and its registers store only some bits of the write data; the host interface counts a request's beats from host_req_write, so host_req_last carries nothing it needs"
