@@ -1,0 +1,71 @@
+# Offing-RSE
+
+Offing-RSE is the two-tier memory remap and swap engine of one DDR5 sub-channel: it presents the host with one flat space of 64-byte lines, four times the size of the local DDR5, and keeps each line either in local DDR5 (the fast tier) or in CXL-attached memory (the slow tier). Lines form groups of four, a 2-bit tag per group names the line in the fast slot, and a read of a slow line swaps it into the fast slot while an ordering tracker keeps every request to the swapping lines in order. The block is one flat level, `offing_rse`, in ASAP7 at 850 MHz with seven SRAM macros, taken here from RTL through placement. It is **not signed off**: the placed design does not route yet (see Status).
+
+![Placed layout](doc/images/offing_rse_placed.png)
+
+Placed layout (run `ci-final`, 481.95 x 96.39 um): the three remap SRAMs upright at the east, the four line-buffer register files in the centre, the logic packed between them.
+
+## Targets and results
+
+Figures come from the runs named; `runs/runs.csv` lists every run, and the records in `runs/` give the reports behind them. Timing figures rest on the kit's typical-only SRAM views and ideal clocks, so they are estimates.
+
+| Target (specification) | Limit | Result | Run, commit |
+|---|---|---|---|
+| Bench on the RTL | every run passes | 11 of 11 runs pass | sign-off bench, commit `b2853b5` |
+| Hit latency | at most 6 `clk_mc` cycles | 4 cycles | bench `workload`, commit `b2853b5` |
+| Write line rate on remap hits | one line per 2 cycles | 2.00 cycles per line | bench `workload`, commit `b2853b5` |
+| Read line rate on remap hits | one line per 2 cycles | 2.00 cycles per line | bench `workload`, commit `b2853b5` |
+| Rate switch after drain | at most 16 `clk_mc_lo` cycles | 5.55 cycles | `make check-clk-mux`, commit `b2853b5` |
+| Mux output phases | at least 588 ps | 588 ps high and low | `make check-clk-mux`, commit `b2853b5` |
+| Size | about 50,000 instances (ceiling 100,000) | 56,608 cells at `TRACKER_DEPTH` 24 | `synth-depth-24`, commit `b2853b5` |
+| SLVT share | at most 28% of cells | 0.01% (5 clock cells) | `make check-slvt-share`, commit `e925c04` |
+| Placed setup slack, SS, `func_hi` | within 59 ps of the period | +25.6 ps, TNS 0 (depth 32) | `rtl-timing-after`, commit `e925c04` |
+| Coverage | 90% of lines and branches | passed | sign-off coverage, commit `6fa98d9` |
+| Mutants | 85% of 30, 70% of 20 in control | 23 of 30 (76.7%), control passed | sign-off mutants, commit `6fa98d9`; open |
+| Outline | 5:1 at 52% utilization | 5:1 at 30.1% (481.95 x 96.39 um) | `ci-final`; open |
+| Routing | no violation | 7.6 million violations after the first pass | `route-full-adjacent`; open |
+| Setup and hold in every mode at SS and FF | met | not measured: no clock tree or routing yet | open |
+| `clk_mc` skew and insertion | 80 ps, 350 ps | not measured: no clock tree yet | open |
+| Static IR drop | 3% per rail | not measured | open |
+
+## Status
+
+Closed in this state of the repository: the specification and plan, the two protocol models (`make model`), the complete RTL at full size, the self-checking testbench with its reference model, the constraints of the three modes, and the flow through detailed placement with scan flops swapped and stitched, equivalence of the placed netlist with the RTL, sign-off's early checks and the floorplan check. The remaining items stand in `signoff/pending`:
+
+- The mutant score is under the bar. The surviving mutants need better tests.
+- The remap SRAMs cannot be reached turned a quarter (run record on SRAM pin access), so they stand upright, and the 5:1 outline holds the design at 30.1% instead of 52%.
+- The whole placement does not route (run record on the full route). The logic forms a block of about 200 x 94 um that carries more wire than the tracks of M2 to M7 hold, and spreading it along the strip lengthens the wire on the scarce horizontal layers. A routable outline needs a decision on the outline, the die size, or the amount of wide state in flops.
+- Clock trees, routing, GDS, the hand-off views and a whole sign-off run are not done yet.
+
+The design has one level, so sign-off's own timing is flat.
+
+## Use
+
+Required tools: the `signoff` command (the project's sign-off), the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, Yosys and Verilator, and, for `make model` only, the Debian package rumur.
+
+The test command, which `.ci/run` calls:
+
+    make ci
+
+It runs sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with equivalence, sign-off's early checks and the floorplan check (`make ci-flow`), and the project's own checks (`make checks`): the four-state reset simulation, the clock mux simulation, the register test, the core smoke test and the SLVT share. Each of those checks is shown failing on a bad input in `tests/cases/` on every run.
+
+Other targets: `make synth`, `floorplan`, `scan`, `global-place`, `place`, `eqcheck`, `early`, `check-floorplan`, `picture`, `model` and `model-faults`. `scripts/run_bench.sh` builds and runs the bench alone.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | the RTL, one module per file |
+| `tb/` | the testbench, its reference model and the macro models |
+| `tests/` | the project's own checks and their inputs (`tests/cases/`) |
+| `model/` | the Murphi protocol models |
+| `constraints/` | one SDC for each mode |
+| `flow/` | the layout scripts |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
+| `scripts/` | the project's check scripts |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `doc/` | the plan, the interface specification, the microarchitecture, the models, the design review and the integration notes |
+| `runs/` | the table of runs and the records of the runs that decided something |
+
+The bench runs are `workload`, `ordering`, `misses`, `backpressure`, `errors`, `rate`, `resets`, `regs` and `random` with seeds 1 to 3.
