@@ -57,7 +57,7 @@ A remap hit moves through five stages of ``clk_mc``. The hit latency limit is si
    * - 4
      - tier command valid at the fast or slow pins
 
-The engine accepts at most one request every two cycles. A write brings two beats and a read one, after which the request channel is not ready for a cycle. This leaves every second cycle of the single-port remap SRAMs for writes (pseudo-LRU update, fill, tag update). The line rate of one line every two cycles holds for remap hits that start no swap while the tier round trip stays within 2 x ``TRACKER_DEPTH`` cycles (48 cycles, 56 ns at 850 MHz, for 24 entries). Reads that each start a swap put four beats on the fast command port and run at one line every four cycles.
+The engine accepts at most one request every two cycles. A write brings two beats and a read one, after which the request channel is not ready for a cycle. This leaves every second cycle of the single-port remap SRAMs for writes (pseudo-LRU update, fill, tag update). The line rate of one line every two cycles holds for remap hits that start no swap while the tier round trip stays within 2 x ``TRACKER_DEPTH`` cycles (64 cycles, 75 ns at 850 MHz, for 32 entries). Reads that each start a swap put four beats on the fast command port and run at one line every four cycles.
 
 Memories
 --------
@@ -268,4 +268,4 @@ The ordering tracker moves the size most, through its entry storage and the addr
      - 56,608
      - 12,406
 
-Every register bit costs about three cells in this library (a flop with an inverted output, its inverter and a load-enable gate), so the count stays above the estimate at every depth. ``TRACKER_DEPTH`` is therefore set to 24, the end of the accepted range nearest 50,000 instances. With 24 entries the line rate holds for a tier round trip of up to 48 cycles.
+Every register bit costs about three cells in this library (a flop with an inverted output, its inverter and a load-enable gate), so the count stays above the estimate at every depth. At 24 entries, the end of the accepted range nearest 50,000 instances, the entry index has eight codes that name no entry, and the proof that the synthesized netlist equals the RTL ended undecided after nine minutes, with and without taking the RTL's unknown values as free (run ``eqcheck-depth-24``). At 32 the same proof ends equivalent in a minute (run ``eqcheck-depth-32``). ``TRACKER_DEPTH`` therefore stays at 32, and the size target is missed by about a fifth. A depth of 24 needs the index to be checked against the entry count wherever it selects an entry, and is left open.

@@ -1,7 +1,7 @@
 module offing_rse
   import rse_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 24
+  parameter int TRACKER_DEPTH = 32
 ) (
   input  logic         clk_mc_hi,
   input  logic         clk_mc_lo,

@@ -17,3 +17,5 @@ route-full-adjacent,detailed route (all nets),,,,46.2,7596209,15796,the whole pl
 place-spread-35,global route,-202.0,-12464.8,16.7,89.2,,17039,placement density 0.35 on the same floorplan; wire 3.58 m against 1.89 m; not routed further
 ci-final,detailed placement,25.6,0.0,13.7,,,15865,the whole CI flow in 6 min 45 s on the latest RTL with synthesis that leaves out the rewrites hardest to prove (60575 cells); every check passed
 synth-depth-24,synthesis,24,,,,,13235,TRACKER_DEPTH 24 on the RTL of rtl-timing-after: 56608 cells and 12406 registers; slack is the synthesis estimate
+eqcheck-depth-24,equivalence,,,,,,,RTL against the synthesized netlist at TRACKER_DEPTH 24: undecided after 8 min 40 s with golden_x free and with dont_care; registers without partner in the issue queues' age matrix and the remap touch row
+eqcheck-depth-32,equivalence,,,,,,,the same RTL at TRACKER_DEPTH 32: equivalent in about 1 minute
