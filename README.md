@@ -12,15 +12,15 @@ Figures come from the runs named; `runs/runs.csv` lists every run, and the recor
 
 | Target (specification) | Limit | Result | Run, commit |
 |---|---|---|---|
-| Bench on the RTL | every run passes | 11 of 11 runs pass | sign-off bench, commit `b2853b5` |
-| Hit latency | at most 6 `clk_mc` cycles | 4 cycles | bench `workload`, commit `b2853b5` |
-| Write line rate on remap hits | one line per 2 cycles | 2.00 cycles per line | bench `workload`, commit `b2853b5` |
-| Read line rate on remap hits | one line per 2 cycles | 2.00 cycles per line | bench `workload`, commit `b2853b5` |
-| Rate switch after drain | at most 16 `clk_mc_lo` cycles | 5.55 cycles | `make check-clk-mux`, commit `b2853b5` |
-| Mux output phases | at least 588 ps | 588 ps high and low | `make check-clk-mux`, commit `b2853b5` |
-| Size | about 50,000 instances (ceiling 100,000) | 56,608 cells at `TRACKER_DEPTH` 24 | `synth-depth-24`, commit `b2853b5` |
+| Bench on the RTL | every run passes | 11 of 11 runs pass | sign-off bench, commit `e2c9825` |
+| Hit latency | at most 6 `clk_mc` cycles | 4 cycles | bench `workload`, commit `e2c9825` |
+| Write line rate on remap hits | one line per 2 cycles | 2.00 cycles per line | bench `workload`, commit `e2c9825` |
+| Read line rate on remap hits | one line per 2 cycles | 2.00 cycles per line | bench `workload`, commit `e2c9825` |
+| Rate switch after drain | at most 16 `clk_mc_lo` cycles | 5.55 cycles | `make check-clk-mux`, commit `e2c9825` |
+| Mux output phases | at least 588 ps | 588 ps high and low | `make check-clk-mux`, commit `e2c9825` |
+| Size | about 50,000 instances (ceiling 100,000) | 60,575 cells at `TRACKER_DEPTH` 32; 56,608 at 24, whose equivalence proof stayed undecided | `rtl-timing-after`, `synth-depth-24`, `eqcheck-depth-24`; open |
 | SLVT share | at most 28% of cells | 0.01% (5 clock cells) | `make check-slvt-share`, commit `e925c04` |
-| Placed setup slack, SS, `func_hi` | within 59 ps of the period | +25.6 ps, TNS 0 (depth 32) | `rtl-timing-after`, commit `e925c04` |
+| Placed setup slack, SS, `func_hi` | within 59 ps of the period | +25.6 ps, TNS 0 | `rtl-timing-after`, commit `e925c04` |
 | Coverage | 90% of lines and branches | passed | sign-off coverage, commit `6fa98d9` |
 | Mutants | 85% of 30, 70% of 20 in control | 23 of 30 (76.7%), control passed | sign-off mutants, commit `6fa98d9`; open |
 | Outline | 5:1 at 52% utilization | 5:1 at 30.1% (481.95 x 96.39 um) | `ci-final`; open |
@@ -34,6 +34,7 @@ Figures come from the runs named; `runs/runs.csv` lists every run, and the recor
 Closed in this state of the repository: the specification and plan, the two protocol models (`make model`), the complete RTL at full size, the self-checking testbench with its reference model, the constraints of the three modes, and the flow through detailed placement with scan flops swapped and stitched, equivalence of the placed netlist with the RTL, sign-off's early checks and the floorplan check. The remaining items stand in `signoff/pending`:
 
 - The mutant score is under the bar. The surviving mutants need better tests.
+- The size is about a fifth over the planned 50,000 instances. A tracker of 24 entries comes nearer, but the proof of its synthesized netlist stayed undecided, so the tracker keeps 32 entries.
 - The remap SRAMs cannot be reached turned a quarter (run record on SRAM pin access), so they stand upright, and the 5:1 outline holds the design at 30.1% instead of 52%.
 - The whole placement does not route (run record on the full route). The logic forms a block of about 200 x 94 um that carries more wire than the tracks of M2 to M7 hold, and spreading it along the strip lengthens the wire on the scarce horizontal layers. A routable outline needs a decision on the outline, the die size, or the amount of wide state in flops.
 - Clock trees, routing, GDS, the hand-off views and a whole sign-off run are not done yet.
