@@ -4,7 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-build=build/tb
+build=${BENCH_BUILD:-build/tb}
 period_ns=1.176
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 runs=(
@@ -19,6 +19,7 @@ runs=(
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=random +seed=3"
+  "+test=hazards"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")

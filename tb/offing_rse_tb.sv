@@ -51,9 +51,12 @@ module offing_rse_tb;
     forever #(PERIOD_LO / 2.0) clk_mc_lo = ~clk_mc_lo;
   end
 
+  // a stopped clk_fab keeps its level
+  bit fab_stopped = 0;
+
   initial begin
     #0.93;
-    forever #(PERIOD_FAB / 2.0) clk_fab = ~clk_fab;
+    forever #(PERIOD_FAB / 2.0) clk_fab = fab_stopped ? clk_fab : ~clk_fab;
   end
 
   initial begin
@@ -329,8 +332,11 @@ module offing_rse_tb;
     .rsp_error (slow_rsp_error)
   );
 
+  // in test mode the AHB side runs on scan_clk
+  wire ahb_clk = test_mode ? scan_clk : clk_fab;
+
   rse_ahb_master u_ahb (
-    .clk       (clk_fab),
+    .clk       (ahb_clk),
     .rst_n     (fab_rst_n && !random_inputs),
     .hsel      (agent_ahb_hsel),
     .haddr     (agent_ahb_haddr),
@@ -1628,6 +1634,252 @@ module offing_rse_tb;
     final_checks();
   endtask
 
+  // the model's counterexamples and the cases that reach the last tracker entry and swap slot
+  task automatic test_hazards();
+    longint unsigned group;
+    longint unsigned filler_base;
+    longint unsigned hazard_base;
+    line_t           data;
+    bit [31:0]       value;
+    real             bound;
+
+    setup();
+
+    // R1: swaps in two groups of one tag word, two cycles apart
+    group = fresh_group();
+    warm(group + 8);
+    rse_ref::send_read(line_addr(1, group));
+    rse_ref::send_read(line_addr(1, group + 1));
+    drain_host();
+    wait_quiet();
+    for (int index = 0; index < 2; index++)
+      if (rse_ref::stored_tag(group + index) != 1)
+        fail($sformatf("tag of group 0x%0h is %0d in memory after its swap, not 1", group + index, rse_ref::stored_tag(group + index)));
+    for (int index = 0; index < 2; index++) begin
+      rse_ref::send_read(line_addr(0, group + index));
+      rse_ref::send_read(line_addr(1, group + index));
+    end
+    drain_host();
+
+    // case 1: a request in the cycle in which the swap before it starts
+    for (int second_write = 1; second_write >= 0; second_write--) begin
+      group = fresh_group();
+      warm(group);
+      rse_ref::send_read(line_addr(1, group));
+      if (second_write)
+        rse_ref::send_write(line_addr(1, group), rse_ref::random_line(), rse_ref::random_mask());
+      else
+        rse_ref::send_read(line_addr(1, group));
+      rse_ref::send_read(line_addr(1, group));
+      rse_ref::send_read(line_addr(0, group));
+      drain_host();
+    end
+
+    // R3 and R4: read, write and read of a line whose slow read is held back
+    for (int second_read = 0; second_read < 2; second_read++) begin
+      group = fresh_group();
+      warm(group);
+      rse_ref::inject(SLOW, 0, slow_slot(1, group), CLASS_OWN, 150, 0);
+      rse_ref::send_read(line_addr(1, group));
+      rse_ref::send_write(line_addr(1, group), rse_ref::random_line(), rse_ref::random_mask());
+      if (second_read)
+        rse_ref::send_read(line_addr(1, group));
+      drain_host();
+      wait_quiet();
+      read_all_members(group);
+      drain_host();
+    end
+
+    // case 2: a write merged into line B, whose read then fails
+    group = fresh_group();
+    warm(group);
+    rse_ref::inject(FAST, 0, group, CLASS_OWN, 60, 1);
+    rse_ref::send(0, line_addr(1, group), '0, '0, RULE_NEVER, WRITE_DONE);
+    rse_ref::send(1, line_addr(0, group), rse_ref::random_line(), rse_ref::random_mask(), RULE_NEVER, WRITE_DONE);
+    rse_ref::send(0, line_addr(0, group), '0, '0, RULE_EITHER, WRITE_DONE);
+    drain_host();
+    wait_quiet();
+    mc_cycles(80);
+    read_all_members(group);
+    drain_host();
+
+    // case 3 and M1: reads and writes of line B while the fast swap read is held back
+    for (int writes = 1; writes <= 2; writes++) begin
+      group = fresh_group();
+      warm(group);
+      rse_ref::inject(FAST, 0, group, CLASS_OWN, 150, 0);
+      rse_ref::send_read(line_addr(1, group));
+      rse_ref::send_read(line_addr(0, group));
+      for (int index = 0; index < writes; index++)
+        rse_ref::send_write(line_addr(0, group), rse_ref::random_line(), rse_ref::random_mask());
+      rse_ref::send_read(line_addr(0, group));
+      drain_host();
+      wait_quiet();
+      read_all_members(group);
+      drain_host();
+    end
+
+    // M2: a deferred swap whose word is evicted, then a drain
+    group = fresh_group();
+    warm(group);
+    rse_ref::inject(SLOW, 0, slow_slot(1, group), CLASS_OWN, 100, 0);
+    rse_ref::send_read(line_addr(1, group));
+    rse_ref::send_read(line_addr(1, group));
+    for (int way = 1; way <= 5; way++)
+      rse_ref::send_read(line_addr(0, group + longint'(way) * 256 * 32));
+    drain_host();
+    rate_switch(1, bound);
+    drain_host();
+    rate_switch(0, bound);
+    wait_quiet();
+    read_all_members(group);
+    drain_host();
+
+    // case 2 in every swap slot at once
+    hazard_base = longint'('h8005) * 32;
+    warm(hazard_base + 31);
+    wait_quiet();
+    for (int slot = 0; slot < 16; slot++) begin
+      group = hazard_base + longint'(slot);
+      rse_ref::inject(FAST, 0, group, CLASS_OWN, 200, 1);
+      rse_ref::send(0, line_addr(1, group), '0, '0, RULE_NEVER, WRITE_DONE);
+      rse_ref::send(1, line_addr(0, group), rse_ref::random_line(), rse_ref::random_mask(), RULE_NEVER, WRITE_DONE);
+    end
+    drain_host();
+    wait_quiet();
+    mc_cycles(80);
+    for (int slot = 0; slot < 16; slot++)
+      read_all_members(hazard_base + longint'(slot));
+    drain_host();
+
+    // case 3 with the waiting read of line B in each tracker entry, the entries below it held by slow hits
+    filler_base = longint'('h8000) * 32;
+    hazard_base = longint'('h8001) * 32;
+    warm(filler_base);
+    warm(hazard_base);
+    wait_quiet();
+    for (int entry = 1; entry < 24; entry++) begin
+      group = hazard_base + longint'(entry);
+      rse_ref::set_tier(FAST, 300, 0, 100, 100);
+      rse_ref::inject(FAST, 0, group, CLASS_OWN, 500, 0);
+      for (int index = 0; index < entry - 1; index++)
+        rse_ref::send_read(line_addr(0, filler_base + longint'(index)));
+      rse_ref::send_read(line_addr(1, group));
+      rse_ref::send_read(line_addr(0, group));
+      rse_ref::send_write(line_addr(0, group), rse_ref::random_line(), rse_ref::random_mask());
+      drain_host();
+      default_tiers();
+    end
+    wait_quiet();
+
+    // tag write-through held back in every swap slot, then one more swapping read
+    hazard_base = longint'('h8002) * 32;
+    warm(hazard_base + 31);
+    wait_quiet();
+    for (int slot = 0; slot < 16; slot++)
+      rse_ref::inject(FAST, 1, meta_line_of(hazard_base), CLASS_OWN, 400, 0);
+    for (int slot = 0; slot < 16; slot++)
+      rse_ref::send_read(line_addr(1, hazard_base + longint'(slot)));
+    mc_cycles(200);
+    rse_ref::send_read(line_addr(1, hazard_base + 16));
+    rse_ref::send_read(line_addr(2, hazard_base + 17));
+    drain_host();
+    wait_quiet();
+    for (int index = 0; index < 18; index++)
+      read_all_members(hazard_base + longint'(index));
+    drain_host();
+    wait_quiet();
+
+    // every swap slot kept by a read of line B whose response the host holds back, then one more swapping read
+    hazard_base = longint'('h8003) * 32;
+    warm(hazard_base + 31);
+    wait_quiet();
+    for (int slot = 0; slot < 16; slot++) begin
+      group = hazard_base + longint'(slot);
+      rse_ref::inject(FAST, 0, group, CLASS_OWN, 250, 0);
+      rse_ref::send_read(line_addr(1, group));
+      rse_ref::send_read(line_addr(0, group));
+    end
+    mc_cycles(150);
+    host_rsp_ready_pct = 0;
+    for (int index = 0; index < 2; index++)
+      rse_ref::send_read(line_addr(0, hazard_base + 20 + longint'(index)));
+    mc_cycles(400);
+    rse_ref::send_read(line_addr(1, hazard_base + 16));
+    mc_cycles(150);
+    host_rsp_ready_pct = 100;
+    drain_host();
+    wait_quiet();
+    for (int index = 0; index < 17; index++)
+      read_all_members(hazard_base + longint'(index));
+    drain_host();
+
+    // requests of a group at each offset from its swap's tag change
+    hazard_base = longint'('h8004) * 32;
+    warm(hazard_base + 31);
+    wait_quiet();
+    for (int offset = 0; offset < 16; offset++) begin
+      group = hazard_base + longint'(offset);
+      rse_ref::inject(SLOW, 0, slow_slot(1, group), CLASS_OWN, 30, 0);
+      rse_ref::send_read(line_addr(1, group));
+      mc_cycles(24 + offset);
+      if (offset % 2)
+        rse_ref::send_write(line_addr(0, group), rse_ref::random_line(), rse_ref::random_mask());
+      else
+        rse_ref::send_read(line_addr(0, group));
+      rse_ref::send_read(line_addr(1, group));
+      rse_ref::send_write(line_addr(1, group), rse_ref::random_line(), rse_ref::random_mask());
+      rse_ref::send_read(line_addr(0, group));
+      drain_host();
+    end
+    wait_quiet();
+
+    // a rate switch waits for a response that the host holds back
+    host_rsp_ready_pct = 0;
+    rse_ref::send_read(line_addr(0, filler_base));
+    mc_cycles(100);
+    reg_write(REG_RATE, 32'h1);
+    host_ready_forbidden = 1;
+    mc_cycles(100);
+    reg_expect(REG_STATUS, 32'h5, 32'h3f);
+    host_rsp_ready_pct = 100;
+    wait_paused(1, bound);
+    mc_cycles(8);
+    select_bin(1);
+    resume(1);
+    drain_host();
+    rate_switch(0, bound);
+    final_checks();
+    check_injections_used();
+
+    // test mode with clk_fab stopped high: the AHB side runs on scan_clk
+    reg_write(REG_CTRL, 32'h0);
+    host_ready_forbidden = 1;
+    reg_expect(REG_STATUS, 32'h20, 32'h3e);
+    @(posedge clk_fab);
+    #0.1;
+    fab_stopped = 1;
+    @(negedge scan_clk);
+    test_mode = 1;
+    repeat (4) @(posedge scan_clk);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_write(REG_META_BASE, 32'h0330_0000);
+    reg_expect(REG_META_BASE, 32'h0330_0000);
+    reg_expect(REG_ID, ID_VALUE);
+    @(negedge scan_clk);
+    test_mode = 0;
+    fab_stopped = 0;
+
+    // back to operation through both resets
+    reset_pulse(1, 1, 20.0);
+    setup();
+    pool.delete();
+    add_word('h8000, 8);
+    add_word('h8004, 8);
+    random_traffic(200);
+    final_checks();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1639,6 +1891,7 @@ module offing_rse_tb;
       "resets": test_resets();
       "regs": test_regs();
       "random": test_random();
+      "hazards": test_hazards();
       default: fail($sformatf("no run named %s", test_name));
     endcase
   endtask
