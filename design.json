@@ -78,7 +78,8 @@
       "+test=regs",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=hazards"
     ]
   },
   "spec": "doc/interface.rst",
