@@ -19,3 +19,4 @@ ci-final,detailed placement,25.6,0.0,13.7,,,15865,the whole CI flow in 6 min 45 
 synth-depth-24,synthesis,24,,,,,13235,TRACKER_DEPTH 24 on the RTL of rtl-timing-after: 56608 cells and 12406 registers; slack is the synthesis estimate
 eqcheck-depth-24,equivalence,,,,,,,RTL against the synthesized netlist at TRACKER_DEPTH 24: undecided after 8 min 40 s with golden_x free and with dont_care; registers without partner in the issue queues' age matrix and the remap touch row
 eqcheck-depth-32,equivalence,,,,,,,the same RTL at TRACKER_DEPTH 32: equivalent in about 1 minute
+ci-e2c9825,detailed placement,14.8,0.0,17.0,,,16087,the whole CI run from a clean clone of commit e2c9825 in 9 min 41 s (61048 cells after synthesis); every check passed

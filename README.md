@@ -4,7 +4,7 @@ Offing-RSE is the two-tier memory remap and swap engine of one DDR5 sub-channel:
 
 ![Placed layout](doc/images/offing_rse_placed.png)
 
-Placed layout (run `ci-final`, 481.95 x 96.39 um): the three remap SRAMs upright at the east, the four line-buffer register files in the centre, the logic packed between them.
+Placed layout (run `ci-final`, 481.95 x 96.39 um, the same floorplan as the runs below): the three remap SRAMs upright at the east, the four line-buffer register files in the centre, the logic packed between them.
 
 ## Targets and results
 
@@ -18,9 +18,9 @@ Figures come from the runs named; `runs/runs.csv` lists every run, and the recor
 | Read line rate on remap hits | one line per 2 cycles | 2.00 cycles per line | bench `workload`, commit `e2c9825` |
 | Rate switch after drain | at most 16 `clk_mc_lo` cycles | 5.55 cycles | `make check-clk-mux`, commit `e2c9825` |
 | Mux output phases | at least 588 ps | 588 ps high and low | `make check-clk-mux`, commit `e2c9825` |
-| Size | about 50,000 instances (ceiling 100,000) | 60,575 cells at `TRACKER_DEPTH` 32; 56,608 at 24, whose equivalence proof stayed undecided | `rtl-timing-after`, `synth-depth-24`, `eqcheck-depth-24`; open |
-| SLVT share | at most 28% of cells | 0.01% (5 clock cells) | `make check-slvt-share`, commit `e925c04` |
-| Placed setup slack, SS, `func_hi` | within 59 ps of the period | +25.6 ps, TNS 0 | `rtl-timing-after`, commit `e925c04` |
+| Size | about 50,000 instances (ceiling 100,000) | 61,048 cells at `TRACKER_DEPTH` 32; 56,608 at 24, whose equivalence proof stayed undecided | `ci-e2c9825`, `synth-depth-24`, `eqcheck-depth-24`; open |
+| SLVT share | at most 28% of cells | 0.01% (5 clock cells) | `make check-slvt-share` in `ci-e2c9825` |
+| Placed setup slack, SS, `func_hi` | within 59 ps of the period | +14.8 ps, TNS 0, hold +17.0 ps | `ci-e2c9825` |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.8% of branches | sign-off coverage with the `hazards` run |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), control 20 of 20 | sign-off mutants with the `hazards` run |
 | Outline | 5:1 at 52% utilization | 5:1 at 30.1% (481.95 x 96.39 um) | `ci-final`; open |
