@@ -14,8 +14,8 @@ include model/model.mk
 export BUILD_DIR := $(BUILD)
 export SDC := $(MAIN_SDC)
 
-.PHONY: checks check-four-state check-clk-mux check-regs check-core check-slvt-share
-.PHONY: synth floorplan scan global-place place eqcheck eqcheck-global early check-floorplan check-floorplan-bad check-flow-bad ci-flow ci route-estimate route-trial picture clean-flow
+.PHONY: check-clocks check-clocks-bad check-scan-shift check-scan-shift-bad checks check-four-state check-clk-mux check-regs check-core check-slvt-share
+.PHONY: synth floorplan scan global-place place clock-tree route final signoff handoff eqcheck eqcheck-global early check-floorplan check-floorplan-bad check-flow-bad ci-flow ci route-estimate route-trial picture clean-flow
 
 # synthesis
 synth: $(BUILD)/synth/$(TOP).v
@@ -55,6 +55,42 @@ $(BUILD)/place/$(TOP).def: $(BUILD)/global_place/$(TOP).odb $(CONSTRAINTS) $(FLO
 
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/$(TOP).def ;
 
+# clock trees and timing repair at both corners
+clock-tree: $(BUILD)/clock_tree/$(TOP).odb
+$(BUILD)/clock_tree/$(TOP).odb: $(BUILD)/place/$(TOP).def $(CONSTRAINTS) $(FLOW_COMMON) flow/clock_tree.tcl
+	mkdir -p $(@D)
+	$(LAYOUT) flow/clock_tree.tcl > $(@D)/clock_tree.log 2>&1 || (tail -20 $(@D)/clock_tree.log; exit 1)
+	grep -E '^(worst slack|tns|Design area)' $(@D)/clock_tree.log
+
+# global route, repair on the global routes, fill and detailed route
+route: $(BUILD)/route/$(TOP).odb
+$(BUILD)/route/$(TOP).odb: $(BUILD)/clock_tree/$(TOP).odb $(CONSTRAINTS) $(FLOW_COMMON) flow/route.tcl
+	mkdir -p $(@D)
+	$(LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
+	grep -E '^(worst slack|tns)' $(@D)/route.log
+
+# the files that sign-off reads
+final: $(BUILD)/final/$(TOP).gds
+$(BUILD)/final/$(TOP).gds: $(BUILD)/route/$(TOP).odb flow/gds.py
+	mkdir -p $(@D)
+	cp $(BUILD)/route/$(TOP).def $(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).v $(@D)/
+	$(PYTHON_EXE) flow/gds.py $(@D)/$(TOP).def $@
+
+# hand-off views: layout, abstract, timing views by functional mode and corner, parasitics, netlist and constraints
+HANDOFF := $(BUILD)/handoff
+handoff: $(BUILD)/final/$(TOP).gds flow/handoff.tcl
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	for mode in func_hi func_lo; do for corner in slow fast; do \
+	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/$$mode.$$corner.log 2>&1 || exit 1; \
+	done; done
+	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(HANDOFF)/
+	cp constraints/*.sdc $(HANDOFF)/
+	ls $(HANDOFF)
+
+# the whole sign-off on the routed layout
+signoff: $(BUILD)/final/$(TOP).gds
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff -j $(THREADS)
+
 # equivalence with the RTL of the placed netlist, or of the globally placed one
 eqcheck: $(BUILD)/place/$(TOP).def
 	$(call equivalence,$(BUILD)/equivalence/place,$(BUILD)/place/$(TOP).v)
@@ -86,7 +122,35 @@ check-flow-bad: $(BUILD)/global_place/$(TOP).odb
 # the continuous integration flow: the stages through placement with the flow's own checks, equivalence
 # of the placed netlist, sign-off's early checks, and the floorplan check on the layout and on its bad case
 ci-flow: place
-	$(MAKE) eqcheck early check-floorplan check-floorplan-bad check-flow-bad
+	$(MAKE) eqcheck early check-floorplan check-floorplan-bad check-flow-bad check-scan-shift check-scan-shift-bad
+
+# scan shift through every chain of the placed netlist, or of the netlist named by SCAN_NETLIST
+SCAN_NETLIST ?= $(BUILD)/place/$(TOP).v
+SCAN_SHIFT := $(BUILD)/scan_shift
+$(BUILD)/place/$(TOP).v: $(BUILD)/place/$(TOP).def ;
+check-scan-shift: $(SCAN_NETLIST)
+	scripts/check_scan_shift.sh $(SCAN_NETLIST) $(SCAN_SHIFT)/design
+
+# the same check on copies spoiled by tests/cases/scan_shift_*.sed, each of which must fail
+check-scan-shift-bad: $(SCAN_NETLIST)
+	mkdir -p $(SCAN_SHIFT)
+	! scripts/check_scan_shift.sh --edit tests/cases/scan_shift_si_tied_low.sed $(SCAN_NETLIST) $(SCAN_SHIFT)/si_tied_low > $(SCAN_SHIFT)/si_tied_low.log 2>&1
+	grep -E '^chain .* FAIL .*engine_idle.* tied to 1.b0$$' $(SCAN_SHIFT)/si_tied_low.log
+	! scripts/check_scan_shift.sh --edit tests/cases/scan_shift_se_tied_low.sed $(SCAN_NETLIST) $(SCAN_SHIFT)/se_tied_low > $(SCAN_SHIFT)/se_tied_low.log 2>&1
+	grep -E '^chain 15 .* FAIL +[1-9][0-9]* of [0-9]+ bits wrong' $(SCAN_SHIFT)/se_tied_low.log
+
+# clock figures of a layout with a clock tree, in both functional modes at SS and FF
+CLOCK_DB ?= $(BUILD)/clock_tree/$(TOP).odb
+check-clocks: $(CLOCK_DB)
+	LAYOUT="$(LAYOUT)" CHECK_DB=$(CLOCK_DB) scripts/check_clocks.sh $(BUILD)/clocks
+
+# the same check on the tree spoiled by tests/cases/check_clocks_bad.tcl, which must fail on the late port register and the RVT buffer
+check-clocks-bad: $(CLOCK_DB)
+	mkdir -p $(BUILD)
+	! LAYOUT="$(LAYOUT)" CHECK_DB=$(CLOCK_DB) CHECK_EDIT=tests/cases/check_clocks_bad.tcl scripts/check_clocks.sh $(BUILD)/clocks_bad > $(BUILD)/clocks_bad.log 2>&1
+	grep -q 'CHECK FAIL: .*port register .* beyond 59 ps' $(BUILD)/clocks_bad.log
+	grep -q 'CHECK FAIL: .*(BUFx2_ASAP7_75t_R) is not SLVT' $(BUILD)/clocks_bad.log
+	grep -E '^(func|mode|CHECK FAIL: [0-9])' $(BUILD)/clocks_bad.log
 
 # the project's own checks of what sign-off does not measure
 CHECKS := build/checks

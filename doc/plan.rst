@@ -156,7 +156,7 @@ The ``clk_mc`` insertion delay from the pin through the mux must be at most 350 
    * - total, ungated (gated) leaf
      - 305 (310)
 
-The trunk runs from the mux at the south centre to the middle of the sinks. Clock gates are used only on wide register banks that are idle most of the time, because a leaf gate is slower than the buffer it replaces. Registers on port paths must see the clock within 59 ps (5% of the period) of the mean arrival, so the port registers are kept on leaves of similar depth.
+The mux and its enable chains are held to a small region beside the clock pins at the south centre, and the tree is rooted at the mux output, so that no buffer stands between a pin and its source gate. Rooted at the pins, with the mux left where placement put it, the tree reached 402 ps (run record on clock trees). Registers on port paths must see the clock within 59 ps (5% of the period) of the mean arrival, so the port registers are kept on leaves of similar depth. The design has no clock gates beyond the mux's own.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -215,7 +215,7 @@ The outline is a 5:1 rectangle, and its height is set by the synthesized area at
 
 The three remap SRAMs are turned a quarter (84 x 16.72 um) and stand in one row near the north edge, centred on the host pins, with their pin edge facing south to the lookup logic. An 8 um strip between them and the north edge holds the host and AHB port registers. The four line-buffer SRAMs stand upright (8.36 x 28 um) as two back-to-back pairs in the south centre, between the fast and slow port regions, with their pins facing the swap datapath. The tracker, write-data store and response arbiter take the centre, and the tier port registers a strip along the south edge.
 
-The 256-bit flows run north to south: host write data down to the issue logic, and read data up from the tiers and line buffers to the host port. The remap SRAMs block only M1 to M4, so these buses cross them on M5 and M7. The clock mux sits at the south centre beside the clock pins. The ``clk_fab`` tree stays in the north-west corner.
+The 256-bit flows run north to south: host write data down to the issue logic, and read data up from the tiers and line buffers to the host port. The remap SRAMs block only M1 to M4, so these buses cross them on M5 and M7. The registers that drive output ports are held to the 8 um north strip and the 6 um south strip, beside their pins, because an output has only 45 to 60% of the period inside the block. The clock mux sits at the south centre beside the clock pins. The ``clk_fab`` test mux and tree stay in the north-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -223,15 +223,17 @@ The 256-bit flows run north to south: host write data down to the issue logic, a
    * - Edge
      - Pins
    * - north
-     - ``host_req_*`` and ``host_rsp_*`` (608 pins) centred on the remap SRAMs; ``ahb_*``, ``clk_fab`` and ``fab_rst_n`` (88 pins) at the west end
+     - ``ahb_*``, ``clk_fab`` and ``fab_rst_n`` (88 pins) at the west end, then the host data, mask and read data (544 pins) in byte order up to the remap SRAMs, then the other ``host_*`` pins (64)
    * - south
-     - ``fast_*`` (608 pins) on the west half, ``slow_*`` (608 pins) on the east half, ``clk_mc_hi``, ``clk_mc_lo`` and ``mc_rst_n`` at the centre
+     - ``fast_*`` (608 pins) over the west half and ``slow_*`` (608 pins) over the east half up to the SRAMs, each with its data in byte order and its control pins at the east end, and ``clk_mc_hi``, ``clk_mc_lo`` and ``mc_rst_n`` at the centre
    * - west
      - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 
 The quarter-turned SRAM has its M4 pins on a horizontal edge, against the preferred direction of M4. Pin access to them was tried by detailed-routing the SRAM nets of the first trial placement, and it failed: 1,672 violations remained on M4 at the pin edge, against the macro's own supply stripes (run ``trial-turned-52``). The SRAMs therefore stand upright, with their pins on a vertical edge. The core is then 94 um tall (the 84 um macro, the 8 um north strip and a 2 um halo), and the 5:1 die is 481.95 x 96.39 um at 30.1% utilization, so the area target stays open for that reason. Upright, the SRAMs block M2 and M4 over their whole height, so they stand in a row just east of the slow-tier pins, where they divide no logic, and every macro net routes clean there (run ``trial-upright``).
 
-A detailed route of the whole placement on that floorplan did not converge (run ``route-full-adjacent``, 7.6 million violations after the first pass, nearly all inside the block that the logic forms). The routable outline is open. The run records on pin access, congestion and the full route give the figures.
+A detailed route of the whole placement on that floorplan did not converge (run ``route-full-adjacent``, 7.6 million violations after the first pass). In the middle of the 94 um core about 7,500 signal nets cross every vertical line, against some 6,000 horizontal tracks on M2, M4 and M6 before the grid and the router's reserve. That count is set by how the netlist divides, so spreading the cells along the strip did not lower it. The core is therefore held to at least 140 um, which gives the 5:1 die 711.45 x 142.29 um and a starting utilization of 13.8%, and the data pins of each 256-bit port are spread over the whole of their edge region in byte order, so that the logic spreads over the core. That outline routes globally with 3,291 gcells of overflow, against 842,573 in the 96 um strip (run record on the outline for routing). The area target of 52% stays open for this reason as well.
+
+The remap SRAMs close the east end of the core, with the host control pins (address, tag and handshakes) just west of them on the north edge. Each pair of line buffers stands in the south half under the mean position of the data pins of its two 64-bit lanes.
 
 Power grid
 ----------

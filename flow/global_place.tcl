@@ -6,6 +6,8 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
+source [file join [file dirname [info script]] regions.tcl]
+
 # placement
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 

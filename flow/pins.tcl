@@ -1,6 +1,7 @@
 # pins
-# the data pins of the 256-bit ports sit near the middle of their edge, with both directions of a byte side
-# by side and the bytes in the same order on both edges, so that each byte lane crosses the block in one column
+# the data pins of the 256-bit ports spread along their whole edge region, with both directions of a
+# byte side by side and the bytes in the same order on both edges, so that the datapath lays out in
+# byte columns; packed at the centre, 7,500 nets crossed the middle of a core 94 um tall
 proc bus_bits {name width} {
   set bits {}
   for {set i [expr {$width - 1}]} {$i >= 0} {incr i -1} {
@@ -41,24 +42,40 @@ proc place_row {names edge start pitch layer} {
   return $at
 }
 
+# spreads pins evenly over a span of an edge
+proc spread_row {names edge start end layer} {
+  set pitch [expr {($end - $start) / [llength $names]}]
+  place_row $names $edge [expr {$start + $pitch / 2}] $pitch $layer
+}
+
+# a port's control pins sit packed at the east end of its data; in the middle of the data they drew
+# the control logic into the datapath, and 6,360 nets crossed one line of the core against 4,825
+proc port_row {data control edge start end} {
+  global pin_pitch port_gap pin_layer_vertical
+  set control_start [expr {$end - [llength $control] * $pin_pitch}]
+  place_row $control $edge $control_start $pin_pitch $pin_layer_vertical
+  spread_row $data $edge $start [expr {$control_start - $port_gap}] $pin_layer_vertical
+}
+
 set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set die_centre [expr {$die_width / 2}]
 
-# north edge
+# north edge: the AHB port at the west end, and the host port over the rest up to the remap SRAMs, its
+# control pins beside the SRAMs that the address reaches first
+set sram_row_width [expr {3 * [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram_256x128] getWidth]] + 2 * $sram_channel}]
+set sram_row_x [expr {0.048 * floor(($core_x1 - $sram_row_width) / 0.048)}]
 set ahb_pins [concat clk_fab fab_rst_n ahb_hsel [bus_bits ahb_htrans 2] ahb_hwrite ahb_hready [bus_bits ahb_hsize 3] \
   ahb_hreadyout ahb_hresp [bus_bits ahb_haddr 12] [byte_lanes "" ahb_hwdata ahb_hrdata 4]]
-place_row $ahb_pins north [expr {$core_x0 + 1}] $pin_pitch $pin_layer_vertical
+set ahb_end [place_row $ahb_pins north [expr {$core_x0 + 1}] $pin_pitch $pin_layer_vertical]
 
-set host_data [byte_lanes host_req_mask host_req_data host_rsp_data 32]
-set host_request [concat host_req_valid host_req_ready host_req_write host_req_last [bus_bits host_req_tag 8] [bus_bits host_req_addr 40]]
-set host_response [concat host_rsp_valid host_rsp_ready host_rsp_last host_rsp_error [bus_bits host_rsp_tag 8]]
-set data_start [expr {$die_centre - [llength $host_data] * $pin_pitch / 2}]
-place_row $host_request north [expr {$data_start - [llength $host_request] * $pin_pitch}] $pin_pitch $pin_layer_vertical
-set after [place_row $host_data north $data_start $pin_pitch $pin_layer_vertical]
-place_row $host_response north $after $pin_pitch $pin_layer_vertical
+set host_control [concat host_req_valid host_req_ready host_req_write host_req_last [bus_bits host_req_tag 8] [bus_bits host_req_addr 40] \
+  host_rsp_valid host_rsp_ready host_rsp_last host_rsp_error [bus_bits host_rsp_tag 8]]
+set host_end [expr {$sram_row_x - $port_gap}]
+port_row [byte_lanes host_req_mask host_req_data host_rsp_data 32] $host_control north [expr {$ahb_end + $port_gap}] $host_end
 
-# south edge
+# south edge: the clocks at the centre, the fast port over the west half and the slow port over the east
+# half up to the SRAMs
 proc tier_control {tier} {
   concat ${tier}_cmd_valid ${tier}_cmd_ready ${tier}_cmd_write ${tier}_cmd_last [bus_bits ${tier}_cmd_tag 8] \
     ${tier}_rsp_valid ${tier}_rsp_ready ${tier}_rsp_last ${tier}_rsp_error [bus_bits ${tier}_rsp_tag 8] \
@@ -66,14 +83,9 @@ proc tier_control {tier} {
 }
 set centre_pins {clk_mc_hi mc_rst_n clk_mc_lo}
 set centre_gap 1.0
-set fast_data [byte_lanes fast_cmd_mask fast_cmd_data fast_rsp_data 32]
-set slow_data [byte_lanes slow_cmd_mask slow_cmd_data slow_rsp_data 32]
-set fast_start [expr {$die_centre - $centre_gap - [llength $fast_data] * $pin_pitch}]
-place_row [tier_control fast] south [expr {$fast_start - [llength [tier_control fast]] * $pin_pitch}] $pin_pitch $pin_layer_vertical
-place_row $fast_data south $fast_start $pin_pitch $pin_layer_vertical
 place_row $centre_pins south [expr {$die_centre - $pin_pitch}] $pin_pitch $pin_layer_vertical
-set after [place_row $slow_data south [expr {$die_centre + $centre_gap}] $pin_pitch $pin_layer_vertical]
-place_row [tier_control slow] south $after $pin_pitch $pin_layer_vertical
+port_row [byte_lanes fast_cmd_mask fast_cmd_data fast_rsp_data 32] [tier_control fast] south [expr {$core_x0 + 1}] [expr {$die_centre - $centre_gap}]
+port_row [byte_lanes slow_cmd_mask slow_cmd_data slow_rsp_data 32] [tier_control slow] south [expr {$die_centre + $centre_gap}] $host_end
 
 # west edge
 set test_pins [concat scan_clk test_mode scan_en [bus_bits scan_in 16] [bus_bits scan_out 16]]

@@ -1,6 +1,6 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build_dir $::env(BUILD_DIR)
-set threads 8
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # libraries
 set lib_dir $platform/lib/NLDM
@@ -15,6 +15,8 @@ set slow_libs [list \
   $lib_dir/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
   $lib_dir/fakeram_256x128.lib \
   $lib_dir/fakeregfile_64x64.lib]
+# the macros have a typical view only, which serves both corners
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
 set lefs [list \
   $platform/lef/asap7_tech_1x_201209.lef \
   $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -27,6 +29,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R *_ASAP7_75t
 set utilization 0.52
 set aspect_ratio 5.0
 set core_margin 1.08
+# the widest cut of the netlist needs the horizontal tracks of a core this tall, whatever the utilization
+set least_core_height 140.0
 set site asap7sc7p5t
 set north_strip 8.0
 set south_strip 6.0
@@ -39,6 +43,7 @@ set signal_layers M2-M7
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 set pin_pitch 0.144
+set port_gap 4.0
 
 # power grid
 set rail_width 0.018
@@ -55,5 +60,20 @@ set scan_swaps {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDF
 set scan_excluded {u_clk_mux/* *u_rst_sync* *rst_sync*}
 
 # placement
+set mux_half_width 6.0
+set mux_height 4.32
 set place_density 0.62
 set place_seed 1
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_wire_layer M5
+set hold_margin 10
+set setup_margin 5
+
+# routing
+# M2 keeps a larger reserve for the access to cell pins
+set routing_adjustment {M2 0.25 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+set route_iterations 64
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -20,3 +20,18 @@ synth-depth-24,synthesis,24,,,,,13235,TRACKER_DEPTH 24 on the RTL of rtl-timing-
 eqcheck-depth-24,equivalence,,,,,,,RTL against the synthesized netlist at TRACKER_DEPTH 24: undecided after 8 min 40 s with golden_x free and with dont_care; registers without partner in the issue queues' age matrix and the remap touch row
 eqcheck-depth-32,equivalence,,,,,,,the same RTL at TRACKER_DEPTH 32: equivalent in about 1 minute
 ci-e2c9825,detailed placement,14.8,0.0,17.0,,,16087,the whole CI run from a clean clone of commit e2c9825 in 9 min 41 s (61048 cells after synthesis); every check passed
+place-spread-pins,global route,-53.7,-872.7,20.4,50.2,,16048,data pins spread over their edges in byte order; 481.95 x 96.39 um die; 842573 gcell overflow; 7454 nets still cross the core's middle
+place-spread-pins-45,global route,-19.7,-42.6,20.1,60.0,,16365,as above at placement density 0.45; 1138656 gcell overflow
+place-packed-120,global route,-0.2,-0.2,15.4,24.2,,15833,port data packed at the centre of each edge; 611.55 x 122.31 um die (18.8%); 560381 gcell overflow
+place-packed-140,global route,42.9,0.0,17.6,18.2,,15894,port data packed at the centre; 711.45 x 142.29 um die (13.8%); 346475 gcell overflow
+place-spread-120,global route,-326.6,-451045.7,20.5,36.2,,16446,data pins spread; 611.55 x 122.31 um die; 104411 gcell overflow; wire 2.48 m
+place-spread-140,global route,-137.2,-31530.9,21.4,22.4,,16420,data pins spread; 711.45 x 142.29 um die (13.8%); 3291 gcell overflow; wire 2.07 m; kept
+place-spread-190,global route,-227.5,-268011.5,24.4,11.1,,16843,data pins spread; 961.20 x 192.24 um die (7.5%); 939 gcell overflow
+cts-first,clock tree,-64.9,-25187.9,9.9,,,16601,first tree on the kept outline of place-spread-140; rooted at the clock pins with the mux 250 um away; insertion 393 to 402 ps
+route-first,detailed route (all nets),-65.4,-26025.4,13.0,,0,,the same layout: 2397 tracks of global-route overflow; the detailed route converged to no violation; slack after repair on the global routes
+cts-mid-control,clock tree,23.8,0.0,9.8,,,16902,control pins in the middle of each port's data; output port registers held to edge strips; clock mux beside its pins; tree rooted at the mux output; 6360 nets cross the core's busiest line
+route-mid-control,global route,-527.3,-177165.9,2.5,27.3,,,the same layout globally routed with 82989 gcell overflow; detours cost 550 ps; detailed route stopped at 26130 violations
+place-mid-control-170,global route,-132.1,-31467.4,,16.7,,,the same with a core 170 um tall (9.4%); 38340 gcell overflow; 6389 nets cross
+place-mid-control-nostrips,global route,-138.5,-7890.9,,30.3,,,control pins in the middle without the edge strips; 293694 gcell overflow; 6941 nets cross
+place-end-control,global route,-115.7,-60278.4,,21.8,,,control pins at the east end of each port's data with the edge strips and the mux beside its pins; 3913 gcell overflow; 4825 nets cross; kept
+cts-end-control,clock tree,5.2,0.0,9.6,,,16313,the kept layout after the clock tree and repair at both corners

@@ -12,7 +12,7 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 # targets
 set aspect_ratio 5.0
 set start_utilization 0.52
-set least_core_height 94.0
+set least_core_height 140.0
 set max_placed_utilization 0.72
 set scan_chains 16
 set pin_channel 8.0
@@ -61,7 +61,7 @@ set placed_utilization [expr {($macro_area + $cell_area) / $core_area}]
 if {$placed_utilization > $max_placed_utilization} {
   fail [format "placed utilization %.1f%% is over %.0f%%" [expr {100 * $placed_utilization}] [expr {100 * $max_placed_utilization}]]
 }
-# a core held at the height of the upright SRAMs leaves the utilization below the start figure
+# a core held at the height that routing needs leaves the utilization below the start figure
 set synthesized [odb::dbDoubleProperty_find $block synthesized_area]
 if {$synthesized eq "NULL"} {
   fail "the database does not record the synthesized area"

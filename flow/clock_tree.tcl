@@ -1,0 +1,50 @@
+source [file join [file dirname [info script]] settings.tcl]
+set corners {slow fast}
+source [file join [file dirname [info script]] libraries.tcl]
+set_thread_count $threads
+read_db $build_dir/place/offing_rse.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+# clock tree
+# SLVT buffers on the whole clock path; the clock wires are estimated on the layer that carries the trunk,
+# because the platform's default resistance is nearly three times that of M5
+set_wire_rc -clock -layer $clock_wire_layer
+unset_dont_use $clock_buffers
+# each tree is rooted at its mux's output, which stands beside the clock pins; rooted at the pins, the
+# builder put buffers ahead of the mux and the clk_mc insertion grew by some 180 ps
+set mux_outputs [get_nets -of_objects [get_pins {u_clk_mux/u_combine/Y u_clk_tmux/u_select/Y}]]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets $mux_outputs
+set_dont_use $clock_buffers
+
+# port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+# timing repair at both corners
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+file mkdir $build_dir/clock_tree
+write_db $build_dir/clock_tree/offing_rse.odb
+write_verilog $build_dir/clock_tree/offing_rse.v
+
+# clocked timing
+estimate_parasitics -placement
+report_clock_skew
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
