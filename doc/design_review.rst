@@ -103,7 +103,7 @@ Findings
    * - R18
      - A register write whose crossing started survives ``mc_rst_n`` (its request is held through ``fab_rst_n``) and is carried out after the reset, although the access ended with an error. A random request flop at power-up can do the same.
      - serious
-     - ``mc_rst_n`` also clears the AHB side's pending request asynchronously, and the register file stays in reset until it sees the request low.
+     - ``mc_rst_n`` also clears the AHB side's pending request as it asserts, through its own synchronizer in ``clk_fab`` (``u_mc_fab_rst_sync``, added when sign-off's crossing check found the raw reset on a ``clk_fab`` flop), and the register file stays in reset until it sees the request low.
      - bench ``resets``, register unit test
    * - R19
      - The plan's clock budget (80 ps for the gates, 200 ps for four buffer levels, 55 ps for a leaf gate and 25 ps of wire) adds up to 360 ps, over the 350 ps limit, on a gated leaf.

@@ -37,7 +37,7 @@ Units
      -
      - command classes, tier tag codes, entry states, address and pseudo-LRU functions
 
-The top also holds ``u_clk_mux``, ``u_clk_tmux``, ``u_regs``, ``u_rate`` and the reset synchronizers ``u_mc_rst_sync`` and ``u_fab_rst_sync``. ``scan_out`` is tied low until the chains are stitched in layout, and ``scan_in`` and ``scan_en`` are not read by the RTL.
+The top also holds ``u_clk_mux``, ``u_clk_tmux``, ``u_regs``, ``u_rate`` and the reset synchronizers ``u_mc_rst_sync`` (``mc_rst_n`` into ``clk_mc``), ``u_fab_rst_sync`` (``fab_rst_n`` into ``clk_fab``) and ``u_mc_fab_rst_sync`` (``mc_rst_n`` into ``clk_fab``). ``scan_out`` is tied low until the chains are stitched in layout, where an AND gate with ``test_mode`` holds each scan output low in operation, and ``scan_in`` and ``scan_en`` are not read by the RTL.
 
 Pipeline
 --------
@@ -329,6 +329,8 @@ Resets and idle
 ---------------
 
 ``rst_n`` is ``mc_rst_n`` through ``u_mc_rst_sync``. ``host_req_ready``, ``host_rsp_valid``, ``fast_cmd_valid``, ``slow_cmd_valid``, ``fast_rsp_ready`` and ``slow_rsp_ready`` are cleared asynchronously by it. Every other control register has a synchronous reset, and registers that only carry data, addresses or tags have none. The macro enables are gated with ``rst_n`` so that no macro sees an unknown enable during reset.
+
+The request flag of the register handshake lives in ``clk_fab`` and is cleared by ``mc_rst_n`` through ``u_mc_fab_rst_sync``, so it falls as ``mc_rst_n`` asserts and is released two ``clk_fab`` edges after ``mc_rst_n`` ends. No crossing can start before then, because the bus side waits for ``mc_alive``, which follows the register file's state through its own two-flop synchronizer.
 
 ``engine_idle`` is the registered AND of the idle outputs of every unit: empty request store and response queue, no tracker entry and no request in cycles 2 or 3, no fill, location engine or held row, no active slot or buffer read, empty command buffers and port registers, and empty response buffers with no answer in progress and no beat in the router's register.
 

@@ -87,6 +87,7 @@ module offing_rse
   logic clk_fab_tree;
   logic rst_n;
   logic fab_rst_n_sync;
+  logic mc_rst_n_fab;
   logic select_lo;
   logic mux_source_lo;
   logic mux_switching;
@@ -124,6 +125,13 @@ module offing_rse
     .rst_n_out (fab_rst_n_sync)
   );
 
+  rse_rst_sync u_mc_fab_rst_sync (
+    .clk       (clk_fab_tree),
+    .rst_n_in  (mc_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (mc_rst_n_fab)
+  );
+
   // registers and rate switch
   logic       cfg_enable;
   logic [7:0] cfg_meta_base;
@@ -151,6 +159,7 @@ module offing_rse
     .clk_mc           (clk_mc),
     .mc_rst_n         (rst_n),
     .mc_rst_n_raw     (mc_rst_n),
+    .mc_rst_n_fab     (mc_rst_n_fab),
     .hsel             (ahb_hsel),
     .haddr            (ahb_haddr),
     .htrans           (ahb_htrans),

@@ -4,6 +4,7 @@ module rse_regs (
   input  logic        clk_mc,
   input  logic        mc_rst_n,
   input  logic        mc_rst_n_raw,
+  input  logic        mc_rst_n_fab,
 
   input  logic        hsel,
   input  logic [11:0] haddr,
@@ -196,11 +197,10 @@ module rse_regs (
   end
 
   // request half of the handshake, kept through fab_rst_n so that a started
-  // crossing holds its request, address and data until acknowledged. the raw
-  // mc_rst_n clears it, and its release needs no timing because no crossing
-  // starts while the clk_mc domain is down.
-  always_ff @(posedge clk_fab or negedge mc_rst_n_raw) begin
-    if (!mc_rst_n_raw)
+  // crossing holds its request, address and data until acknowledged. mc_rst_n
+  // clears it as it asserts, and releases it through a synchronizer in clk_fab.
+  always_ff @(posedge clk_fab or negedge mc_rst_n_fab) begin
+    if (!mc_rst_n_fab)
       request <= 1'b0;
     else if (request && ack_fab)
       request <= 1'b0;
