@@ -15,7 +15,7 @@ export BUILD_DIR := $(BUILD)
 export SDC := $(MAIN_SDC)
 
 .PHONY: check-clocks check-clocks-bad check-scan-shift check-scan-shift-bad checks check-four-state check-clk-mux check-regs check-core check-slvt-share
-.PHONY: synth floorplan scan global-place place clock-tree route final signoff handoff eqcheck eqcheck-global early check-floorplan check-floorplan-bad check-flow-bad ci-flow ci route-estimate route-trial picture clean-flow
+.PHONY: synth floorplan scan global-place place clock-tree route eco final signoff handoff eqcheck eqcheck-global early check-floorplan check-floorplan-bad check-flow-bad ci-flow ci route-estimate route-trial picture clean-flow
 
 # synthesis
 synth: $(BUILD)/synth/$(TOP).v
@@ -69,11 +69,20 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/clock_tree/$(TOP).odb $(CONSTRAINTS) $(FLOW_
 	$(LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
 	grep -E '^(worst slack|tns)' $(@D)/route.log
 
+# the last timing repair on extracted parasitics, in func_hi and then in scan_shift, each in a session of its own
+eco: $(BUILD)/eco/$(TOP).odb
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb $(CONSTRAINTS) $(FLOW_COMMON) flow/eco.tcl
+	mkdir -p $(@D)
+	ECO_MODE=func_hi ECO_FROM=$< ECO_TO=$(@D)/func_hi.odb $(LAYOUT) flow/eco.tcl > $(@D)/func_hi.log 2>&1 || (tail -20 $(@D)/func_hi.log; exit 1)
+	grep -E '^(worst slack|tns)' $(@D)/func_hi.log
+	ECO_MODE=scan_shift ECO_FROM=$(@D)/func_hi.odb ECO_TO=$@ $(LAYOUT) flow/eco.tcl > $(@D)/scan_shift.log 2>&1 || (tail -20 $(@D)/scan_shift.log; exit 1)
+	grep -E '^(worst slack|tns)' $(@D)/scan_shift.log
+
 # the files that sign-off reads
 final: $(BUILD)/final/$(TOP).gds
-$(BUILD)/final/$(TOP).gds: $(BUILD)/route/$(TOP).odb flow/gds.py
+$(BUILD)/final/$(TOP).gds: $(BUILD)/eco/$(TOP).odb flow/gds.py
 	mkdir -p $(@D)
-	cp $(BUILD)/route/$(TOP).def $(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).v $(@D)/
+	cp $(BUILD)/eco/$(TOP).def $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).v $(@D)/
 	$(PYTHON_EXE) flow/gds.py $(@D)/$(TOP).def $@
 
 # hand-off views: layout, abstract, timing views by functional mode and corner, parasitics, netlist and constraints
@@ -89,7 +98,7 @@ handoff: $(BUILD)/final/$(TOP).gds flow/handoff.tcl
 
 # the whole sign-off on the routed layout
 signoff: $(BUILD)/final/$(TOP).gds
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff -j $(THREADS)
+	signoff run signoff/$(TOP).toml --record --out $(BUILD)/signoff -j $(THREADS)
 
 # equivalence with the RTL of the placed netlist, or of the globally placed one
 eqcheck: $(BUILD)/place/$(TOP).def

@@ -29,8 +29,10 @@ set_output_delay {*}$scan_reference -min 0 [all_outputs]
 set crossing_bound 1176
 
 # resets
-# test mode bypasses the reset synchronizers, so the raw resets reach the clear pins and only their spread is bounded
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {mc_rst_n fab_rst_n}]
+# test mode bypasses the reset synchronizers, so the raw resets reach the clear pins and only their spread is
+# bounded; the tester holds them steady through shift, so they get the scan ports' budget, not a clk_mc_hi period
+set reset_bound 4000
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {mc_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {mc_rst_n fab_rst_n}]
 
 # clock mux

@@ -15,7 +15,12 @@ unset_dont_use $clock_buffers
 # each tree is rooted at its mux's output, which stands beside the clock pins; rooted at the pins, the
 # builder put buffers ahead of the mux and the clk_mc insertion grew by some 180 ps
 set mux_outputs [get_nets -of_objects [get_pins {u_clk_mux/u_combine/Y u_clk_tmux/u_select/Y}]]
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets $mux_outputs
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets $mux_outputs -max_sink_slew $clock_sink_slew
+
+# the mux's enable chains take their source clocks from the pins, each through one buffer of its own
+foreach {source chain} {clk_mc_hi u_clk_mux/u_hi_sync clk_mc_lo u_clk_mux/u_lo_sync} {
+  insert_buffer -buffer_cell $sync_clock_buffer -load_pins [get_pins $chain/*/CLK] -buffer_name ${source}_sync_buffer -net_name ${source}_sync
+}
 set_dont_use $clock_buffers
 
 # port budgets count from the mean arrival of the built tree

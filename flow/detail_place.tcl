@@ -8,6 +8,8 @@ set_dont_use $dont_use
 
 # repair and legalization
 estimate_parasitics -placement
+# every switching port meets a buffer first; test_mode and scan_en, under case analysis, are left out
+buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 optimize_mirroring

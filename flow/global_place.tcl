@@ -14,6 +14,11 @@ global_placement -timing_driven -routability_driven -density $place_density -ran
 source [file join [file dirname [info script]] stitch.tcl]
 global_placement -incremental -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
+# the regions have placed the port registers and the muxes; later repair and legalization go free of them
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 file mkdir $build_dir/global_place
 write_db $build_dir/global_place/offing_rse.odb
 write_verilog $build_dir/global_place/offing_rse.v

@@ -19,8 +19,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # M6 and M8 run alike, so the mesh comes down by stacks from M8 to M5; a stack from M9 to M6
-# would cross the M8 straps of the other net. Via arrays at the default cut pitch break the V6 and V8 spacing rules.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+# would cross the M8 straps of the other net. Via arrays at the default cut pitch break the V6 and V8 spacing rules,
+# and a stack as tall as the M8 strap leaves M6 pads over the 640 nm height that M6 allows, so it has three rows.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macros: their M4 supply pins run east to west, so M5 straps cross them

@@ -54,10 +54,12 @@ set strap6_pitch 5.4
 set mesh_width 1.6
 set mesh8_pitch 10.8
 set mesh9_pitch 21.6
+set stack_rows 3
 
 # scan
 set scan_swaps {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R}
 set scan_excluded {u_clk_mux/* *u_rst_sync* *rst_sync*}
+set scan_out_gate AND2x2_ASAP7_75t_R
 
 # placement
 set mux_half_width 6.0
@@ -69,6 +71,8 @@ set place_seed 1
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_wire_layer M5
+set clock_sink_slew 45
+set sync_clock_buffer BUFx4_ASAP7_75t_SL
 set hold_margin 10
 set setup_margin 5
 

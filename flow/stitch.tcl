@@ -92,7 +92,11 @@ foreach flops $chains chain {15 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} {
       odb::dbNet_destroy $old
     }
   }
-  $port connect $previous
+  # the scan output is held low in operation, as the interface specifies, by a gate on test_mode
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [port_net $block test_mode]
+  [$gate findITerm Y] connect [port_net $block "scan_out\[$chain\]"]
   puts "stitch: chain $chain holds [llength $flops] flops"
 }
 foreach tie [lsort -unique $ties] {

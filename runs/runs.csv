@@ -35,3 +35,7 @@ place-mid-control-170,global route,-132.1,-31467.4,,16.7,,,the same with a core 
 place-mid-control-nostrips,global route,-138.5,-7890.9,,30.3,,,control pins in the middle without the edge strips; 293694 gcell overflow; 6941 nets cross
 place-end-control,global route,-115.7,-60278.4,,21.8,,,control pins at the east end of each port's data with the edge strips and the mux beside its pins; 3913 gcell overflow; 4825 nets cross; kept
 cts-end-control,clock tree,5.2,0.0,9.6,,,16313,the kept layout after the clock tree and repair at both corners
+signoff-2354134,whole sign-off,6.6,,12.4,,715,11105,SIGNOFF FAIL: gatesim placement crossings drc power ir electrical slack (scan_shift) clocks routing record; functional modes met at every corner; 2 h 49 min
+cts-final,clock tree,-13.4,-359.9,10.1,,,16462,layout of the sign-off fixes (scan output gates; regions removed after global placement; port buffers; three-row M5 to M8 stacks); insertion 319 to 331 ps and skew 12 ps at SS
+route-final,detailed route (all nets),-68.0,-7326.1,12.3,,0,,the same layout; slack after repair on the global routes; the detailed route converged to no violation
+eco-final,ECO on extracted parasitics,5.7,0.0,15.6,,0,,func_hi round on the routed layout (routed +0.9 ps); a scan_shift round then mended shift hold from -312.2 ps to +10.7 ps

@@ -314,6 +314,17 @@ set chained 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set net [lindex [through_buffers [$port getNet]] 0]
+  # the gate that holds the scan output low in operation
+  set gate [$net getFirstOutput]
+  if {$gate ne "NULL" && [string match AND2* [[[$gate getInst] getMaster] getName]]} {
+    set gate [$gate getInst]
+    if {[lindex [through_buffers [[$gate findITerm B] getNet]] 0] ne [$block findNet test_mode]} {
+      fail "scan_out\[$chain\] is gated by [plain [$gate getName]] without test_mode"
+    }
+    set net [lindex [through_buffers [[$gate findITerm A] getNet]] 0]
+  } else {
+    fail "scan_out\[$chain\] is not held low by a gate on test_mode"
+  }
   set length 0
   set clock_roots {}
   while {1} {

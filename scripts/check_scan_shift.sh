@@ -133,6 +133,8 @@ for path in model_paths:
         outputs = [pin for pin, way in pins.items() if way == "output"]
         if len(inputs) == 1 and len(outputs) == 1 and gates in (["buf"], ["not"]):
             function = gates[0]
+        elif len(inputs) == 2 and len(outputs) == 1 and gates == ["and"]:
+            function = "and"
         if name in models:
             raise SystemExit(f"{path}: model {name} defined twice")
         models[name] = {"pins": pins, "function": function}
@@ -338,8 +340,16 @@ for chain in range(CHAINS):
                 inverters += 1
             source = [nets for way, nets in pins.items() if models[cell]["pins"][way] == "input"]
             source = source[0] if source else []
+        elif models[cell]["function"] == "and":
+            # the gate that holds a scan output low in operation passes the chain when test_mode is 1
+            inputs = [nets for way, nets in pins.items() if models[cell]["pins"][way] == "input"]
+            gated = [nets for nets in inputs if len(nets) == 1 and resolve(nets[0]) == resolve("test_mode")]
+            if len(inputs) != 2 or len(gated) != 1:
+                problem = f"{name} ({cell}) drives the chain but is not gated by test_mode"
+                break
+            source = [nets for nets in inputs if nets is not gated[0]][0]
         else:
-            problem = f"net {net} is driven by {cell} {name} pin {pin}, not by a scan flop or a buffer"
+            problem = f"net {net} is driven by {cell} {name} pin {pin}, not by a scan flop, a buffer or the test_mode gate"
             break
         if not source:
             problem = f"{name} ({cell}) has its chain input open"

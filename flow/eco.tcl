@@ -1,0 +1,29 @@
+# ECO_MODE names the mode whose constraints the repair reads, ECO_FROM the database and ECO_TO the result
+source [file join [file dirname [info script]] settings.tcl]
+set corners {slow fast}
+source [file join [file dirname [info script]] libraries.tcl]
+set_thread_count $threads
+read_db $::env(ECO_FROM)
+set ::clock_tree_built 1
+read_sdc constraints/$::env(ECO_MODE).sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+# timing repair on extracted parasitics, with the changed nets routed again each round; the shift
+# paths from each scan flop to the next are timed in scan_shift alone, which therefore gets its own round
+set extraction [list -ext_model_file $platform/rcx_patterns.rules]
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extraction
+
+check_placement -verbose
+
+# written before the last extraction, which drops the router's patches
+set stem [file rootname $::env(ECO_TO)]
+write_db $stem.odb
+write_def $stem.def
+write_verilog $stem.v
+
+extract_parasitics -for_timing {*}$extraction
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
