@@ -1924,6 +1924,7 @@ module offing_rse_tb;
     end
     mc_rst_n = 0;
     fab_rst_n = 0;
+    mc_reset_seen = 1;
     #0.01;
     checks_on = 1;
     checks_enabled = 1;

@@ -250,7 +250,7 @@ module rse_host_agent
       fail("host port: valid or ready unknown");
     if (rsp_valid === 1'b1 && ($isunknown(rsp_tag) || $isunknown(rsp_data) || $isunknown(rsp_last) || $isunknown(rsp_error)))
       fail("host response fields unknown while valid");
-    if (host_ready_forbidden && req_ready === 1'b1)
+    if (mc_reset_seen && host_ready_forbidden && req_ready === 1'b1)
       fail("host_req_ready is high while the block must not accept requests");
 
     // next request or beat

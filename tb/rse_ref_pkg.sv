@@ -145,6 +145,8 @@ package rse_ref_pkg;
   int        host_beat_gap_pct = 0;
   int        host_rsp_ready_pct = 100;
   bit        host_ready_forbidden = 1;
+  // before the first mc_rst_n the block's registers hold no defined state, so nothing is checked
+  bit        mc_reset_seen = 0;
   bit        host_active = 0;
   longint    host_last_accept = -1;
   longint    accept_log [$];
