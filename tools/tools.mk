@@ -24,7 +24,7 @@ CONSTRAINT_MISSES = grep -E 'WARNING STA-[0-9]+.* (not found|does nothing)'
 
 # equivalence of a layout netlist with the RTL, in two proofs: the synthesized netlist against the RTL,
 # guided by the inner stages of synthesis, then the layout netlist against the synthesized one; the
-# layout's scan outputs, which synthesis ties low, come off the second pair, the shift enable is held
+# layout's scan outputs, which synthesis ties low, come off the second pair as inner wires of the gates that hold them low, the shift enable is held
 # off, and both resets are named, since the datapath registers have none
 # $(call equivalence,WORK_DIR,NETLIST)
 define equivalence
@@ -34,8 +34,8 @@ define equivalence
 	cp -r $(BUILD)/synth/stages $(1)/synthesis/in/stages
 	$(call equivalence_job,$(1)/synthesis,hints: ['in/stages'])
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(LIBERTY)) --remove-port scan_out --findings $(1)/layout/in/findings.txt -o $(1)/layout/in/reference.v $(BUILD)/synth/$(TOP).v > $(1)/layout/reference.log 2>&1
-	sed -e '/^ *scan_out,$$/d' -e '/^ *output \[15:0\] scan_out;$$/d' -e '/^ *assign scan_out\[/d' $(2) > $(1)/layout/in/netlist.v
-	! grep -q scan_out $(1)/layout/in/netlist.v
+	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[15:0\] scan_out;$$/ wire [15:0] scan_out;/' -e '/^ *assign scan_out\[/d' $(2) > $(1)/layout/in/netlist.v
+	! grep -qE '^ *(output.*scan_out|scan_out,)' $(1)/layout/in/netlist.v
 	$(call equivalence_job,$(1)/layout,)
 	cd $$(readlink -f $(1)/synthesis) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
 	cd $$(readlink -f $(1)/layout) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
