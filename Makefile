@@ -198,8 +198,9 @@ route-trial: $(BUILD)/place/$(TOP).def
 	grep '^route trial' $(BUILD)/route_trial/route_trial.log
 	test ! -s $(BUILD)/route_trial/drc.rpt
 
-picture: $(BUILD)/place/$(TOP).def
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/place/$(TOP).def IMAGE_STEM=$(BUILD)/place/$(TOP) openroad -exit -no_init flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+# pictures of the final layout: cells, the power grid and the signal routing
+picture: $(BUILD)/final/$(TOP).gds
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/$(TOP).def IMAGE_STEM=$(BUILD)/final/$(TOP) RESOLUTION=0.5 openroad -exit -no_init flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 
 clean-flow:
 	rm -rf $(BUILD)

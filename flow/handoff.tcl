@@ -16,7 +16,7 @@ read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/offing_rse_$corner.spef
 
 # timing view

@@ -26,5 +26,14 @@ proc draw_pictures {} {
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Shape Types/*" visible true
   save_image -resolution $resolution $stem.grid.png
+
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Layers/M8" visible false
+  gui::set_display_controls "Layers/M9" visible false
+  gui::set_display_controls "Layers/V7" visible false
+  gui::set_display_controls "Layers/V8" visible false
+  gui::set_display_controls "Instances/*" visible true
+  save_image -resolution $resolution $stem.signals.png
 }
 gui::show draw_pictures false
