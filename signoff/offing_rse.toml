@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/offing_rse.v"
-odb = "build/flow/final/offing_rse.odb"
+def = "build/flow/final/offing_rse.def"
 gds = "build/flow/final/offing_rse.gds"
 
 [[mode]]
