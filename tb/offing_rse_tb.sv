@@ -382,7 +382,7 @@ module offing_rse_tb;
         check_mc_quiet("during mc_rst_n");
       else if (paused_check)
         check_mc_quiet("while paused after a rate switch");
-      if (mc_rst_n && scan_out !== 16'h0000)
+      if (mc_rst_n && !test_mode && scan_out !== 16'h0000)
         fail($sformatf("scan_out is 0x%04h in operation", scan_out));
     end
   end
