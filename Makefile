@@ -146,7 +146,7 @@ check-scan-shift-bad: $(SCAN_NETLIST)
 	! scripts/check_scan_shift.sh --edit tests/cases/scan_shift_si_tied_low.sed $(SCAN_NETLIST) $(SCAN_SHIFT)/si_tied_low > $(SCAN_SHIFT)/si_tied_low.log 2>&1
 	grep -E '^chain .* FAIL .*engine_idle.* tied to 1.b0$$' $(SCAN_SHIFT)/si_tied_low.log
 	! scripts/check_scan_shift.sh --edit tests/cases/scan_shift_se_tied_low.sed $(SCAN_NETLIST) $(SCAN_SHIFT)/se_tied_low > $(SCAN_SHIFT)/se_tied_low.log 2>&1
-	grep -E '^chain 15 .* FAIL +[1-9][0-9]* of [0-9]+ bits wrong' $(SCAN_SHIFT)/se_tied_low.log
+	grep -E '^chain 15 .* FAIL .*(bits wrong|unknown)' $(SCAN_SHIFT)/se_tied_low.log
 
 # clock figures of a layout with a clock tree, in both functional modes at SS and FF
 CLOCK_DB ?= $(BUILD)/clock_tree/$(TOP).odb

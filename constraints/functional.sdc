@@ -63,9 +63,7 @@ set_false_path -hold -from [get_clocks clk_mc_hi] -to [get_clocks {clk_mc_lo clk
 set_false_path -hold -from [get_clocks clk_mc_lo] -to [get_clocks {clk_mc_hi clk_mc}]
 
 # scan ports
-# the tester drives and samples the chain ends only in scan_shift, so in the functional modes they are
-# asynchronous ports, bounded like the resets
+# the tester drives the chain inputs only in scan_shift, so in the functional modes they are asynchronous
+# inputs, bounded like the resets; the scan outputs need nothing, since test_mode at 0 holds them low
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
-set_max_delay -ignore_clock_latency $crossing_bound -to [get_ports {scan_out[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]
