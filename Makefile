@@ -69,14 +69,13 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/clock_tree/$(TOP).odb $(CONSTRAINTS) $(FLOW_
 	$(LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
 	grep -E '^(worst slack|tns)' $(@D)/route.log
 
-# the last timing repair on extracted parasitics, in func_hi and then in scan_shift, each in a session of its own
+# the last timing repair on extracted parasitics, in func_hi; a second round in scan_shift mended shift hold but put
+# hold buffers on the functional crossings between the two trees (run record on the second sign-off run), so it is left out
 eco: $(BUILD)/eco/$(TOP).odb
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb $(CONSTRAINTS) $(FLOW_COMMON) flow/eco.tcl
 	mkdir -p $(@D)
-	ECO_MODE=func_hi ECO_FROM=$< ECO_TO=$(@D)/func_hi.odb $(LAYOUT) flow/eco.tcl > $(@D)/func_hi.log 2>&1 || (tail -20 $(@D)/func_hi.log; exit 1)
+	ECO_MODE=func_hi ECO_FROM=$< ECO_TO=$@ $(LAYOUT) flow/eco.tcl > $(@D)/func_hi.log 2>&1 || (tail -20 $(@D)/func_hi.log; exit 1)
 	grep -E '^(worst slack|tns)' $(@D)/func_hi.log
-	ECO_MODE=scan_shift ECO_FROM=$(@D)/func_hi.odb ECO_TO=$@ $(LAYOUT) flow/eco.tcl > $(@D)/scan_shift.log 2>&1 || (tail -20 $(@D)/scan_shift.log; exit 1)
-	grep -E '^(worst slack|tns)' $(@D)/scan_shift.log
 
 # the files that sign-off reads
 final: $(BUILD)/final/$(TOP).gds

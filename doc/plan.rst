@@ -243,7 +243,7 @@ Signals use M1 to M7. Power uses the M1 and M2 rails, M5 and M6 straps, and a me
 Test
 ----
 
-Scan uses 16 chains stitched by placement, ``scan_en`` with its own buffer tree, and the ``clk_fab`` registers in chains of their own so that no chain crosses trees. No chain ends on a synchronizer's first stage. Each chain reaches its ``scan_out`` through an AND gate with ``test_mode``, so the scan outputs stay low in operation as the interface specifies. Shift hold is repaired in its own ECO round with the ``scan_shift`` constraints, because the paths from each scan flop to the next are timed in that mode alone. Flip-flops are RVT. SLVT is used on the clock path only, and stays at or under 28% of cells.
+Scan uses 16 chains stitched by placement, ``scan_en`` with its own buffer tree, and the ``clk_fab`` registers in chains of their own so that no chain crosses trees. No chain ends on a synchronizer's first stage. Each chain reaches its ``scan_out`` through an AND gate with ``test_mode``, so the scan outputs stay low in operation as the interface specifies. The paths from each scan flop to the next are timed in ``scan_shift`` alone, and their hold is open: an ECO round in that mode mended it but also padded the functional crossings between the two trees, which both take ``scan_clk`` in that mode (run record on the second sign-off run). Flip-flops are RVT. SLVT is used on the clock path only, and stays at or under 28% of cells.
 
 Size
 ----

@@ -10,8 +10,7 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
-# timing repair on extracted parasitics, with the changed nets routed again each round; the shift
-# paths from each scan flop to the next are timed in scan_shift alone, which therefore gets its own round
+# timing repair on extracted parasitics, with the changed nets routed again each round
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extraction
 

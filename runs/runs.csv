@@ -39,3 +39,5 @@ signoff-2354134,whole sign-off,6.6,,12.4,,715,11105,SIGNOFF FAIL: gatesim placem
 cts-final,clock tree,-13.4,-359.9,10.1,,,16462,layout of the sign-off fixes (scan output gates; regions removed after global placement; port buffers; three-row M5 to M8 stacks); insertion 319 to 331 ps and skew 12 ps at SS
 route-final,detailed route (all nets),-68.0,-7326.1,12.3,,0,,the same layout; slack after repair on the global routes; the detailed route converged to no violation
 eco-final,ECO on extracted parasitics,5.7,0.0,15.6,,0,,func_hi round on the routed layout (routed +0.9 ps); a scan_shift round then mended shift hold from -312.2 ps to +10.7 ps
+signoff-457f1a2,whole sign-off (ended by the stop),-731.7,,,,0,,checks ended: lvs placement drc grid crossings pass; gatesim (bench checked scan_out in test mode) electrical slack fail; func_hi setup -0.732 ns from hold buffers of the scan_shift ECO round
+eco-shift-first,ECO on extracted parasitics,-719.9,-33792.9,15.6,,,,scan_shift round first then func_hi on route-final: shift hold +11.9 ps but func_hi setup -720 ps that the func_hi round could not mend; not kept
