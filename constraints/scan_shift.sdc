@@ -1,6 +1,11 @@
 # clocks
-# scan_clk reaches the clk_mc tree through the mux's combining gate and the clk_fab tree through the test mux
+# scan_clk reaches the clk_mc tree through the mux's combining gate and the clk_fab tree through the test mux;
+# each tree gets a scan clock of its own at that gate, so that port budgets follow the tree that serves the port
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set combine_out [get_pins -of_objects [get_cells u_clk_mux/u_combine] -filter "direction == output"]
+set select_out [get_pins -of_objects [get_cells u_clk_tmux/u_select] -filter "direction == output"]
+create_generated_clock -name scan_clk_mc -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 $combine_out
+create_generated_clock -name scan_clk_fab -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 $select_out
 # the mux's own synchronizers stay out of the chains and keep their source clocks
 create_clock -name clk_mc_hi -period 1176 [get_ports clk_mc_hi]
 create_clock -name clk_mc_lo -period 1666 [get_ports clk_mc_lo]
@@ -17,12 +22,20 @@ source [file join [file dirname [info script]] environment.sdc]
 source /opt/signoff/sdc.tcl
 
 # ports
-set scan_reference [at_mean_arrival scan_clk]
-set shift_inputs [get_ports -filter "direction == input" {host_* fast_* slow_* ahb_* scan_in[*]}]
-set_input_delay {*}$scan_reference -max 4000 $shift_inputs
-set_input_delay {*}$scan_reference -min 0 $shift_inputs
-set_output_delay {*}$scan_reference -max 4000 [all_outputs]
-set_output_delay {*}$scan_reference -min 0 [all_outputs]
+# chain 15 and the AHB-Lite port are on the clk_fab tree, the other chains and ports on the clk_mc tree
+set fab_reference [at_mean_arrival scan_clk_fab]
+set mc_reference [at_mean_arrival scan_clk_mc]
+set engine_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+set fab_inputs [get_ports -filter "direction == input" {ahb_* scan_in[15]}]
+set fab_outputs [get_ports -filter "direction == output" {ahb_* scan_out[15]}]
+set mc_inputs [get_ports -filter "direction == input" [concat {host_* fast_* slow_*} [lmap chain $engine_chains { format {scan_in[%d]} $chain }]]]
+set mc_outputs [get_ports -filter "direction == output" [concat {host_* fast_* slow_*} [lmap chain $engine_chains { format {scan_out[%d]} $chain }]]]
+foreach {reference inputs outputs} [list $fab_reference $fab_inputs $fab_outputs $mc_reference $mc_inputs $mc_outputs] {
+  set_input_delay {*}$reference -max 4000 $inputs
+  set_input_delay {*}$reference -min 0 $inputs
+  set_output_delay {*}$reference -max 4000 $outputs
+  set_output_delay {*}$reference -min 0 $outputs
+}
 
 # crossings
 # every crossing and asynchronous input is bounded by one period of clk_mc_hi, the fastest clock
@@ -35,11 +48,32 @@ set reset_bound 4000
 set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {mc_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {mc_rst_n fab_rst_n}]
 
+# D pins in shift
+# in shift every scan flop takes its scan input, since scan_en at 1 selects SI over D in the cell's function;
+# the scan shift simulation (make check-scan-shift) asserts it, passing patterns unchanged through all 16
+# chains while the logic behind D runs. So the D pins of scan flops take nothing in shift, and their hold is
+# left out, from ports and registers alike. Their setup stays timed, as do the scan inputs, the ports and the
+# registers outside the chains.
+set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"]
+set_false_path -hold -to $scan_data_pins
+
+# between the trees
+# no chain runs from one tree to the other (flow/stitch.tcl), and the functional crossings between the trees
+# also reach registers outside the chains, whose shift values no chain reads, so the hold of those is left
+# out too. Scan inputs stay timed between the trees, so a chain that crossed them would still be checked.
+set tree_clocks {scan_clk_mc scan_clk_fab}
+foreach {from to} {scan_clk_mc scan_clk_fab scan_clk_fab scan_clk_mc} {
+  set ends [lmap pin [all_registers -clock $to -data_pins] { if {[get_property $pin lib_pin_name] ne "D" || [string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue; set pin }]
+  if {[llength $ends]} {
+    set_false_path -hold -from [get_clocks $from] -to $ends
+  }
+}
+
 # clock mux
 # the select enters both falling-edge chains, each chain reads the other's gate state, and the state comes back through a synchronizer
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks scan_clk] -to [get_clocks {clk_mc_hi clk_mc_lo}]
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_mc_hi] -to [get_clocks {clk_mc_lo scan_clk}]
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_mc_lo] -to [get_clocks {clk_mc_hi scan_clk}]
-set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {clk_mc_hi clk_mc_lo}]
-set_false_path -hold -from [get_clocks clk_mc_hi] -to [get_clocks {clk_mc_lo scan_clk}]
-set_false_path -hold -from [get_clocks clk_mc_lo] -to [get_clocks {clk_mc_hi scan_clk}]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks $tree_clocks] -to [get_clocks {clk_mc_hi clk_mc_lo}]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_mc_hi] -to [get_clocks [concat clk_mc_lo $tree_clocks]]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_mc_lo] -to [get_clocks [concat clk_mc_hi $tree_clocks]]
+set_false_path -hold -from [get_clocks $tree_clocks] -to [get_clocks {clk_mc_hi clk_mc_lo}]
+set_false_path -hold -from [get_clocks clk_mc_hi] -to [get_clocks [concat clk_mc_lo $tree_clocks]]
+set_false_path -hold -from [get_clocks clk_mc_lo] -to [get_clocks [concat clk_mc_hi $tree_clocks]]
