@@ -69,13 +69,17 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/clock_tree/$(TOP).odb $(CONSTRAINTS) $(FLOW_
 	$(LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
 	grep -E '^(worst slack|tns)' $(@D)/route.log
 
-# the last timing repair on extracted parasitics, in func_hi; a second round in scan_shift mended shift hold but put
-# hold buffers on the functional crossings between the two trees (run record on the second sign-off run), so it is left out
+# the last timing repair on extracted parasitics, in func_hi; scan_shift needs no round of its own, since its
+# hold is timed only where the shift uses it (constraints/scan_shift.sdc), and every mode is timed at the end
 eco: $(BUILD)/eco/$(TOP).odb
-$(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb $(CONSTRAINTS) $(FLOW_COMMON) flow/eco.tcl
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb $(CONSTRAINTS) $(FLOW_COMMON) flow/eco.tcl flow/report_modes.tcl
 	mkdir -p $(@D)
 	ECO_MODE=func_hi ECO_FROM=$< ECO_TO=$@ $(LAYOUT) flow/eco.tcl > $(@D)/func_hi.log 2>&1 || (tail -20 $(@D)/func_hi.log; exit 1)
 	grep -E '^(worst slack|tns)' $(@D)/func_hi.log
+	for mode in func_hi func_lo scan_shift; do \
+	  REPORT_MODE=$$mode REPORT_DB=$@ $(LAYOUT) flow/report_modes.tcl > $(@D)/$$mode.timing.log 2>&1 || { tail -20 $(@D)/$$mode.timing.log; exit 1; }; \
+	  grep -E '^mode' $(@D)/$$mode.timing.log; \
+	done
 
 # the files that sign-off reads
 final: $(BUILD)/final/$(TOP).gds

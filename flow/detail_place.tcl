@@ -10,6 +10,10 @@ set_dont_use $dont_use
 estimate_parasitics -placement
 # every switching port meets a buffer first; test_mode and scan_en, under case analysis, are left out
 buffer_ports -inputs -outputs
+# the scan outputs are constant under the functional modes' case analysis, so buffer_ports leaves them to their gates
+foreach port [get_ports {scan_out[*]}] {
+  insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] -buffer_name scan_out_buffer
+}
 repair_design
 detailed_placement
 optimize_mirroring

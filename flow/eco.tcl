@@ -9,10 +9,13 @@ read_sdc constraints/$::env(ECO_MODE).sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use
+# a slew target below the cells' limit, for this session only, so that repair_design takes the long nets too
+set_max_transition $slew_target [current_design]
 
 # timing repair on extracted parasitics, with the changed nets routed again each round
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extraction
+# rounds for small gains too, since setup closes within a few ps of its margin
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extraction -more_rounds -all_gains
 
 check_placement -verbose
 
@@ -26,3 +29,4 @@ extract_parasitics -for_timing {*}$extraction
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators

@@ -60,6 +60,7 @@ set stack_rows 3
 set scan_swaps {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R}
 set scan_excluded {u_clk_mux/* *u_rst_sync* *rst_sync*}
 set scan_out_gate AND2x2_ASAP7_75t_R
+set port_buffer BUFx2_ASAP7_75t_R
 
 # placement
 set mux_half_width 6.0
@@ -75,6 +76,9 @@ set clock_sink_slew 45
 set sync_clock_buffer BUFx4_ASAP7_75t_SL
 set hold_margin 10
 set setup_margin 5
+# the ECO stage repairs slew to this target, in ps, below the cells' limit of 320, since sign-off's extraction
+# read up to 346 ps on long nets that the flow's own read within the limit (run signoff-457f1a2)
+set slew_target 290
 
 # routing
 # M2 keeps a larger reserve for the access to cell pins

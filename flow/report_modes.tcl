@@ -1,0 +1,15 @@
+# timing of one mode, REPORT_MODE, on a database, REPORT_DB, on extracted parasitics at both corners,
+# ending in a line "mode NAME setup WNS hold WNS tns TNS"
+source [file join [file dirname [info script]] settings.tcl]
+set corners {slow fast}
+source [file join [file dirname [info script]] libraries.tcl]
+set_thread_count $threads
+read_db $::env(REPORT_DB)
+set ::clock_tree_built 1
+read_sdc constraints/$::env(REPORT_MODE).sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+puts [format "mode %s setup %.1f hold %.1f tns %.1f" $::env(REPORT_MODE) [worst_slack -max] [worst_slack -min] [total_negative_slack -max]]
