@@ -150,6 +150,8 @@ check-scan-shift-bad: $(SCAN_NETLIST)
 	grep -E '^chain .* FAIL .*engine_idle.* tied to 1.b0$$' $(SCAN_SHIFT)/si_tied_low.log
 	! scripts/check_scan_shift.sh --edit tests/cases/scan_shift_se_tied_low.sed $(SCAN_NETLIST) $(SCAN_SHIFT)/se_tied_low > $(SCAN_SHIFT)/se_tied_low.log 2>&1
 	grep -E '^chain 15 .* FAIL .*(bits wrong|unknown)' $(SCAN_SHIFT)/se_tied_low.log
+	! scripts/check_scan_shift.sh --edit tests/cases/scan_shift_test_mode_inverted.sed $(SCAN_NETLIST) $(SCAN_SHIFT)/test_mode_inverted > $(SCAN_SHIFT)/test_mode_inverted.log 2>&1
+	grep -E '^chain +0 .* FAIL +scan_out_gate_0 .* not gated by test_mode$$' $(SCAN_SHIFT)/test_mode_inverted.log
 
 # clock figures of a layout with a clock tree, in both functional modes at SS and FF
 CLOCK_DB ?= $(BUILD)/clock_tree/$(TOP).odb

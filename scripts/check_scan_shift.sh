@@ -294,6 +294,30 @@ for port, way in ports.items():
 by_name = {name: (cell, pins) for cell, name, pins in instances}
 
 
+def buffered_from(net):
+    """The input port that drives net through buffers and an even number of inverters, else None."""
+    inverters = 0
+    seen = set()
+    net = resolve(net)
+    while net not in seen:
+        seen.add(net)
+        found = drivers.get(net, [])
+        if len(found) != 1:
+            return None
+        cell, name, pin = found[0]
+        if cell == "port":
+            return name if inverters % 2 == 0 else None
+        if models[cell]["function"] not in ("buf", "not"):
+            return None
+        if models[cell]["function"] == "not":
+            inverters += 1
+        source = [nets for way, nets in by_name[name][1].items() if models[cell]["pins"][way] == "input"]
+        if len(source) != 1 or len(source[0]) != 1:
+            return None
+        net = resolve(source[0][0])
+    return None
+
+
 def is_scan_flop(cell):
     pins = models[cell]["pins"]
     return pins.get("SI") == "input" and pins.get("SE") == "input" and pins.get("QN") == "output"
@@ -341,9 +365,10 @@ for chain in range(CHAINS):
             source = [nets for way, nets in pins.items() if models[cell]["pins"][way] == "input"]
             source = source[0] if source else []
         elif models[cell]["function"] == "and":
-            # the gate that holds a scan output low in operation passes the chain when test_mode is 1
+            # the gate that holds a scan output low in operation passes the chain when test_mode is 1;
+            # the layout may drive test_mode to it through buffers and pairs of inverters
             inputs = [nets for way, nets in pins.items() if models[cell]["pins"][way] == "input"]
-            gated = [nets for nets in inputs if len(nets) == 1 and resolve(nets[0]) == resolve("test_mode")]
+            gated = [nets for nets in inputs if len(nets) == 1 and buffered_from(nets[0]) == "test_mode"]
             if len(inputs) != 2 or len(gated) != 1:
                 problem = f"{name} ({cell}) drives the chain but is not gated by test_mode"
                 break
