@@ -1,5 +1,5 @@
 # timing of one mode, REPORT_MODE, on a database, REPORT_DB, on extracted parasitics at both corners,
-# ending in a line "mode NAME setup WNS hold WNS tns TNS"
+# ending in a line "mode NAME setup WNS hold WNS tns TNS slew_violations N cap_violations N"
 source [file join [file dirname [info script]] settings.tcl]
 set corners {slow fast}
 source [file join [file dirname [info script]] libraries.tcl]
@@ -12,4 +12,6 @@ source $platform/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
-puts [format "mode %s setup %.1f hold %.1f tns %.1f" $::env(REPORT_MODE) [worst_slack -max] [worst_slack -min] [total_negative_slack -max]]
+# nets that are constant in one mode switch in another, so the limits are read in every mode
+report_check_types -max_slew -max_capacitance -violators
+puts [format "mode %s setup %.1f hold %.1f tns %.1f slew_violations %d cap_violations %d" $::env(REPORT_MODE) [worst_slack -max] [worst_slack -min] [total_negative_slack -max] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
