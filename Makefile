@@ -80,6 +80,8 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb $(CONSTRAINTS) $(FLOW_COMMON)
 	  REPORT_MODE=$$mode REPORT_DB=$@ $(LAYOUT) flow/report_modes.tcl > $(@D)/$$mode.timing.log 2>&1 || { tail -20 $(@D)/$$mode.timing.log; exit 1; }; \
 	  grep -E '^mode' $(@D)/$$mode.timing.log; \
 	done
+	REPORT_NO_CASE=1 REPORT_MODE=func_hi REPORT_DB=$@ $(LAYOUT) flow/report_modes.tcl > $(@D)/no_case.timing.log 2>&1 || { tail -20 $(@D)/no_case.timing.log; exit 1; }
+	grep -E '^mode' $(@D)/no_case.timing.log
 
 # the files that sign-off reads
 final: $(BUILD)/final/$(TOP).gds

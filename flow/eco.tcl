@@ -9,19 +9,6 @@ read_sdc constraints/$::env(ECO_MODE).sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use
-# the scan outputs are constant under func_hi's case analysis, so this round would size their port buffers and
-# repeaters for area alone, although they drive long wires in scan_shift: they keep the sizes of placement
-foreach port [get_ports {scan_out[*]}] {
-  set net [get_nets -of_objects $port]
-  while {1} {
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1} break
-    set cell [get_cells -of_objects $driver]
-    if {[string match scan_out_gate* [get_full_name $cell]]} break
-    set_dont_touch $cell
-    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
-  }
-}
 # a slew target below the cells' limit, for this session only, so that repair_design takes the long nets too
 set_max_transition $slew_target [current_design]
 

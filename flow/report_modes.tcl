@@ -12,6 +12,11 @@ source $platform/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
-# nets that are constant in one mode switch in another, so the limits are read in every mode
+# nets that are constant in one mode switch in another, so the limits are read in every mode; with REPORT_NO_CASE
+# set, they are read with the case analysis removed, so that test_mode, scan_en and their trees count too
+if {[info exists ::env(REPORT_NO_CASE)]} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+}
 report_check_types -max_slew -max_capacitance -violators
-puts [format "mode %s setup %.1f hold %.1f tns %.1f slew_violations %d cap_violations %d" $::env(REPORT_MODE) [worst_slack -max] [worst_slack -min] [total_negative_slack -max] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+set label [expr {[info exists ::env(REPORT_NO_CASE)] ? "$::env(REPORT_MODE)/no_case" : $::env(REPORT_MODE)}]
+puts [format "mode %s setup %.1f hold %.1f tns %.1f slew_violations %d cap_violations %d" $label [worst_slack -max] [worst_slack -min] [total_negative_slack -max] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]

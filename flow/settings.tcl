@@ -60,7 +60,7 @@ set stack_rows 3
 set scan_swaps {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R}
 set scan_excluded {u_clk_mux/* *u_rst_sync* *rst_sync*}
 set scan_out_gate AND2x2_ASAP7_75t_R
-set port_buffer BUFx6f_ASAP7_75t_R
+set port_buffer BUFx2_ASAP7_75t_R
 
 # placement
 set mux_half_width 6.0
