@@ -129,7 +129,7 @@ Clocks and modes
      - ``clk_mc`` from ``clk_mc_lo``
    * - ``scan_shift``
      - ``test_mode`` 1, ``scan_en`` 1
-     - ``scan_clk`` on both trees
+     - ``scan_clk``, as ``scan_clk_mc`` on the ``clk_mc`` tree and ``scan_clk_fab`` on the ``clk_fab`` tree
 
 The four input clocks are asynchronous to one another. ``func_hi`` is the main mode and the power mode. One clock tree is built behind the mux and serves both functional modes.
 
@@ -243,7 +243,7 @@ Signals use M1 to M7. Power uses the M1 and M2 rails, M5 and M6 straps, and a me
 Test
 ----
 
-Scan uses 16 chains stitched by placement, ``scan_en`` with its own buffer tree, and the ``clk_fab`` registers in chains of their own so that no chain crosses trees. No chain ends on a synchronizer's first stage. Each chain reaches its ``scan_out`` through an AND gate with ``test_mode``, so the scan outputs stay low in operation as the interface specifies. The paths from each scan flop to the next are timed in ``scan_shift`` alone, and their hold is open: an ECO round in that mode mended it but also padded the functional crossings between the two trees, which both take ``scan_clk`` in that mode (run record on the second sign-off run). Flip-flops are RVT. SLVT is used on the clock path only, and stays at or under 28% of cells.
+Scan uses 16 chains stitched by placement, ``scan_en`` with its own buffer tree, and the ``clk_fab`` registers in chains of their own so that no chain crosses trees. No chain ends on a synchronizer's first stage. Each chain reaches its ``scan_out`` through an AND gate with ``test_mode``, so the scan outputs stay low in operation as the interface specifies. The paths from each scan flop to the next are timed in ``scan_shift`` alone. In that mode each tree takes ``scan_clk`` as a clock of its own, ``scan_clk_mc`` at the mux's combining gate and ``scan_clk_fab`` at the test mux, and each port is budgeted against the mean arrival of the tree that serves it. In shift every scan flop takes its scan input, so the hold of the scan flops' D pins is left out of that mode, as is the hold of the functional crossings between the trees into registers outside the chains; the scan inputs stay timed, and the scan shift simulation asserts the first of these by passing patterns unchanged through every chain. An earlier ECO round in ``scan_shift``, which read the functional crossings between the trees as hold paths, padded them and broke functional setup (run record on the second sign-off run), so the flow repairs in ``func_hi`` alone. Each scan output leaves the block through a buffer after its gate. Flip-flops are RVT. SLVT is used on the clock path only, and stays at or under 28% of cells.
 
 Size
 ----

@@ -41,3 +41,15 @@ route-final,detailed route (all nets),-68.0,-7326.1,12.3,,0,,the same layout; sl
 eco-final,ECO on extracted parasitics,5.7,0.0,15.6,,0,,func_hi round on the routed layout (routed +0.9 ps); a scan_shift round then mended shift hold from -312.2 ps to +10.7 ps
 signoff-457f1a2,whole sign-off (ended by the stop),-731.7,,,,0,,checks ended: lvs placement drc grid crossings pass; gatesim (bench checked scan_out in test mode) electrical slack fail; func_hi setup -0.732 ns from hold buffers of the scan_shift ECO round
 eco-shift-first,ECO on extracted parasitics,-719.9,-33792.9,15.6,,,,scan_shift round first then func_hi on route-final: shift hold +11.9 ps but func_hi setup -720 ps that the func_hi round could not mend; not kept
+place-cb92831,detailed placement,-102.1,-60126.1,57.1,,,16453,the flow of commit cb92831 from a clean build: scan outputs buffered at their ports; a scan clock for each tree in scan_shift
+cts-cb92831,clock tree,-17.4,-1104.5,9.9,,,16510,the same layout after the clock tree and repair at both corners
+route-cb92831,detailed route (all nets),-77.9,-21137.2,11.8,,0,,the same layout; slack after repair on the global routes; the detailed route converged to no violation and no antenna violation
+eco-cb92831,ECO on extracted parasitics,0.7,0.0,15.5,,0,,func_hi round with the slew target of 290 ps; no pin over its slew or load limit after it; func_lo +206.0 ps and scan_shift +758.3 ps setup with hold +15.5 ps in the flow's own timing
+eco-area-per-period,ECO on extracted parasitics,1.7,0.0,15.5,,,,the same round with set_opt_config -area_per_period 20: 1 ps more for the area; not kept
+eco-port-bufx6,ECO on extracted parasitics,12.3,0.0,15.9,,0,,port buffers of the scan outputs BUFx6f at placement (routed -73.4 ps): the func_hi round still shrank 7 of them to BUFx2 and 5 pins stayed over the slew limit in scan_shift; not kept
+eco-port-drivers,ECO on extracted parasitics,12.9,0.0,15.9,,0,,commit b0c501a: the same with the scan output buffers and repeaters kept as placed; no pin over its slew or load limit in any mode; func_lo +218.0 ps and scan_shift +757.1 ps setup; judged in signoff-b0c501a-timing; not kept
+signoff-cb92831,whole sign-off,5.55,,15.09,,0,11360,SIGNOFF FAIL in 4 h 0 min: constrained (port_hold in scan_shift) exceptions (1 of 32 matches no path) electrical (6 scan output pins over the slew limit at SS) and three pending rows under which nothing failed any more (scan_shift hold and output hold; record); every mode met setup and hold at every corner; IR drop 2.70% VDD and 2.64% VSS; 69.3 mW; recorded in runs/signoff.csv
+signoff-b0c501a-timing,sign-off electrical and slack only,8.0,,16.0,,,,the layout of eco-port-drivers: the scan output pins mended but 14 pins of the scan_en tree over the slew limit at SS (0.340 ns) after the clock tree stage shrank one of its buffers; not kept
+eco-test-trees,ECO on extracted parasitics,17.8,0.0,15.9,,,,test_mode and scan_en trees and scan output drivers held from placement on: 276 pins over the slew limit with the case analysis removed (the scan enables at up to 468 ps); not kept
+eco-test-trees-held,ECO on extracted parasitics,-29.1,-833.7,16.1,,,,the same trees held only around timing repair in the clock tree and route and ECO stages: setup missed and 828 pins over with the case analysis removed; not kept
+sdc-shift-port-hold,scan_shift timing on the layout of signoff-cb92831,758.3,,-4.2,,,,D-pin hold timed from the ports in shift: misses by 4.2 ps on fast_rsp_data to u_resp/buffer_beat; no path from scan_clk_mc to the clk_fab tree's registers outside the chains
