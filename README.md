@@ -43,7 +43,7 @@ The last whole sign-off run, recorded in `runs/signoff.csv`, is `signoff-cb92831
 
 - electrical: 6 pins over the 320 ps slew limit at SS, all on the scan outputs. Those nets are constant in the functional modes, so the ECO round in `func_hi` shrinks their drivers. Holding them as placed mended the 6 pins but moved the shrinking to the `scan_en` tree (14 pins at 340 ps by a sign-off run of `electrical` and `slack`), and holding the test trees as well made setup or slew worse, so the flow stays as in the recorded run. The flow's mode report now reads the limits with `test_mode` and `scan_en` freed and names the same pins as sign-off.
 - constrained: in `scan_shift` the hold of every scan flop's D pin is left out, from ports too, so 893 inputs have setup and no hold in that mode. Timed from the ports, shift hold at D would miss by 4.2 ps in the flow's timing.
-- exceptions: 1 of the 32 exceptions, the hold false path in `scan_shift` from `scan_clk_mc` to the `clk_fab` tree's registers outside the chains, matches no path.
+- exceptions: 1 of the 32 exceptions, the hold false path in `scan_shift` from `scan_clk_mc` to the `clk_fab` tree's registers outside the chains, matches no path. The early run in `make ci` finds this and the port hold failure as well, and lists them under rows of its own.
 - The run also failed on three pending rows under which nothing failed any more (hold and output hold in `scan_shift`, and the record); they are removed.
 - The size is about a fifth over the planned 50,000 instances. A tracker of 24 entries comes nearer, but the proof of its synthesized netlist stayed undecided, so the tracker keeps 32 entries.
 - Utilization is 13.8% against 52%. The remap SRAMs cannot be reached turned a quarter, so they stand upright, and the netlist needs a core at least 140 um tall to route: about 4,800 nets cross the busiest vertical line of the core (run record on the outline for routing).
