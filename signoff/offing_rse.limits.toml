@@ -94,3 +94,7 @@ max = 2.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 27200
