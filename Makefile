@@ -51,7 +51,7 @@ place: $(BUILD)/place/$(TOP).def
 $(BUILD)/place/$(TOP).def: $(BUILD)/global_place/$(TOP).odb $(CONSTRAINTS) $(FLOW_COMMON) flow/detail_place.tcl
 	mkdir -p $(@D)
 	$(LAYOUT) flow/detail_place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
-	grep -E '^(worst slack|tns|Design area)' $(@D)/place.log
+	grep -E '^(worst slack|tns|Design area|crossings)' $(@D)/place.log
 
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/$(TOP).def ;
 

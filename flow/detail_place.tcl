@@ -37,3 +37,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_design_area
+
+# nets across the busiest line, against the horizontal tracks of the core height
+source [file join [file dirname [info script]] crossings.tcl]
+report_crossings [ord::get_db_block]
