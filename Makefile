@@ -15,7 +15,7 @@ export BUILD_DIR := $(BUILD)
 export SDC := $(MAIN_SDC)
 
 .PHONY: check-clocks check-clocks-bad check-scan-shift check-scan-shift-bad checks check-four-state check-clk-mux check-regs check-core check-slvt-share
-.PHONY: synth floorplan scan global-place place clock-tree route eco final signoff handoff eqcheck eqcheck-global early check-floorplan check-floorplan-bad check-flow-bad ci-flow ci route-estimate route-trial picture clean-flow
+.PHONY: sram-turned-trial synth floorplan scan global-place place clock-tree route eco final signoff handoff eqcheck eqcheck-global early check-floorplan check-floorplan-bad check-flow-bad ci-flow ci route-estimate route-trial picture clean-flow
 
 # synthesis
 synth: $(BUILD)/synth/$(TOP).v
@@ -204,6 +204,12 @@ route-trial: $(BUILD)/place/$(TOP).def
 	$(LAYOUT) flow/route_trial.tcl > $(BUILD)/route_trial/route_trial.log 2>&1 || (tail -20 $(BUILD)/route_trial/route_trial.log; exit 1)
 	grep '^route trial' $(BUILD)/route_trial/route_trial.log
 	test ! -s $(BUILD)/route_trial/drc.rpt
+
+# turned remap SRAMs in the 52% outline, their nets routed alone
+sram-turned-trial: $(BUILD)/synth/$(TOP).v $(FLOW_COMMON) flow/sram_turned_trial.tcl flow/pins.tcl
+	mkdir -p $(BUILD)/sram_turned
+	TRIAL_DIR=$(BUILD)/sram_turned $(LAYOUT) flow/sram_turned_trial.tcl > $(BUILD)/sram_turned/trial.log 2>&1 || (tail -20 $(BUILD)/sram_turned/trial.log; exit 1)
+	grep -E '^trial' $(BUILD)/sram_turned/trial.log
 
 # pictures of the final layout: cells, the power grid and the signal routing
 picture: $(BUILD)/final/$(TOP).gds

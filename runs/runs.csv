@@ -53,3 +53,4 @@ signoff-b0c501a-timing,sign-off electrical and slack only,8.0,,16.0,,,,the layou
 eco-test-trees,ECO on extracted parasitics,17.8,0.0,15.9,,,,test_mode and scan_en trees and scan output drivers held from placement on: 276 pins over the slew limit with the case analysis removed (the scan enables at up to 468 ps); not kept
 eco-test-trees-held,ECO on extracted parasitics,-29.1,-833.7,16.1,,,,the same trees held only around timing repair in the clock tree and route and ECO stages: setup missed and 828 pins over with the case analysis removed; not kept
 sdc-shift-port-hold,scan_shift timing on the layout of signoff-cb92831,758.3,,-4.2,,,,D-pin hold timed from the ports in shift: misses by 4.2 ps on fast_rsp_data to u_resp/buffer_beat; no path from scan_clk_mc to the clk_fab tree's registers outside the chains
+sram-turned-2,detailed route of the SRAM nets alone,,,,,1785,,turned remap SRAMs in the 52% outline (371.25 x 74.25 um): every one of the 740 connected SRAM pins shorts to the macro's M4 obstruction; via in pin on M4 and a pin-wide via and drawn stubs and a 5 um halo changed nothing (1669 to 1785 violations); the SRAMs stay upright
