@@ -1,7 +1,7 @@
 module offing_rse
   import rse_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 24
 ) (
   input  logic         clk_mc_hi,
   input  logic         clk_mc_lo,
@@ -233,6 +233,7 @@ module offing_rse
   rse_host_if u_host_if (
     .clk             (clk_mc),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .accept_enable   (accept_enable),
     .hold_ports      (hold_ports),
     .host_req_valid  (host_req_valid),
@@ -433,6 +434,7 @@ module offing_rse
   ) u_tracker (
     .clk             (clk_mc),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .meta_base       (cfg_meta_base),
     .request_valid   (request_valid),
     .request_write   (request_write),
@@ -581,6 +583,7 @@ module offing_rse
   ) u_swap (
     .clk                  (clk_mc),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .probe_valid          (probe_valid),
     .probe_group          (probe_group),
     .probe_match          (probe_match),
@@ -802,6 +805,7 @@ module offing_rse
   ) u_resp (
     .clk               (clk_mc),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .hold_ports        (hold_ports),
     .fast_rsp_valid    (fast_rsp_valid),
     .fast_rsp_ready    (fast_rsp_ready),

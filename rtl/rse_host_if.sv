@@ -4,6 +4,7 @@ module rse_host_if #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         accept_enable,
   input  logic         hold_ports,
 
@@ -81,17 +82,61 @@ module rse_host_if #(
   assign last_beat = accept & second_beat;
   assign last_entry = write_pointer - 1'b1;
 
-  always_ff @(posedge clk) begin
-    if (first_beat) begin
-      entry_write[write_pointer] <= host_req_write;
-      entry_addr[write_pointer] <= host_req_addr;
-      entry_tag[write_pointer] <= host_req_tag;
-      entry_data0[write_pointer] <= host_req_data;
-      entry_mask0[write_pointer] <= host_req_mask;
+  // request store, one clock gate for the header and one for each byte with its mask bit
+  // the entry that the next beat would reach takes the port in every cycle in which the beat could be
+  // accepted, so the gates see registers alone and the host's valid stays off them
+  logic [REQUEST_DEPTH-1:0] header_load;
+  logic [REQUEST_DEPTH-1:0] second_load;
+
+  always_comb begin
+    for (int e = 0; e < REQUEST_DEPTH; e++) begin
+      header_load[e] = host_req_ready && !second_beat && write_pointer == PW'(e);
+      second_load[e] = second_beat && last_entry == PW'(e);
     end
-    if (last_beat) begin
-      entry_data1[last_entry] <= host_req_data;
-      entry_mask1[last_entry] <= host_req_mask;
+  end
+
+  for (genvar e = 0; e < REQUEST_DEPTH; e++) begin : g_request
+    logic        header_clock;
+    logic [31:0] data0_clock;
+    logic [31:0] data1_clock;
+
+    rse_icg u_header_gate (
+      .clk         (clk),
+      .enable      (header_load[e]),
+      .test_enable (scan_en),
+      .gated_clk   (header_clock)
+    );
+
+    rse_icg u_data0_gate [31:0] (
+      .clk         (clk),
+      .enable      (header_load[e]),
+      .test_enable (scan_en),
+      .gated_clk   (data0_clock)
+    );
+
+    rse_icg u_data1_gate [31:0] (
+      .clk         (clk),
+      .enable      (second_load[e]),
+      .test_enable (scan_en),
+      .gated_clk   (data1_clock)
+    );
+
+    always_ff @(posedge header_clock) begin
+      entry_write[e] <= host_req_write;
+      entry_addr[e] <= host_req_addr;
+      entry_tag[e] <= host_req_tag;
+    end
+
+    for (genvar b = 0; b < 32; b++) begin : g_byte
+      always_ff @(posedge data0_clock[b]) begin
+        entry_data0[e][8*b +: 8] <= host_req_data[8*b +: 8];
+        entry_mask0[e][b] <= host_req_mask[b];
+      end
+
+      always_ff @(posedge data1_clock[b]) begin
+        entry_data1[e][8*b +: 8] <= host_req_data[8*b +: 8];
+        entry_mask1[e][b] <= host_req_mask[b];
+      end
     end
   end
 
@@ -226,11 +271,45 @@ module rse_host_if #(
       host_rsp_tag <= next_tag;
       host_rsp_data <= next_data;
     end
-    if (queue_push) begin
-      queue_tag[queue_write] <= response_tag;
-      queue_data[queue_write] <= response_data;
-      queue_last[queue_write] <= response_last;
-      queue_error[queue_write] <= response_error;
+  end
+
+  // queue entries, one clock gate for each byte of the beat and one for the rest
+  // a pushed beat is written at the write pointer also when it passes the queue, so the host's ready
+  // stays off the gates; that entry is free then, and the pointer does not move
+  logic [QD-1:0] queue_load;
+
+  always_comb begin
+    for (int q = 0; q < QD; q++)
+      queue_load[q] = response_push && queue_write == QW'(q);
+  end
+
+  for (genvar q = 0; q < QD; q++) begin : g_queue
+    logic        head_clock;
+    logic [31:0] data_clock;
+
+    rse_icg u_head_gate (
+      .clk         (clk),
+      .enable      (queue_load[q]),
+      .test_enable (scan_en),
+      .gated_clk   (head_clock)
+    );
+
+    rse_icg u_data_gate [31:0] (
+      .clk         (clk),
+      .enable      (queue_load[q]),
+      .test_enable (scan_en),
+      .gated_clk   (data_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+      queue_tag[q] <= response_tag;
+      queue_last[q] <= response_last;
+      queue_error[q] <= response_error;
+    end
+
+    for (genvar b = 0; b < 32; b++) begin : g_byte
+      always_ff @(posedge data_clock[b])
+        queue_data[q][8*b +: 8] <= response_data[8*b +: 8];
     end
   end
 

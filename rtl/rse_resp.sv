@@ -1,10 +1,11 @@
 module rse_resp
   import rse_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         hold_ports,
 
   input  logic         fast_rsp_valid,
@@ -82,6 +83,19 @@ module rse_resp
 
   localparam int EW = $clog2(TRACKER_DEPTH);
 
+  // tracker entries by index, zero at the codes past the last entry, which a tier's tag can hold
+  logic [2**EW-1:0][7:0] host_tag_code;
+  logic [2**EW-1:0]      write_code;
+
+  always_comb begin
+    host_tag_code = '0;
+    write_code = '0;
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      host_tag_code[i] = entry_host_tag[i];
+      write_code[i] = entry_write[i];
+    end
+  end
+
   // two-entry input buffer per tier channel, index 0 fast and 1 slow
   logic [1:0]             channel_valid_in;
   logic [1:0][7:0]        channel_tag_in;
@@ -124,13 +138,37 @@ module rse_resp
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
-      if (push[c]) begin
-        buffer_tag[c][tail_index[c]] <= channel_tag_in[c];
-        buffer_beat[c][tail_index[c]] <= channel_data_in[c];
-        buffer_last[c][tail_index[c]] <= channel_last_in[c];
-        buffer_error[c][tail_index[c]] <= channel_error_in[c];
+  // buffer entries, one clock gate for each byte of the beat and one for the rest
+  // a free entry takes the channel's beat in every cycle, so its gates are enabled by its valid bit
+  // alone and the late valid of the tier port stays off them; a push always lands in a free entry
+  for (genvar c = 0; c < 2; c++) begin : g_channel
+    for (genvar k = 0; k < 2; k++) begin : g_entry
+      logic [31:0] beat_clock;
+      logic        head_clock;
+
+      rse_icg u_beat_gate [31:0] (
+        .clk         (clk),
+        .enable      (!buffer_valid[c][k]),
+        .test_enable (scan_en),
+        .gated_clk   (beat_clock)
+      );
+
+      rse_icg u_head_gate (
+        .clk         (clk),
+        .enable      (!buffer_valid[c][k]),
+        .test_enable (scan_en),
+        .gated_clk   (head_clock)
+      );
+
+      for (genvar b = 0; b < 32; b++) begin : g_byte
+        always_ff @(posedge beat_clock[b])
+          buffer_beat[c][k][8*b +: 8] <= channel_data_in[c][8*b +: 8];
+      end
+
+      always_ff @(posedge head_clock) begin
+        buffer_tag[c][k] <= channel_tag_in[c];
+        buffer_last[c][k] <= channel_last_in[c];
+        buffer_error[c][k] <= channel_error_in[c];
       end
     end
   end
@@ -355,7 +393,7 @@ module rse_resp
     if (grant_answer) begin
       answer_held_entry <= answer_entry;
       answer_held_error <= answer_error;
-      answer_held_write <= entry_write[answer_entry];
+      answer_held_write <= write_code[answer_entry];
       answer_held_slot <= answer_slot;
       answer_held_line <= answer_line;
     end
@@ -380,21 +418,21 @@ module rse_resp
     channel_entry[0] = EW'(head_tag[0][6:0]);
     channel_entry[1] = head_forward ? slow_forward_entry : EW'(head_tag[1][6:0]);
     for (int c = 0; c < 2; c++)
-      channel_zero[c] = head_error[c] || entry_write[channel_entry[c]];
+      channel_zero[c] = head_error[c] || write_code[channel_entry[c]];
     tier_entry = grant_tier[1] ? channel_entry[1] : channel_entry[0];
     beat_push = tier_push != '0 || answer_push;
     if (answer_push) begin
-      beat_tag = entry_host_tag[answer_held_entry];
+      beat_tag = host_tag_code[answer_held_entry];
       beat_data = answer_state == ANSWER_BEAT0 || answer_state == ANSWER_BEAT1 ? buffer_data : '0;
       beat_last = answer_last;
       beat_error = answer_held_error;
     end else if (grant_tier[1]) begin
-      beat_tag = entry_host_tag[channel_entry[1]];
+      beat_tag = host_tag_code[channel_entry[1]];
       beat_data = channel_zero[1] ? '0 : head_data[1];
       beat_last = head_last[1];
       beat_error = head_error[1];
     end else begin
-      beat_tag = entry_host_tag[channel_entry[0]];
+      beat_tag = host_tag_code[channel_entry[0]];
       beat_data = channel_zero[0] ? '0 : head_data[0];
       beat_last = head_last[0];
       beat_error = head_error[0];

@@ -2,10 +2,11 @@ module rse_swap
   import rse_pkg::*;
 #(
   parameter int ISSUE_DEPTH = 4,
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // group of the request in cycle 2, and the slot found for the request in cycle 3
   input  logic         probe_valid,
@@ -505,7 +506,6 @@ module rse_swap
       read_error <= '0;
       merged <= '0;
       written_out <= '0;
-      merge_bytes <= '0;
       fast_write_wait <= '0;
       slow_write_wait <= '0;
       tag_write_wait <= '0;
@@ -525,7 +525,6 @@ module rse_swap
           read_error[s] <= '0;
           merged[s] <= '0;
           written_out[s] <= '0;
-          merge_bytes[s] <= '0;
         end
 
         if (active[s] && state[s] == SLOT_READ && read_pushed[s] == 2'b11)
@@ -579,13 +578,8 @@ module rse_swap
           read_error[tier_slot][tier_line] <= 1'b1;
       end
 
-      if (merge_valid) begin
+      if (merge_valid)
         merged[merge_slot][merge_line] <= 1'b1;
-        if (merge_beat)
-          merge_bytes[merge_slot][merge_line][63:32] <= merge_bytes[merge_slot][merge_line][63:32] | merge_mask;
-        else
-          merge_bytes[merge_slot][merge_line][31:0] <= merge_bytes[merge_slot][merge_line][31:0] | merge_mask;
-      end
 
       // fields of the next swap, restore first when neither the tag nor the member is 0
       for (int s = 0; s < SLOT_COUNT; s++) begin
@@ -600,7 +594,6 @@ module rse_swap
           read_error[s] <= '0;
           merged[s] <= '0;
           written_out[s] <= '0;
-          merge_bytes[s] <= '0;
           fast_write_wait[s] <= 1'b0;
           slow_write_wait[s] <= 1'b0;
           tag_write_wait[s] <= 1'b0;
@@ -618,6 +611,46 @@ module rse_swap
             new_tag[s] <= 2'd0;
             promote[s] <= start_member != 2'd0;
           end
+        end
+      end
+    end
+  end
+
+  // merged bytes, one clock gate for each beat of a line
+  // they clear in reset, in a free slot and as a restore turns to its promote, and a merge ORs its
+  // mask in; a merge never meets the promote, since its slot is held
+  logic [SLOT_COUNT-1:0]                 merge_clear;
+  logic [SLOT_COUNT-1:0][1:0][1:0]       merge_hit;
+  logic [SLOT_COUNT-1:0][1:0][1:0]       merge_load;
+  logic [SLOT_COUNT-1:0][1:0][1:0]       merge_clock;
+
+  always_comb begin
+    for (int s = 0; s < SLOT_COUNT; s++) begin
+      merge_clear[s] = !rst_n || !active[s];
+      for (int l = 0; l < 2; l++) begin
+        for (int h = 0; h < 2; h++) begin
+          merge_hit[s][l][h] = merge_valid && merge_slot == 4'(s) && merge_line == l[0] && merge_beat == h[0];
+          merge_load[s][l][h] = merge_clear[s] || merge_hit[s][l][h] || (finish[s] && promote[s] && !failed[s]);
+        end
+      end
+    end
+  end
+
+  rse_icg u_merge_gate [4*SLOT_COUNT-1:0] (
+    .clk         (clk),
+    .enable      (merge_load),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clock)
+  );
+
+  for (genvar s = 0; s < SLOT_COUNT; s++) begin : g_merge_slot
+    for (genvar l = 0; l < 2; l++) begin : g_line
+      for (genvar h = 0; h < 2; h++) begin : g_beat
+        always_ff @(posedge merge_clock[s][l][h]) begin
+          if (!merge_clear[s] && merge_hit[s][l][h])
+            merge_bytes[s][l][32*h +: 32] <= merge_bytes[s][l][32*h +: 32] | merge_mask;
+          else
+            merge_bytes[s][l][32*h +: 32] <= '0;
         end
       end
     end

@@ -1,10 +1,11 @@
 module rse_tracker
   import rse_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [7:0]   meta_base,
 
   // requests from the host port
@@ -106,6 +107,7 @@ module rse_tracker
 );
 
   localparam int EW = $clog2(TRACKER_DEPTH);
+  localparam int ENTRY_CODES = 2 ** EW;
 
   // entries
   logic [TRACKER_DEPTH-1:0][2:0]  entry_state;
@@ -133,6 +135,44 @@ module rse_tracker
       reader_waiting[i] = entry_state[i] == ENTRY_BUFFER || (entry_buffer[i] && (entry_state[i] == ENTRY_ANSWER || entry_state[i] == ENTRY_SENDING));
       if (reader_waiting[i])
         slot_referenced[entry_slot[i]] = 1'b1;
+    end
+  end
+
+  // reads by entry index
+  // the index has codes past the last entry, so every read by index goes through a copy that is zero
+  // there; a read past the end is left open to synthesis, and the proof of the netlist against the RTL
+  // cannot be decided
+  logic [ENTRY_CODES-1:0]       retry_eligible_code;
+  logic [ENTRY_CODES-1:0][1:0]  member_code;
+  logic [ENTRY_CODES-1:0][27:0] group_code;
+  logic [ENTRY_CODES-1:0]       defer_code;
+  logic [ENTRY_CODES-1:0][2:0]  state_code;
+  logic [ENTRY_CODES-1:0]       error_code;
+  logic [ENTRY_CODES-1:0]       buffer_code;
+  logic [ENTRY_CODES-1:0][3:0]  slot_code;
+  logic [ENTRY_CODES-1:0]       line_code;
+  logic [TRACKER_DEPTH-1:0]     retry_eligible;
+
+  always_comb begin
+    retry_eligible_code = '0;
+    member_code = '0;
+    group_code = '0;
+    defer_code = '0;
+    state_code = '0;
+    error_code = '0;
+    buffer_code = '0;
+    slot_code = '0;
+    line_code = '0;
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      retry_eligible_code[i] = retry_eligible[i];
+      member_code[i] = entry_member[i];
+      group_code[i] = entry_group[i];
+      defer_code[i] = entry_defer[i];
+      state_code[i] = entry_state[i];
+      error_code[i] = entry_error[i];
+      buffer_code[i] = entry_buffer[i];
+      slot_code[i] = entry_slot[i];
+      line_code[i] = entry_line[i];
     end
   end
 
@@ -182,7 +222,6 @@ module rse_tracker
   // next, which keeps the search over the entries off the SRAM address; a
   // found entry is checked again as it is read out, and stays eligible after
   // that until it is taken, because nothing else clears its flags
-  logic [TRACKER_DEPTH-1:0] retry_eligible;
   logic          retry_search_found;
   logic [EW-1:0] retry_search_entry;
   logic [1:0]    retry_member;
@@ -201,15 +240,15 @@ module rse_tracker
       retry_found <= 1'b0;
     end else begin
       retry_search_found <= retry_eligible != '0;
-      retry_found <= retry_search_found && retry_eligible[retry_search_entry] && !retry_take;
+      retry_found <= retry_search_found && retry_eligible_code[retry_search_entry] && !retry_take;
     end
   end
 
   always_ff @(posedge clk) begin
     retry_search_entry <= EW'(lowest_set(64'(retry_eligible)));
     retry_entry <= retry_search_entry;
-    retry_member <= entry_member[retry_search_entry];
-    retry_group <= entry_group[retry_search_entry];
+    retry_member <= member_code[retry_search_entry];
+    retry_group <= group_code[retry_search_entry];
   end
 
   assign request_member = request_addr[29:28];
@@ -476,23 +515,47 @@ module rse_tracker
       s3_older_reader <= (s3_same_line & reader_waiting) != '0;
   end
 
+  // fields that load only as a request enters cycle 3
+  logic s3_request_clock;
+  logic s3_slot_clock;
+
+  rse_icg u_s3_request_gate (
+    .clk         (clk),
+    .enable      (s2_move),
+    .test_enable (scan_en),
+    .gated_clk   (s3_request_clock)
+  );
+
+  rse_icg u_s3_slot_gate (
+    .clk         (clk),
+    .enable      (s2_move),
+    .test_enable (scan_en),
+    .gated_clk   (s3_slot_clock)
+  );
+
+  always_ff @(posedge s3_request_clock) begin
+    s3_retry <= s2_retry;
+    s3_entry <= s2_entry;
+    s3_write <= s2_write;
+    s3_member <= s2_member;
+    s3_group <= s2_group;
+  end
+
+  always_ff @(posedge s3_slot_clock) begin
+    s3_same_line <= s2_same_line;
+    s3_swapping <= probe_match;
+    s3_slot <= probe_slot;
+    s3_a_member <= probe_a_member;
+    s3_b_member <= probe_b_member;
+    s3_bank <= probe_bank;
+  end
+
   always_ff @(posedge clk) begin
     if (s2_move) begin
-      s3_retry <= s2_retry;
-      s3_entry <= s2_entry;
-      s3_write <= s2_write;
-      s3_member <= s2_member;
-      s3_group <= s2_group;
       s3_error <= s2_error;
       s3_hit <= result_hit;
       s3_way <= result_way;
       s3_tag <= s2_result_tag;
-      s3_same_line <= s2_same_line;
-      s3_swapping <= probe_match;
-      s3_slot <= probe_slot;
-      s3_a_member <= probe_a_member;
-      s3_b_member <= probe_b_member;
-      s3_bank <= probe_bank;
     end else if (s3_valid) begin
       if (!s3_hit && fill_done) begin
         s3_error <= fill_error;
@@ -505,10 +568,35 @@ module rse_tracker
     end
   end
 
+  // answer slot and line
+  // an entry in ENTRY_PIPE is read by nothing, so cycle 3 writes its answer
+  // fields in every cycle and its state alone waits for the decision
+  logic [TRACKER_DEPTH-1:0] answer_field_load;
+  logic [TRACKER_DEPTH-1:0] answer_field_clock;
+
+  always_comb begin
+    for (int i = 0; i < TRACKER_DEPTH; i++)
+      answer_field_load[i] = s3_valid && !s3_retry && s3_entry == EW'(i);
+  end
+
+  rse_icg u_answer_gate [TRACKER_DEPTH-1:0] (
+    .clk         (clk),
+    .enable      (answer_field_load),
+    .test_enable (scan_en),
+    .gated_clk   (answer_field_clock)
+  );
+
+  for (genvar i = 0; i < TRACKER_DEPTH; i++) begin : g_answer_field
+    always_ff @(posedge answer_field_clock[i]) begin
+      entry_slot[i] <= next_slot;
+      entry_line[i] <= next_line;
+    end
+  end
+
   // a deferred swap that is settled in the cycle of the last response beat frees the entry at once
   logic finish_parks;
 
-  assign finish_parks = entry_defer[finish_entry] && !(s3_done && s3_retry && defer_clear && s3_entry == finish_entry);
+  assign finish_parks = defer_code[finish_entry] && !(s3_done && s3_retry && defer_clear && s3_entry == finish_entry);
 
   // entry updates
   always_ff @(posedge clk) begin
@@ -517,12 +605,6 @@ module rse_tracker
       entry_write[free_entry] <= request_write;
       entry_member[free_entry] <= request_member;
       entry_group[free_entry] <= request_group;
-    end
-    // an entry in ENTRY_PIPE is read by nothing, so cycle 3 writes its answer
-    // fields in every cycle and its state alone waits for the decision
-    if (s3_valid && !s3_retry) begin
-      entry_slot[s3_entry] <= next_slot;
-      entry_line[s3_entry] <= next_line;
     end
     for (int i = 0; i < TRACKER_DEPTH; i++) begin
       if (line_waiter[i])
@@ -576,7 +658,7 @@ module rse_tracker
         entry_retrying[s3_entry] <= 1'b0;
         if (defer_clear) begin
           entry_defer[s3_entry] <= 1'b0;
-          if (entry_state[s3_entry] == ENTRY_PARKED)
+          if (state_code[s3_entry] == ENTRY_PARKED)
             entry_state[s3_entry] <= ENTRY_FREE;
         end
       end
@@ -617,16 +699,16 @@ module rse_tracker
     end else begin
       answer_valid <= low_found && !answer_take;
       if (answer_take)
-        answer_pointer <= answer_entry + 1'b1;
+        answer_pointer <= answer_entry == EW'(TRACKER_DEPTH - 1) ? '0 : answer_entry + 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     answer_entry <= answer_search_entry;
-    answer_error <= entry_error[answer_search_entry];
-    answer_buffer <= entry_buffer[answer_search_entry];
-    answer_slot <= entry_slot[answer_search_entry];
-    answer_line <= entry_line[answer_search_entry];
+    answer_error <= error_code[answer_search_entry];
+    answer_buffer <= buffer_code[answer_search_entry];
+    answer_slot <= slot_code[answer_search_entry];
+    answer_line <= line_code[answer_search_entry];
   end
 
   assign idle = entry_free == '1 && !s2_valid && !s3_valid;
