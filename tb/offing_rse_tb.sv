@@ -1634,6 +1634,85 @@ module offing_rse_tb;
     final_checks();
   endtask
 
+  // tracker entries, counted as the distinct tier tags of host reads held at the fast tier
+  task automatic count_tracker_entries(longint unsigned base, output int entries);
+    bit seen [128];
+    rse_ref::set_tier(FAST, 400, 0, 100, 100);
+    cmd_log.delete();
+    cmd_log_enable = 1;
+    for (int index = 0; index < 64; index++)
+      rse_ref::send_read(line_addr(0, base + longint'(index)));
+    drain_host();
+    cmd_log_enable = 0;
+    default_tiers();
+    entries = 0;
+    foreach (cmd_log[index])
+      if (cmd_log[index].tier == FAST && !cmd_log[index].tag[7] && !seen[cmd_log[index].tag]) begin
+        seen[cmd_log[index].tag] = 1;
+        entries++;
+      end
+    cmd_log.delete();
+    $display("tracker entries seen in tier tags: %0d", entries);
+    if (entries < 2)
+      fail($sformatf("only %0d tracker entries seen in tier tags", entries));
+  endtask
+
+  // a read of line B of slot 3 waits in the given tracker entry, with the entries below it held by fast hits
+  // and slots 0 to 2 by swaps whose fast reads are held back. Its answer then waits for room in the held
+  // response queue after the slot has written out, and a new swap and a merged write must not take slot 3 meanwhile.
+  task automatic held_answer_in_entry(int entry, int entries, longint unsigned filler_base);
+    longint unsigned base;
+    longint unsigned group;
+    int              hold_line_b;
+    int              previous;
+    int              waited;
+
+    base = fresh_group();
+    warm(base + 31);
+    group = base + 3;
+    previous = responses_of(FAST, group);
+
+    // line B comes back once the fast hits below the read have been answered
+    hold_line_b = 4 * entries + 200;
+    for (int slot = 0; slot < 3; slot++) begin
+      rse_ref::inject(FAST, 0, base + longint'(slot), CLASS_OWN, hold_line_b + 300, 0);
+      rse_ref::send_read(line_addr(1, base + longint'(slot)));
+    end
+    rse_ref::inject(FAST, 0, group, CLASS_OWN, hold_line_b, 0);
+    rse_ref::send_read(line_addr(1, group));
+    drain_host();
+
+    rse_ref::set_tier(FAST, 2 * entries + 40, 0, 100, 100);
+    for (int index = 0; index < entry; index++)
+      rse_ref::send_read(line_addr(0, filler_base + longint'(index)));
+    rse_ref::send_read(line_addr(0, group));
+    waited = 0;
+    while ((host_queue.size() > 0 || host_active || rse_ref::inflight_count() > 1) && waited < 2000) begin
+      @(posedge bench_clk);
+      waited++;
+    end
+    if (waited >= 2000)
+      fail($sformatf("held answer in entry %0d: the fast hits below it are still in flight", entry));
+    default_tiers();
+
+    // the two beats of one fast read leave the held response queue without room for a buffer answer,
+    // and a third beat would stop the fast channel behind it
+    host_rsp_ready_pct = 0;
+    rse_ref::send_read(line_addr(0, filler_base + 63));
+    mc_cycles(40);
+    if (responses_of(FAST, group) != previous)
+      fail($sformatf("held answer in entry %0d: line B of group 0x%0h came back before the host held its responses", entry, group));
+
+    wait_tier_response(FAST, group, previous);
+    mc_cycles(150);
+    rse_ref::send_read(line_addr(1, base + 4));
+    rse_ref::send_write(line_addr(0, base + 4), rse_ref::random_line(), rse_ref::random_mask());
+    mc_cycles(60);
+    host_rsp_ready_pct = 100;
+    drain_host();
+    wait_quiet();
+  endtask
+
   // the model's counterexamples and the cases that reach the last tracker entry and swap slot
   task automatic test_hazards();
     longint unsigned group;
@@ -1642,6 +1721,7 @@ module offing_rse_tb;
     line_t           data;
     bit [31:0]       value;
     real             bound;
+    int              entries;
 
     setup();
 
@@ -1833,6 +1913,16 @@ module offing_rse_tb;
       drain_host();
     end
     wait_quiet();
+
+    // an answer from slot 3 held in each tracker entry in turn
+    hazard_base = fresh_group();
+    void'(fresh_group());
+    warm(hazard_base);
+    warm(hazard_base + 32);
+    wait_quiet();
+    count_tracker_entries(hazard_base, entries);
+    for (int entry = 0; entry < entries; entry++)
+      held_answer_in_entry(entry, entries, hazard_base);
 
     // a rate switch waits for a response that the host holds back
     host_rsp_ready_pct = 0;
