@@ -14,8 +14,18 @@ set_wire_rc -clock -layer $clock_wire_layer
 unset_dont_use $clock_buffers
 # each tree is rooted at its mux's output, which stands beside the clock pins; rooted at the pins, the
 # builder put buffers ahead of the mux and the clk_mc insertion grew by some 180 ps
+# the banks' clock gates get their own trees first, so that the main trees see the delay behind each gate
+# and feed the gates early; built in one pass, the gates hung at the leaves and their registers came up to
+# 100 ps after the rest, past the 350 ps insertion limit
+set gated_nets {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "direction == output"] {
+  if {![string match u_clk_mux/* [get_full_name $pin]]} {
+    lappend gated_nets [get_nets -of_objects $pin]
+  }
+}
+clock_tree_synthesis -buf_list $clock_buffers -clk_nets $gated_nets -max_sink_slew $clock_sink_slew
 set mux_outputs [get_nets -of_objects [get_pins {u_clk_mux/u_combine/Y u_clk_tmux/u_select/Y}]]
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets $mux_outputs -max_sink_slew $clock_sink_slew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets $mux_outputs -max_sink_slew $clock_sink_slew -max_skew $clock_max_skew
 
 # the mux's enable chains take their source clocks from the pins, each through one buffer of its own
 foreach {source chain} {clk_mc_hi u_clk_mux/u_hi_sync clk_mc_lo u_clk_mux/u_lo_sync} {

@@ -29,8 +29,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R *_ASAP7_75t
 set utilization 0.52
 set aspect_ratio 5.0
 set core_margin 1.08
-# the widest cut of the netlist needs the horizontal tracks of a core this tall, whatever the utilization
-set least_core_height 140.0
+# the least height whose placement routes: at 125 um the busiest line of the core carries about 4,300 nets and
+# the global route overflows little, where 115 um overflowed some 30 times as much
+set least_core_height 125.0
 set site asap7sc7p5t
 set north_strip 8.0
 set south_strip 6.0
@@ -73,6 +74,8 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_sink_slew 45
+# the tree builder spends skew on data paths unless it is bounded
+set clock_max_skew 50
 set sync_clock_buffer BUFx4_ASAP7_75t_SL
 set hold_margin 10
 set setup_margin 5

@@ -54,3 +54,16 @@ eco-test-trees,ECO on extracted parasitics,17.8,0.0,15.9,,,,test_mode and scan_e
 eco-test-trees-held,ECO on extracted parasitics,-29.1,-833.7,16.1,,,,the same trees held only around timing repair in the clock tree and route and ECO stages: setup missed and 828 pins over with the case analysis removed; not kept
 sdc-shift-port-hold,scan_shift timing on the layout of signoff-cb92831,758.3,,-4.2,,,,D-pin hold timed from the ports in shift: misses by 4.2 ps on fast_rsp_data to u_resp/buffer_beat; no path from scan_clk_mc to the clk_fab tree's registers outside the chains
 sram-turned-2,detailed route of the SRAM nets alone,,,,,1785,,turned remap SRAMs in the 52% outline (371.25 x 74.25 um): every one of the 740 connected SRAM pins shorts to the macro's M4 obstruction; via in pin on M4 and a pin-wide via and drawn stubs and a 5 um halo changed nothing (1669 to 1785 violations); the SRAMs stay upright
+place-free-94,global route of the placement,,,,55.8,,,netlist of signoff-cb92831 in a 481.95 x 96.39 um die with no regions: 7283 nets across the busiest line and a total overflow of 871422
+place-slices-94,global route of the placement,,,,72.9,,,the same with the datapath banks in byte slices (runs/byte_slices_trial.patch): 7700 nets across and 1111567 of overflow; not kept
+place-control-94,global route of the placement,,,,84.6,,,byte slices and the lookup and ordering logic held in the middle band: 8453 nets across and 1368524 of overflow; not kept
+place-control-e94,global route of the placement,,,,84.2,,,byte slices and the control held beside the SRAMs with the host and slow data pins ending at its edge: 9530 nets across the block's edge and 1117079 of overflow; not kept
+place-gated-94,global route of the placement,-56.5,-4722.8,23.7,49.2,,15110,clock-gated netlist of 48387 cells at 94 um: 6815 nets across and 641119 of overflow
+place-gated-115,global route of the placement,-163.6,-23525.2,23.9,40.2,,15376,585.90 x 117.18 um: 5120 nets across and 184572 of overflow
+place-gated-120,global route of the placement,-119.9,-12396.3,25.9,29.5,,15204,611.55 x 122.31 um: 4453 nets across and 19067 of overflow
+place-gated-125,global route of the placement,-97.4,-14624.2,26.6,24.6,,15240,635.85 x 127.17 um: 4266 nets across and 5771 of overflow; taken as the least core height
+place-gated-130,global route of the placement,-133.1,-27993.1,34.4,23.4,,15299,661.50 x 132.30 um: 4375 nets across and 4651 of overflow
+cts-gated-one-pass,clock tree,8.6,0.0,9.9,,,15863,clock gates at the leaves of a tree built in one pass: clk_mc insertion 544.3 ps and skew 218.7 ps at SS; the registers behind the widest gates (swap merge masks; tracker cycle-3 fields; request headers) came last
+cts-gated-skew-50,clock tree,8.7,0.0,9.2,,,,the same with the builder's skew bounded at 50 ps: insertion 402.3 ps and skew 100.5 ps; a bound of 30 ps or leave to copy clock gates changed nothing
+cts-gated-two-pass,clock tree,-5.1,-29.3,9.8,,,,trees behind the gates built first and the main trees after them: insertion 302.7 to 341.1 ps and skew 38.4 ps at SS; 26.4 ps at FF; kept
+route-gated-125,ECO on extracted parasitics,7.3,0.0,10.0,,0,15451,the clock-gated netlist through the whole flow at 635.85 x 127.17 um with the one-pass tree: routed with no violation; 79 clock pins behind the widest gates over the slew limit in func_hi
