@@ -48,28 +48,16 @@ set reset_bound 4000
 set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {mc_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {mc_rst_n fab_rst_n}]
 
-# D pins in shift
-# in shift every scan flop takes its scan input, since scan_en at 1 selects SI over D in the cell's function;
-# the scan shift simulation (make check-scan-shift) asserts it, passing patterns unchanged through all 16
-# chains while the logic behind D runs. So the D pins of scan flops take nothing in shift, and their hold is
-# left out, from ports and registers alike. Their setup stays timed, as do the scan inputs, the ports and the
-# registers outside the chains.
-set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"]
-set_false_path -hold -to $scan_data_pins
-
 # between the trees
-# no chain runs from one tree to the other (flow/stitch.tcl), and the functional crossings between the trees
-# also reach registers outside the chains, whose shift values no chain reads, so the hold of those is left
-# out too. Scan inputs stay timed between the trees, so a chain that crossed them would still be checked.
-set tree_clocks {scan_clk_mc scan_clk_fab}
-foreach {from to} {scan_clk_mc scan_clk_fab scan_clk_fab scan_clk_mc} {
-  set ends [lmap pin [all_registers -clock $to -data_pins] { if {[get_property $pin lib_pin_name] ne "D" || [string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue; set pin }]
-  if {[llength $ends]} {
-    set_false_path -hold -from [get_clocks $from] -to $ends
-  }
-}
+# the clk_fab tree clocks about 250 ps ahead of the clk_mc tree in shift, more hold delay than the register
+# handshake's data can take within its crossing bound in the functional modes. In shift the scan flops take SI,
+# which the scan shift simulation (make check-scan-shift) asserts through all 16 chains, so the hold of their
+# D pins from the clk_fab tree's registers is left out; their scan inputs and the ports stay timed.
+set mc_data_pins [lmap pin [all_registers -clock scan_clk_mc -data_pins] { if {[get_property $pin lib_pin_name] ne "D" || ![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue; set pin }]
+set_false_path -hold -from [all_registers -clock scan_clk_fab -clock_pins] -to $mc_data_pins
 
 # clock mux
+set tree_clocks {scan_clk_mc scan_clk_fab}
 # the select enters both falling-edge chains, each chain reads the other's gate state, and the state comes back through a synchronizer
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks $tree_clocks] -to [get_clocks {clk_mc_hi clk_mc_lo}]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_mc_hi] -to [get_clocks [concat clk_mc_lo $tree_clocks]]

@@ -9,6 +9,21 @@ read_sdc constraints/$::env(ECO_MODE).sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use
+# shift's case analysis holds scan_en at 1, which leaves its tree constant and lets no clock gate pass an edge;
+# left free, its tree is sized for the switching it sees at the ends of shift, and gated banks are timed
+if {$::env(ECO_MODE) eq "scan_shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+# nets that have little setup slack in func_hi keep their cells and loads through the shift round, so that its
+# hold cells go on branches that have slack in both modes
+if {[info exists ::env(ECO_HELD_NETS)]} {
+  set stream [open $::env(ECO_HELD_NETS)]
+  set held_nets [get_nets [split [string trim [read $stream]] "\n"]]
+  close $stream
+  set_dont_touch $held_nets
+  puts "held nets [llength $held_nets]"
+}
+
 # a slew target below the cells' limit, for this session only, so that repair_design takes the long nets too
 set_max_transition $slew_target [current_design]
 
@@ -18,6 +33,9 @@ set extraction [list -ext_model_file $platform/rcx_patterns.rules]
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extraction -more_rounds -all_gains
 
 check_placement -verbose
+if {[info exists held_nets]} {
+  unset_dont_touch $held_nets
+}
 
 # written before the last extraction, which drops the router's patches
 set stem [file rootname $::env(ECO_TO)]
