@@ -110,3 +110,78 @@ Findings
      - minor
      - A leaf clock gate takes the place of the last buffer level, so a gated leaf counts about 310 ps and an ungated one about 305 ps.
      - clock report script
+
+Review after the first full pass
+--------------------------------
+
+The first full pass ended in a routed layout and a whole sign-off run, in a die far larger than the plan's outline. Two readings followed, both by reading alone: one of the repository at commit ``23b4a45`` against the requirements (F1 to F6), and one of the plan's revision, "Revision after the first full pass" in the plan, against the requirements (R20 to R25). Rows whose fix is still open say so and name the run that holds the best figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A least core height of 140 um sets the die, not the design: 711.45 x 142.29 um at 13.8% starting utilization against the specification's 52%. The routed picture shows the west third of the core empty.
+     - serious
+     - No fixed least core height. The least height is the smallest that routes, 125 um for the clock-gated netlist (635.85 x 127.17 um, 16.0% at the start). Open: the 52% outline, since the turned SRAMs' pins cannot be reached and about 6,800 nets cross the middle of a 94 um core.
+     - placed trials ``place-gated-94`` to ``place-gated-130``, ``sram-turned-2`` and the floorplan check
+   * - F2
+     - Synthesis excludes every clock gate cell, so each enabled register bit is a flop, an inverter and an AO32 (47,000 of the 80,253 cells of the first synthesis). The plan called for clock gates on the wide banks. The cost is size (61,047 cells against about 50,000), area, power (69.3 mW) and enable nets of hundreds of loads that tie the datapath to the control logic in placement.
+     - serious
+     - The banks whose enable comes from a register take their clock through ``rse_icg`` with ``scan_en`` as test enable, one gate to a byte column of a beat (418 gates). Synthesis gives 48,387 cells.
+     - bench, equivalence of the synthesized and placed netlists, coverage and mutants
+   * - F3
+     - TRACKER_DEPTH stayed at 32 because the equivalence proof at 24 was undecided. An undecided proof is a failing check to mend at its cause, the unused entry index codes.
+     - minor
+     - ``TRACKER_DEPTH`` is 24. Every read by entry index is zero at the eight unused codes, no allocation can produce one, and a write to one changes nothing.
+     - equivalence of the synthesized netlist (equivalent in 23 s), bench at 24 entries
+   * - F4
+     - The four line-buffer register files stand together in the centre, so every 256-bit flow through them converges on one spot of a strip whose horizontal tracks are its scarce resource.
+     - minor
+     - Not changed. One line buffer to each 64-bit quarter under that quarter's pins put 4,441 nets across the busiest line and overflowed 30,384 in global routing, against 4,266 and 5,771 for the two pairs, so the pairs stay under the mean of their lanes' pins.
+     - placed trial ``place-linebuf-quarters-125``
+   * - F5
+     - In ``scan_shift`` 22,190 of 82,992 endpoints are excepted, and all three failing classes of ``signoff-cb92831`` (port hold in shift, an exception that matches no path, scan output slew) come from how shift is constrained and repaired.
+     - serious
+     - Shift now times every port and register for setup and hold. The only exception inside the shift clocks left is the hold of clk_mc scan flops' D pins from the clk_fab tree's registers, with the scan shift simulation as its proof. The ECO stage repairs shift first, with ``scan_en`` free so that its tree and the gated banks are seen, and with the nets that are tight in ``func_hi`` held.
+     - sign-off's constrained, exceptions and electrical checks, and ``make check-scan-shift``
+   * - F6
+     - The mutant on the tracker's slot reference (``rse_tracker``, bit 3 of ``slot_referenced`` stuck at 0) is reachable and survives.
+     - minor
+     - A directed case of the ``hazards`` run holds a read of a swapping line waiting in each tracker entry in turn while the other three slots stay busy, so that a slot freed early is taken by a new swap.
+     - sign-off's mutant check (28 of 30 caught, the mutant among them)
+   * - R20
+     - A gate at leaf depth breaks the 350 ps insertion limit. A command-buffer beat is 288 flops, 129 fF of clock pins against at most 92 fF for the largest SLVT gate, so a leaf gate needs two buffer levels behind it, about 460 ps at SS.
+     - serious
+     - Gates stand near the root of their branch or one to a byte column of a beat, and gated and ungated branches are budgeted apart.
+     - ``make check-clocks`` on the clock tree of the placed trial: 302.7 to 341.1 ps and 38.4 ps of skew at SS (run ``cts-gated-two-pass``), and sign-off's clock checks
+   * - R21
+     - A gate's enable is checked about 200 ps before the flops' edge, so ``slow_cmd_ready`` into a gated slow port register would miss by about 90 ps.
+     - serious
+     - Banks enabled by a port's ready or by the cycle-3 decision keep plain load enables. Gates serve only banks whose enable comes early.
+     - setup slack at each gate's enable pin on the synthesized netlist (+305.6 ps at the least, the swap merge masks, about +105 ps after the gate's earlier clock), then sign-off slack
+   * - R22
+     - Interleaved south lanes would put 544 data pins of each port over the other controller, up to 350 um away, about 210 ps of a 530 ps budget.
+     - serious
+     - The fast lanes keep the west half of the south edge and the slow lanes the east half. The halves fit the block's tracks (about 4,300 usable in a 94 um core against 550 to 1,100 data crossings).
+     - the crossing count of each placed trial (``runs/runs.csv``)
+   * - R23
+     - The upright outline was understated. A 94 um core needs a 482 x 96 um die, not 450 x 90.
+     - minor
+     - Figures corrected. The floorplan derives the least core height from the SRAM height, the north strip and the halo.
+     - the floorplan check, and the outline line of the floorplan log (481.95 x 96.39 um for a 94.23 um core)
+   * - R24
+     - The fill word and the write-through tag word, 64 bits each, run the length of the block and cross every slice.
+     - minor
+     - Counted in the crossing count.
+     - the crossing count of each placed trial
+   * - R25
+     - The macros' flat 50 ps hold against 42 to 56 ps of clock-to-output leaves about 980 macro input pins short at FF before skew.
+     - minor
+     - About 1,000 hold cells are budgeted, as an estimate that rests on the macros' typical-only views.
+     - sign-off hold at FF

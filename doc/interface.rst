@@ -493,5 +493,5 @@ Performance
      - one line every 4 cycles
      - every read starts a swap (four beats on the fast command port per swap)
    * - outstanding requests
-     - TRACKER_DEPTH (32)
+     - TRACKER_DEPTH (24)
      - requests and swaps in flight

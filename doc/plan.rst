@@ -57,7 +57,7 @@ A remap hit moves through five stages of ``clk_mc``. The hit latency limit is si
    * - 4
      - tier command valid at the fast or slow pins
 
-The engine accepts at most one request every two cycles. A write brings two beats and a read one, after which the request channel is not ready for a cycle. This leaves every second cycle of the single-port remap SRAMs for writes (pseudo-LRU update, fill, tag update). The line rate of one line every two cycles holds for remap hits that start no swap while the tier round trip stays within 2 x ``TRACKER_DEPTH`` cycles (64 cycles, 75 ns at 850 MHz, for 32 entries). Reads that each start a swap put four beats on the fast command port and run at one line every four cycles.
+The engine accepts at most one request every two cycles. A write brings two beats and a read one, after which the request channel is not ready for a cycle. This leaves every second cycle of the single-port remap SRAMs for writes (pseudo-LRU update, fill, tag update). The line rate of one line every two cycles holds for remap hits that start no swap while the tier round trip stays within 2 x ``TRACKER_DEPTH`` cycles (48 cycles, 56 ns at 850 MHz, for 24 entries). Reads that each start a swap put four beats on the fast command port and run at one line every four cycles.
 
 Memories
 --------
@@ -156,7 +156,9 @@ The ``clk_mc`` insertion delay from the pin through the mux must be at most 350 
    * - total, ungated (gated) leaf
      - 305 (310)
 
-The mux and its enable chains are held to a small region beside the clock pins at the south centre, and the tree is rooted at the mux output, so that no buffer stands between a pin and its source gate. Rooted at the pins, with the mux left where placement put it, the tree reached 402 ps (run record on clock trees). Registers on port paths must see the clock within 59 ps (5% of the period) of the mean arrival, so the port registers are kept on leaves of similar depth. The design has no clock gates beyond the mux's own.
+The mux and its enable chains are held to a small region beside the clock pins at the south centre, and the tree is rooted at the mux output, so that no buffer stands between a pin and its source gate. Rooted at the pins, with the mux left where placement put it, the tree reached 402 ps (run record on clock trees). Registers on port paths must see the clock within 59 ps (5% of the period) of the mean arrival, so the port registers are kept on leaves of similar depth.
+
+The register banks whose enable comes from a register (the request store, the host response queue, the response input buffers, the swap merge masks and the tracker fields that load together) take their clock through 418 clock gates, one to a byte column of a beat or one to a narrow bank, with ``scan_en`` as the test enable. Banks whose enable depends on a port's ready or on the cycle-3 decision keep load enables, since a gate's enable is checked some 200 ps before the registers' own edge. The trees behind the gates are built first, so that the main trees see the delay behind each gate and feed it early. Built in one pass, the gates hung at the leaves and their registers came 100 to 200 ps after the rest (runs ``cts-gated-one-pass`` and ``cts-gated-two-pass`` in the run record on recovering the outline).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -231,7 +233,7 @@ The 256-bit flows run north to south: host write data down to the issue logic, a
 
 The quarter-turned SRAM has its M4 pins on a horizontal edge, against the preferred direction of M4. Pin access to them was tried by detailed-routing the SRAM nets of the first trial placement, and it failed: 1,672 violations remained on M4 at the pin edge, against the macro's own supply stripes (run ``trial-turned-52``). The SRAMs therefore stand upright, with their pins on a vertical edge. The core is then 94 um tall (the 84 um macro, the 8 um north strip and a 2 um halo), and the 5:1 die is 481.95 x 96.39 um at 30.1% utilization, so the area target stays open for that reason. Upright, the SRAMs block M2 and M4 over their whole height, so they stand in a row just east of the slow-tier pins, where they divide no logic, and every macro net routes clean there (run ``trial-upright``).
 
-A detailed route of the whole placement on that floorplan did not converge (run ``route-full-adjacent``, 7.6 million violations after the first pass). In the middle of the 94 um core about 7,500 signal nets cross every vertical line, against some 6,000 horizontal tracks on M2, M4 and M6 before the grid and the router's reserve. That count is set by how the netlist divides, so spreading the cells along the strip did not lower it. The core is therefore held to at least 140 um, which gives the 5:1 die 711.45 x 142.29 um and a starting utilization of 13.8%, and the data pins of each 256-bit port are spread over the whole of their edge region in byte order, so that the logic spreads over the core. That outline routes globally with 3,291 gcells of overflow, against 842,573 in the 96 um strip (run record on the outline for routing). The area target of 52% stays open for this reason as well.
+A detailed route of the whole placement on that floorplan did not converge (run ``route-full-adjacent``, 7.6 million violations after the first pass). In the middle of the 94 um core about 7,500 signal nets cross every vertical line, against some 6,000 horizontal tracks on M2, M4 and M6 before the grid and the router's reserve. That count is set by how the netlist divides, so spreading the cells along the strip did not lower it. The core was therefore held to at least 140 um, which gave the 5:1 die 711.45 x 142.29 um and a starting utilization of 13.8%, and the data pins of each 256-bit port are spread over the whole of their edge region in byte order, so that the logic spreads over the core. That outline routes globally with 3,291 gcells of overflow, against 842,573 in the 96 um strip (run record on the outline for routing). With the clock-gated netlist of 48,387 cells the least height that routes is 125 um, which gives the 5:1 die 635.85 x 127.17 um and a starting utilization of 16.0%. Byte slices of the datapath under their pins and a block of the lookup and ordering logic beside the SRAMs were tried at 94 um and raised the count across the busiest line from 7,283 to between 7,700 and 9,800 (run record on recovering the outline). The area target of 52% stays open for this reason as well.
 
 The remap SRAMs close the east end of the core, with the host control pins (address, tag and handshakes) just west of them on the north edge. Each pair of line buffers stands in the south half under the mean position of the data pins of its two 64-bit lanes.
 
@@ -248,7 +250,7 @@ Scan uses 16 chains stitched by placement, ``scan_en`` with its own buffer tree,
 Size
 ----
 
-The ordering tracker moves the size most, through its entry storage and the address comparators that every entry needs. ``TRACKER_DEPTH`` was planned at 32 and may be set between 24 and 48 to come nearest 50,000 instances. It bounds outstanding requests, not the line rate.
+The ordering tracker moves the size most, through its entry storage and the address comparators that every entry needs. ``TRACKER_DEPTH`` was planned at 32 and may be set between 24 and 48 to come nearest 50,000 instances. It is 24, and it bounds outstanding requests, not the line rate.
 
 .. list-table::
    :header-rows: 1
@@ -269,5 +271,9 @@ The ordering tracker moves the size most, through its entry storage and the addr
      - 24
      - 56,608
      - 12,406
+   * - clock-gated banks and defined unused entry codes (commit ``623d050``)
+     - 24
+     - 48,387
+     - 12,408
 
-Every register bit costs about three cells in this library (a flop with an inverted output, its inverter and a load-enable gate), so the count stays above the estimate at every depth. At 24 entries, the end of the accepted range nearest 50,000 instances, the entry index has eight codes that name no entry, and the proof that the synthesized netlist equals the RTL ended undecided after nine minutes, with and without taking the RTL's unknown values as free (run ``eqcheck-depth-24``). At 32 the same proof ends equivalent in a minute (run ``eqcheck-depth-32``). ``TRACKER_DEPTH`` therefore stays at 32, and the size target is missed by about a fifth. A depth of 24 needs the index to be checked against the entry count wherever it selects an entry, and is left open.
+An enabled register bit costs three cells in this library (a flop with an inverted output, its inverter and a load-enable gate), so the banks whose enable is early take their clock through a gate instead, one gate to a byte column of a beat (420 gates). At 24 entries the entry index has eight codes that name no entry. Every read by entry index is zero at those codes, no allocation can produce one, and a write to one changes nothing. With that, the proof that the synthesized netlist equals the RTL ends equivalent in 23 s, where it stayed undecided at 24 entries before (run ``eqcheck-depth-24``).

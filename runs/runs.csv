@@ -67,3 +67,4 @@ cts-gated-one-pass,clock tree,8.6,0.0,9.9,,,15863,clock gates at the leaves of a
 cts-gated-skew-50,clock tree,8.7,0.0,9.2,,,,the same with the builder's skew bounded at 50 ps: insertion 402.3 ps and skew 100.5 ps; a bound of 30 ps or leave to copy clock gates changed nothing
 cts-gated-two-pass,clock tree,-5.1,-29.3,9.8,,,,trees behind the gates built first and the main trees after them: insertion 302.7 to 341.1 ps and skew 38.4 ps at SS; 26.4 ps at FF; kept
 route-gated-125,ECO on extracted parasitics,7.3,0.0,10.0,,0,15451,the clock-gated netlist through the whole flow at 635.85 x 127.17 um with the one-pass tree: routed with no violation; 79 clock pins behind the widest gates over the slew limit in func_hi
+place-linebuf-quarters-125,global route of the placement,-92.2,-15440.0,32.6,26.3,,15268,the four line buffers one to each 64-bit quarter under the mean of that quarter's data pins instead of in two pairs: 4441 nets across the busiest line and 30384 of overflow against 4266 and 5771; not kept
