@@ -72,6 +72,8 @@ A request that cannot leave cycle 2 when its SRAM rows are out drops them. It lo
 
 Cycle 2 keeps the SRAM data path short. The cache tags of the SRAM row and of both held rows are compared at once, and the held-row match, which comes from registers, only chooses among the compare results. The hits are one-hot, because a tag word is cached in one way at most, so the way and the 2-bit tag are formed by AND-OR and not by a priority chain. The probe of the swap slots also registers the slot's line A and B members and its bank into ``s3``, since these cannot change while cycle 2 or 3 holds the slot.
 
+The request store entries, the host response queue, the response input buffers, the swap merge masks and the tracker fields that load together take their clock through ``rse_icg``, one gate to a byte column of a beat, with ``scan_en`` as the test enable. A free entry of the request store, of the queue and of the response input buffers loads its port's data in every cycle, so that each gate's enable comes from the entry's own valid flop and no port handshake reaches a gate. Outputs are unchanged while their valid is high. While ``fast_cmd_valid`` or ``slow_cmd_valid`` is low, the command data pins follow idle host data.
+
 Host port
 ---------
 

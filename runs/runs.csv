@@ -68,3 +68,5 @@ cts-gated-skew-50,clock tree,8.7,0.0,9.2,,,,the same with the builder's skew bou
 cts-gated-two-pass,clock tree,-5.1,-29.3,9.8,,,,trees behind the gates built first and the main trees after them: insertion 302.7 to 341.1 ps and skew 38.4 ps at SS; 26.4 ps at FF; kept
 route-gated-125,ECO on extracted parasitics,7.3,0.0,10.0,,0,15451,the clock-gated netlist through the whole flow at 635.85 x 127.17 um with the one-pass tree: routed with no violation; 79 clock pins behind the widest gates over the slew limit in func_hi
 place-linebuf-quarters-125,global route of the placement,-92.2,-15440.0,32.6,26.3,,15268,the four line buffers one to each 64-bit quarter under the mean of that quarter's data pins instead of in two pairs: 4441 nets across the busiest line and 30384 of overflow against 4266 and 5771; not kept
+eco-6df3c66,ECO on extracted parasitics,6.0,0.0,11.0,,0,,the clock-gated netlist at 635.85 x 127.17 um: a shift round with scan_en free and the nets under 60 ps of func_hi setup slack held then the func_hi round; func_lo +211.0 and +11.0 ps; scan_shift hold +10.1 ps; no slew or load violation in any mode nor with the case analysis removed
+clocks-6df3c66,clock check on the final layout,,,,,,,clk_mc insertion 288.8 to 350.0 ps and skew 61.2 ps at SS with placement parasitics (func_hi insertion over the 350 ps limit by less than 0.1 ps); FF 181.2 to 217.9 ps and 36.8 ps; port registers within +36.9 ps of the mean
