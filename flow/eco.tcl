@@ -14,6 +14,11 @@ set_dont_use $dont_use
 if {$::env(ECO_MODE) eq "scan_shift"} {
   unset_case_analysis [get_ports scan_en]
 }
+source [file join [file dirname [info script]] port_buffers.tcl]
+set held_buffers [restore_port_buffers]
+if {[llength $held_buffers]} {
+  set_dont_touch $held_buffers
+}
 # nets that have little setup slack in func_hi keep their cells and loads through the shift round, so that its
 # hold cells go on branches that have slack in both modes
 if {[info exists ::env(ECO_HELD_NETS)]} {
@@ -24,6 +29,7 @@ if {[info exists ::env(ECO_HELD_NETS)]} {
   puts "held nets [llength $held_nets]"
 }
 
+
 # a slew target below the cells' limit, for this session only, so that repair_design takes the long nets too
 set_max_transition $slew_target [current_design]
 
@@ -33,6 +39,9 @@ set extraction [list -ext_model_file $platform/rcx_patterns.rules]
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extraction -more_rounds -all_gains
 
 check_placement -verbose
+if {[llength $held_buffers]} {
+  unset_dont_touch $held_buffers
+}
 if {[info exists held_nets]} {
   unset_dont_touch $held_nets
 }

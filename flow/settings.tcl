@@ -62,6 +62,8 @@ set scan_swaps {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDF
 set scan_excluded {u_clk_mux/* *u_rst_sync* *rst_sync*}
 set scan_out_gate AND2x2_ASAP7_75t_R
 set port_buffer BUFx2_ASAP7_75t_R
+# held through the ECO round, so sized for the longest port net
+set held_port_buffer BUFx4f_ASAP7_75t_R
 
 # placement
 set mux_half_width 6.0
