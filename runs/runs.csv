@@ -70,3 +70,11 @@ route-gated-125,ECO on extracted parasitics,7.3,0.0,10.0,,0,15451,the clock-gate
 place-linebuf-quarters-125,global route of the placement,-92.2,-15440.0,32.6,26.3,,15268,the four line buffers one to each 64-bit quarter under the mean of that quarter's data pins instead of in two pairs: 4441 nets across the busiest line and 30384 of overflow against 4266 and 5771; not kept
 eco-6df3c66,ECO on extracted parasitics,6.0,0.0,11.0,,0,,the clock-gated netlist at 635.85 x 127.17 um: a shift round with scan_en free and the nets under 60 ps of func_hi setup slack held then the func_hi round; func_lo +211.0 and +11.0 ps; scan_shift hold +10.1 ps; no slew or load violation in any mode nor with the case analysis removed
 clocks-6df3c66,clock check on the final layout,,,,,,,clk_mc insertion 288.8 to 350.0 ps and skew 61.2 ps at SS with placement parasitics (func_hi insertion over the 350 ps limit by less than 0.1 ps); FF 181.2 to 217.9 ps and 36.8 ps; port registers within +36.9 ps of the mean
+place-density-40-110,global route of the placement,-70.7,-4671.2,25.3,45.3,,15193,the clock-gated netlist at 561.60 x 112.32 um with the placement density at 0.40 against 0.62: 7073 nets across the busiest line and 612364 of overflow; spread thinner the logic crosses more
+place-density-40-120,global route of the placement,-253.6,-57731.5,24.9,44.7,,15642,611.55 x 122.31 um at a density of 0.40: 5571 nets across and 261103 of overflow against 4453 and 19067 at 0.62
+place-density-80-115,global route of the placement,-158.9,-44997.6,29.7,33.4,,15218,585.90 x 117.18 um at a density of 0.80: 4605 nets across and 62855 of overflow against 5120 and 184572 at 0.62; not enough to route
+place-density-80-120,global route of the placement,-113.9,-23567.8,29.2,31.1,,15217,611.55 x 122.31 um at a density of 0.80: 4771 nets across and 87502 of overflow, worse than at 0.62; the density is kept
+eco-port-held-all,ECO on extracted parasitics,-10.4,-87.0,10.6,,0,,every port buffer held unchanged through the repairs of the clock tree and route and ECO stages: the clock tree stage ended at -48.6 ps and the route stage at -128.9 ps; 13 slew violations in scan_shift; not kept
+eco-port-restore,ECO on extracted parasitics,8.0,0.0,11.0,,0,,the port that setup repair left without a buffer (slow_rsp_valid) gets one again at the start of each ECO round and keeps it through the round: func_lo +212.9 and +11.0 ps; scan_shift hold +10.1 ps; no slew or load violation in any mode nor with the case analysis removed
+signoff-f0c5f85,whole sign-off,24.5,,10.6,,0,10367,SIGNOFF FAIL in 2 h 17 min: electrical (slow_rsp_valid meets logic with no buffer) and goals open on the pending die area row; every mode met setup and hold at every corner; IR drop 2.73% VDD and 2.58% VSS; 68.0 mW; recorded in runs/signoff.csv
+rebuild-bc223c1,clean rebuild to GDS,8.0,0.0,11.0,,0,,the flow of commit bc223c1 from an empty build gives the DEF of eco-port-restore byte for byte
