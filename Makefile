@@ -71,16 +71,18 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/clock_tree/$(TOP).odb $(CONSTRAINTS) $(FLOW_
 
 # the last timing repair on extracted parasitics: a round in scan_shift for its hold and for the test nets,
 # which are constant in the functional modes, with the nets that func_hi needs held, then the round in
-# func_hi; every mode is timed at the end
+# func_hi, and the clock gates behind the latest clk_mc registers upsized; every mode is timed at the end
 eco: $(BUILD)/eco/$(TOP).odb
-$(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb $(CONSTRAINTS) $(FLOW_COMMON) flow/eco.tcl flow/port_buffers.tcl flow/report_modes.tcl
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb $(CONSTRAINTS) $(FLOW_COMMON) flow/eco.tcl flow/port_buffers.tcl flow/clock_insertion.tcl flow/report_modes.tcl
 	mkdir -p $(@D)
 	REPORT_MODE=func_hi REPORT_DB=$< REPORT_TIGHT_NETS=$(@D)/tight_nets.txt $(LAYOUT) flow/report_modes.tcl > $(@D)/route.func_hi.timing.log 2>&1 || (tail -20 $(@D)/route.func_hi.timing.log; exit 1)
 	grep -E '^(mode|tight)' $(@D)/route.func_hi.timing.log
 	ECO_MODE=scan_shift ECO_HELD_NETS=$(@D)/tight_nets.txt ECO_FROM=$< ECO_TO=$(@D)/scan_shift.odb $(LAYOUT) flow/eco.tcl > $(@D)/scan_shift.log 2>&1 || (tail -20 $(@D)/scan_shift.log; exit 1)
 	grep -E '^(worst slack|tns)' $(@D)/scan_shift.log
-	ECO_MODE=func_hi ECO_FROM=$(@D)/scan_shift.odb ECO_TO=$@ $(LAYOUT) flow/eco.tcl > $(@D)/func_hi.log 2>&1 || (tail -20 $(@D)/func_hi.log; exit 1)
+	ECO_MODE=func_hi ECO_FROM=$(@D)/scan_shift.odb ECO_TO=$(@D)/func_hi.odb $(LAYOUT) flow/eco.tcl > $(@D)/func_hi.log 2>&1 || (tail -20 $(@D)/func_hi.log; exit 1)
 	grep -E '^(worst slack|tns)' $(@D)/func_hi.log
+	ECO_FROM=$(@D)/func_hi.odb ECO_TO=$@ $(LAYOUT) flow/clock_insertion.tcl > $(@D)/clock_insertion.log 2>&1 || (tail -20 $(@D)/clock_insertion.log; exit 1)
+	grep -E '^clock insertion' $(@D)/clock_insertion.log
 	for mode in func_hi func_lo scan_shift; do \
 	  REPORT_MODE=$$mode REPORT_DB=$@ $(LAYOUT) flow/report_modes.tcl > $(@D)/$$mode.timing.log 2>&1 || { tail -20 $(@D)/$$mode.timing.log; exit 1; }; \
 	  grep -E '^mode' $(@D)/$$mode.timing.log; \
