@@ -78,5 +78,7 @@ eco-port-held-all,ECO on extracted parasitics,-10.4,-87.0,10.6,,0,,every port bu
 eco-port-restore,ECO on extracted parasitics,8.0,0.0,11.0,,0,,the port that setup repair left without a buffer (slow_rsp_valid) gets one again at the start of each ECO round and keeps it through the round: func_lo +212.9 and +11.0 ps; scan_shift hold +10.1 ps; no slew or load violation in any mode nor with the case analysis removed
 signoff-f0c5f85,whole sign-off,24.5,,10.6,,0,10367,SIGNOFF FAIL in 2 h 17 min: electrical (slow_rsp_valid meets logic with no buffer) and goals open on the pending die area row; every mode met setup and hold at every corner; IR drop 2.73% VDD and 2.58% VSS; 68.0 mW; recorded in runs/signoff.csv
 rebuild-bc223c1,clean rebuild to GDS,8.0,0.0,11.0,,0,,the flow of commit bc223c1 from an empty build gives the DEF of eco-port-restore byte for byte
-clocks-bc223c1,clock check on the final layout,,,,,,,the same tree as clocks-6df3c66 and the same figures: clk_mc insertion 350.0 ps at SS in func_hi with placement parasitics; the scan shift simulation passes all 16 chains on the final netlist
+clocks-bc223c1,clock check on the final layout,,,,,,,the same tree as clocks-6df3c66 and the same figures: clk_mc insertion 350.0 ps at SS in func_hi with parasitics extracted from the routing, over the limit by under 0.1 ps; the scan shift simulation passes all 16 chains on the final netlist
 signoff-bc223c1-timing,sign-off electrical and slack only,25.0,,10.6,,,,the layout of commit bc223c1: electrical 19 of 19 and slack 69 of 69 pass; every port meets a buffer or inverter; worst data slew 0.280 ns at SS; func_lo setup +205.0 ps
+eco-clock-gates,ECO on extracted parasitics,8.2,0.0,11.0,,0,,commit 7603e18: the last ECO step upsizes the one clock gate whose registers arrive after 342 ps at SS (u_resp/g_channel[1].g_entry[1].u_beat_gate[30] from ICGx2 to ICGx5) and routes its six nets again with no violation; func_lo +212.9 and +11.0 ps; scan_shift hold +10.1 ps; no slew or load violation in any mode nor with the case analysis removed
+clocks-7603e18,clock check on the final layout,,,,,,,clk_mc insertion 288.8 to 339.8 ps and skew 51.0 ps at SS in func_hi (181.2 to 212.9 ps and 31.7 ps at FF); func_lo 288.3 to 339.3 ps at SS; port registers within +25.1 ps of the mean; every mode and corner passes
