@@ -20,6 +20,8 @@ SYNTHESIS_SUMMARY = grep -E 'FLOW-040|Chip area'
 # layout stage scripts, run from the project's root; a constraint that names nothing or is left
 # with nothing to act on is only a warning there, so the log is searched for one
 LAYOUT = laypnr -exit
+# the router's own commands, which the layout scripts call by the procs of this file
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 CONSTRAINT_MISSES = grep -E 'WARNING STA-[0-9]+.* (not found|does nothing)'
 
 # equivalence of a layout netlist with the RTL, in two proofs: the synthesized netlist against the RTL,
