@@ -73,7 +73,7 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/clock_tree/$(TOP).odb $(CONSTRAINTS) $(FLOW_
 # which are constant in the functional modes, with the nets that func_hi needs held, then the round in
 # func_hi, and the clock gates behind the latest clk_mc registers upsized; every mode is timed at the end
 eco: $(BUILD)/eco/$(TOP).odb
-$(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb $(CONSTRAINTS) $(FLOW_COMMON) flow/eco.tcl flow/port_buffers.tcl flow/clock_insertion.tcl flow/report_modes.tcl
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb $(CONSTRAINTS) $(FLOW_COMMON) flow/eco.tcl flow/port_buffers.tcl flow/clock_insertion.tcl flow/report_modes.tcl tools/layout_hooks.tcl
 	mkdir -p $(@D)
 	REPORT_MODE=func_hi REPORT_DB=$< REPORT_TIGHT_NETS=$(@D)/tight_nets.txt $(LAYOUT) flow/report_modes.tcl > $(@D)/route.func_hi.timing.log 2>&1 || (tail -20 $(@D)/route.func_hi.timing.log; exit 1)
 	grep -E '^(mode|tight)' $(@D)/route.func_hi.timing.log

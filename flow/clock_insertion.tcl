@@ -3,14 +3,15 @@
 source [file join [file dirname [info script]] settings.tcl]
 # SS alone, since a generated clock's latency mixes the corners of a session
 source [file join [file dirname [info script]] libraries.tcl]
+source $::env(LAYOUT_HOOKS)
 set_thread_count $threads
 read_db $::env(ECO_FROM)
 set ::clock_tree_built 1
 read_sdc constraints/func_hi.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-set extraction [list -ext_model_file $platform/rcx_patterns.rules]
-extract_parasitics -for_timing {*}$extraction
+set extraction_rules $platform/rcx_patterns.rules
+extract_for_timing $extraction_rules
 set block [ord::get_db_block]
 
 # late arrival of the rising clk_mc edge at a register's clock pin, in ps from the edge at the source
@@ -128,7 +129,7 @@ write_db $stem.odb
 write_def $stem.def
 write_verilog $stem.v
 
-extract_parasitics -for_timing {*}$extraction
+extract_for_timing $extraction_rules
 set worst 0.0
 foreach pin [all_registers -clock clk_mc -edge_triggered -clock_pins] {
   set worst [expr {max($worst, [mc_arrival $pin])}]

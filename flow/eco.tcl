@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set corners {slow fast}
 source [file join [file dirname [info script]] libraries.tcl]
+source $::env(LAYOUT_HOOKS)
 set_thread_count $threads
 read_db $::env(ECO_FROM)
 set ::clock_tree_built 1
@@ -34,9 +35,8 @@ if {[info exists ::env(ECO_HELD_NETS)]} {
 set_max_transition $slew_target [current_design]
 
 # timing repair on extracted parasitics, with the changed nets routed again each round
-set extraction [list -ext_model_file $platform/rcx_patterns.rules]
-# rounds for small gains too, since setup closes within a few ps of its margin
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extraction -more_rounds -all_gains
+set extraction_rules $platform/rcx_patterns.rules
+repair_routed $setup_margin $hold_margin $extraction_rules
 
 check_placement -verbose
 if {[llength $held_buffers]} {
@@ -52,7 +52,7 @@ write_db $stem.odb
 write_def $stem.def
 write_verilog $stem.v
 
-extract_parasitics -for_timing {*}$extraction
+extract_for_timing $extraction_rules
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

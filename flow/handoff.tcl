@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_DIR)
+source $::env(LAYOUT_HOOKS)
 set_thread_count $threads
 foreach lef $lefs {
   read_lef $lef
@@ -16,7 +17,7 @@ read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # parasitics
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 write_spef $out/offing_rse_$corner.spef
 
 # timing view

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set corners {slow fast}
 source [file join [file dirname [info script]] libraries.tcl]
+source $::env(LAYOUT_HOOKS)
 set_thread_count $threads
 read_db $::env(REPORT_DB)
 set ::clock_tree_built 1
@@ -14,7 +15,7 @@ if {$::env(REPORT_MODE) eq "scan_shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 # nets that are constant in one mode switch in another, so the limits are read in every mode; with REPORT_NO_CASE
