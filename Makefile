@@ -15,7 +15,7 @@ export BUILD_DIR := $(BUILD)
 export SDC := $(MAIN_SDC)
 
 .PHONY: check-clocks check-clocks-bad check-scan-shift check-scan-shift-bad checks check-four-state check-clk-mux check-regs check-core check-slvt-share
-.PHONY: sram-turned-trial synth floorplan scan global-place place clock-tree route eco final signoff handoff eqcheck eqcheck-global early check-floorplan check-floorplan-bad check-flow-bad ci-flow ci route-estimate route-trial picture clean-flow
+.PHONY: sram-turned-trial synth floorplan scan global-place place clock-tree route eco final signoff handoff check-views pin-order eqcheck eqcheck-global early check-floorplan check-floorplan-bad check-flow-bad ci-flow ci route-estimate route-trial picture clean-flow
 
 # synthesis
 synth: $(BUILD)/synth/$(TOP).v
@@ -97,16 +97,42 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/eco/$(TOP).odb flow/gds.py
 	cp $(BUILD)/eco/$(TOP).def $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).v $(@D)/
 	$(PYTHON_EXE) flow/gds.py $(@D)/$(TOP).def $@
 
-# hand-off views: layout, abstract, timing views by functional mode and corner, parasitics, netlist and constraints
+# hand-off views: layout, abstract, timing views by functional mode and corner, parasitics, netlist, constraints
+# and pin order
 HANDOFF := $(BUILD)/handoff
-handoff: $(BUILD)/final/$(TOP).gds flow/handoff.tcl
+HANDOFF_VIEWS := $(foreach mode,func_hi func_lo,$(foreach corner,slow fast,--view $(HANDOFF)/$(TOP)_$(mode)_$(corner).lib $(HANDOFF)/$(TOP)_$(mode)_$(corner).paths $(HANDOFF)/$(TOP)_$(mode).sdc))
+COMPARE_VIEWS = scripts/compare_views.py --def $(BUILD)/final/$(TOP).def $(HANDOFF_VIEWS)
+PIN_ORDER = scripts/pin_order.py $(BUILD)/final/$(TOP).def $(HANDOFF)/pin_order
+handoff: $(BUILD)/final/$(TOP).gds flow/handoff.tcl scripts/pin_order.py scripts/def_pins.py
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	for mode in func_hi func_lo; do for corner in slow fast; do \
-	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/$$mode.$$corner.log 2>&1 || exit 1; \
+	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/$$mode.$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$mode.$$corner.log; exit 1; }; \
 	done; done
 	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(HANDOFF)/
-	cp constraints/*.sdc $(HANDOFF)/
-	ls $(HANDOFF)
+	mkdir -p $(HANDOFF)/constraints && cp constraints/*.sdc $(HANDOFF)/constraints/
+	$(PIN_ORDER)
+	ls -l $(HANDOFF)
+
+# the views of make handoff against the block's own timing and DEF, a check that must also fail on the
+# abstracts spoiled by tests/cases/compare_views_*.sed
+check-views: scripts/compare_views.py scripts/def_pins.py
+	sed -f tests/cases/compare_views_pin_moved.sed $(HANDOFF)/$(TOP).lef > $(HANDOFF)/pin_moved.lef
+	! $(COMPARE_VIEWS) --lef $(HANDOFF)/pin_moved.lef > $(HANDOFF)/compare_pin_moved.log 2>&1
+	grep '^COMPARE FAIL: pin host_req_valid' $(HANDOFF)/compare_pin_moved.log
+	sed -f tests/cases/compare_views_supply_off_m8.sed $(HANDOFF)/$(TOP).lef > $(HANDOFF)/supply_off_m8.lef
+	! $(COMPARE_VIEWS) --lef $(HANDOFF)/supply_off_m8.lef > $(HANDOFF)/compare_supply_off_m8.log 2>&1
+	grep '^COMPARE FAIL: supply pin VDD has no shape on M8' $(HANDOFF)/compare_supply_off_m8.log
+	rm $(HANDOFF)/pin_moved.lef $(HANDOFF)/supply_off_m8.lef
+	$(COMPARE_VIEWS) --lef $(HANDOFF)/$(TOP).lef --table $(HANDOFF)/compare_views.txt > $(HANDOFF)/compare_views.log 2>&1; status=$$?; cat $(HANDOFF)/compare_views.log; exit $$status
+
+# pin order of every edge from the final DEF, which must fail on the DEFs in tests/cases/pin_order_*.def
+pin-order: $(BUILD)/final/$(TOP).def scripts/pin_order.py scripts/def_pins.py
+	mkdir -p $(HANDOFF)
+	! scripts/pin_order.py tests/cases/pin_order_no_pins.def $(HANDOFF)/pin_order_bad > $(HANDOFF)/pin_order_no_pins.log 2>&1
+	grep '^PIN ORDER FAIL: .* no PINS section' $(HANDOFF)/pin_order_no_pins.log
+	! scripts/pin_order.py tests/cases/pin_order_unplaced.def $(HANDOFF)/pin_order_bad > $(HANDOFF)/pin_order_unplaced.log 2>&1
+	grep '^PIN ORDER FAIL: pin mc_rst_n is not placed' $(HANDOFF)/pin_order_unplaced.log
+	$(PIN_ORDER)
 
 # the whole sign-off on the routed layout
 signoff: $(BUILD)/final/$(TOP).gds

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Offing-RSE is placed once per DDR5 sub-channel, 24 times in the processor, in the strip between the mesh stop and the sub-channel's two channel controllers. This document gives what the chip level must provide and what it receives. Port protocols and registers are in the interface specification.
+Offing-RSE is placed once per DDR5 sub-channel, 24 times in the processor, in the strip between the mesh stop and the sub-channel's two channel controllers. The block is one flat hard macro of 635.85 x 127.17 um with its signal pins on the north, south and west edges, signal routing on M2 to M7, and its supply mesh on M8 and M9. This document gives what the chip level must provide and what it receives. Port protocols and registers are in the interface specification.
 
 Neighbours
 ----------
@@ -14,7 +14,7 @@ Neighbours
      - Ports
    * - north
      - mesh stop
-     - ``host_req_*``, ``host_rsp_*`` at the centre; ``ahb_*``, ``clk_fab``, ``fab_rst_n`` at the west end
+     - ``clk_fab``, ``fab_rst_n`` and ``ahb_*`` at the west end, then ``host_req_*`` and ``host_rsp_*`` up to the remap SRAMs at the east end
    * - south, west half
      - fast-tier (local DDR5) channel controller
      - ``fast_cmd_*``, ``fast_rsp_*``
@@ -28,40 +28,189 @@ Neighbours
      - test controller
      - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
 
-The pin order on each edge is set by the floorplan's pin script. The 256-bit buses are placed byte lane by byte lane at the centre of their edge, west to east, with each byte's mask bit followed by the eight bit pairs of the two directions (for example ``host_req_data[i]`` beside ``host_rsp_data[i]``), so that each lane of the neighbour's bus can run straight north or south. Control, tag and address pins stand on either side of the data. The exact positions are in the block's LEF abstract.
+Pin order
+---------
+
+``make pin-order`` reads the final DEF and writes the order of every edge into ``build/flow/handoff/pin_order``, one file for each neighbour (``mesh_stop.pins``, ``fast_controller.pins``, ``clock_reset.pins``, ``slow_controller.pins`` and ``test_controller.pins``). Each line gives the pin, its direction, side and layer, and the offset of its centre along the edge in um, from the west end of the north and south edges and from the south end of the west edge. The pins are listed in that order. ``make handoff`` writes the same files. The supply pins are on the mesh, not on an edge, and are left out.
+
+Every signal pin is 0.024 um wide and 0.192 um deep, on M5 on the north and south edges and on M4 on the west edge. The 256-bit buses are placed byte lane by byte lane, west to east, each byte's mask bit first, then the eight bit pairs of the two directions (``host_req_data[i]`` beside ``host_rsp_data[i]``, ``fast_cmd_data[i]`` beside ``fast_rsp_data[i]``). The lanes spread evenly over their span, at about 0.96 um a pin on the host port and 0.55 um on the tier ports. Each port's control, tag and address pins are packed at the east end of its data at a pitch of 0.144 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Group, in order
+     - Pins
+     - First pin at (um)
+     - Last pin at (um)
+   * - north
+     - ``clk_fab``, ``fab_rst_n``, AHB-Lite control, address and data
+     - 88
+     - ``clk_fab`` 2.076
+     - ``ahb_hrdata[31]`` 14.604
+   * - north
+     - host data lanes
+     - 544
+     - ``host_req_mask[0]`` 19.260
+     - ``host_rsp_data[255]`` 546.876
+   * - north
+     - host control, tags and address
+     - 64
+     - ``host_req_valid`` 551.340
+     - ``host_rsp_tag[0]`` 560.412
+   * - south
+     - fast-tier data lanes
+     - 544
+     - ``fast_cmd_mask[0]`` 2.364
+     - ``fast_rsp_data[255]`` 303.420
+   * - south
+     - fast-tier control, tags and address
+     - 64
+     - ``fast_cmd_valid`` 307.692
+     - ``fast_cmd_addr[0]`` 316.764
+   * - south
+     - clocks and reset
+     - 3
+     - ``clk_mc_hi`` 317.772
+     - ``clk_mc_lo`` 318.060
+   * - south
+     - slow-tier data lanes
+     - 544
+     - ``slow_cmd_mask[0]`` 319.116
+     - ``slow_rsp_data[255]`` 547.164
+   * - south
+     - slow-tier control, tags and address
+     - 64
+     - ``slow_cmd_valid`` 551.340
+     - ``slow_cmd_addr[0]`` 560.412
+   * - west
+     - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 35
+     - ``scan_clk`` 2.076
+     - ``scan_out[0]`` 121.596
 
 Clocks
 ------
 
-The block takes both memory PLL outputs and makes ``clk_mc`` with its own glitch-free mux, so the channel controllers must clock their engine-side interfaces with the source that STATUS.SOURCE_LO reports. The ``clk_mc`` insertion delay from the pin through the mux is held to 350 ps at SS so that it can be balanced with the channel controllers that share the clock. ``clk_fab`` clocks only the AHB-Lite slave. All inputs on one of the three interfaces are timed against the clock of that interface with the budgets of the plan (host 40%, fast 45%, slow 55% of the ``clk_mc`` period, AHB 50% of ``clk_fab``), counted from the mean clock arrival at the port registers.
+The block takes both memory PLL outputs at the south centre and makes ``clk_mc`` with its own glitch-free mux. ``clk_mc`` is a generated clock of divide ratio 1 on the output of the mux's combining gate (``u_clk_mux/u_combine/Y``), with ``clk_mc_hi`` as its master in ``func_hi`` and ``clk_mc_lo`` in ``func_lo``. Chip-level constraints must create it in the same way. The channel controllers must clock their engine-side interfaces with the source that STATUS.SOURCE_LO reports. ``clk_fab`` clocks only the AHB-Lite slave.
 
-Rate switch
------------
+The ``clk_mc`` insertion delay from the pin through the mux to the registers is 288.8 to 339.8 ps (mean 313.1 ps) at SS and 181.2 to 212.9 ps (mean 195.4 ps) at FF in ``func_hi``, and about 0.5 ps less in ``func_lo``, by the project's clock check on the final layout with parasitics extracted from the routing (``make check-clocks CLOCK_DB=build/flow/final/offing_rse.odb``, run ``clocks-7603e18``). The channel controllers that share the clock must be balanced to it. The timing views carry the tree as the clock pin's clock tree paths, without derate. In ``func_hi`` the latest path of ``clk_mc_hi`` at the lowest input slew of the table is 311.2 ps (rise) and 325.4 ps (fall) at SS and 197.2 and 203.6 ps at FF. These lie under the clock check's latest register, and the difference has not been traced, so the chip must balance to the clock check's figures. The earliest path of ``clk_mc_hi``, about 20 ps at SS, reaches the mux's own enable flops, which take the raw clock. ``clk_mc_lo`` in ``func_lo`` is alike. The latest path of ``clk_fab`` is 89.0 ps (rise) and 97.8 ps (fall) at SS.
 
-The power manager changes the sub-channel's bin in this order: write RATE, wait for STATUS.PAUSED, move both channel controllers and the mesh stop's interface to the new clock, then write RESUME. The block is idle on every port between PAUSED and RESUME. ``mc_rst_n`` always returns the block to ``clk_mc_hi``, so the controllers must return to the high bin with it.
+Port budgets
+------------
+
+Every input and output of the host, tier and AHB-Lite ports is timed against the clock of its interface, with the budgets of the plan (section Port budgets). Each budget is counted from the mean clock arrival at the port registers, not from the clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay, ``func_hi`` (ps)
+     - ``func_lo`` (ps)
+   * - ``host_*``
+     - ``clk_mc``
+     - 470.4 (40%)
+     - 666.4
+   * - ``fast_*``
+     - ``clk_mc``
+     - 529.2 (45%)
+     - 749.7
+   * - ``slow_*``
+     - ``clk_mc``
+     - 646.8 (55%)
+     - 916.3
+   * - ``ahb_*``
+     - ``clk_fab``
+     - 1,250 (50%)
+     - 1,250
+
+The minimum input and output delay is 0 on every port. The block's constraints assume a BUFx4_ASAP7_75t_R driving every input and 5 fF on every output. The timing views are written without that driver, so that their arcs start at the pin, and every arc contains the block's clock latency.
+
+Two properties of the views matter at the chip. Their clock-to-output arcs carry no on-chip-variation derate, so the chip must apply its 5% derates to the block's arcs as it does to every cell. Each output pin's capacitance holds the wire of the block's own port net, up to 25 fF on ``slow_cmd_data[81]``, and it must be counted into the load, as a timer does. The setup of ``fast_rsp_valid`` is 9.6 ps short in the SS views (run record on the hand-off views), so that input needs 9.6 ps more setup margin at the chip than its view states.
 
 Resets
 ------
 
-``mc_rst_n`` is shared with the mesh stop's side of the host port and with both channel controllers' engine-side interfaces. ``fab_rst_n`` belongs to the fabric. Each must be held for at least 10 ns. After ``mc_rst_n`` software waits for STATUS.READY, writes META_BASE and sets CTRL.ENABLE. The metadata region (2^20 lines of the fast tier at META_BASE) must hold valid tags before ENABLE is set; all zeros means that every line is at home.
+``mc_rst_n`` and ``fab_rst_n`` are active low, assert asynchronously and are released through synchronizers inside the block. Each must be held low for at least 10 ns. ``mc_rst_n`` is shared with the mesh stop's side of the host port and with both channel controllers' engine-side interfaces. It always returns the mux to ``clk_mc_hi``, so the controllers must return to the high bin with it. ``fab_rst_n`` belongs to the fabric and leaves the engine running. After ``mc_rst_n`` software waits for STATUS.READY, writes META_BASE and sets CTRL.ENABLE. The metadata region (2^20 lines of the fast tier at META_BASE) must hold valid tags before ENABLE is set, and all zeros means that every line is at home. What each reset clears is given in the interface specification (section Resets).
+
+Rate switch
+-----------
+
+The power manager changes the sub-channel's bin in this order:
+
+1. Write RATE with the new bin.
+2. Wait for STATUS.PAUSED. The block drains and switches its mux meanwhile.
+3. Move both channel controllers and the mesh stop's interface to the new clock.
+4. Write RESUME.
+
+The block is idle on every port between PAUSED and RESUME, and its mux switches within 16 cycles of ``clk_mc_lo`` after the drain. The steps and their status bits are given in the interface specification (section Rate switch).
+
+Power and IR drop
+-----------------
+
+The M8 and M9 straps of the block's mesh are its supply pins: VDD has 11 straps on M8 and 29 on M9, and VSS 11 and 30, each 1.6 um wide across the core, and the chip grid connects to them. On the workload of the testbench the block draws 68.0 mW at TT, and its static IR drop is 2.73% of the supply on VDD and 2.58% on VSS, against its own share of 3% per rail, which counts 2.0 mW for each 256x128 macro and 0.8 mW for each 64x64 macro (sign-off run ``signoff-f0c5f85``). The chip's own drop adds to these.
+
+Sign-off status
+---------------
+
+.. admonition:: Sign-off verdict (replaced with the result of each whole sign-off run)
+
+   The last whole sign-off run, ``signoff-f0c5f85``, ended SIGNOFF FAIL, and the die area goal is open (80,861 um2 against 27,200 um2). The block is not signed off.
+
+In that run setup and hold were met in every mode at SS, TT and FF, and the clocks, constraints, static IR drop, DRC, LVS, routing and power grid passed. It failed on one port, ``slow_rsp_valid``, which met logic without a port buffer. The layout that the views are built from gives such a port its buffer again, and has passed sign-off's slack and electrical checks, but not a whole run. The ``clk_mc`` insertion of the final layout is 350.0 ps at SS in ``func_hi`` by the clock check with extracted parasitics, so that check fails at the 350 ps limit, by less than 0.1 ps. Timing through the SRAMs rests on the kit's typical-only macro views and is an estimate.
 
 Hand-off views
 --------------
+
+``make handoff`` builds every view from the final routed database into ``build/flow/handoff``, one layout session for each functional mode and corner, and ``make check-views`` then compares the views with the block's own timing and DEF (run record on the hand-off views). With the final files in place, ``make -o build/flow/final/offing_rse.gds handoff`` builds the views without rebuilding a flow stage. The comparison fails today on the setup of ``fast_rsp_valid``, which the SS views give 9.6 ps short, so a top must keep that much more setup margin at that input.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Make target
      - State
-   * - gate-level netlist after placement
-     - ``make place``
-     - built in CI
-   * - constraints by mode
-     - ``constraints/func_hi.sdc``, ``func_lo.sdc``, ``scan_shift.sdc``
-     - committed
-   * - GDS, LEF abstract, SPEF, timing model per functional mode
+   * - layout
+     - ``offing_rse.gds``
      - ``make handoff``
-     - not built yet: the flow ends at placement
+     - built, not committed
+   * - LEF abstract
+     - ``offing_rse.lef``
+     - ``make handoff``
+     - built, not committed
+   * - timing view, ``func_hi`` at SS and FF
+     - ``offing_rse_func_hi_slow.lib``, ``offing_rse_func_hi_fast.lib``
+     - ``make handoff``
+     - built, not committed
+   * - timing view, ``func_lo`` at SS and FF
+     - ``offing_rse_func_lo_slow.lib``, ``offing_rse_func_lo_fast.lib``
+     - ``make handoff``
+     - built, not committed
+   * - parasitics at SS and FF
+     - ``offing_rse_slow.spef``, ``offing_rse_fast.spef``
+     - ``make handoff``
+     - built, not committed
+   * - routed netlist
+     - ``offing_rse.v``
+     - ``make handoff``
+     - built, not committed
+   * - flat constraints of ``func_hi`` and ``func_lo``, as timed at SS without the input driver
+     - ``offing_rse_func_hi.sdc``, ``offing_rse_func_lo.sdc``
+     - ``make handoff``
+     - built, not committed
+   * - constraints by mode, as signed off
+     - ``constraints/func_hi.sdc``, ``func_lo.sdc``, ``scan_shift.sdc`` with ``environment.sdc`` and ``functional.sdc``
+     - ``make handoff`` copies them
+     - committed
+   * - pin order
+     - ``pin_order/*.pins``
+     - ``make pin-order``, ``make handoff``
+     - built, not committed
+   * - comparison of the views
+     - ``compare_views.txt``, ``compare_views.log``
+     - ``make check-views``
+     - built, not committed
 
-Figures in these views rest on the kit's typical-only SRAM timing views and are estimates at the macro pins.
+The committed constraints take the port budgets' reference registers from the sign-off command's own SDC procedures, which the flat constraints do not need. There is no timing view of ``scan_shift``.
