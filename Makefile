@@ -14,7 +14,7 @@ include model/model.mk
 export BUILD_DIR := $(BUILD)
 export SDC := $(MAIN_SDC)
 
-.PHONY: check-clocks check-clocks-bad check-scan-shift check-scan-shift-bad checks check-four-state check-clk-mux check-regs check-core check-slvt-share
+.PHONY: check-rate-switch check-rate-switch-rtl check-rate-switch-bad check-clocks check-clocks-bad check-scan-shift check-scan-shift-bad checks check-four-state check-clk-mux check-regs check-core check-slvt-share
 .PHONY: sram-turned-trial synth floorplan scan global-place place clock-tree route eco final signoff handoff check-views pin-order eqcheck eqcheck-global early check-floorplan check-floorplan-bad check-flow-bad ci-flow ci route-estimate route-trial picture clean-flow
 
 # synthesis
@@ -218,7 +218,41 @@ check-core:
 check-slvt-share: $(BUILD)/synth/$(TOP).v
 	scripts/check_slvt_share.py $(CHECKS)/slvt_share --netlist $(BUILD)/synth/$(TOP).v
 
-checks: check-four-state check-clk-mux check-regs check-core check-slvt-share
+# the bench's rate run with a monitor on clk_mc and on the end of each drain, on the RTL and on the routed
+# netlist without delays and with the delays of SS and FF; every run goes ahead, and any failure fails the target
+RATE_SWITCH := $(CHECKS)/rate_switch
+RATE_DB ?= $(BUILD)/final/$(TOP).odb
+RATE_NETLIST ?= $(BUILD)/final/$(TOP).v
+check-rate-switch: $(RATE_NETLIST) $(RATE_SWITCH)/$(TOP)_slow.sdf $(RATE_SWITCH)/$(TOP)_fast.sdf
+	status=0; \
+	SIMULATE_RATE=$(SIMULATE_RATE) scripts/check_rate_switch.sh $(RATE_SWITCH)/rtl || status=1; \
+	SIMULATE_RATE=$(SIMULATE_RATE) scripts/check_rate_switch.sh --netlist $(RATE_NETLIST) $(RATE_SWITCH)/netlist || status=1; \
+	SIMULATE_RATE=$(SIMULATE_RATE) scripts/check_rate_switch.sh --netlist $(RATE_NETLIST) --sdf $(RATE_SWITCH)/$(TOP)_slow.sdf max $(RATE_SWITCH)/slow || status=1; \
+	SIMULATE_RATE=$(SIMULATE_RATE) scripts/check_rate_switch.sh --netlist $(RATE_NETLIST) --sdf $(RATE_SWITCH)/$(TOP)_fast.sdf min $(RATE_SWITCH)/fast || status=1; \
+	exit $$status
+
+# delays of the routed layout, one corner a session
+$(RATE_SWITCH)/$(TOP)_%.sdf: $(RATE_DB) $(CONSTRAINTS) $(FLOW_COMMON) flow/sdf.tcl tools/layout_hooks.tcl
+	mkdir -p $(@D)
+	SDF_CORNER=$* SDF_DB=$(RATE_DB) SDF_OUT=$@ $(LAYOUT) flow/sdf.tcl > $(@:.sdf=.log) 2>&1 || (tail -20 $(@:.sdf=.log); exit 1)
+	grep '^sdf' $(@:.sdf=.log)
+
+# the RTL run alone, which needs no layout
+check-rate-switch-rtl:
+	SIMULATE_RATE=$(SIMULATE_RATE) scripts/check_rate_switch.sh $(RATE_SWITCH)/rtl
+
+# the same check on two spoiled muxes, which must fail: tests/cases/rate_switch_mux_no_wait.patch opens each
+# gate as soon as the select moves, and tests/cases/clk_mux_no_wait.patch drops only the wait on the other side
+check-rate-switch-bad:
+	mkdir -p $(RATE_SWITCH)
+	! SIMULATE_RATE=$(SIMULATE_RATE) scripts/check_rate_switch.sh --mux-patch tests/cases/rate_switch_mux_no_wait.patch $(RATE_SWITCH)/no_wait > $(RATE_SWITCH)/no_wait.log 2>&1
+	grep -qE 'ERROR .*: clk_mc (high|low) for [0-9.]+ ps' $(RATE_SWITCH)/no_wait.log
+	grep -E '^(CHECK FAIL|  (short phase|clk_mc_min))' $(RATE_SWITCH)/no_wait.log
+	! SIMULATE_RATE=$(SIMULATE_RATE) scripts/check_rate_switch.sh --mux-patch tests/cases/clk_mux_no_wait.patch $(RATE_SWITCH)/no_other_wait > $(RATE_SWITCH)/no_other_wait.log 2>&1
+	grep -q 'ERROR .*: both source gates are open' $(RATE_SWITCH)/no_other_wait.log
+	grep -E '^CHECK FAIL' $(RATE_SWITCH)/no_other_wait.log
+
+checks: check-four-state check-clk-mux check-rate-switch-rtl check-rate-switch-bad check-regs check-core check-slvt-share
 
 # continuous integration: sign-off's source checks, the flow through placement with its checks, and the project's checks
 CI_CHECKS := lock,design,bench,coverage,mutants

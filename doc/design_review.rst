@@ -155,6 +155,11 @@ The first full pass ended in a routed layout and a whole sign-off run, in a die 
      - minor
      - A directed case of the ``hazards`` run holds a read of a swapping line waiting in each tracker entry in turn while the other three slots stay busy, so that a slot freed early is taken by a new swap.
      - sign-off's mutant check (28 of 30 caught, the mutant among them)
+   * - F7
+     - The rate switch is required under sustained traffic, but no run measures it there. The bench's ``rate`` run gives a bound of 30.1 cycles of ``clk_mc_lo`` that runs from the last port transfer to the end of the STATUS read that shows the new source, so it includes a register read, and the 5.55 cycles and the 588 ps phases come from the mux simulated alone.
+     - serious
+     - A monitor beside the bench measures every switch of the ``rate`` run, from the ``clk_mc`` edge at which ``u_rate`` ends the drain to the first edge of the new source at the mux output and to the mux's report of it, and every high and low time of ``clk_mc``. The script fails on a switch over 16 cycles of ``clk_mc_lo``, a phase under 588 ps, both source gates open at once, no switch in either direction, or a failing bench run. Open: on the routed netlist the high phases from ``clk_mc_hi`` are 584 ps at SS and FF in steady operation, and at SS ``fast_cmd_valid`` and ``fast_rsp_ready`` fall 1.39 ns after ``mc_rst_n`` asserts, later than the bench checks them.
+     - ``make check-rate-switch`` on the RTL and on the routed netlist without delays and with SS and FF delays, ``make check-rate-switch-bad`` (run record ``rate_switch``)
    * - R20
      - A gate at leaf depth breaks the 350 ps insertion limit. A command-buffer beat is 288 flops, 129 fF of clock pins against at most 92 fF for the largest SLVT gate, so a leaf gate needs two buffer levels behind it, about 460 ps at SS.
      - serious

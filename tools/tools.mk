@@ -13,6 +13,9 @@ LIBERTY := \
   $(LIB_DIR)/fakeram_256x128.lib \
   $(LIB_DIR)/fakeregfile_64x64.lib
 
+# simulation of the rate switch under the bench's traffic: see simulate_rate.sh for its arguments
+SIMULATE_RATE = tools/simulate_rate.sh
+
 # synthesis: OUT_DIR SDC SOURCES..
 SYNTHESIZE = gatesyn tools/synth.tcl
 SYNTHESIS_SUMMARY = grep -E 'FLOW-040|Chip area'
