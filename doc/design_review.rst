@@ -114,7 +114,7 @@ Findings
 Review after the first full pass
 --------------------------------
 
-The first full pass ended in a routed layout and a whole sign-off run, in a die far larger than the plan's outline. Two readings followed, both by reading alone: one of the repository at commit ``23b4a45`` against the requirements (F1 to F6), and one of the plan's revision, "Revision after the first full pass" in the plan, against the requirements (R20 to R25). Rows whose fix is still open say so and name the run that holds the best figure.
+The first full pass ended in a routed layout and a whole sign-off run, in a die far larger than the plan's outline. Two readings followed, both by reading alone: one of the repository at commit ``23b4a45`` against the requirements (F1 to F6), and one of the plan's revision, "Revision after the first full pass" in the plan, against the requirements (R20 to R25). F7 came later, from the way the rate switch was measured. Rows whose fix is still open say so and name the run that holds the best figure.
 
 .. list-table::
    :header-rows: 1
