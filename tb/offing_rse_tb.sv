@@ -353,6 +353,7 @@ module offing_rse_tb;
   // checks on the clk_mc side
   bit checks_on = 0;
   bit paused_check = 0;
+  bit disabled_check = 0;
 
   task automatic check_mc_quiet(string when);
     if (host_req_ready !== 1'b0 || host_rsp_valid !== 1'b0 || fast_cmd_valid !== 1'b0 ||
@@ -369,6 +370,8 @@ module offing_rse_tb;
       swap_seen.delete();
       rse_ref::clear_counts();
       host_ready_forbidden = 1;
+      disabled_check = 1;
+      paused_check = 0;
       bench_lo = 0;
       #0.001;
       check_mc_quiet("as mc_rst_n asserts");
@@ -382,6 +385,9 @@ module offing_rse_tb;
         check_mc_quiet("during mc_rst_n");
       else if (paused_check)
         check_mc_quiet("while paused after a rate switch");
+      if (mc_rst_n && disabled_check && (host_rsp_valid !== 1'b0 || fast_cmd_valid !== 1'b0 || slow_cmd_valid !== 1'b0))
+        fail($sformatf("a transfer is offered before the enable is set after mc_rst_n (host rsp_valid %b, fast cmd_valid %b, slow cmd_valid %b)",
+                       host_rsp_valid, fast_cmd_valid, slow_cmd_valid));
       if (mc_rst_n && !test_mode && scan_out !== 16'h0000)
         fail($sformatf("scan_out is 0x%04h in operation", scan_out));
     end
@@ -445,6 +451,7 @@ module offing_rse_tb;
     reg_write(REG_META_BASE, 32'(meta_base));
     reg_expect(REG_META_BASE, 32'(meta_base) & 32'h0ff0_0000);
     host_ready_forbidden = 0;
+    disabled_check = 0;
     reg_write(REG_CTRL, 32'h1);
     reg_expect(REG_CTRL, 32'h1, 32'h1);
   endtask
@@ -1321,6 +1328,87 @@ module offing_rse_tb;
       fail($sformatf("ID read in the first cycle after %s returned response %0d", mc_side ? "mc_rst_n" : "fab_rst_n", resp));
   endtask
 
+  // META_BASE holds 0 before the write, and an access that ends with ERROR has no effect
+  task automatic first_write_after_reset(bit mc_side, bit [31:0] data);
+    bit [31:0] value;
+    int        resp;
+    u_ahb.transfer(1, REG_META_BASE, 3'd2, data, value, resp, 1);
+    if (resp != 0 && !(mc_side && resp == 1 && error_expected_now()))
+      fail($sformatf("META_BASE write in the first cycle after %s returned response %0d", mc_side ? "mc_rst_n" : "fab_rst_n", resp));
+    if ($realtime < mc_released_at + 14.0)
+      #(mc_released_at + 14.0 - $realtime);
+    u_ahb.read(REG_META_BASE, value);
+    if (value != (resp == 0 ? data & 32'h0ff0_0000 : 32'h0))
+      fail($sformatf("META_BASE reads 0x%08h after a write of 0x%08h with response %0d in the first cycle after %s",
+                     value, data, resp, mc_side ? "mc_rst_n" : "fab_rst_n"));
+  endtask
+
+  task automatic check_reset_values();
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CTRL, 32'h0);
+    reg_expect(REG_META_BASE, 32'h0);
+    reg_expect(REG_RATE, 32'h0);
+    reg_expect(REG_RESUME, 32'h0);
+    wait_status(ST_READY, 1, 200, "READY after mc_rst_n");
+    reg_expect(REG_STATUS, 32'h21);
+    for (int index = 0; index < 6; index++)
+      reg_expect(REG_CNT_READ + 12'(4 * index), 32'h0);
+  endtask
+
+  // every input is driven at random, and the random drive stops as the resets assert at a random phase
+  task automatic reset_from_random(bit mc, bit fab);
+    random_inputs = 1;
+    checks_on = 0;
+    checks_enabled = 0;
+    #(60.0 + $urandom_range(2499) * 0.001);
+    if (mc) begin
+      checks_on = 1;
+      mc_reset_seen = 1;
+      mc_rst_n = 0;
+    end
+    if (fab) begin
+      checks_enabled = 1;
+      fab_rst_n = 0;
+    end
+    random_inputs = 0;
+    #10.0;
+    mc_rst_n = 1;
+    fab_rst_n = 1;
+  endtask
+
+  // reset steps a third of a clk_fab cycle apart, so that every clk_mc cycle of a crossing gets one
+  function automatic int step_edges(int step);
+    return step / 3;
+  endfunction
+
+  function automatic real step_phase(int step);
+    return 0.1 + 0.8 * (step % 3);
+  endfunction
+
+  // on an idle engine the change of source lies about 8 to 23 ns after the first clk_fab edge of a RATE
+  // write made while paused, and about 9 ns later after a drain. The resets are placed over that window
+  // one clk_mc_hi cycle apart.
+  localparam int SOURCE_STEPS = 14;
+
+  task automatic rate_write_with_reset(bit to_lo, bit mc, bit drained, int step);
+    bit [31:0] value;
+    int        resp;
+    fork
+      u_ahb.transfer(1, REG_RATE, 3'd2, 32'(to_lo), value, resp);
+      begin
+        @(posedge clk_fab);
+        #((drained ? 17.0 : 8.0) + step * period_hi);
+        if (mc)
+          mc_rst_n = 0;
+        else
+          fab_rst_n = 0;
+        #10.0;
+        mc_rst_n = 1;
+        fab_rst_n = 1;
+      end
+    join
+  endtask
+
   task automatic test_resets();
     bit [31:0] value;
     bit [31:0] old_value;
@@ -1328,8 +1416,29 @@ module offing_rse_tb;
     int        resp;
     int        length;
     real       bound;
+    realtime   released;
+    bit        source_lo;
+    bit        paused;
 
+    // mc_rst_n alone at its minimum length from the random start, with a host read in the first cycle after it
+    rse_ref::send_read(line_addr(1, fresh_group()));
+    reset_from_random(1, 0);
+    mc_cycles(40);
+
+    // fab_rst_n alone at its minimum length, the AHB side still in its random start
+    @(posedge clk_fab);
+    #0.1;
+    checks_enabled = 1;
+    fab_rst_n = 0;
+    #10.0;
+    fab_rst_n = 1;
+    first_access_after_reset(0);
+    check_reset_values();
+    reset_pulse(0, 1, 10.0);
+    first_write_after_reset(0, 32'(meta_base));
+    reg_expect(REG_CTRL, 32'h0);
     setup();
+
     pool.delete();
     add_word('h7000, 12);
     add_word('h7100, 12);
@@ -1360,11 +1469,11 @@ module offing_rse_tb;
     reg_expect(REG_META_BASE, 32'(meta_base) & 32'h0ff0_0000);
     mc_cycles(600);
 
-    // mc_rst_n alone while in the low bin
+    // mc_rst_n alone while in the low bin, with a register write in the first cycle after it
     rate_switch(1, bound);
     mc_cycles(600);
     reset_pulse(1, 0, 10.0);
-    first_access_after_reset(1);
+    first_write_after_reset(1, 32'(meta_base));
     setup();
     reg_expect(REG_STATUS, 32'h1, 32'h1f);
     reg_expect(REG_RATE, 32'h0);
@@ -1390,6 +1499,13 @@ module offing_rse_tb;
     first_access_after_reset(1);
     setup();
     mc_cycles(600);
+
+    // both resets together at their minimum length from a random start, reached in mid-traffic
+    reset_from_random(1, 1);
+    first_access_after_reset(1);
+    check_reset_values();
+    setup();
+    mc_cycles(600);
     traffic_run = 0;
     drain_host();
     wait_quiet();
@@ -1403,13 +1519,13 @@ module offing_rse_tb;
     length = u_ahb.last_wait + 3;
     old_value = 32'h0aa0_0000;
     $display("a register write takes %0d cycles of clk_fab", length);
-    for (int offset = 1; offset <= length + 1; offset++) begin
+    for (int step = 3; step < 3 * (length + 2); step++) begin
       new_value = {4'h0, ~old_value[27:20], 20'h0};
       fork
         u_ahb.transfer(1, REG_META_BASE, 3'd2, new_value, value, resp);
         begin
-          repeat (offset) @(posedge clk_fab);
-          #0.1;
+          repeat (step_edges(step)) @(posedge clk_fab);
+          #(step_phase(step));
           fab_rst_n = 0;
           #10.0;
           fab_rst_n = 1;
@@ -1417,33 +1533,97 @@ module offing_rse_tb;
       join
       u_ahb.transfer(0, REG_META_BASE, 3'd2, 0, value, resp, 1);
       if (resp != 0)
-        fail($sformatf("META_BASE read after fab_rst_n in cycle %0d of a write: response %0d", offset, resp));
+        fail($sformatf("META_BASE read after fab_rst_n at %0.1f ns into cycle %0d of a write: response %0d",
+                       step_phase(step), step_edges(step), resp));
       if (value != old_value && value != new_value)
-        fail($sformatf("fab_rst_n in cycle %0d of a write: META_BASE reads 0x%08h, neither 0x%08h nor 0x%08h",
-                       offset, value, old_value, new_value));
-      if (offset >= 4 && value != new_value)
-        fail($sformatf("fab_rst_n in cycle %0d of a write that had begun to cross: META_BASE keeps 0x%08h", offset, value));
+        fail($sformatf("fab_rst_n at %0.1f ns into cycle %0d of a write: META_BASE reads 0x%08h, neither 0x%08h nor 0x%08h",
+                       step_phase(step), step_edges(step), value, old_value, new_value));
+      if (step_edges(step) >= 4 && value != new_value)
+        fail($sformatf("fab_rst_n at %0.1f ns into cycle %0d of a write that had begun to cross: META_BASE keeps 0x%08h",
+                       step_phase(step), step_edges(step), value));
       old_value = value;
       mc_cycles(20);
       reg_expect(REG_META_BASE, old_value);
     end
 
+    // fab_rst_n in each cycle of a register read: the next access returns its own data, not the abandoned read's
+    for (int step = 3; step < 3 * (length + 2); step++) begin
+      fork
+        u_ahb.transfer(0, REG_META_BASE, 3'd2, 0, value, resp);
+        begin
+          repeat (step_edges(step)) @(posedge clk_fab);
+          #(step_phase(step));
+          fab_rst_n = 0;
+          #10.0;
+          fab_rst_n = 1;
+        end
+      join
+      u_ahb.transfer(0, REG_ID, 3'd2, 0, value, resp, 1);
+      if (resp != 0 || value != ID_VALUE)
+        fail($sformatf("ID read after fab_rst_n at %0.1f ns into cycle %0d of a META_BASE read: 0x%08h, response %0d",
+                       step_phase(step), step_edges(step), value, resp));
+    end
+    reg_expect(REG_META_BASE, old_value);
+
     // mc_rst_n in each cycle of a register write: nothing survives it
-    for (int offset = 1; offset <= length + 1; offset++) begin
+    for (int step = 3; step < 3 * (length + 2); step++) begin
       fork
         u_ahb.transfer(1, REG_META_BASE, 3'd2, 32'h0660_0000, value, resp);
         begin
-          repeat (offset) @(posedge clk_fab);
-          #0.1;
+          repeat (step_edges(step)) @(posedge clk_fab);
+          #(step_phase(step));
           mc_rst_n = 0;
           #10.0;
           mc_rst_n = 1;
+          released = $realtime;
         end
       join
-      if (offset <= 2 + (length - 3) / 2 && resp != 1)
-        fail($sformatf("register write with mc_rst_n in cycle %0d of %0d ended with response %0d", offset, length, resp));
+      if (step % 3 == 0 && step_edges(step) <= 2 + (length - 3) / 2 && resp != 1)
+        fail($sformatf("register write with mc_rst_n in cycle %0d of %0d ended with response %0d", step_edges(step), length, resp));
+      if ($realtime < released + 15.0)
+        #(released + 15.0 - $realtime);
+      u_ahb.read(REG_META_BASE, value);
+      if (value != 32'h0)
+        fail($sformatf("mc_rst_n at %0.1f ns into cycle %0d of a write ending with response %0d: META_BASE reads 0x%08h",
+                       step_phase(step), step_edges(step), resp, value));
+    end
+
+    // mc_rst_n in each cycle of the clock mux's change of source: the block restarts on clk_mc_hi
+    for (int step = 0; step < 2 * SOURCE_STEPS; step++) begin
+      bit to_lo;
+      to_lo = step < SOURCE_STEPS;
       wait_status(ST_READY, 1, 200, "READY after mc_rst_n");
-      reg_expect(REG_META_BASE, 32'h0);
+      if (!to_lo) begin
+        reg_write(REG_RATE, 32'h1);
+        wait_status(ST_SOURCE_LO, 1, 20, "SOURCE_LO before the switch back");
+      end
+      rate_write_with_reset(to_lo, 1, to_lo, step % SOURCE_STEPS);
+      #15.0;
+      reg_expect(REG_RATE, 32'h0);
+      reg_expect(REG_STATUS, 32'h0, 32'h1e);
+    end
+
+    // fab_rst_n in each cycle of the change of source, both ways: a RATE write that has crossed still switches
+    wait_status(ST_READY, 1, 200, "READY after mc_rst_n");
+    source_lo = 0;
+    paused = 0;
+    for (int step = 0; step < 2 * SOURCE_STEPS; step++) begin
+      rate_write_with_reset(!source_lo, 0, !paused, step / 2);
+      first_access_after_reset(0);
+      u_ahb.read(REG_RATE, value);
+      if (value[0] != source_lo) begin
+        source_lo = value[0];
+        paused = 1;
+        wait_status(ST_SOURCE_LO, source_lo, 20, "SOURCE_LO after fab_rst_n in a switch");
+      end
+      reg_expect(REG_STATUS, (32'(source_lo) << ST_SOURCE_LO) | (32'(paused) << ST_PAUSED) | 32'h21, 32'h3f);
+    end
+    reg_write(REG_RESUME, 32'h1);
+    reg_expect(REG_STATUS, (32'(source_lo) << ST_SOURCE_LO) | 32'h21, 32'h3f);
+    if (source_lo) begin
+      reg_write(REG_RATE, 32'h0);
+      wait_status(ST_SOURCE_LO, 0, 20, "SOURCE_LO after the switch back");
+      reg_write(REG_RESUME, 32'h1);
     end
     setup();
 
@@ -2007,20 +2187,19 @@ module offing_rse_tb;
   initial begin
     #0.5;
     $display("run %s, seed %0d, clk_mc_hi period %0.3f ns", test_name, seed, period_hi);
-    if (test_name == "resets") begin
-      random_inputs = 1;
-      #60;
-      random_inputs = 0;
+
+    // the resets run applies its own first resets to a random start
+    if (test_name != "resets") begin
+      mc_rst_n = 0;
+      fab_rst_n = 0;
+      mc_reset_seen = 1;
+      #0.01;
+      checks_on = 1;
+      checks_enabled = 1;
+      #19.99;
+      mc_rst_n = 1;
+      fab_rst_n = 1;
     end
-    mc_rst_n = 0;
-    fab_rst_n = 0;
-    mc_reset_seen = 1;
-    #0.01;
-    checks_on = 1;
-    checks_enabled = 1;
-    #(test_name == "resets" ? 9.99 : 19.99);
-    mc_rst_n = 1;
-    fab_rst_n = 1;
     run_test();
     if (error_count == 0) begin
       $display("run %s ended at %0.1f ns after %0d cycles of clk_mc", test_name, $realtime, cycle);
