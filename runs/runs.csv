@@ -82,3 +82,8 @@ clocks-bc223c1,clock check on the final layout,,,,,,,the same tree as clocks-6df
 signoff-bc223c1-timing,sign-off electrical and slack only,25.0,,10.6,,,,the layout of commit bc223c1: electrical 19 of 19 and slack 69 of 69 pass; every port meets a buffer or inverter; worst data slew 0.280 ns at SS; func_lo setup +205.0 ps
 eco-clock-gates,ECO on extracted parasitics,8.2,0.0,11.0,,0,,commit 7603e18: the last ECO step upsizes the one clock gate whose registers arrive after 342 ps at SS (u_resp/g_channel[1].g_entry[1].u_beat_gate[30] from ICGx2 to ICGx5) and routes its six nets again with no violation; func_lo +212.9 and +11.0 ps; scan_shift hold +10.1 ps; no slew or load violation in any mode nor with the case analysis removed
 clocks-7603e18,clock check on the final layout,,,,,,,clk_mc insertion 288.8 to 339.8 ps and skew 51.0 ps at SS in func_hi (181.2 to 212.9 ps and 31.7 ps at FF); func_lo 288.3 to 339.3 ps at SS; port registers within +25.1 ps of the mean; every mode and corner passes
+handoff-7603e18,hand-off views and comparison,,,,,,,make handoff on the layout of commit 7603e18 (one session a mode and corner) and make check-views: 1952 LEF pins equal to the DEF; 3770 port arcs a view within 2 ps but the setup of fast_rsp_valid at SS (-9.57 ps; the model writer skips the CON to SN arc of a full adder); check-views fails on that listed miss
+rate-switch-096744d,rate switch under the bench's traffic,,,,,,,make check-rate-switch: switches take 3.4 to 4.8 clk_mc_lo cycles to the new source's first edge and 4.4 to 6.1 to the mux's report; RTL and netlist without delays pass with 588 ps phases; with SDF at SS and FF every clk_mc_hi high phase is 584 to 587 ps (the combining cell's rise and fall differ by 3.5 ps) and at SS two outputs fall 1.39 ns after mc_rst_n asserts; both listed misses
+resets-dc5a3cc,sign-off bench coverage mutants gatesim,,,,,,,the resets run with every reset case of the specification: bench 18 of 18; coverage 99.34% lines 98.84% branches; mutants 28 of 30 (control 20 of 20); gatesim 24 of 24 on the synthesized and final netlists; nine spoiled RTL copies each fail the run
+scan-shift-7603e18,scan shift simulation on the final netlist,,,,,,,all 16 chains shift their pattern unchanged on the final netlist of commit 7603e18
+ci-b1e5f30,CI from a fresh clone,,,,,,,.ci/run with an empty HOME passes in 8 min 28 s beside a layout run
