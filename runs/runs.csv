@@ -87,3 +87,5 @@ rate-switch-096744d,rate switch under the bench's traffic,,,,,,,make check-rate-
 resets-dc5a3cc,sign-off bench coverage mutants gatesim,,,,,,,the resets run with every reset case of the specification: bench 18 of 18; coverage 99.34% lines 98.84% branches; mutants 28 of 30 (control 20 of 20); gatesim 24 of 24 on the synthesized and final netlists; nine spoiled RTL copies each fail the run
 scan-shift-7603e18,scan shift simulation on the final netlist,,,,,,,all 16 chains shift their pattern unchanged on the final netlist of commit 7603e18
 ci-b1e5f30,CI from a fresh clone,,,,,,,.ci/run with an empty HOME passes in 8 min 28 s beside a layout run
+signoff-dc5a3cc,whole sign-off from a clean checkout (release 1.0),24.2,,10.6,,0,10367,SIGNOFF OPEN in 2 h 39 min with the flow: 27 checks pass; goals open on the pending die area row (80861 um2); electrical passes with every port buffered; clock skew 45.5 ps; port skew 24.3 ps; IR drop 2.73% VDD and 2.58% VSS; 67.96 mW; recorded in runs/signoff.csv
+handoff-dc5a3cc,hand-off views from a clean checkout,,,,,,,make handoff and make pin-order in the clean checkout of commit dc5a3cc build every view; make check-views gives the same figures as handoff-7603e18 (fast_rsp_valid setup -9.57 ps at SS in both modes)

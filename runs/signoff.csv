@@ -14,7 +14,7 @@ offing_rse,hold_slack_ns,0.010615
 offing_rse,max_delays_ns,5.176
 offing_rse,period_ns,1.176
 offing_rse,power_mw,67.9564
-offing_rse,setup_slack_ns,0.024533
+offing_rse,setup_slack_ns,0.024182
 offing_rse,synth_cells,48380
 offing_rse,timed_endpoints,81414
-offing_rse,wire_length_um,1.56609e+06
+offing_rse,wire_length_um,1.56605e+06
