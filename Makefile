@@ -15,7 +15,7 @@ export BUILD_DIR := $(BUILD)
 export SDC := $(MAIN_SDC)
 
 .PHONY: check-rate-switch check-rate-switch-rtl check-rate-switch-bad check-clocks check-clocks-bad check-scan-shift check-scan-shift-bad checks check-four-state check-clk-mux check-regs check-core check-slvt-share
-.PHONY: sram-turned-trial synth floorplan scan global-place place clock-tree route eco final signoff handoff check-views pin-order eqcheck eqcheck-global early check-floorplan check-floorplan-bad check-flow-bad ci-flow ci route-estimate route-trial picture clean-flow
+.PHONY: sram-turned-trial synth floorplan scan global-place place clock-tree route eco final signoff handoff check-views pin-order equivalence equivalence-global early check-floorplan check-floorplan-bad check-flow-bad ci-flow ci route-estimate route-trial picture clean-flow
 
 # synthesis
 synth: $(BUILD)/synth/$(TOP).v
@@ -139,10 +139,10 @@ signoff: $(BUILD)/final/$(TOP).gds
 	signoff run signoff/$(TOP).toml --record --out $(BUILD)/signoff -j $(THREADS)
 
 # equivalence with the RTL of the placed netlist, or of the globally placed one
-eqcheck: $(BUILD)/place/$(TOP).def
+equivalence: $(BUILD)/place/$(TOP).def
 	$(call equivalence,$(BUILD)/equivalence/place,$(BUILD)/place/$(TOP).v)
 
-eqcheck-global: $(BUILD)/global_place/$(TOP).odb
+equivalence-global: $(BUILD)/global_place/$(TOP).odb
 	$(call equivalence,$(BUILD)/equivalence/global_place,$(BUILD)/global_place/$(TOP).v)
 
 # sign-off's early checks of constraints and taps
@@ -169,7 +169,7 @@ check-flow-bad: $(BUILD)/global_place/$(TOP).odb
 # the continuous integration flow: the stages through placement with the flow's own checks, equivalence
 # of the placed netlist, sign-off's early checks, and the floorplan check on the layout and on its bad case
 ci-flow: place
-	$(MAKE) eqcheck early check-floorplan check-floorplan-bad check-flow-bad check-scan-shift check-scan-shift-bad
+	$(MAKE) equivalence early check-floorplan check-floorplan-bad check-flow-bad check-scan-shift check-scan-shift-bad
 
 # scan shift through every chain of the placed netlist, or of the netlist named by SCAN_NETLIST
 SCAN_NETLIST ?= $(BUILD)/place/$(TOP).v

@@ -276,4 +276,4 @@ The ordering tracker moves the size most, through its entry storage and the addr
      - 48,387
      - 12,408
 
-An enabled register bit costs three cells in this library (a flop with an inverted output, its inverter and a load-enable gate), so the banks whose enable is early take their clock through a gate instead, one gate to a byte column of a beat (420 gates). At 24 entries the entry index has eight codes that name no entry. Every read by entry index is zero at those codes, no allocation can produce one, and a write to one changes nothing. With that, the proof that the synthesized netlist equals the RTL ends equivalent in 23 s, where it stayed undecided at 24 entries before (run ``eqcheck-depth-24``).
+An enabled register bit costs three cells in this library (a flop with an inverted output, its inverter and a load-enable gate), so the banks whose enable is early take their clock through a gate instead, one gate to a byte column of a beat (420 gates). At 24 entries the entry index has eight codes that name no entry. Every read by entry index is zero at those codes, no allocation can produce one, and a write to one changes nothing. With that, the proof that the synthesized netlist equals the RTL ends equivalent in 23 s, where it stayed undecided at 24 entries before (run ``equivalence-depth-24``).

@@ -17,8 +17,8 @@ route-full-adjacent,detailed route (all nets),,,,46.2,7596209,15796,the whole pl
 place-spread-35,global route,-202.0,-12464.8,16.7,89.2,,17039,placement density 0.35 on the same floorplan; wire 3.58 m against 1.89 m; not routed further
 ci-final,detailed placement,25.6,0.0,13.7,,,15865,the whole CI flow in 6 min 45 s on the latest RTL with synthesis that leaves out the rewrites hardest to prove (60575 cells); every check passed
 synth-depth-24,synthesis,24,,,,,13235,TRACKER_DEPTH 24 on the RTL of rtl-timing-after: 56608 cells and 12406 registers; slack is the synthesis estimate
-eqcheck-depth-24,equivalence,,,,,,,RTL against the synthesized netlist at TRACKER_DEPTH 24: undecided after 8 min 40 s with golden_x free and with dont_care; registers without partner in the issue queues' age matrix and the remap touch row
-eqcheck-depth-32,equivalence,,,,,,,the same RTL at TRACKER_DEPTH 32: equivalent in about 1 minute
+equivalence-depth-24,equivalence,,,,,,,RTL against the synthesized netlist at TRACKER_DEPTH 24: undecided after 8 min 40 s with golden_x free and with dont_care; registers without partner in the issue queues' age matrix and the remap touch row
+equivalence-depth-32,equivalence,,,,,,,the same RTL at TRACKER_DEPTH 32: equivalent in about 1 minute
 ci-e2c9825,detailed placement,14.8,0.0,17.0,,,16087,the whole CI run from a clean clone of commit e2c9825 in 9 min 41 s (61048 cells after synthesis); every check passed
 place-spread-pins,global route,-53.7,-872.7,20.4,50.2,,16048,data pins spread over their edges in byte order; 481.95 x 96.39 um die; 842573 gcell overflow; 7454 nets still cross the core's middle
 place-spread-pins-45,global route,-19.7,-42.6,20.1,60.0,,16365,as above at placement density 0.45; 1138656 gcell overflow

@@ -37,7 +37,7 @@ Figures come from the runs named. `runs/runs.csv` lists every run, the records i
 | Coverage | 90% of lines and branches | 99.34% of lines, 98.84% of branches | met | `signoff-dc5a3cc` |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), control 20 of 20 | met | `signoff-dc5a3cc` |
 | Scan shift | every chain shifts unchanged | all 16 chains on the final netlist | met | `make check-scan-shift`, `scan-shift-7603e18` |
-| Equivalence | the layout netlist equals the RTL | equivalent: sign-off's equivalence and RTL checks, and both proofs of `make eqcheck` (RTL to synthesized, synthesized to placed) | met | `signoff-dc5a3cc`; `make ci-flow`, CI |
+| Equivalence | the layout netlist equals the RTL | equivalent: sign-off's equivalence and RTL checks, and both proofs of `make equivalence` (RTL to synthesized, synthesized to placed) | met | `signoff-dc5a3cc`; `make ci-flow`, CI |
 | Hand-off views | the views agree with the block | every LEF pin equals the DEF; 3,770 port arcs a view within 2 ps but the setup of `fast_rsp_valid` at SS, 9.57 ps short | one arc missed | `make check-views`, `handoff-dc5a3cc` |
 
 ## Status
@@ -66,7 +66,7 @@ The test command, which `.ci/run` calls:
 
 It runs sign-off's lock, design, bench, coverage and mutant checks (two mutants survive, which the ports cannot show, by the reasoning in the testbench's hazards run), the flow through placement with equivalence, sign-off's early checks, the floorplan check and the scan shift simulation (`make ci-flow`), and the project's own checks (`make checks`): the four-state reset simulation, the clock mux simulation, the rate switch under the bench's traffic on the RTL, the register test, the core smoke test and the SLVT share. Each of those checks is shown failing on a bad input in `tests/cases/` on every run.
 
-Other targets: `make synth`, `floorplan`, `scan`, `global-place`, `place`, `clock-tree`, `route`, `eco`, `final` (DEF, database and GDS), `signoff` (the whole run, recorded), `handoff` (GDS, abstract LEF, Liberty for each functional mode and corner, SPEF, netlist, SDC and pin order), `check-views` (the views against the block), `pin-order`, `check-rate-switch` (the rate switch on the RTL and on the final netlist without delays and with SS and FF delays), `eqcheck`, `early`, `check-floorplan`, `check-clocks`, `check-scan-shift`, `picture`, `sram-turned-trial` (the turned SRAM trial), `model` and `model-faults`. `scripts/run_bench.sh` builds and runs the bench alone. `make check-scan-shift SCAN_NETLIST=build/flow/final/offing_rse.v` and `make check-clocks CLOCK_DB=build/flow/final/offing_rse.odb` run those checks on the final layout. The flow takes about 15 minutes from synthesis to GDS on eight threads, and the whole sign-off took 2 h 26 min in `signoff-dc5a3cc`, with up to about 36 GB.
+Other targets: `make synth`, `floorplan`, `scan`, `global-place`, `place`, `clock-tree`, `route`, `eco`, `final` (DEF, database and GDS), `signoff` (the whole run, recorded), `handoff` (GDS, abstract LEF, Liberty for each functional mode and corner, SPEF, netlist, SDC and pin order), `check-views` (the views against the block), `pin-order`, `check-rate-switch` (the rate switch on the RTL and on the final netlist without delays and with SS and FF delays), `equivalence`, `early`, `check-floorplan`, `check-clocks`, `check-scan-shift`, `picture`, `sram-turned-trial` (the turned SRAM trial), `model` and `model-faults`. `scripts/run_bench.sh` builds and runs the bench alone. `make check-scan-shift SCAN_NETLIST=build/flow/final/offing_rse.v` and `make check-clocks CLOCK_DB=build/flow/final/offing_rse.odb` run those checks on the final layout. The flow takes about 15 minutes from synthesis to GDS on eight threads, and the whole sign-off took 2 h 26 min in `signoff-dc5a3cc`, with up to about 36 GB.
 
 ## Layout of the repository
 
