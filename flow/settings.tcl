@@ -32,6 +32,10 @@ set core_margin 1.08
 # the least height whose placement routes: at 125 um the busiest line of the core carries about 4,300 nets and
 # the global route overflows little, where 115 um overflowed some 30 times as much
 set least_core_height 125.0
+# a trial of another outline gives its least core height here, in um
+if {[info exists ::env(LEAST_CORE_HEIGHT)]} {
+  set least_core_height $::env(LEAST_CORE_HEIGHT)
+}
 set site asap7sc7p5t
 set north_strip 8.0
 set south_strip 6.0

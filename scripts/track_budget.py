@@ -1,0 +1,172 @@
+#!/usr/bin/env python3
+"""Horizontal track budget of a layout: what the rails, the grid's pads and stacks, the straps, the pins and
+the macros take of the tracks of M2, M4 and M6.
+
+Reads the file that flow/track_dump.tcl writes. A shape takes a track where a wire of the layer's width on the
+track would come closer to it than the layer's spacing; the length taken is the shape's extent along the
+track plus the spacing at each end, within the core. Lengths are summed over the tracks and divided by the
+core width, which gives the tracks that the category takes in whole, and by the core height, which gives
+them per um; a second table counts the tracks that a category interrupts often. Where categories overlap, the first in CATEGORIES takes the length.
+
+Usage: track_budget.py TRACK_FILE [--label NAME] [--reserve LAYER=FRACTION ..]
+"""
+
+import argparse
+import bisect
+import collections
+import sys
+
+# a track that a category interrupts at least once in this many um, on average over the core width, serves
+# no long horizontal wire without jogs
+INTERRUPTION = 25.0
+CATEGORIES = ['macro', 'rail', 'strap', 'pad', 'pin']
+NAMES = {'macro': 'macro obstructions', 'rail': 'cell rails', 'strap': 'straps', 'pad': 'grid pads and stacks',
+         'pin': 'pin rows'}
+
+
+def pieces(intervals):
+    count = 0
+    end = None
+    for lo, hi in sorted(intervals):
+        if end is None or lo > end:
+            count += 1
+            end = hi
+        else:
+            end = max(end, hi)
+    return count
+
+
+def union_length(intervals):
+    total = 0
+    end = None
+    start = None
+    for lo, hi in sorted(intervals):
+        if end is None or lo > end:
+            if end is not None:
+                total += end - start
+            start, end = lo, hi
+        else:
+            end = max(end, hi)
+    if end is not None:
+        total += end - start
+    return total
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('tracks')
+    parser.add_argument('--label', default='')
+    parser.add_argument('--reserve', nargs='*', default=[])
+    args = parser.parse_args()
+    reserve = {}
+    for item in args.reserve:
+        layer, value = item.split('=')
+        reserve[layer] = float(value)
+
+    units = None
+    core = None
+    layers = {}
+    shapes = collections.defaultdict(list)
+    with open(args.tracks) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if words[0] == 'U':
+                units = int(words[1])
+            elif words[0] == 'C':
+                core = [int(w) for w in words[1:5]]
+            elif words[0] == 'L':
+                layers[words[1]] = (int(words[2]), int(words[3]), [int(y) for y in words[4:]])
+            elif words[0] == 'S' and len(words) == 7 and words[2] in CATEGORIES:
+                shapes[words[1]].append((words[2], *[int(w) for w in words[3:7]]))
+            else:
+                sys.exit(f'{args.tracks}:{number}: line not understood: {line.strip()}')
+    if units is None or core is None or sorted(layers) != ['M2', 'M4', 'M6']:
+        sys.exit(f'{args.tracks}: units, core or layers missing')
+    x0, x1, y0, y1 = core
+    width_um = (x1 - x0) / units
+    height_um = (y1 - y0) / units
+
+    rows = []
+    for name in ['M2', 'M4', 'M6']:
+        width, spacing, ys = layers[name]
+        per_track = collections.defaultdict(lambda: collections.defaultdict(list))
+        for category, sx0, sy0, sx1, sy1 in shapes[name]:
+            lo = bisect.bisect_right(ys, sy0 - spacing - width / 2)
+            hi = bisect.bisect_left(ys, sy1 + spacing + width / 2)
+            a = max(x0, sx0 - spacing)
+            b = min(x1, sx1 + spacing)
+            if b <= a:
+                continue
+            for index in range(lo, hi):
+                per_track[index][category].append((a, b))
+        taken = collections.Counter()
+        interrupted = collections.Counter()
+        for index, by_category in per_track.items():
+            for category, intervals in by_category.items():
+                if pieces(intervals) >= width_um / INTERRUPTION:
+                    interrupted[category] += 1
+            covered = []
+            before = 0
+            for category in CATEGORIES:
+                covered += by_category.get(category, [])
+                after = union_length(covered)
+                taken[category] += after - before
+                before = after
+        tracks = len(ys)
+        row = {'layer': name, 'tracks': tracks, 'per_um': tracks / height_um}
+        free = tracks
+        for category in CATEGORIES:
+            lost = taken[category] / (x1 - x0)
+            row[category] = lost
+            free -= lost
+        row['free'] = free
+        row['interrupted'] = interrupted
+        row['reserve'] = free * reserve.get(name, 0.0)
+        row['usable'] = free - row['reserve']
+        rows.append(row)
+
+    print(f'Track budget of {args.label or args.tracks}, generated by scripts/track_budget.py: core {width_um:.1f} x {height_um:.1f} um')
+    print()
+    print('Tracks of each horizontal layer across the core height, and the tracks that each category takes')
+    print('(length taken over the core width), per um of core height:')
+    print()
+    header = ['', *[r['layer'] for r in rows]]
+    table = [['tracks in the core'] + [f'{r["tracks"]} ({r["per_um"]:.2f} per um)' for r in rows]]
+    for category in CATEGORIES:
+        table.append([f'taken by {NAMES[category]}'] +
+                     [f'{r[category]:.0f} ({r[category] / height_um:.2f} per um)' for r in rows])
+    table.append(['free of the grid, pins and macros'] +
+                 [f'{r["free"]:.0f} ({r["free"] / height_um:.2f} per um)' for r in rows])
+    if reserve:
+        table.append(["router's reserve"] + [f'{reserve.get(r["layer"], 0) * 100:.0f}% ({r["reserve"] / height_um:.2f} per um)'
+                                             for r in rows])
+        table.append(['usable'] + [f'{r["usable"]:.0f} ({r["usable"] / height_um:.2f} per um)' for r in rows])
+    widths = [max(len(t[i]) for t in [header] + table) for i in range(len(header))]
+    rule = '+' + '+'.join('-' * (w + 2) for w in widths) + '+'
+    print(rule)
+    print('| ' + ' | '.join(h.ljust(w) for h, w in zip(header, widths)) + ' |')
+    print(rule.replace('-', '='))
+    for t in table:
+        print('| ' + ' | '.join(c.ljust(w) for c, w in zip(t, widths)) + ' |')
+        print(rule)
+    print()
+    print(f'Tracks that a category interrupts at least once in every {INTERRUPTION:g} um on average, which no long')
+    print('horizontal wire can follow without a jog:')
+    print()
+    table = []
+    for category in CATEGORIES:
+        table.append([NAMES[category]] + [f'{r["interrupted"][category]} ({100 * r["interrupted"][category] / r["tracks"]:.0f}%)'
+                                          for r in rows])
+    print(rule)
+    print('| ' + ' | '.join(h.ljust(w) for h, w in zip(header, widths)) + ' |')
+    print(rule.replace('-', '='))
+    for t in table:
+        print('| ' + ' | '.join(c.ljust(w) for c, w in zip(t, widths)) + ' |')
+        print(rule)
+    total = sum(r['usable'] for r in rows)
+    print()
+    print(f'Usable on the three layers together: {total:.0f} tracks, {total / height_um:.1f} per um of core height.')
+
+
+if __name__ == '__main__':
+    main()
