@@ -15,6 +15,8 @@ foreach port [get_ports {scan_out[*]}] {
   insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] -buffer_name scan_out_buffer
 }
 repair_design
+source [file join [file dirname [info script]] scan_links.tcl]
+rehome_scan_inputs [ord::get_db_block]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -11,8 +11,9 @@ source [file join [file dirname [info script]] regions.tcl]
 # placement
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
+# the chains follow the placement and do not change it: placed again after stitching, flops moved 100 um
+# and more from their neighbours in the chain (runs/cut_diagnosis.rst)
 source [file join [file dirname [info script]] stitch.tcl]
-global_placement -incremental -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 # the regions have placed the port registers and the muxes; later repair and legalization go free of them
 foreach region [$block getRegions] {

@@ -65,6 +65,8 @@ set stack_rows 3
 set scan_swaps {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R}
 set scan_excluded {u_clk_mux/* *u_rst_sync* *rst_sync*}
 set scan_out_gate AND2x2_ASAP7_75t_R
+# width of the columns in which the scan chains run up and down, in um
+set scan_column_width 2.0
 set port_buffer BUFx2_ASAP7_75t_R
 # held through the ECO round, so sized for the longest port net
 set held_port_buffer BUFx4f_ASAP7_75t_R

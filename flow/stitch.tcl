@@ -1,6 +1,8 @@
 # scan chains
 # clk_fab registers get a chain of their own so that no chain crosses trees; the clk_mc registers
-# are ordered column by column, up one column and down the next, and cut into equal chains
+# are ordered column by column, up one column and down the next, and cut into equal chains; the columns
+# are narrow, since a link between two flops of a column crosses a vertical line inside it about every
+# second time (runs/cut_diagnosis.rst)
 proc clock_root {inst} {
   set seen 0
   while {$inst ne "NULL" && [incr seen] < 64} {
@@ -45,7 +47,7 @@ proc port_net {block name} {
 
 set block [ord::get_db_block]
 set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
-set column_width [expr {$die_width / 30.0}]
+set column_width $scan_column_width
 set fabric_flops {}
 set engine_flops {}
 foreach inst [$block getInsts] {
@@ -66,8 +68,9 @@ foreach inst [$block getInsts] {
     error "stitch: [$inst getName] is clocked by neither tree"
   }
 }
-set fabric_flops [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $fabric_flops]] { lindex $entry 2 }]
-set engine_flops [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $engine_flops]] { lindex $entry 2 }]
+# by column, and within a column by height: lsort is stable, so the last sort gives the first key
+set fabric_flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $fabric_flops]] { lindex $entry 2 }]
+set engine_flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $engine_flops]] { lindex $entry 2 }]
 
 set chains [list $fabric_flops]
 set engine_chains 15
@@ -94,6 +97,9 @@ foreach flops $chains chain {15 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} {
   }
   # the scan output is held low in operation, as the interface specifies, by a gate on test_mode
   set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] "scan_out_gate_$chain"]
+  set last [[lindex $flops end] getBBox]
+  $gate setLocation [$last xMin] [$last yMin]
+  $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect [port_net $block test_mode]
   [$gate findITerm Y] connect [port_net $block "scan_out\[$chain\]"]
