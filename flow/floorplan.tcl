@@ -10,8 +10,7 @@ set_dont_use $dont_use
 
 # outline
 # the die is a 5:1 strip, sized from the netlist's cell and macro area at the starting utilization, but no
-# lower than the routing of the widest cut needs, nor than the upright remap SRAMs with the north port
-# strip above them and their halo below
+# lower than the routing of the widest cut needs, nor than the upright remap SRAMs with a halo above and below
 set block [ord::get_db_block]
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -25,7 +24,7 @@ set row_height 0.27
 set margin $core_margin
 set die_height [expr {(12 * $margin + sqrt(144 * $margin ** 2 - 20 * (4 * $margin ** 2 - $core_area))) / 10}]
 set sram_height [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram_256x128] getHeight]]
-set least_core_height [expr {max($least_core_height, $north_strip + $sram_height + $macro_halo)}]
+set least_core_height [expr {max($least_core_height, $sram_top_gap + $sram_height + $macro_halo)}]
 set core_height [expr {$row_height * ceil(max($die_height - 2 * $margin, $least_core_height) / $row_height)}]
 set die_height [expr {$core_height + 2 * $margin}]
 set die_width [expr {0.054 * round($die_height * $aspect_ratio / 0.054)}]

@@ -49,7 +49,7 @@ foreach {west east lanes} {u_linebuf0 u_linebuf1 {0 1} u_linebuf2 u_linebuf3 {2 
 }
 
 set sram_width [ord::dbu_to_microns [[[find_macro $block u_remap_tag] getMaster] getWidth]]
-set sram_y [snap_down [expr {$core_y1 - $north_strip - $sram_height}] 0.048]
+set sram_y [snap_down [expr {$core_y1 - $sram_top_gap - $sram_height}] 0.048]
 set sram_x $sram_row_x
 foreach name {u_remap_tag u_remap_loc0 u_remap_loc1} {
   place_fixed [find_macro $block $name] $sram_x $sram_y R0

@@ -38,6 +38,8 @@ if {[info exists ::env(LEAST_CORE_HEIGHT)]} {
 }
 set site asap7sc7p5t
 set north_strip 8.0
+# no pin lies over the remap SRAM row, so the SRAMs stand a halo below the north edge, not under the strip
+set sram_top_gap 2.0
 set south_strip 6.0
 set macro_halo 2.0
 set sram_channel 10.0

@@ -124,9 +124,19 @@ foreach entry $srams {
   if {$side ni {west east}} {
     fail "remap SRAM [plain [$inst getName]] has its pins on the $side edge"
   }
+  # the port strip is needed above an SRAM only where north pins lie over it, and a halo otherwise
   set strip [microns [expr {[$core yMax] - [$bbox yMax]}]]
-  if {$strip < 7.99 || $strip > 10.0} {
-    fail [format "remap SRAM %s leaves %.2f um to the north edge of the core, not the 8 um strip" [plain [$inst getName]] $strip]
+  set pins_over 0
+  foreach bterm [$block getBTerms] {
+    set pin_box [$bterm getBBox]
+    if {[$pin_box yMax] == [$die yMax] && [$pin_box xMax] > [$bbox xMin] && [$pin_box xMin] < [$bbox xMax]} {
+      incr pins_over
+    }
+  }
+  if {$pins_over && ($strip < 7.99 || $strip > 10.0)} {
+    fail [format "remap SRAM %s has %d north pins over it and leaves %.2f um to the north edge of the core, not the 8 um strip" [plain [$inst getName]] $pins_over $strip]
+  } elseif {!$pins_over && ($strip < 1.9 || $strip > 10.0)} {
+    fail [format "remap SRAM %s leaves %.2f um to the north edge of the core, not a halo of 2 um" [plain [$inst getName]] $strip]
   }
   set front_x0 [expr {$side eq "west" ? [$bbox xMin] - [ord::microns_to_dbu $pin_channel] : [$bbox xMax]}]
   set front_x1 [expr {$side eq "west" ? [$bbox xMin] : [$bbox xMax] + [ord::microns_to_dbu $pin_channel]}]

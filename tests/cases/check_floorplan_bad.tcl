@@ -1,4 +1,4 @@
-# a placed layout with five faults that the floorplan check must report
+# a placed layout with six faults that the floorplan check must report
 
 # signals may use M8
 [ord::get_db_block] setMaxRoutingLayer 8
@@ -36,5 +36,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     [$inst findITerm SI] disconnect
     break
+  }
+}
+
+# a remap SRAM touches the north edge of the core
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match *u_remap_loc1/u_macro [string map {\\ ""} [$inst getName]]]} {
+    $inst setPlacementStatus PLACED
+    $inst setLocation [[$inst getBBox] xMin] [expr {[[$block getCoreArea] yMax] - [[$inst getMaster] getHeight]}]
+    $inst setPlacementStatus FIRM
   }
 }
