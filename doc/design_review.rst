@@ -190,3 +190,48 @@ The first full pass ended in a routed layout and a whole sign-off run, in a die 
      - minor
      - About 1,000 hold cells are budgeted, as an estimate that rests on the macros' typical-only views.
      - sign-off hold at FF
+
+Review of the area recovery plan
+--------------------------------
+
+The plan's revision for area recovery, "Revision for area recovery (after release 1.0)" in the plan, was read against the requirements and the records of release 1.0 (R26 to R31). The diagnosis that its first step asks for then found the largest cause elsewhere, in the order of the scan chains, and the rows below name where each finding is covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R26
+     - The track budget came from the raw pitches (64 tracks per um). A 115 um core with 5,120 crossings overflowed 184,572 and a 120 um core with 4,453 overflowed 19,067, so the least core that routed carried about 34 nets per um, and the grid's M2 to M5 pads take about a third of M4.
+     - serious
+     - Capacity is taken from the runs, about 3 um of core per 100 nets.
+     - the track budget of ``runs/cut_diagnosis.rst`` (35 usable tracks per um once the tracks that the pads interrupt are counted lost) and the trials' global routes in ``runs/area_recovery.rst``
+   * - R27
+     - The levers could not reach a 94 um core: the pin order forces at most about 1,000 nets, the straps free about 180 tracks at most, and the largest unit pair measured was about 640 nets.
+     - serious
+     - Each lever is estimated from the diagnosis before it is made, and the floor stays the upright SRAM height.
+     - ``runs/cut_diagnosis.rst``: scan links, not the unit interfaces, were the largest lever (1,078 of 4,266 nets at 125 um), and the chains in columns brought the busiest line to 1,909 nets at the 88 um floor
+   * - R28
+     - No recorded global route had zero overflow, including layouts that routed clean, so a zero-overflow gate either always failed or let any outline through.
+     - serious
+     - Trials are judged against the 125 um reference by layer, detailed routing is the gate, and area recovery counts only at a die at least 10% smaller.
+     - the trials and the detailed route of the 88 um core in ``runs/area_recovery.rst`` (0 violations)
+   * - R29
+     - Interleaved lanes came back with a count-only rule, which would put the farthest pins 156 to 342 um from their controller, 95 to 205 ps of the port budgets.
+     - serious
+     - The pin order of R22 stays, and interleaving is not a lever.
+     - ``make pin-order`` and the budgets in the integration notes
+   * - R30
+     - The grid lever had no IR drop room shown: release 1.0 leaves 0.27 points at 125 um, and a smaller core feeds the same power through fewer stacks.
+     - serious
+     - The straps give up tracks only after IR drop is run at the smaller core with every strap in place.
+     - sign-off IR drop of the 88 um core with every strap in place; no strap was removed
+   * - R31
+     - The upright floor was overstated. No pin lies over the SRAM row, so the 8 um north strip is not needed above it.
+     - minor
+     - The SRAMs stand a halo below the north edge, and the floor is an 88 um core in a 450.90 x 90.18 um die.
+     - ``make check-floorplan`` at the floor (run ``place-floor-88``), and the pending row of the die area

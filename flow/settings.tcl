@@ -29,9 +29,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R *_ASAP7_75t
 set utilization 0.52
 set aspect_ratio 5.0
 set core_margin 1.08
-# the least height whose placement routes: at 125 um the busiest line of the core carries about 4,300 nets and
-# the global route overflows little, where 115 um overflowed some 30 times as much
-set least_core_height 125.0
+# the least height whose placement routes; with the chains in columns the busiest line carries about 1,900
+# nets at 88 um, well inside its tracks, so the upright SRAMs set the height
+set least_core_height 88.0
 # a trial of another outline gives its least core height here, in um
 if {[info exists ::env(LEAST_CORE_HEIGHT)]} {
   set least_core_height $::env(LEAST_CORE_HEIGHT)
