@@ -89,3 +89,11 @@ scan-shift-7603e18,scan shift simulation on the final netlist,,,,,,,all 16 chain
 ci-b1e5f30,CI from a fresh clone,,,,,,,.ci/run with an empty HOME passes in 8 min 28 s beside a layout run
 signoff-dc5a3cc,whole sign-off from a clean checkout (release 1.0),24.2,,10.6,,0,10367,SIGNOFF OPEN in 2 h 39 min with the flow: 27 checks pass; goals open on the pending die area row (80861 um2); electrical passes with every port buffered; clock skew 45.5 ps; port skew 24.3 ps; IR drop 2.73% VDD and 2.58% VSS; 67.96 mW; recorded in runs/signoff.csv
 handoff-dc5a3cc,hand-off views from a clean checkout,,,,,,,make handoff and make pin-order in the clean checkout of commit dc5a3cc build every view; make check-views gives the same figures as handoff-7603e18 (fast_rsp_valid setup -9.57 ps at SS in both modes)
+place-chains-125,global route of the placement,-174.0,-28896.7,23.5,12.2,,14544,release netlist with the scan chains in 2 um columns stitched after the last placement; 635.85 x 127.17 um: 1647 nets across the busiest line and 89 of overflow (4266 and 5771 in place-gated-125)
+place-chains-120,global route of the placement,-78.6,-9110.6,23.3,12.9,,14513,the same at 611.55 x 122.31 um: 1636 nets across and 52 of overflow
+place-chains-115,global route of the placement,-127.2,-21661.9,23.5,13.8,,14467,the same at 585.90 x 117.18 um: 1624 nets across and 81 of overflow
+place-chains-105,global route of the placement,-44.7,-2274.0,23.4,15.8,,14407,the same at 535.95 x 107.19 um: 1735 nets across and 55 of overflow
+place-chains-94,global route of the placement,-106.4,-10686.2,23.3,18.6,,14344,the same at 481.95 x 96.39 um with the SRAMs a halo below the north edge: 1870 nets across and 235 of overflow
+place-floor-88,global route of the placement,-156.1,-28018.7,23.3,21.5,,14318,the same at the upright floor of 450.90 x 90.18 um: 1909 nets across and 189 of overflow; make check-floorplan passes
+route-chains-94,ECO on extracted parasitics,28.6,0.0,13.5,,0,14606,the whole flow at 481.95 x 96.39 um with the SRAMs under the 8 um strip: routed with no violation; func_lo +251.5 ps; clk_mc insertion 287.4 ps at SS
+route-floor-88,ECO on extracted parasitics,59.6,0.0,14.6,,0,14593,the whole flow at 450.90 x 90.18 um (named f88 in commit 64776a5): routed with no violation; func_lo +264.8 ps; scan_shift hold +12.3 ps; clk_mc insertion 281.6 ps at SS; 4829 hold buffers (680 flop to macro; 3032 flop to flop; 1117 on scan inputs) and 6010 repair buffers
