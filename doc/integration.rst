@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Offing-RSE is placed once per DDR5 sub-channel, 24 times in the processor, in the strip between the mesh stop and the sub-channel's two channel controllers. The block is one flat hard macro of 635.85 x 127.17 um with its signal pins on the north, south and west edges, signal routing on M2 to M7, and its supply mesh on M8 and M9. This document gives what the chip level must provide and what it receives. Port protocols and registers are in the interface specification.
+Offing-RSE is placed once per DDR5 sub-channel, 24 times in the processor, in the strip between the mesh stop and the sub-channel's two channel controllers. The block is one flat hard macro of 450.90 x 90.18 um with its signal pins on the north, south and west edges, signal routing on M2 to M7, and its supply mesh on M8 and M9. This document gives what the chip level must provide and what it receives. Port protocols and registers are in the interface specification.
 
 Neighbours
 ----------
@@ -33,7 +33,7 @@ Pin order
 
 ``make pin-order`` reads the final DEF and writes the order of every edge into ``build/flow/handoff/pin_order``, one file for each neighbour (``mesh_stop.pins``, ``fast_controller.pins``, ``clock_reset.pins``, ``slow_controller.pins`` and ``test_controller.pins``). Each line gives the pin, its direction, side and layer, and the offset of its centre along the edge in um, from the west end of the north and south edges and from the south end of the west edge. The pins are listed in that order. ``make handoff`` writes the same files. The supply pins are on the mesh, not on an edge, and are left out.
 
-Every signal pin is 0.024 um wide and 0.192 um deep, on M5 on the north and south edges and on M4 on the west edge. The 256-bit buses are placed byte lane by byte lane, west to east, each byte's mask bit first, then the eight bit pairs of the two directions (``host_req_data[i]`` beside ``host_rsp_data[i]``, ``fast_cmd_data[i]`` beside ``fast_rsp_data[i]``). The lanes spread evenly over their span, at about 0.96 um a pin on the host port and 0.55 um on the tier ports. Each port's control, tag and address pins are packed at the east end of its data at a pitch of 0.144 um.
+Every signal pin is 0.024 um wide and 0.192 um deep, on M5 on the north and south edges and on M4 on the west edge. The 256-bit buses are placed byte lane by byte lane, west to east, each byte's mask bit first, then the eight bit pairs of the two directions (``host_req_data[i]`` beside ``host_rsp_data[i]``, ``fast_cmd_data[i]`` beside ``fast_rsp_data[i]``). The lanes spread evenly over their span, at about 0.63 um a pin on the host port and 0.38 um on the tier ports. Each port's control, tag and address pins are packed at the east end of its data at a pitch of 0.144 um.
 
 .. list-table::
    :header-rows: 1
@@ -51,50 +51,50 @@ Every signal pin is 0.024 um wide and 0.192 um deep, on M5 on the north and sout
    * - north
      - host data lanes
      - 544
-     - ``host_req_mask[0]`` 19.260
-     - ``host_rsp_data[255]`` 546.876
+     - ``host_req_mask[0]`` 19.068
+     - ``host_rsp_data[255]`` 362.124
    * - north
      - host control, tags and address
      - 64
-     - ``host_req_valid`` 551.340
-     - ``host_rsp_tag[0]`` 560.412
+     - ``host_req_valid`` 366.396
+     - ``host_rsp_tag[0]`` 375.468
    * - south
      - fast-tier data lanes
      - 544
-     - ``fast_cmd_mask[0]`` 2.364
-     - ``fast_rsp_data[255]`` 303.420
+     - ``fast_cmd_mask[0]`` 2.268
+     - ``fast_rsp_data[255]`` 211.020
    * - south
      - fast-tier control, tags and address
      - 64
-     - ``fast_cmd_valid`` 307.692
-     - ``fast_cmd_addr[0]`` 316.764
+     - ``fast_cmd_valid`` 215.244
+     - ``fast_cmd_addr[0]`` 224.316
    * - south
      - clocks and reset
      - 3
-     - ``clk_mc_hi`` 317.772
-     - ``clk_mc_lo`` 318.060
+     - ``clk_mc_hi`` 225.324
+     - ``clk_mc_lo`` 225.612
    * - south
      - slow-tier data lanes
      - 544
-     - ``slow_cmd_mask[0]`` 319.116
-     - ``slow_rsp_data[255]`` 547.164
+     - ``slow_cmd_mask[0]`` 226.572
+     - ``slow_rsp_data[255]`` 362.268
    * - south
      - slow-tier control, tags and address
      - 64
-     - ``slow_cmd_valid`` 551.340
-     - ``slow_cmd_addr[0]`` 560.412
+     - ``slow_cmd_valid`` 366.396
+     - ``slow_cmd_addr[0]`` 375.468
    * - west
      - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - 35
      - ``scan_clk`` 2.076
-     - ``scan_out[0]`` 121.596
+     - ``scan_out[0]`` 85.644
 
 Clocks
 ------
 
 The block takes both memory PLL outputs at the south centre and makes ``clk_mc`` with its own glitch-free mux. ``clk_mc`` is a generated clock of divide ratio 1 on the output of the mux's combining gate (``u_clk_mux/u_combine/Y``), with ``clk_mc_hi`` as its master in ``func_hi`` and ``clk_mc_lo`` in ``func_lo``. Chip-level constraints must create it in the same way. The channel controllers must clock their engine-side interfaces with the source that STATUS.SOURCE_LO reports. ``clk_fab`` clocks only the AHB-Lite slave.
 
-The ``clk_mc`` insertion delay from the pin through the mux to the registers is 288.8 to 339.8 ps (mean 313.1 ps) at SS and 181.2 to 212.9 ps (mean 195.4 ps) at FF in ``func_hi``, and about 0.5 ps less in ``func_lo``, by the project's clock check on the final layout with parasitics extracted from the routing (``make check-clocks CLOCK_DB=build/flow/final/offing_rse.odb``, run ``clocks-7603e18``). The channel controllers that share the clock must be balanced to it. The timing views carry the tree as the clock pin's clock tree paths, without derate. In ``func_hi`` the latest path of ``clk_mc_hi`` at the lowest input slew of the table is 311.2 ps (rise) and 325.4 ps (fall) at SS and 197.2 and 203.6 ps at FF. These lie under the clock check's latest register, and the difference has not been traced, so the chip must balance to the clock check's figures. The earliest path of ``clk_mc_hi``, about 20 ps at SS, reaches the mux's own enable flops, which take the raw clock. ``clk_mc_lo`` in ``func_lo`` is alike. The latest path of ``clk_fab`` is 89.0 ps (rise) and 97.8 ps (fall) at SS.
+The ``clk_mc`` insertion delay from the pin through the mux to the registers is 238.2 to 281.6 ps (mean 257.8 ps) at SS and 147.8 to 169.5 ps (mean 157.2 ps) at FF in ``func_hi``, and about 1 ps less in ``func_lo``, by the project's clock check on the final layout with parasitics extracted from the routing (``make check-clocks CLOCK_DB=build/flow/final/offing_rse.odb``, run ``clocks-1e855c2``). The channel controllers that share the clock must be balanced to it. The timing views carry the tree as the clock pin's clock tree paths, without derate. In ``func_hi`` the latest path of ``clk_mc_hi`` at the lowest input slew of the table is 256.5 ps (rise) and 260.2 ps (fall) at SS and 156.1 and 159.3 ps at FF. These lie under the clock check's latest register, and the difference has not been traced, so the chip must balance to the clock check's figures. The earliest path of ``clk_mc_hi``, about 20 ps at SS, reaches the mux's own enable flops, which take the raw clock. ``clk_mc_lo`` in ``func_lo`` is alike. The latest path of ``clk_fab`` is 68.3 ps (rise) and 76.8 ps (fall) at SS.
 
 Port budgets
 ------------
@@ -127,7 +127,7 @@ Every input and output of the host, tier and AHB-Lite ports is timed against the
 
 The minimum input and output delay is 0 on every port. The block's constraints assume a BUFx4_ASAP7_75t_R driving every input and 5 fF on every output. The timing views are written without that driver, so that their arcs start at the pin, and every arc contains the block's clock latency.
 
-Two properties of the views matter at the chip. Their clock-to-output arcs carry no on-chip-variation derate, so the chip must apply its 5% derates to the block's arcs as it does to every cell. Each output pin's capacitance holds the wire of the block's own port net, up to 25 fF on ``slow_cmd_data[81]``, and it must be counted into the load, as a timer does. The setup of ``fast_rsp_valid`` is 9.6 ps short in the SS views (run record on the hand-off views), so that input needs 9.6 ps more setup margin at the chip than its view states.
+Two properties of the views matter at the chip. Their clock-to-output arcs carry no on-chip-variation derate, so the chip must apply its 5% derates to the block's arcs as it does to every cell. Each output pin's capacitance holds the wire of the block's own port net, up to 9.2 fF on ``slow_cmd_data[71]`` and 28.9 fF on ``scan_out[2]``, and it must be counted into the load, as a timer does. The setup of ``slow_rsp_valid`` is 15.5 ps short and that of ``fast_rsp_valid`` 4.9 ps short in the SS views (run record on the hand-off views), so those inputs need that much more setup margin at the chip than their views state.
 
 Resets
 ------
@@ -149,7 +149,7 @@ The block is idle on every port between PAUSED and RESUME, and its mux switches 
 Power and IR drop
 -----------------
 
-The M8 and M9 straps of the block's mesh are its supply pins: VDD has 11 straps on M8 and 29 on M9, and VSS 11 and 30, each 1.6 um wide across the core, and the chip grid connects to them. On the workload of the testbench the block draws 68.0 mW at TT, and its static IR drop is 2.73% of the supply on VDD and 2.58% on VSS, against its own share of 3% per rail, which counts 2.0 mW for each 256x128 macro and 0.8 mW for each 64x64 macro (sign-off run ``signoff-dc5a3cc``). The chip's own drop adds to these.
+The M8 and M9 straps of the block's mesh are its supply pins: VDD has 8 straps on M8 and 21 on M9, and VSS 8 and 21, each 1.6 um wide across the core, and the chip grid connects to them. On the workload of the testbench the block draws 68.0 mW at TT, and its static IR drop is 2.73% of the supply on VDD and 2.58% on VSS, against its own share of 3% per rail, which counts 2.0 mW for each 256x128 macro and 0.8 mW for each 64x64 macro (sign-off run ``signoff-dc5a3cc``). The chip's own drop adds to these.
 
 Sign-off status
 ---------------
@@ -163,7 +163,7 @@ In that run setup and hold were met in every mode at SS, TT and FF (``func_hi`` 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final routed database into ``build/flow/handoff``, one layout session for each functional mode and corner, and ``make check-views`` then compares the views with the block's own timing and DEF (run record on the hand-off views). With the final files in place, ``make -o build/flow/final/offing_rse.gds handoff`` builds the views without rebuilding a flow stage. The comparison fails today on the setup of ``fast_rsp_valid``, which the SS views give 9.6 ps short, so a top must keep that much more setup margin at that input.
+``make handoff`` builds every view from the final routed database into ``build/flow/handoff``, one layout session for each functional mode and corner, and ``make check-views`` then compares the views with the block's own timing and DEF (run record on the hand-off views). With the final files in place, ``make -o build/flow/final/offing_rse.gds handoff`` builds the views without rebuilding a flow stage. The comparison fails today on the setup of ``slow_rsp_valid`` and ``fast_rsp_valid``, which the SS views give 15.5 and 4.9 ps short, so a top must keep that much more setup margin at those inputs.
 
 .. list-table::
    :header-rows: 1

@@ -465,7 +465,7 @@ Resets
      - the register file and the engine; a register write that has started to cross completes
      - 10 ns
 
-Both resets assert asynchronously and release through a synchronizer in every clock they reach. 10 ns is four cycles of ``clk_fab``, the slowest clock that either reset must clear, and more than four cycles of every other clock. While a reset is asserted no port behind it accepts a transfer: every valid and ready output of its domain is low from the moment it asserts, not from the next clock edge, after the delay of the reset tree (up to 1.39 ns at SS on the routed layout, run record on the rate switch under traffic). ``ahb_hreadyout`` is low from the moment ``fab_rst_n`` asserts until the AHB interface has left reset, two to three cycles of ``clk_fab`` after the release, so a transfer presented in that time is stalled, not lost. Note that this departs from the AHB-Lite recommendation of a high ``HREADYOUT`` during reset. It is done so that no transfer is taken while the interface is still in reset, including one in the first cycle after ``fab_rst_n`` ends.
+Both resets assert asynchronously and release through a synchronizer in every clock they reach. 10 ns is four cycles of ``clk_fab``, the slowest clock that either reset must clear, and more than four cycles of every other clock. While a reset is asserted no port behind it accepts a transfer: every valid and ready output of its domain is low from the moment it asserts, not from the next clock edge, after the delay of the reset tree (up to 1.39 ns at SS on the routed layout of release 1.0, and within 1.30 ns on that of release 1.1, run record on the rate switch under traffic). ``ahb_hreadyout`` is low from the moment ``fab_rst_n`` asserts until the AHB interface has left reset, two to three cycles of ``clk_fab`` after the release, so a transfer presented in that time is stalled, not lost. Note that this departs from the AHB-Lite recommendation of a high ``HREADYOUT`` during reset. It is done so that no transfer is taken while the interface is still in reset, including one in the first cycle after ``fab_rst_n`` ends.
 
 ``mc_rst_n`` is shared with the mesh stop's side of the host port and with both channel controllers' engine-side interfaces, and it returns the controllers to the high bin, so no transfer survives it and both sides restart on ``clk_mc_hi``. No register write survives it, even one whose crossing had started; such an access ends with ERROR. For up to 13 ns after its release a register access can still end with ERROR, while the reset is released in both clock domains. After its release the block invalidates all 256 sets (about 260 cycles of ``clk_mc``), sets STATUS.READY, and stays disabled with ``host_req_ready`` low until software has written META_BASE and set ENABLE. The two lines of a swap in flight at that reset hold undefined data. Every other line stays valid, because tags are written through only once both lines of an exchange have been read.
 

@@ -231,9 +231,11 @@ The 256-bit flows run north to south: host write data down to the issue logic, a
    * - west
      - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 
-The quarter-turned SRAM has its M4 pins on a horizontal edge, against the preferred direction of M4. Pin access to them was tried by detailed-routing the SRAM nets of the first trial placement, and it failed: 1,672 violations remained on M4 at the pin edge, against the macro's own supply stripes (run ``trial-turned-52``). The SRAMs therefore stand upright, with their pins on a vertical edge. The core is then 94 um tall (the 84 um macro, the 8 um north strip and a 2 um halo), and the 5:1 die is 481.95 x 96.39 um at 30.1% utilization, so the area target stays open for that reason. Upright, the SRAMs block M2 and M4 over their whole height, so they stand in a row just east of the slow-tier pins, where they divide no logic, and every macro net routes clean there (run ``trial-upright``).
+The quarter-turned SRAM has its M4 pins on a horizontal edge, against the preferred direction of M4. Pin access to them was tried by detailed-routing the SRAM nets of the first trial placement, and it failed: 1,672 violations remained on M4 at the pin edge, against the macro's own supply stripes (run ``trial-turned-52``). The SRAMs therefore stand upright, with their pins on a vertical edge. No pin lies over the SRAM row, so the SRAMs need a 2 um halo above them rather than the 8 um north strip (review row R31). The core is then 88 um tall (the 84 um macro and a 2 um halo above and below), and the 5:1 die is 450.90 x 90.18 um at 32.1% utilization, so the area target stays open for that reason. Upright, the SRAMs block M2 and M4 over their whole height, so they stand in a row just east of the slow-tier pins, where they divide no logic, and every macro net routes clean there (run ``trial-upright``).
 
 A detailed route of the whole placement on that floorplan did not converge (run ``route-full-adjacent``, 7.6 million violations after the first pass). In the middle of the 94 um core about 7,500 signal nets cross every vertical line, against some 6,000 horizontal tracks on M2, M4 and M6 before the grid and the router's reserve. That count is set by how the netlist divides, so spreading the cells along the strip did not lower it. The core was therefore held to at least 140 um, which gave the 5:1 die 711.45 x 142.29 um and a starting utilization of 13.8%, and the data pins of each 256-bit port are spread over the whole of their edge region in byte order, so that the logic spreads over the core. That outline routes globally with 3,291 gcells of overflow, against 842,573 in the 96 um strip (run record on the outline for routing). With the clock-gated netlist of 48,387 cells the least height that routes is 125 um, which gives the 5:1 die 635.85 x 127.17 um and a starting utilization of 16.0%. Byte slices of the datapath under their pins and a block of the lookup and ordering logic beside the SRAMs were tried at 94 um and raised the count across the busiest line from 7,283 to between 7,700 and 9,800 (run record on recovering the outline). The area target of 52% stays open for this reason as well.
+
+The diagnosis after release 1.0 found most of that count elsewhere (run record on the cut diagnosis). The chain order sorted the flops by height before column, so the chains ran along the rows with a link across the whole core at each row end, and the placement that ran again after stitching drew each row's flops out along the core. With the chains in columns 2 um wide and stitched after the last placement, the busiest line of the same netlist carries 1,647 nets at 125 um instead of 4,266, and 1,909 at 88 um. The whole flow routes at 88 um with no violation (run record on the area recovery), so the upright SRAMs, not the cut, now set the core height.
 
 The remap SRAMs close the east end of the core, with the host control pins (address, tag and handshakes) just west of them on the north edge. Each pair of line buffers stands in the south half under the mean position of the data pins of its two 64-bit lanes.
 
@@ -245,7 +247,7 @@ Signals use M1 to M7. Power uses the M1 and M2 rails, M5 and M6 straps, and a me
 Test
 ----
 
-Scan uses 16 chains stitched by placement, ``scan_en`` with its own buffer tree, and the ``clk_fab`` registers in chains of their own so that no chain crosses trees. No chain ends on a synchronizer's first stage. Each chain reaches its ``scan_out`` through an AND gate with ``test_mode``, so the scan outputs stay low in operation as the interface specifies. The paths from each scan flop to the next are timed in ``scan_shift`` alone. In that mode each tree takes ``scan_clk`` as a clock of its own, ``scan_clk_mc`` at the mux's combining gate and ``scan_clk_fab`` at the test mux, and each port is budgeted against the mean arrival of the tree that serves it. In shift every scan flop takes its scan input, so the hold of the scan flops' D pins is left out of that mode, as is the hold of the functional crossings between the trees into registers outside the chains; the scan inputs stay timed, and the scan shift simulation asserts the first of these by passing patterns unchanged through every chain. An earlier ECO round in ``scan_shift``, which read the functional crossings between the trees as hold paths, padded them and broke functional setup (run record on the second sign-off run), so the flow repairs in ``func_hi`` alone. Each scan output leaves the block through a buffer after its gate. Flip-flops are RVT. SLVT is used on the clock path only, and stays at or under 28% of cells.
+Scan uses 16 chains stitched after the last global placement, up and down columns 2 um wide, ``scan_en`` with its own buffer tree, and the ``clk_fab`` registers in chains of their own so that no chain crosses trees. No chain ends on a synchronizer's first stage. Each chain reaches its ``scan_out`` through an AND gate with ``test_mode``, so the scan outputs stay low in operation as the interface specifies. The paths from each scan flop to the next are timed in ``scan_shift`` alone. In that mode each tree takes ``scan_clk`` as a clock of its own, ``scan_clk_mc`` at the mux's combining gate and ``scan_clk_fab`` at the test mux, and each port is budgeted against the mean arrival of the tree that serves it. In shift every scan flop takes its scan input, so the hold of the scan flops' D pins is left out of that mode, as is the hold of the functional crossings between the trees into registers outside the chains; the scan inputs stay timed, and the scan shift simulation asserts the first of these by passing patterns unchanged through every chain. An earlier ECO round in ``scan_shift``, which read the functional crossings between the trees as hold paths, padded them and broke functional setup (run record on the second sign-off run), so the flow repairs in ``func_hi`` alone. Each scan output leaves the block through a buffer after its gate. Flip-flops are RVT. SLVT is used on the clock path only, and stays at or under 28% of cells.
 
 Size
 ----

@@ -249,6 +249,34 @@ On the layout of commit ``7603e18`` the clock gate behind the latest registers i
 passes in every mode and corner, with 288.8 to 339.8 ps at SS in ``func_hi`` (run record on clock
 insertion on the routed layout).
 
+The 88 um layout
+----------------
+
+The views were built again from the routed database of commit ``1e855c2`` (run ``handoff-1e855c2``),
+with four threads, whose DEF equals that of the clean checkout of release 1.1 byte for byte. The four
+sessions took about a minute and a half. Every one of the 1,952 LEF pins equals the DEF, and the two
+spoiled abstracts fail as they must. Of the 3,770 arcs of each view, two are over the tolerance in every
+view, both setup arcs of a response valid input:
+
+.. code-block:: text
+
+   view offing_rse_func_hi_slow.lib: 3770 arcs compared, 50 without a path, tolerance 2.0 ps, 2 over
+     setup  903 arcs, worst -15.54 ps at slow_rsp_valid
+     hold   903 arcs, worst +0.01 ps at slow_rsp_data[229]
+     max    982 arcs, worst +1.06 ps at fast_cmd_data[199]
+     min    982 arcs, worst -0.53 ps at host_rsp_valid
+   COMPARE FAIL: offing_rse_func_hi_slow.lib fast_rsp_valid setup: -4.87 ps (view 244.79 ps, block 249.66 ps)
+   COMPARE FAIL: offing_rse_func_hi_slow.lib slow_rsp_valid setup: -15.54 ps (view 139.88 ps, block 155.42 ps)
+   COMPARE FAIL: offing_rse_func_hi_fast.lib fast_rsp_valid setup: -2.73 ps (view 84.12 ps, block 86.85 ps)
+   COMPARE FAIL: offing_rse_func_hi_fast.lib slow_rsp_valid setup: -7.61 ps (view 38.51 ps, block 46.12 ps)
+
+The ``func_lo`` views give the same four figures within 0.02 ps. The worst paths from both inputs run
+through a full adder's CON to SN arc (``_051467_`` from ``fast_rsp_valid``, ``_081028_`` from
+``slow_rsp_valid``), which points to the same cause as on the earlier layout. For ``slow_rsp_valid`` the
+next path was not traced. The largest output pin capacitance is now 9.2 fF on ``slow_cmd_data[71]``, and
+28.9 fF on ``scan_out[2]``, whose ports lie at the west end. ``make check-views`` fails on these four
+arcs, and the integration notes give the margin that a top must keep.
+
 Not checked
 -----------
 

@@ -68,6 +68,46 @@ High phases of 584 ps at SS and FF. With delays, nearly every high phase that ``
 
 Reset assertion at SS. At SS the bench fails once, 1.798 ns into the run, while the power-on ``mc_rst_n`` is low: ``fast_cmd_valid`` and ``fast_rsp_ready`` are still unknown. Both come from flops cleared by the reset network of ``u_mc_rst_sync``, and the netlist's own waveform gives the path. ``mc_rst_n`` falls at 0.500 ns, reaches the synchronizer's clear pins at 0.887 ns, leaves the bypass cell at 1.013 ns, leaves ten buffers of the reset tree at 1.505 ns, and ``fast_cmd_valid`` falls at 1.893 ns. The interface specification has every valid and ready output low from the moment the reset asserts, and gives no delay for that. The bench's check falls 1.30 ns after the assertion (with the agents' clocks delayed as below), and the outputs fall 1.39 ns after it, more than a ``clk_mc_hi`` period, so a neighbor sampling at its next edge could still see a valid high. At FF the run has no such error.
 
+The 88 um layout
+----------------
+
+``make check-rate-switch`` ran again on the final netlist of commit ``1e855c2`` (run
+``rate-switch-1e855c2``), whose layout is that of release 1.1, with SDF written from its routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Worst switch, first edge / report (cycles of ``clk_mc_lo``)
+     - Shortest high
+     - Shortest low
+     - Result
+   * - RTL
+     - 4.01 / 5.01
+     - 588 ps
+     - 588 ps
+     - pass
+   * - netlist, no delays
+     - 4.01 / 5.01
+     - 588 ps
+     - 588 ps
+     - pass
+   * - netlist, SS maximum delays
+     - 4.35 / 5.32
+     - 583 ps
+     - 588 ps
+     - 7 misses, high phases
+   * - netlist, FF minimum delays
+     - 3.89 / 4.99
+     - 585 ps
+     - 589 ps
+     - 6 misses, high phases
+
+The bench passes in every run, with 427 to 433 requests accepted after the last switch. The high phases
+with delays stay the listed miss above. At SS the bench no longer fails during the power-on reset: on
+this layout ``fast_cmd_valid`` and ``fast_rsp_ready`` are low by the bench's check 1.30 ns after
+``mc_rst_n`` asserts, since the reset tree spans a smaller core. The delay itself was not measured.
+
 Notes
 -----
 

@@ -97,3 +97,8 @@ place-chains-94,global route of the placement,-106.4,-10686.2,23.3,18.6,,14344,t
 place-floor-88,global route of the placement,-156.1,-28018.7,23.3,21.5,,14318,the same at the upright floor of 450.90 x 90.18 um: 1909 nets across and 189 of overflow; make check-floorplan passes
 route-chains-94,ECO on extracted parasitics,28.6,0.0,13.5,,0,14606,the whole flow at 481.95 x 96.39 um with the SRAMs under the 8 um strip: routed with no violation; func_lo +251.5 ps; clk_mc insertion 287.4 ps at SS
 route-floor-88,ECO on extracted parasitics,59.6,0.0,14.6,,0,14593,the whole flow at 450.90 x 90.18 um (named f88 in commit 64776a5): routed with no violation; func_lo +264.8 ps; scan_shift hold +12.3 ps; clk_mc insertion 281.6 ps at SS; 4829 hold buffers (680 flop to macro; 3032 flop to flop; 1117 on scan inputs) and 6010 repair buffers
+handoff-1e855c2,hand-off views,,,,,,,make handoff and make check-views on the 88 um layout of commit 1e855c2: all 1952 LEF pins equal the DEF; 3770 arcs a view within 2 ps but the setup of slow_rsp_valid (-15.54 ps at SS) and fast_rsp_valid (-4.87 ps at SS)
+ci-1e855c2,CI from a fresh clone,,,,,,,.ci/run with an empty HOME passes in 14 min 58 s beside two sign-off runs
+rate-switch-1e855c2,rate switch on the RTL and the final netlist,,,,,,,commit 1e855c2 (88 um layout): RTL and netlist without delays 4.01/5.01 cycles and 588 ps; SS 4.35/5.32 cycles with high phases down to 583 ps (7 misses); FF 3.89/4.99 with 585 ps (6 misses); bench passes in every run, the SS reset error of rate-switch-096744d is gone
+scan-shift-1e855c2,scan shift simulation on the final netlist,,,,,,,all 16 chains shift their pattern unchanged on the final netlist of commit 1e855c2
+clocks-1e855c2,clock check on the final layout,,,,,,,func_hi SS: clk_mc insertion 238.2 to 281.6 ps (mean 257.8) and 43.4 ps of skew; worst port register -19.5 ps from the mean; passes in 4 mode and corner sessions
