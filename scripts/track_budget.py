@@ -16,6 +16,8 @@ import bisect
 import collections
 import sys
 
+from cut_diagnosis import print_table
+
 # a track that a category interrupts at least once in this many um, on average over the core width, serves
 # no long horizontal wire without jogs
 INTERRUPTION = 25.0
@@ -141,15 +143,7 @@ def main():
         table.append(["router's reserve"] + [f'{reserve.get(r["layer"], 0) * 100:.0f}% ({r["reserve"] / height_um:.2f} per um)'
                                              for r in rows])
         table.append(['usable'] + [f'{r["usable"]:.0f} ({r["usable"] / height_um:.2f} per um)' for r in rows])
-    widths = [max(len(t[i]) for t in [header] + table) for i in range(len(header))]
-    rule = '+' + '+'.join('-' * (w + 2) for w in widths) + '+'
-    print(rule)
-    print('| ' + ' | '.join(h.ljust(w) for h, w in zip(header, widths)) + ' |')
-    print(rule.replace('-', '='))
-    for t in table:
-        print('| ' + ' | '.join(c.ljust(w) for c, w in zip(t, widths)) + ' |')
-        print(rule)
-    print()
+    print_table(header, table)
     print(f'Tracks that a category interrupts at least once in every {INTERRUPTION:g} um on average, which no long')
     print('horizontal wire can follow without a jog:')
     print()
@@ -157,14 +151,8 @@ def main():
     for category in CATEGORIES:
         table.append([NAMES[category]] + [f'{r["interrupted"][category]} ({100 * r["interrupted"][category] / r["tracks"]:.0f}%)'
                                           for r in rows])
-    print(rule)
-    print('| ' + ' | '.join(h.ljust(w) for h, w in zip(header, widths)) + ' |')
-    print(rule.replace('-', '='))
-    for t in table:
-        print('| ' + ' | '.join(c.ljust(w) for c, w in zip(t, widths)) + ' |')
-        print(rule)
+    print_table(header, table)
     total = sum(r['usable'] for r in rows)
-    print()
     print(f'Usable on the three layers together: {total:.0f} tracks, {total / height_um:.1f} per um of core height.')
 
 
