@@ -280,7 +280,7 @@ sram-turned-trial: $(BUILD)/synth/$(TOP).v $(FLOW_COMMON) flow/sram_turned_trial
 
 # pictures of the final layout: cells, the power grid and the signal routing
 picture: $(BUILD)/final/$(TOP).gds
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/$(TOP).def IMAGE_STEM=$(BUILD)/final/$(TOP) RESOLUTION=0.5 openroad -exit -no_init flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/$(TOP).def IMAGE_STEM=$(BUILD)/final/$(TOP) RESOLUTION=0.35 openroad -exit -no_init flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -128,8 +128,8 @@ The first full pass ended in a routed layout and a whole sign-off run, in a die 
    * - F1
      - A least core height of 140 um sets the die, not the design: 711.45 x 142.29 um at 13.8% starting utilization against the specification's 52%. The routed picture shows the west third of the core empty.
      - serious
-     - No fixed least core height. The least height is the smallest that routes, 125 um for the clock-gated netlist (635.85 x 127.17 um, 16.0% at the start). Open: the 52% outline, since the turned SRAMs' pins cannot be reached and about 6,800 nets cross the middle of a 94 um core.
-     - placed trials ``place-gated-94`` to ``place-gated-130``, ``sram-turned-2`` and the floorplan check
+     - No fixed least core height. The least height is the smallest that routes: 125 um for the clock-gated netlist in release 1.0 (635.85 x 127.17 um, 16.0% at the start), and the upright SRAM floor of 88 um in release 1.1 once the scan chains run in columns (450.90 x 90.18 um, 32.1% at the start). Open: the 52% outline, since the turned SRAMs' pins cannot be reached.
+     - placed trials ``place-gated-94`` to ``place-gated-130`` and ``place-chains-94`` to ``place-floor-88``, ``sram-turned-2`` and the floorplan check
    * - F2
      - Synthesis excludes every clock gate cell, so each enabled register bit is a flop, an inverter and an AO32 (47,000 of the 80,253 cells of the first synthesis). The plan called for clock gates on the wide banks. The cost is size (61,047 cells against about 50,000), area, power (69.3 mW) and enable nets of hundreds of loads that tie the datapath to the control logic in placement.
      - serious

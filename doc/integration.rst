@@ -149,16 +149,16 @@ The block is idle on every port between PAUSED and RESUME, and its mux switches 
 Power and IR drop
 -----------------
 
-The M8 and M9 straps of the block's mesh are its supply pins: VDD has 8 straps on M8 and 21 on M9, and VSS 8 and 21, each 1.6 um wide across the core, and the chip grid connects to them. On the workload of the testbench the block draws 68.0 mW at TT, and its static IR drop is 2.73% of the supply on VDD and 2.58% on VSS, against its own share of 3% per rail, which counts 2.0 mW for each 256x128 macro and 0.8 mW for each 64x64 macro (sign-off run ``signoff-dc5a3cc``). The chip's own drop adds to these.
+The M8 and M9 straps of the block's mesh are its supply pins: VDD has 8 straps on M8 and 21 on M9, and VSS 8 and 21, each 1.6 um wide across the core, and the chip grid connects to them. On the workload of the testbench the block draws 60.9 mW at TT, and its static IR drop is 2.83% of the supply on VDD and 2.75% on VSS, against its own share of 3% per rail, which counts 2.0 mW for each 256x128 macro and 0.8 mW for each 64x64 macro (sign-off run ``signoff-1e855c2``). The chip's own drop adds to these.
 
 Sign-off status
 ---------------
 
 .. admonition:: Sign-off verdict (replaced with the result of each whole sign-off run)
 
-   Release 1.0 is commit ``dc5a3cc``. Its whole sign-off run from a clean checkout, ``signoff-dc5a3cc``, ended SIGNOFF OPEN: 27 checks passed, and the die area goal is open (80,861 um2 against 27,200 um2). The block is not signed off.
+   Release 1.1 is commit ``1e855c2``. Its whole sign-off run from a clean checkout, ``signoff-1e855c2``, ended SIGNOFF OPEN: 27 checks passed, and the die area goal is open (40,662 um2 against 27,200 um2). The block is not signed off. Release 1.0, commit ``dc5a3cc``, ended the same way in a die of 80,861 um2 (run ``signoff-dc5a3cc``).
 
-In that run setup and hold were met in every mode at SS, TT and FF (``func_hi`` setup +24.2 ps at SS, hold +10.6 ps at FF), and the clocks, constraints, slew, load and port buffers, static IR drop, power, DRC, LVS, routing and power grid passed. The project's clock check passes on the same layout. Two misses of the project's own checks stay listed in the README: with SS and FF delays the high phases of ``clk_mc_hi`` at the mux output are 584 to 587 ps against 588 ps, and the SS timing views give the setup of ``fast_rsp_valid`` 9.6 ps short. Timing through the SRAMs rests on the kit's typical-only macro views and is an estimate.
+In that run setup and hold were met in every mode at SS, TT and FF (``func_hi`` setup +70.5 ps at SS, hold +14.4 ps at FF), and the clocks, constraints, slew, load and port buffers, static IR drop, power, DRC, LVS, routing and power grid passed. The project's clock check passes on the same layout. Two misses of the project's own checks stay listed in the README: with SS and FF delays the high phases of ``clk_mc_hi`` at the mux output are 583 to 587 ps against 588 ps, and the SS timing views give the setup of ``slow_rsp_valid`` 15.5 ps and of ``fast_rsp_valid`` 4.9 ps short. Timing through the SRAMs rests on the kit's typical-only macro views and is an estimate.
 
 Hand-off views
 --------------

@@ -82,7 +82,7 @@ the 8 um strip (run ``route-chains-94``) also routed clean, with +28.6 ps of set
 +================================+========================+==========================+
 | die                            | 635.85 x 127.17 um     | 450.90 x 90.18 um        |
 +--------------------------------+------------------------+--------------------------+
-| die area                       | 80,861 um2             | 40,663 um2 (-49.7%)      |
+| die area                       | 80,861 um2             | 40,662 um2 (-49.7%)      |
 +--------------------------------+------------------------+--------------------------+
 | core                           | 633.69 x 125.01 um     | 448.74 x 88.02 um        |
 +--------------------------------+------------------------+--------------------------+
@@ -110,4 +110,4 @@ What was not done
   SRAMs, which no change of the netlist can lower.
 - No power strap was removed: the core reached the floor with every strap in place, so the grid lever of row
   R30 was not needed, and the IR drop at the smaller core is measured with the full grid.
-- The turned SRAMs stay out of reach, so the die area goal of 27,200 um2 stays open at 40,663 um2.
+- The turned SRAMs stay out of reach, so the die area goal of 27,200 um2 stays open at 40,662 um2.

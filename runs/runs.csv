@@ -102,3 +102,5 @@ ci-1e855c2,CI from a fresh clone,,,,,,,.ci/run with an empty HOME passes in 14 m
 rate-switch-1e855c2,rate switch on the RTL and the final netlist,,,,,,,commit 1e855c2 (88 um layout): RTL and netlist without delays 4.01/5.01 cycles and 588 ps; SS 4.35/5.32 cycles with high phases down to 583 ps (7 misses); FF 3.89/4.99 with 585 ps (6 misses); bench passes in every run, the SS reset error of rate-switch-096744d is gone
 scan-shift-1e855c2,scan shift simulation on the final netlist,,,,,,,all 16 chains shift their pattern unchanged on the final netlist of commit 1e855c2
 clocks-1e855c2,clock check on the final layout,,,,,,,func_hi SS: clk_mc insertion 238.2 to 281.6 ps (mean 257.8) and 43.4 ps of skew; worst port register -19.5 ps from the mean; passes in 4 mode and corner sessions
+signoff-lt-88,sign-off's layout and timing groups on the 88 um layout (stopped),,,,,,,signoff run --only layout,timing on the layout of route-floor-88 (the same DEF as the clean checkout of 1e855c2): placement grid macros power parasitics electrical corners slack and ir passed (IR drop 2.83% on VDD and 2.75% on VSS with every strap in place); stopped during routing and the scan_shift audit so that the whole release run had the cores
+signoff-1e855c2,whole sign-off from a clean checkout (release 1.1),70.5,,14.4,,0,9593,SIGNOFF OPEN in 74 min with the flow: 27 checks pass; goals open on the pending die area row (40662 um2); IR drop 2.83% VDD and 2.75% VSS; power 60.92 mW; clock skew 35.1 ps; port skew 14.8 ps; clock slew TT 26.1 ps; coverage 99.34% lines 98.84% branches; mutants 28 of 30; DEF sha256 620b9fe3 as in route-floor-88

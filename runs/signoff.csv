@@ -5,16 +5,16 @@ offing_rse,bench_hit_write_cycles_per_line,2
 offing_rse,bench_power_window_end_ns,13083.9
 offing_rse,bench_power_window_start_ns,2764.9
 offing_rse,bench_rate_switch_bound_lo_cycles,30.1
-offing_rse,cell_area_um2,10367.2
-offing_rse,core_area_um2,79217.6
-offing_rse,die_area_um2,80861
+offing_rse,cell_area_um2,9592.95
+offing_rse,core_area_um2,37839.3
+offing_rse,die_area_um2,40662.2
 offing_rse,excepted_endpoints,9503
 offing_rse,exceptions,31
-offing_rse,hold_slack_ns,0.010615
+offing_rse,hold_slack_ns,0.0144
 offing_rse,max_delays_ns,5.176
 offing_rse,period_ns,1.176
-offing_rse,power_mw,67.9564
-offing_rse,setup_slack_ns,0.024182
+offing_rse,power_mw,60.9167
+offing_rse,setup_slack_ns,0.070537
 offing_rse,synth_cells,48380
 offing_rse,timed_endpoints,81414
-offing_rse,wire_length_um,1.56605e+06
+offing_rse,wire_length_um,659121
