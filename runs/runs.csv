@@ -104,3 +104,7 @@ scan-shift-1e855c2,scan shift simulation on the final netlist,,,,,,,all 16 chain
 clocks-1e855c2,clock check on the final layout,,,,,,,func_hi SS: clk_mc insertion 238.2 to 281.6 ps (mean 257.8) and 43.4 ps of skew; worst port register -19.5 ps from the mean; passes in 4 mode and corner sessions
 signoff-lt-88,sign-off's layout and timing groups on the 88 um layout (stopped),,,,,,,signoff run --only layout,timing on the layout of route-floor-88 (the same DEF as the clean checkout of 1e855c2): placement grid macros power parasitics electrical corners slack and ir passed (IR drop 2.83% on VDD and 2.75% on VSS with every strap in place); stopped during routing and the scan_shift audit so that the whole release run had the cores
 signoff-1e855c2,whole sign-off from a clean checkout (release 1.1),70.5,,14.4,,0,9593,SIGNOFF OPEN in 74 min with the flow: 27 checks pass; goals open on the pending die area row (40662 um2); IR drop 2.83% VDD and 2.75% VSS; power 60.92 mW; clock skew 35.1 ps; port skew 14.8 ps; clock slew TT 26.1 ps; coverage 99.34% lines 98.84% branches; mutants 28 of 30; DEF sha256 620b9fe3 as in route-floor-88
+s2-125,global route of the placement,-141.8,-22000.2,23.4,12.2,,14530,release netlist with the column-ordered chains of commit b908c35 and the SRAMs under the 8 um strip at 635.85 x 127.17 um: 1620 nets across and 78 of overflow
+s2-115,global route of the placement,-110.8,-8557.8,23.4,13.8,,14489,the same at 585.90 x 117.18 um: 1600 nets across and 31 of overflow
+s2-105,global route of the placement,-87.7,-12864.8,23.4,15.6,,14410,the same at 535.95 x 107.19 um: 1716 nets across and 56 of overflow
+s2-94,global route of the placement,-56.1,-2768.0,23.3,19.0,,14348,the same at 481.95 x 96.39 um: 1865 nets across and 214 of overflow; route-chains-94 continued from it
