@@ -108,3 +108,4 @@ s2-125,global route of the placement,-141.8,-22000.2,23.4,12.2,,14530,release ne
 s2-115,global route of the placement,-110.8,-8557.8,23.4,13.8,,14489,the same at 585.90 x 117.18 um: 1600 nets across and 31 of overflow
 s2-105,global route of the placement,-87.7,-12864.8,23.4,15.6,,14410,the same at 535.95 x 107.19 um: 1716 nets across and 56 of overflow
 s2-94,global route of the placement,-56.1,-2768.0,23.3,19.0,,14348,the same at 481.95 x 96.39 um: 1865 nets across and 214 of overflow; route-chains-94 continued from it
+ci-c92f4c7,CI from a fresh clone,,,,,,,.ci/run with an empty HOME passes in 15 min 23 s on a quiet machine; sign-off's early checks of the 88 um placement take 461 s of it
