@@ -284,3 +284,21 @@ picture: $(BUILD)/final/$(TOP).gds
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# functional ECO on the frozen release: the patches of eco/ applied to a copy of the RTL and testbench, the
+# patched RTL synthesized as the flow does it, and the change brought into the frozen routed database
+ECO := build/eco
+ECO_SOURCE := $(ECO)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+.PHONY: eco-source eco-synth
+eco-source: $(ECO_SOURCE)/design.json
+$(ECO_SOURCE)/design.json: design.json $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv) scripts/eco_source.py
+	scripts/eco_source.py $(ECO_SOURCE) $(ECO_PATCHES)
+
+eco-synth: $(ECO)/synth/$(TOP).v
+$(ECO)/synth/$(TOP).v: $(ECO_SOURCE)/design.json $(CONSTRAINTS) tools/synth.tcl
+	mkdir -p $(@D)
+	$(SYNTHESIZE) $(@D) $(MAIN_SDC) $(ECO_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	$(SYNTHESIS_SUMMARY) $(@D)/synth.log

@@ -427,10 +427,24 @@ The registers are 32 bits wide at byte offsets of the AHB address. Only word acc
      - RO, write clears
      - 0
      - error responses sent to the host
+   * - 0x038
+     - CNT_TRACKER_FULL
+     - RO, write clears
+     - 0
+     - ``clk_mc`` cycles in which an accepted request waits for a tracker entry and every entry is taken
 
 Every accepted request that is in range and not reserved counts once in CNT_HIT or in CNT_MISS. The counters are 32 bits and wrap. A write to a counter clears it, and an event in the cycle of that write is not counted. STATUS.READY is set once every set has been invalidated after ``mc_rst_n``. SOURCE_LO is 1 while the mux reports ``clk_mc_lo`` as its source. IDLE is 1 when no request, swap, fill or response is in flight. ``host_req_ready`` is high only while READY and ENABLE are 1 and no switch is in progress (DRAINING, SWITCHING and PAUSED all 0).
 
 Software sets the block up after ``mc_rst_n`` by waiting for READY, writing META_BASE, and setting ENABLE.
+
+Tracker-full counter
+~~~~~~~~~~~~~~~~~~~~
+
+An accepted request waits in a request queue of two entries until the ordering tracker takes it. The tracker has TRACKER_DEPTH (24) entries. A request takes one in the cycle in which it leaves the queue, and it holds it until the last beat of its response has been handed to the host response queue, or, for a read whose swap was deferred, until that swap has been settled. CNT_TRACKER_FULL counts exactly those ``clk_mc`` cycles in which at least one accepted request is in the request queue and no tracker entry is free. Such a cycle counts whether or not another condition would also hold the request back in it, so a cycle in which the block is disabled, draining, switching or paused, in which a deferred swap is taken back ahead of new requests, or in which no swap slot is free, counts as long as both conditions hold. An entry is released no later than the host receives the last response beat of its request, unless a deferred swap parks it, so in a run in which no read starts a swap and the host keeps no more than 23 requests outstanding (accepted and not yet answered with their last response beat) the counter stays 0.
+
+The counter behaves like the other counters. It wraps after 2^32 - 1, a write clears it, and a cycle that would count in the cycle of that write is not counted. The read value is the count up to the ``clk_mc`` cycle in which the register file takes the access. That cycle follows the AHB access by the request's crossing into ``clk_mc``, two or three ``clk_mc`` cycles, so two reads taken while the tracker stays full and a request keeps waiting differ by the number of ``clk_mc`` cycles between them, within one cycle either way.
+
+Counting goes on across a rate switch and counts cycles of whichever clock drives ``clk_mc``. Requests still in the queue when DRAINING rises are taken as entries free, and the cycles in which they wait on a full tracker count. The queue is empty once the drain has ended, so nothing counts while the block switches or is paused, and the value read after RESUME is the value before the switch plus the cycles counted during the drain. ``mc_rst_n`` clears the counter, which reads 0 in the first access after that reset that does not end with ERROR. ``fab_rst_n`` alone leaves it unchanged and counting, so the first access after that reset reads the count of every cycle before and during it.
 
 Rate switch
 -----------
