@@ -15,7 +15,7 @@ export BUILD_DIR := $(BUILD)
 export SDC := $(MAIN_SDC)
 
 .PHONY: check-rate-switch check-rate-switch-rtl check-rate-switch-bad check-clocks check-clocks-bad check-scan-shift check-scan-shift-bad checks check-four-state check-clk-mux check-regs check-core check-slvt-share
-.PHONY: sram-turned-trial synth floorplan scan global-place place clock-tree route eco final signoff handoff check-views pin-order equivalence equivalence-global early check-floorplan check-floorplan-bad check-flow-bad ci-flow ci route-estimate route-trial picture clean-flow
+.PHONY: sram-turned-trial synth floorplan scan global-place place clock-tree route repair final signoff handoff check-views pin-order equivalence equivalence-global early check-floorplan check-floorplan-bad check-flow-bad ci-flow ci route-estimate route-trial picture clean-flow
 
 # synthesis
 synth: $(BUILD)/synth/$(TOP).v
@@ -72,16 +72,16 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/clock_tree/$(TOP).odb $(CONSTRAINTS) $(FLOW_
 # the last timing repair on extracted parasitics: a round in scan_shift for its hold and for the test nets,
 # which are constant in the functional modes, with the nets that func_hi needs held, then the round in
 # func_hi, and the clock gates behind the latest clk_mc registers upsized; every mode is timed at the end
-eco: $(BUILD)/eco/$(TOP).odb
-$(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb $(CONSTRAINTS) $(FLOW_COMMON) flow/eco.tcl flow/port_buffers.tcl flow/clock_insertion.tcl flow/report_modes.tcl tools/layout_hooks.tcl
+repair: $(BUILD)/repair/$(TOP).odb
+$(BUILD)/repair/$(TOP).odb: $(BUILD)/route/$(TOP).odb $(CONSTRAINTS) $(FLOW_COMMON) flow/repair.tcl flow/port_buffers.tcl flow/clock_insertion.tcl flow/report_modes.tcl tools/layout_hooks.tcl
 	mkdir -p $(@D)
 	REPORT_MODE=func_hi REPORT_DB=$< REPORT_TIGHT_NETS=$(@D)/tight_nets.txt $(LAYOUT) flow/report_modes.tcl > $(@D)/route.func_hi.timing.log 2>&1 || (tail -20 $(@D)/route.func_hi.timing.log; exit 1)
 	grep -E '^(mode|tight)' $(@D)/route.func_hi.timing.log
-	ECO_MODE=scan_shift ECO_HELD_NETS=$(@D)/tight_nets.txt ECO_FROM=$< ECO_TO=$(@D)/scan_shift.odb $(LAYOUT) flow/eco.tcl > $(@D)/scan_shift.log 2>&1 || (tail -20 $(@D)/scan_shift.log; exit 1)
+	REPAIR_MODE=scan_shift REPAIR_HELD_NETS=$(@D)/tight_nets.txt REPAIR_FROM=$< REPAIR_TO=$(@D)/scan_shift.odb $(LAYOUT) flow/repair.tcl > $(@D)/scan_shift.log 2>&1 || (tail -20 $(@D)/scan_shift.log; exit 1)
 	grep -E '^(worst slack|tns)' $(@D)/scan_shift.log
-	ECO_MODE=func_hi ECO_FROM=$(@D)/scan_shift.odb ECO_TO=$(@D)/func_hi.odb $(LAYOUT) flow/eco.tcl > $(@D)/func_hi.log 2>&1 || (tail -20 $(@D)/func_hi.log; exit 1)
+	REPAIR_MODE=func_hi REPAIR_FROM=$(@D)/scan_shift.odb REPAIR_TO=$(@D)/func_hi.odb $(LAYOUT) flow/repair.tcl > $(@D)/func_hi.log 2>&1 || (tail -20 $(@D)/func_hi.log; exit 1)
 	grep -E '^(worst slack|tns)' $(@D)/func_hi.log
-	ECO_FROM=$(@D)/func_hi.odb ECO_TO=$@ $(LAYOUT) flow/clock_insertion.tcl > $(@D)/clock_insertion.log 2>&1 || (tail -20 $(@D)/clock_insertion.log; exit 1)
+	REPAIR_FROM=$(@D)/func_hi.odb REPAIR_TO=$@ $(LAYOUT) flow/clock_insertion.tcl > $(@D)/clock_insertion.log 2>&1 || (tail -20 $(@D)/clock_insertion.log; exit 1)
 	grep -E '^clock insertion' $(@D)/clock_insertion.log
 	for mode in func_hi func_lo scan_shift; do \
 	  REPORT_MODE=$$mode REPORT_DB=$@ $(LAYOUT) flow/report_modes.tcl > $(@D)/$$mode.timing.log 2>&1 || { tail -20 $(@D)/$$mode.timing.log; exit 1; }; \
@@ -92,23 +92,24 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb $(CONSTRAINTS) $(FLOW_COMMON)
 
 # the files that sign-off reads
 final: $(BUILD)/final/$(TOP).gds
-$(BUILD)/final/$(TOP).gds: $(BUILD)/eco/$(TOP).odb flow/gds.py
+$(BUILD)/final/$(TOP).gds: $(BUILD)/repair/$(TOP).odb flow/gds.py
 	mkdir -p $(@D)
-	cp $(BUILD)/eco/$(TOP).def $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).v $(@D)/
+	cp $(BUILD)/repair/$(TOP).def $(BUILD)/repair/$(TOP).odb $(BUILD)/repair/$(TOP).v $(@D)/
 	$(PYTHON_EXE) flow/gds.py $(@D)/$(TOP).def $@
 
-# hand-off views: layout, abstract, timing views by functional mode and corner, parasitics, netlist, constraints
+# hand-off views of the layout in VIEWS_BUILD: layout, abstract, timing views by functional mode and corner, parasitics, netlist, constraints
 # and pin order
-HANDOFF := $(BUILD)/handoff
+VIEWS_BUILD ?= $(BUILD)
+HANDOFF := $(VIEWS_BUILD)/handoff
 HANDOFF_VIEWS := $(foreach mode,func_hi func_lo,$(foreach corner,slow fast,--view $(HANDOFF)/$(TOP)_$(mode)_$(corner).lib $(HANDOFF)/$(TOP)_$(mode)_$(corner).paths $(HANDOFF)/$(TOP)_$(mode).sdc))
-COMPARE_VIEWS = scripts/compare_views.py --def $(BUILD)/final/$(TOP).def $(HANDOFF_VIEWS)
-PIN_ORDER = scripts/pin_order.py $(BUILD)/final/$(TOP).def $(HANDOFF)/pin_order
-handoff: $(BUILD)/final/$(TOP).gds flow/handoff.tcl scripts/pin_order.py scripts/def_pins.py
+COMPARE_VIEWS = scripts/compare_views.py --def $(VIEWS_BUILD)/final/$(TOP).def $(HANDOFF_VIEWS)
+PIN_ORDER = scripts/pin_order.py $(VIEWS_BUILD)/final/$(TOP).def $(HANDOFF)/pin_order
+handoff: $(VIEWS_BUILD)/final/$(TOP).gds flow/handoff.tcl scripts/pin_order.py scripts/def_pins.py
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	for mode in func_hi func_lo; do for corner in slow fast; do \
-	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/$$mode.$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$mode.$$corner.log; exit 1; }; \
+	  BUILD_DIR=$(VIEWS_BUILD) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/$$mode.$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$mode.$$corner.log; exit 1; }; \
 	done; done
-	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(HANDOFF)/
+	cp $(VIEWS_BUILD)/final/$(TOP).gds $(VIEWS_BUILD)/final/$(TOP).v $(HANDOFF)/
 	mkdir -p $(HANDOFF)/constraints && cp constraints/*.sdc $(HANDOFF)/constraints/
 	$(PIN_ORDER)
 	ls -l $(HANDOFF)
@@ -126,7 +127,7 @@ check-views: scripts/compare_views.py scripts/def_pins.py
 	$(COMPARE_VIEWS) --lef $(HANDOFF)/$(TOP).lef --table $(HANDOFF)/compare_views.txt > $(HANDOFF)/compare_views.log 2>&1; status=$$?; cat $(HANDOFF)/compare_views.log; exit $$status
 
 # pin order of every edge from the final DEF, which must fail on the DEFs in tests/cases/pin_order_*.def
-pin-order: $(BUILD)/final/$(TOP).def scripts/pin_order.py scripts/def_pins.py
+pin-order: $(VIEWS_BUILD)/final/$(TOP).def scripts/pin_order.py scripts/def_pins.py
 	mkdir -p $(HANDOFF)
 	! scripts/pin_order.py tests/cases/pin_order_no_pins.def $(HANDOFF)/pin_order_bad > $(HANDOFF)/pin_order_no_pins.log 2>&1
 	grep '^PIN ORDER FAIL: .* no PINS section' $(HANDOFF)/pin_order_no_pins.log
@@ -134,9 +135,15 @@ pin-order: $(BUILD)/final/$(TOP).def scripts/pin_order.py scripts/def_pins.py
 	grep '^PIN ORDER FAIL: pin mc_rst_n is not placed' $(HANDOFF)/pin_order_unplaced.log
 	$(PIN_ORDER)
 
-# the whole sign-off on the routed layout
-signoff: $(BUILD)/final/$(TOP).gds
-	signoff run signoff/$(TOP).toml --record --out $(BUILD)/signoff -j $(THREADS)
+# the release: sign-off of the frozen layout and of its functional ECO, one after the other, then the project's
+# own checks on the ECO layout; every step runs, and any failure fails the target
+signoff: $(BUILD)/final/$(TOP).gds $(ECO)/final/$(TOP).gds
+	sha256sum $(BUILD)/final/$(TOP).def $(ECO)/final/$(TOP).def
+	status=0; \
+	signoff run signoff/$(TOP).toml --record --out $(BUILD)/signoff -j $(THREADS) || status=1; \
+	signoff run signoff/$(TOP)_eco.toml --record --out $(ECO)/signoff -j $(THREADS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
 
 # equivalence with the RTL of the placed netlist, or of the globally placed one
 equivalence: $(BUILD)/place/$(TOP).def
@@ -173,7 +180,7 @@ ci-flow: place
 
 # scan shift through every chain of the placed netlist, or of the netlist named by SCAN_NETLIST
 SCAN_NETLIST ?= $(BUILD)/place/$(TOP).v
-SCAN_SHIFT := $(BUILD)/scan_shift
+SCAN_SHIFT ?= $(BUILD)/scan_shift
 $(BUILD)/place/$(TOP).v: $(BUILD)/place/$(TOP).def ;
 check-scan-shift: $(SCAN_NETLIST)
 	scripts/check_scan_shift.sh $(SCAN_NETLIST) $(SCAN_SHIFT)/design
@@ -190,8 +197,9 @@ check-scan-shift-bad: $(SCAN_NETLIST)
 
 # clock figures of a layout with a clock tree, in both functional modes at SS and FF
 CLOCK_DB ?= $(BUILD)/clock_tree/$(TOP).odb
+CLOCKS_DIR ?= $(BUILD)/clocks
 check-clocks: $(CLOCK_DB)
-	LAYOUT="$(LAYOUT)" CHECK_DB=$(CLOCK_DB) scripts/check_clocks.sh $(BUILD)/clocks
+	LAYOUT="$(LAYOUT)" CHECK_DB=$(CLOCK_DB) scripts/check_clocks.sh $(CLOCKS_DIR)
 
 # the same check on the tree spoiled by tests/cases/check_clocks_bad.tcl, which must fail on the late port register and the RVT buffer
 check-clocks-bad: $(CLOCK_DB)
@@ -202,9 +210,10 @@ check-clocks-bad: $(CLOCK_DB)
 	grep -E '^(func|mode|CHECK FAIL: [0-9])' $(BUILD)/clocks_bad.log
 
 # the project's own checks of what sign-off does not measure
-CHECKS := build/checks
+CHECKS ?= build/checks
+FOUR_STATE_DESIGN ?= design.json
 check-four-state:
-	scripts/check_four_state.sh $(CHECKS)/four_state
+	FOUR_STATE_DESIGN=$(FOUR_STATE_DESIGN) scripts/check_four_state.sh $(CHECKS)/four_state
 
 check-clk-mux:
 	scripts/check_clk_mux.sh $(CHECKS)/clk_mux
@@ -220,7 +229,7 @@ check-slvt-share: $(BUILD)/synth/$(TOP).v
 
 # the bench's rate run with a monitor on clk_mc and on the end of each drain, on the RTL and on the routed
 # netlist without delays and with the delays of SS and FF; every run goes ahead, and any failure fails the target
-RATE_SWITCH := $(CHECKS)/rate_switch
+RATE_SWITCH ?= $(CHECKS)/rate_switch
 RATE_DB ?= $(BUILD)/final/$(TOP).odb
 RATE_NETLIST ?= $(BUILD)/final/$(TOP).v
 check-rate-switch: $(RATE_NETLIST) $(RATE_SWITCH)/$(TOP)_slow.sdf $(RATE_SWITCH)/$(TOP)_fast.sdf
@@ -254,10 +263,11 @@ check-rate-switch-bad:
 
 checks: check-four-state check-clk-mux check-rate-switch-rtl check-rate-switch-bad check-regs check-core check-slvt-share
 
-# continuous integration: sign-off's source checks, the flow through placement with its checks, and the project's checks
+# continuous integration: sign-off's source checks of the design that ships (the ECO's patched RTL and
+# testbench), the frozen flow through placement with its checks, and the project's checks
 CI_CHECKS := lock,design,bench,coverage,mutants
-ci:
-	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(BUILD)/signoff_ci -j $(THREADS)
+ci: eco-source
+	signoff run signoff/$(TOP)_eco.toml --only $(CI_CHECKS) --out $(ECO)/signoff_ci -j $(THREADS)
 	$(MAKE) ci-flow
 	$(MAKE) checks
 
@@ -294,7 +304,7 @@ ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(shell python3 -c 'import json; print(" ".
 
 .PHONY: eco-source eco-synth
 eco-source: $(ECO_SOURCE)/design.json
-$(ECO_SOURCE)/design.json: design.json $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv) scripts/eco_source.py
+$(ECO_SOURCE)/design.json: design.json $(ECO_PATCHES) $(wildcard eco/bench.json) $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv) scripts/eco_source.py
 	scripts/eco_source.py $(ECO_SOURCE) $(ECO_PATCHES)
 
 eco-synth: $(ECO)/synth/$(TOP).v
@@ -302,3 +312,52 @@ $(ECO)/synth/$(TOP).v: $(ECO_SOURCE)/design.json $(CONSTRAINTS) tools/synth.tcl
 	mkdir -p $(@D)
 	$(SYNTHESIZE) $(@D) $(MAIN_SDC) $(ECO_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	$(SYNTHESIS_SUMMARY) $(@D)/synth.log
+
+# the target netlist: the resynthesized netlist with the frozen layout's scan chains
+SCAN_SWAPS = $(shell sed -n 's/^set scan_swaps {\(.*\)}$$/\1/p' flow/settings.tcl)
+eco-target: $(ECO)/target/$(TOP).v
+$(ECO)/target/$(TOP).v: $(ECO)/synth/$(TOP).v $(BUILD)/final/$(TOP).gds scripts/eco_target.py flow/settings.tcl
+	mkdir -p $(@D)
+	scripts/eco_target.py --synth $< --layout $(BUILD)/final/$(TOP).v --swaps "$(SCAN_SWAPS)" --out $@
+
+# the change brought into the frozen routed database, placed, clocked and routed, with the view fix
+.PHONY: eco-target eco-import eco-repair eco-final
+eco-import: $(ECO)/import/$(TOP).odb
+$(ECO)/import/$(TOP).odb: $(ECO)/target/$(TOP).v $(BUILD)/final/$(TOP).gds $(FLOW_COMMON) flow/eco_import.tcl flow/port_adders.tcl tools/layout_hooks.tcl
+	mkdir -p $(@D)
+	ECO_FROM=$(BUILD)/final/$(TOP).odb ECO_TARGET=$< ECO_DIR=$(@D) $(LAYOUT) flow/eco_import.tcl > $(@D)/import.log 2>&1 || (tail -20 $(@D)/import.log; exit 1)
+	grep -E '^eco import: [0-9]+ cells' $(@D)/import.log
+
+# timing repair of the ECO in the same rounds as the flow's, with every start cell held as and where it is
+eco-repair: $(ECO)/repair/$(TOP).odb
+$(ECO)/repair/$(TOP).odb: $(ECO)/import/$(TOP).odb $(CONSTRAINTS) $(FLOW_COMMON) flow/repair.tcl flow/port_buffers.tcl flow/report_modes.tcl
+	mkdir -p $(@D)
+	REPORT_MODE=func_hi REPORT_DB=$< REPORT_TIGHT_NETS=$(@D)/tight_nets.txt $(LAYOUT) flow/report_modes.tcl > $(@D)/import.func_hi.timing.log 2>&1 || (tail -20 $(@D)/import.func_hi.timing.log; exit 1)
+	grep -E '^(mode|tight)' $(@D)/import.func_hi.timing.log
+	REPAIR_MODE=scan_shift REPAIR_HELD_NETS=$(@D)/tight_nets.txt REPAIR_HELD_CELLS=$(ECO)/import/held.txt REPAIR_FROM=$< REPAIR_TO=$(@D)/scan_shift.odb $(LAYOUT) flow/repair.tcl > $(@D)/scan_shift.log 2>&1 || (tail -20 $(@D)/scan_shift.log; exit 1)
+	grep -E '^(worst slack|tns|held)' $(@D)/scan_shift.log
+	REPAIR_MODE=func_hi REPAIR_HELD_CELLS=$(ECO)/import/held.txt REPAIR_FROM=$(@D)/scan_shift.odb REPAIR_TO=$@ $(LAYOUT) flow/repair.tcl > $(@D)/func_hi.log 2>&1 || (tail -20 $(@D)/func_hi.log; exit 1)
+	grep -E '^(worst slack|tns|held)' $(@D)/func_hi.log
+	for mode in func_hi func_lo scan_shift; do \
+	  REPORT_MODE=$$mode REPORT_DB=$@ $(LAYOUT) flow/report_modes.tcl > $(@D)/$$mode.timing.log 2>&1 || { tail -20 $(@D)/$$mode.timing.log; exit 1; }; \
+	  grep -E '^mode' $(@D)/$$mode.timing.log; \
+	done
+
+# the ECO's files for sign-off
+eco-final: $(ECO)/final/$(TOP).gds
+$(ECO)/final/$(TOP).gds: $(ECO)/repair/$(TOP).odb flow/gds.py
+	mkdir -p $(@D)
+	cp $(ECO)/repair/$(TOP).def $(ECO)/repair/$(TOP).odb $(ECO)/repair/$(TOP).v $(@D)/
+	$(PYTHON_EXE) flow/gds.py $(@D)/$(TOP).def $@
+
+# the project's own checks on the ECO layout and the patched RTL: scan shift through every chain, the clock
+# figures, the rate switch, the four-state reset, and the hand-off views with their comparison and pin order
+.PHONY: eco-checks
+eco-checks: $(ECO)/final/$(TOP).gds
+	status=0; \
+	$(MAKE) check-scan-shift check-scan-shift-bad SCAN_NETLIST=$(ECO)/final/$(TOP).v SCAN_SHIFT=$(ECO)/scan_shift || status=1; \
+	$(MAKE) check-clocks CLOCK_DB=$(ECO)/final/$(TOP).odb CLOCKS_DIR=$(ECO)/clocks || status=1; \
+	$(MAKE) check-rate-switch RATE_DB=$(ECO)/final/$(TOP).odb RATE_NETLIST=$(ECO)/final/$(TOP).v RATE_SWITCH=$(ECO)/rate_switch || status=1; \
+	$(MAKE) check-four-state FOUR_STATE_DESIGN=$(ECO_SOURCE)/design.json CHECKS=$(ECO)/checks || status=1; \
+	$(MAKE) handoff check-views pin-order VIEWS_BUILD=$(ECO) || status=1; \
+	exit $$status

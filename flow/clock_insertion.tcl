@@ -1,11 +1,11 @@
-# ECO_FROM names the routed database and ECO_TO the result; the clock gates whose registers see clk_mc later than
+# REPAIR_FROM names the routed database and REPAIR_TO the result; the clock gates whose registers see clk_mc later than
 # the insertion target at SS are upsized, and the nets that the change touched are routed again
 source [file join [file dirname [info script]] settings.tcl]
 # SS alone, since a generated clock's latency mixes the corners of a session
 source [file join [file dirname [info script]] libraries.tcl]
 source $::env(LAYOUT_HOOKS)
 set_thread_count $threads
-read_db $::env(ECO_FROM)
+read_db $::env(REPAIR_FROM)
 set ::clock_tree_built 1
 read_sdc constraints/func_hi.sdc
 set_propagated_clock [all_clocks]
@@ -119,12 +119,12 @@ if {[llength $resized]} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-  detailed_route -output_drc $build_dir/eco/clock_insertion_violations.rpt -droute_end_iter $route_iterations -verbose 1
+  detailed_route -output_drc $build_dir/repair/clock_insertion_violations.rpt -droute_end_iter $route_iterations -verbose 1
   check_antennas
 }
 
 # written before the last extraction, which drops the router's patches
-set stem [file rootname $::env(ECO_TO)]
+set stem [file rootname $::env(REPAIR_TO)]
 write_db $stem.odb
 write_def $stem.def
 write_verilog $stem.v

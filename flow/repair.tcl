@@ -1,18 +1,18 @@
-# ECO_MODE names the mode whose constraints the repair reads, ECO_FROM the database and ECO_TO the result
+# REPAIR_MODE names the mode whose constraints the repair reads, REPAIR_FROM the database and REPAIR_TO the result
 source [file join [file dirname [info script]] settings.tcl]
 set corners {slow fast}
 source [file join [file dirname [info script]] libraries.tcl]
 source $::env(LAYOUT_HOOKS)
 set_thread_count $threads
-read_db $::env(ECO_FROM)
+read_db $::env(REPAIR_FROM)
 set ::clock_tree_built 1
-read_sdc constraints/$::env(ECO_MODE).sdc
+read_sdc constraints/$::env(REPAIR_MODE).sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use
 # shift's case analysis holds scan_en at 1, which leaves its tree constant and lets no clock gate pass an edge;
 # left free, its tree is sized for the switching it sees at the ends of shift, and gated banks are timed
-if {$::env(ECO_MODE) eq "scan_shift"} {
+if {$::env(REPAIR_MODE) eq "scan_shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 source [file join [file dirname [info script]] port_buffers.tcl]
@@ -22,14 +22,32 @@ if {[llength $held_buffers]} {
 }
 # nets that have little setup slack in func_hi keep their cells and loads through the shift round, so that its
 # hold cells go on branches that have slack in both modes
-if {[info exists ::env(ECO_HELD_NETS)]} {
-  set stream [open $::env(ECO_HELD_NETS)]
+if {[info exists ::env(REPAIR_HELD_NETS)]} {
+  set stream [open $::env(REPAIR_HELD_NETS)]
   set held_nets [get_nets [split [string trim [read $stream]] "\n"]]
   close $stream
   set_dont_touch $held_nets
   puts "held nets [llength $held_nets]"
 }
 
+# a functional ECO names the start cells of its frozen layout, which stay as and where they are: only new
+# cells are sized, and new buffers take free sites
+set held_cells {}
+if {[info exists ::env(REPAIR_HELD_CELLS)]} {
+  set stream [open $::env(REPAIR_HELD_CELLS)]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held_cells $inst
+    }
+  }
+  close $stream
+  foreach inst $held_cells {
+    $inst setDoNotTouch 1
+  }
+  puts "held cells [llength $held_cells]"
+}
 
 # a slew target below the cells' limit, for this session only, so that repair_design takes the long nets too
 set_max_transition $slew_target [current_design]
@@ -45,9 +63,15 @@ if {[llength $held_buffers]} {
 if {[info exists held_nets]} {
   unset_dont_touch $held_nets
 }
+if {[llength $held_cells]} {
+  foreach inst $held_cells {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # written before the last extraction, which drops the router's patches
-set stem [file rootname $::env(ECO_TO)]
+set stem [file rootname $::env(REPAIR_TO)]
 write_db $stem.odb
 write_def $stem.def
 write_verilog $stem.v

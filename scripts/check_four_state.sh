@@ -28,7 +28,7 @@ done
 mkdir -p "$out" || fail "cannot make $out"
 rm -f "$out"/*.log "$out"/*.status "$out"/*.f
 
-python3 - "$root/design.json" > "$out/rtl_files.txt" <<'EOF' || fail "no RTL file list for offing_rse in design.json"
+python3 - "${FOUR_STATE_DESIGN:-$root/design.json}" > "$out/rtl_files.txt" <<'EOF' || fail "no RTL file list for offing_rse in design.json"
 import json
 import sys
 
@@ -112,12 +112,14 @@ judge() {
 
 # bad input: a copy of the file named by the patch, with the patch applied
 target=$(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' "$bad_case" | head -n 1)
-[ -n "$target" ] && [ -f "$root/$target" ] || fail "bad input names no file of the design"
+# the design's own copy of that file, which a patched design keeps under another folder
+design_file=$(grep -E "(^|/)$target\$" "$out/rtl_files.txt" | head -n 1)
+[ -n "$target" ] && [ -n "$design_file" ] && [ -f "$root/$design_file" ] || fail "bad input names no file of the design"
 mkdir -p "$out/bad_input" || fail "cannot make $out/bad_input"
 bad_file=$out/bad_input/$(basename "$target")
-cp "$root/$target" "$bad_file" || fail "cannot copy $target"
-patch --quiet --no-backup-if-mismatch "$bad_file" "$bad_case" || fail "bad input does not apply to $target"
-write_list "$out/bad_input.f" "$target" "$bad_file"
+cp "$root/$design_file" "$bad_file" || fail "cannot copy $design_file"
+patch --quiet --no-backup-if-mismatch "$bad_file" "$bad_case" || fail "bad input does not apply to $design_file"
+write_list "$out/bad_input.f" "$design_file" "$bad_file"
 write_list "$out/four_state.f"
 
 # both cases side by side, one simulation each

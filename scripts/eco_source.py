@@ -26,5 +26,12 @@ prefix = out.as_posix() + "/"
 design["files"] = [prefix + name for name in design["files"]]
 design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]
 design["model"] = prefix + design["model"]
+
+# bench files and runs that the patches add
+extra = Path("eco/bench.json")
+if extra.exists():
+    added = json.load(open(extra))
+    design["bench"]["files"] += [prefix + name for name in added.get("files", [])]
+    design["bench"]["plusargs"] += added.get("plusargs", [])
 (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
 print(f"eco source: {len(patches)} patches applied in {out}")
