@@ -328,15 +328,17 @@ $(ECO)/import/$(TOP).odb: $(ECO)/target/$(TOP).v $(BUILD)/final/$(TOP).gds $(FLO
 	ECO_FROM=$(BUILD)/final/$(TOP).odb ECO_TARGET=$< ECO_DIR=$(@D) $(LAYOUT) flow/eco_import.tcl > $(@D)/import.log 2>&1 || (tail -20 $(@D)/import.log; exit 1)
 	grep -E '^eco import: [0-9]+ cells' $(@D)/import.log
 
-# timing repair of the ECO in the same rounds as the flow's, with every start cell held as and where it is
+# timing repair of the ECO in the same rounds as the flow's, with every start cell held as and where it is, and a
+# hold margin just under 0 ps, so that only paths that miss hold are padded
+ECO_HOLD_MARGIN := -0.01
 eco-repair: $(ECO)/repair/$(TOP).odb
 $(ECO)/repair/$(TOP).odb: $(ECO)/import/$(TOP).odb $(CONSTRAINTS) $(FLOW_COMMON) flow/repair.tcl flow/port_buffers.tcl flow/report_modes.tcl
 	mkdir -p $(@D)
 	REPORT_MODE=func_hi REPORT_DB=$< REPORT_TIGHT_NETS=$(@D)/tight_nets.txt $(LAYOUT) flow/report_modes.tcl > $(@D)/import.func_hi.timing.log 2>&1 || (tail -20 $(@D)/import.func_hi.timing.log; exit 1)
 	grep -E '^(mode|tight)' $(@D)/import.func_hi.timing.log
-	REPAIR_MODE=scan_shift REPAIR_HELD_NETS=$(@D)/tight_nets.txt REPAIR_HELD_CELLS=$(ECO)/import/held.txt REPAIR_FROM=$< REPAIR_TO=$(@D)/scan_shift.odb $(LAYOUT) flow/repair.tcl > $(@D)/scan_shift.log 2>&1 || (tail -20 $(@D)/scan_shift.log; exit 1)
+	REPAIR_MODE=scan_shift REPAIR_HOLD_MARGIN=$(ECO_HOLD_MARGIN) REPAIR_HELD_NETS=$(@D)/tight_nets.txt REPAIR_HELD_CELLS=$(ECO)/import/held.txt REPAIR_FROM=$< REPAIR_TO=$(@D)/scan_shift.odb $(LAYOUT) flow/repair.tcl > $(@D)/scan_shift.log 2>&1 || (tail -20 $(@D)/scan_shift.log; exit 1)
 	grep -E '^(worst slack|tns|held)' $(@D)/scan_shift.log
-	REPAIR_MODE=func_hi REPAIR_HELD_CELLS=$(ECO)/import/held.txt REPAIR_FROM=$(@D)/scan_shift.odb REPAIR_TO=$@ $(LAYOUT) flow/repair.tcl > $(@D)/func_hi.log 2>&1 || (tail -20 $(@D)/func_hi.log; exit 1)
+	REPAIR_MODE=func_hi REPAIR_HOLD_MARGIN=$(ECO_HOLD_MARGIN) REPAIR_HELD_CELLS=$(ECO)/import/held.txt REPAIR_FROM=$(@D)/scan_shift.odb REPAIR_TO=$@ $(LAYOUT) flow/repair.tcl > $(@D)/func_hi.log 2>&1 || (tail -20 $(@D)/func_hi.log; exit 1)
 	grep -E '^(worst slack|tns|held)' $(@D)/func_hi.log
 	for mode in func_hi func_lo scan_shift; do \
 	  REPORT_MODE=$$mode REPORT_DB=$@ $(LAYOUT) flow/report_modes.tcl > $(@D)/$$mode.timing.log 2>&1 || { tail -20 $(@D)/$$mode.timing.log; exit 1; }; \

@@ -49,6 +49,12 @@ if {[info exists ::env(REPAIR_HELD_CELLS)]} {
   puts "held cells [llength $held_cells]"
 }
 
+# a functional ECO pads no hold path that meets: with a margin over 0 the repair pads every endpoint that meets
+# hold narrowly, hundreds of them in the frozen layout, which the change does not touch
+if {[info exists ::env(REPAIR_HOLD_MARGIN)]} {
+  set hold_margin $::env(REPAIR_HOLD_MARGIN)
+}
+
 # a slew target below the cells' limit, for this session only, so that repair_design takes the long nets too
 set_max_transition $slew_target [current_design]
 
