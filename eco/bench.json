@@ -1,0 +1,4 @@
+{
+  "files": ["tb/rse_rate_latency.sv"],
+  "plusargs": []
+}
