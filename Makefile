@@ -5,6 +5,7 @@ RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 MAIN_SDC := constraints/func_hi.sdc
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
+ECO := build/eco
 
 include tools/tools.mk
 include model/model.mk
@@ -297,7 +298,6 @@ clean-flow:
 
 # functional ECO on the frozen release: the patches of eco/ applied to a copy of the RTL and testbench, the
 # patched RTL synthesized as the flow does it, and the change brought into the frozen routed database
-ECO := build/eco
 ECO_SOURCE := $(ECO)/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
