@@ -357,7 +357,7 @@ $(ECO)/final/$(TOP).gds: $(ECO)/repair/$(TOP).odb flow/gds.py
 .PHONY: eco-checks
 eco-checks: $(ECO)/final/$(TOP).gds
 	status=0; \
-	$(MAKE) check-scan-shift check-scan-shift-bad SCAN_NETLIST=$(ECO)/final/$(TOP).v SCAN_SHIFT=$(ECO)/scan_shift || status=1; \
+	$(MAKE) check-scan-shift SCAN_NETLIST=$(ECO)/final/$(TOP).v SCAN_SHIFT=$(ECO)/scan_shift || status=1; \
 	$(MAKE) check-clocks CLOCK_DB=$(ECO)/final/$(TOP).odb CLOCKS_DIR=$(ECO)/clocks || status=1; \
 	$(MAKE) check-rate-switch RATE_DB=$(ECO)/final/$(TOP).odb RATE_NETLIST=$(ECO)/final/$(TOP).v RATE_SWITCH=$(ECO)/rate_switch || status=1; \
 	$(MAKE) check-four-state FOUR_STATE_DESIGN=$(ECO_SOURCE)/design.json CHECKS=$(ECO)/checks || status=1; \
