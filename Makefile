@@ -9,6 +9,7 @@ ECO := build/eco
 
 include tools/tools.mk
 include model/model.mk
+include tools/mutant_proofs.mk
 
 .DELETE_ON_ERROR:
 
