@@ -451,7 +451,7 @@ Rate switch
 
 The channel drops to the low bin under thermal throttling and later returns. The block changes the source of ``clk_mc`` without a reset, in step with the channel controllers.
 
-1. Software writes RATE with the new bin. STATUS.DRAINING rises and ``host_req_ready`` falls. Writing the old bin back while the block drains cancels the switch, and a RATE write while paused starts a new switch with the ports still idle.
+1. Software writes RATE with the new bin. STATUS.DRAINING rises and ``host_req_ready`` falls, within six ``clk_mc`` cycles of the first ``clk_fab`` edge after the write's address phase. Writing the old bin back while the block drains cancels the switch, and a RATE write while paused starts a new switch with the ports still idle.
 2. The block waits until no request, swap, fill or response is in flight. Responses still flow while it drains.
 3. DRAINING falls and SWITCHING rises. The mux turns its current source off and the new one on.
 4. Once the mux reports the new source, SOURCE_LO shows it, SWITCHING falls and PAUSED rises. Every port is idle: no valid and no ready is high.
