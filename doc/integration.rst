@@ -149,21 +149,21 @@ The block is idle on every port between PAUSED and RESUME, and its mux switches 
 Power and IR drop
 -----------------
 
-The M8 and M9 straps of the block's mesh are its supply pins: VDD has 8 straps on M8 and 21 on M9, and VSS 8 and 21, each 1.6 um wide across the core, and the chip grid connects to them. On the workload of the testbench the block draws 60.9 mW at TT, and its static IR drop is 2.83% of the supply on VDD and 2.75% on VSS, against its own share of 3% per rail, which counts 2.0 mW for each 256x128 macro and 0.8 mW for each 64x64 macro (sign-off run ``signoff-1e855c2``). The chip's own drop adds to these.
+The M8 and M9 straps of the block's mesh are its supply pins: VDD has 8 straps on M8 and 21 on M9, and VSS 8 and 21, each 1.6 um wide across the core, and the chip grid connects to them. On the workload of the testbench the block draws 61.0 mW at TT (60.9 mW in release 1.1), and its static IR drop is 2.83% of the supply on VDD and 2.75% on VSS, against its own share of 3% per rail, which counts 2.0 mW for each 256x128 macro and 0.8 mW for each 64x64 macro (sign-off run ``signoff-a4b5537`` of release 1.2). The chip's own drop adds to these.
 
 Sign-off status
 ---------------
 
 .. admonition:: Sign-off verdict (replaced with the result of each whole sign-off run)
 
-   Release 1.1 is commit ``1e855c2``. Its whole sign-off run from a clean checkout, ``signoff-1e855c2``, ended SIGNOFF OPEN: 27 checks passed, and the die area goal is open (40,662 um2 against 27,200 um2). The block is not signed off. Release 1.0, commit ``dc5a3cc``, ended the same way in a die of 80,861 um2 (run ``signoff-dc5a3cc``).
+   Release 1.2 is commit ``a4b5537``, the functional ECO of release 1.1 that adds the register CNT_TRACKER_FULL. In its release run ``signoff-a4b5537`` the ECO configuration ended SIGNOFF OPEN: 28 checks passed, and the die area goal is open (40,662 um2 against 27,200 um2). The block is not signed off. Release 1.1, commit ``1e855c2``, ended the same way (run ``signoff-1e855c2``), and so did release 1.0, commit ``dc5a3cc``, in a die of 80,861 um2.
 
-In that run setup and hold were met in every mode at SS, TT and FF (``func_hi`` setup +70.5 ps at SS, hold +14.4 ps at FF), and the clocks, constraints, slew, load and port buffers, static IR drop, power, DRC, LVS, routing and power grid passed. The project's clock check passes on the same layout. Two misses of the project's own checks stay listed in the README: with SS and FF delays the high phases of ``clk_mc_hi`` at the mux output are 583 to 587 ps against 588 ps, and the SS timing views give the setup of ``slow_rsp_valid`` 15.5 ps and of ``fast_rsp_valid`` 4.9 ps short. Timing through the SRAMs rests on the kit's typical-only macro views and is an estimate.
+The ECO changes no pin, port, clock or supply, and the outline and pin order are those of release 1.1. On its layout setup and hold were met in every mode at SS, TT and FF (``func_hi`` setup +42.1 ps at SS, hold +14.4 ps at FF), and the clocks, constraints, slew, load and port buffers, static IR drop (2.83% on VDD, 2.75% on VSS), power (61.0 mW on the workload at TT), DRC, LVS, routing and power grid passed. The project's clock check passes on the same layout. With SS and FF delays the high phases of ``clk_mc_hi`` at the mux output are 583 to 587 ps against 588 ps, as in release 1.1, and stay listed. Timing through the SRAMs rests on the kit's typical-only macro views and is an estimate.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final routed database into ``build/flow/handoff``, one layout session for each functional mode and corner, and ``make check-views`` then compares the views with the block's own timing and DEF (run record on the hand-off views). With the final files in place, ``make -o build/flow/final/offing_rse.gds handoff`` builds the views without rebuilding a flow stage. The comparison fails today on the setup of ``slow_rsp_valid`` and ``fast_rsp_valid``, which the SS views give 15.5 and 4.9 ps short, so a top must keep that much more setup margin at those inputs.
+Release 1.2 is the functional ECO of release 1.1, and its views are built from the ECO's routed database into ``build/eco/handoff`` by ``make handoff VIEWS_BUILD=build/eco``, one layout session for each functional mode and corner. ``make check-views VIEWS_BUILD=build/eco`` then compares them with the block's own timing and DEF, and ``make pin-order VIEWS_BUILD=build/eco`` writes the pin order, which the ECO leaves unchanged. Without ``VIEWS_BUILD`` the same targets build release 1.1's views from ``build/flow``. The views of release 1.2 agree with the block on every arc within 2 ps. The full adders in the cones of ``slow_rsp_valid`` and ``fast_rsp_valid``, whose CON to SN arc the model writer does not follow, are split into single-output gates by the ECO (run record on the functional ECO), so the margin that release 1.1's views asked of a top at those inputs is no longer needed.
 
 .. list-table::
    :header-rows: 1

@@ -109,3 +109,11 @@ s2-115,global route of the placement,-110.8,-8557.8,23.4,13.8,,14489,the same at
 s2-105,global route of the placement,-87.7,-12864.8,23.4,15.6,,14410,the same at 535.95 x 107.19 um: 1716 nets across and 56 of overflow
 s2-94,global route of the placement,-56.1,-2768.0,23.3,19.0,,14348,the same at 481.95 x 96.39 um: 1865 nets across and 214 of overflow; route-chains-94 continued from it
 ci-c92f4c7,CI from a fresh clone,,,,,,,.ci/run with an empty HOME passes in 15 min 23 s on a quiet machine; sign-off's early checks of the 88 um placement take 461 s of it
+eco-import-plain,ECO import trial,,,,,,,resynthesized netlist alone brought into a copy of release 1.1's routed database: 12388 scan flops turned back into plain flops and 13999 cells out; not used (runs/eco_tracker_full.rst)
+eco-import,ECO import,-386.6,-8352.2,14.6,,0,,target netlist with the layout's scan chains: 296 cells in and 53 out for the patch and 8 in and 2 out for the view fix; start cells locked; 0 router violations; timing before repair
+eco-repair-margin-10,ECO repair,17.4,0.0,15.4,,0,,repair with the flow's hold margin of 10 ps: 656 hold buffers on frozen endpoints that met hold; 985 cells added against the goal of 450
+eco-repair,ECO repair,24.4,0.0,14.6,,0,,repair with a hold margin just under 0 ps: 6 repair buffers and no hold buffer; 310 cells added; func_lo setup +88.5 ps and scan_shift hold +12.3 ps
+signoff-eco-trial,ECO sign-off of the logic and timing groups,,,,,,,on eco-repair-margin-10: structure equivalence crossings frozen parasitics electrical slack and corners passed; stopped before the clock and constraint checks when the repair was run again
+release-1.2-start,release run,,,,,,,make signoff from a clean checkout of b23205f stopped after the flow (DEF sha256 620b9fe3 as release 1.1) on an empty prerequisite of the ECO; fixed in a4b5537 and continued in the same checkout
+signoff-a4b5537-eco,whole sign-off of the ECO configuration,42.1,0.0,14.4,,0,9625,release 1.2 run from the clean checkout: SIGNOFF OPEN offing_rse_eco with 28 passed and the die area goal open; frozen figures 310 added 55 removed 0 moved 558 nets rerouted; mutants 29 of 30; 69 min
+eco-checks-a4b5537,project checks on the ECO layout,,,,,,,scan shift of 16 chains passes; clocks pass (281.9 ps and 43.7 ps at SS); views within 2 ps on every arc; four-state passes; the rate switch fails on the listed phases of 583 to 587 ps; the spoiled scan cases do not apply to the final netlist

@@ -18,3 +18,22 @@ offing_rse,setup_slack_ns,0.070537
 offing_rse,synth_cells,48380
 offing_rse,timed_endpoints,81414
 offing_rse,wire_length_um,659121
+offing_rse_eco,bench_hit_latency_cycles,4
+offing_rse_eco,bench_hit_read_cycles_per_line,2
+offing_rse_eco,bench_hit_write_cycles_per_line,2
+offing_rse_eco,bench_power_window_end_ns,13460.2
+offing_rse_eco,bench_power_window_start_ns,2904.9
+offing_rse_eco,bench_rate_switch_bound_lo_cycles,30.2
+offing_rse_eco,cell_area_um2,9624.78
+offing_rse_eco,core_area_um2,37839.3
+offing_rse_eco,die_area_um2,40662.2
+offing_rse_eco,excepted_endpoints,9727
+offing_rse_eco,exceptions,31
+offing_rse_eco,hold_slack_ns,0.0144
+offing_rse_eco,max_delays_ns,5.176
+offing_rse_eco,period_ns,1.176
+offing_rse_eco,power_mw,61.0185
+offing_rse_eco,setup_slack_ns,0.042098
+offing_rse_eco,synth_cells,48712
+offing_rse_eco,timed_endpoints,81606
+offing_rse_eco,wire_length_um,661936
