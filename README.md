@@ -81,7 +81,7 @@ It applies the ECO's patches to a copy of the RTL and testbench (`make eco-sourc
 
 `make signoff` is the release run. It builds release 1.1's routed database with the frozen flow, applies the ECO (`make eco-final`), runs the whole sign-off of `signoff/offing_rse.toml` and then of `signoff/offing_rse_eco.toml`, both recorded, and then the project's own checks on the ECO layout (`make eco-checks`: scan shift, clocks, rate switch, four-state reset on the patched RTL, hand-off views with their comparison, and pin order).
 
-Flow targets: `make synth`, `floorplan`, `scan`, `global-place`, `place`, `clock-tree`, `route`, `repair` (the last timing repair on extracted parasitics, which earlier releases called the ECO stage), `final` (DEF, database and GDS). ECO targets: `make eco-source`, `eco-synth`, `eco-target` (the resynthesized netlist with the layout's scan chains), `eco-import` (the change brought into the frozen database, placed, clocked and routed, with the view fix), `eco-repair`, `eco-final` and `eco-checks`. Other targets: `handoff` (GDS, abstract LEF, Liberty for each functional mode and corner, SPEF, netlist, SDC and pin order; `VIEWS_BUILD=build/eco` for the ECO layout), `check-views` (the views against the block), `pin-order`, `check-rate-switch` (the rate switch on the RTL and on the final netlist without delays and with SS and FF delays), `equivalence`, `early`, `check-floorplan`, `check-clocks`, `check-scan-shift`, `picture`, `sram-turned-trial` (the turned SRAM trial), `model` and `model-faults`. `scripts/run_bench.sh` builds and runs the frozen bench alone. The flow takes about 5 minutes from synthesis to GDS on eight threads on a quiet machine and the ECO about 3 more, and a whole sign-off of one configuration takes about 70 minutes, with up to about 36 GB.
+Flow targets: `make synth`, `floorplan`, `scan`, `global-place`, `place`, `clock-tree`, `route`, `repair` (the last timing repair on extracted parasitics, which earlier releases called the ECO stage), `final` (DEF, database and GDS). ECO targets: `make eco-source`, `eco-synth`, `eco-target` (the resynthesized netlist with the layout's scan chains), `eco-import` (the change brought into the frozen database, placed, clocked and routed, with the view fix), `eco-repair`, `eco-final` and `eco-checks`. Other targets: `handoff` (GDS, abstract LEF, Liberty for each functional mode and corner, SPEF, netlist, SDC and pin order; `VIEWS_BUILD=build/eco` for the ECO layout), `check-views` (the views against the block), `pin-order`, `check-rate-switch` (the rate switch on the RTL and on the final netlist without delays and with SS and FF delays), `equivalence`, `early`, `check-floorplan`, `check-clocks`, `check-scan-shift`, `picture`, `sram-turned-trial` (the turned SRAM trial), `model`, `model-faults` and `mutant-proofs` (the equivalence set-ups of the mutant survivors, whose block proofs end undecided, so the target fails). `scripts/run_bench.sh` builds and runs the frozen bench alone. The flow takes about 5 minutes from synthesis to GDS on eight threads on a quiet machine and the ECO about 3 more, and a whole sign-off of one configuration takes about 70 minutes, with up to about 36 GB.
 
 ## Layout of the repository
 
