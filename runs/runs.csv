@@ -117,3 +117,4 @@ signoff-eco-trial,ECO sign-off of the logic and timing groups,,,,,,,on eco-repai
 release-1.2-start,release run,,,,,,,make signoff from a clean checkout of b23205f stopped after the flow (DEF sha256 620b9fe3 as release 1.1) on an empty prerequisite of the ECO; fixed in a4b5537 and continued in the same checkout
 signoff-a4b5537-eco,whole sign-off of the ECO configuration,42.1,0.0,14.4,,0,9625,release 1.2 run from the clean checkout: SIGNOFF OPEN offing_rse_eco with 28 passed and the die area goal open; frozen figures 310 added 55 removed 0 moved 558 nets rerouted; mutants 29 of 30; 69 min
 eco-checks-a4b5537,project checks on the ECO layout,,,,,,,scan shift of 16 chains passes; clocks pass (281.9 ps and 43.7 ps at SS); views within 2 ps on every arc; four-state passes; the rate switch fails on the listed phases of 583 to 587 ps; the spoiled scan cases do not apply to the final netlist
+ci-030457b,CI from a fresh clone,,,,,,,.ci/run with an empty HOME passes in 16 min 51 s beside the release run's sign-off: the ECO configuration's lock design bench coverage and mutants (29 of 30) in 6 min, the frozen flow through placement with equivalence, and the project's checks
