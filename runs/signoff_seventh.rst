@@ -127,10 +127,12 @@ Project checks on the ECO layout
 Release 1.1's configuration
 ---------------------------
 
-The second sign-off of ``offing_rse`` ran beside the ECO's at ``-j 4``, on the DEF of release 1.1. When this
-record was written it had passed 21 checks (lock, design, size, structure, crossings, equivalence, RTL,
-placement and the rest of the source, layout and timing groups that had finished), each as in
-``signoff-1e855c2``, and had not ended. Its verdict is not recorded here.
+The second sign-off of ``offing_rse`` ran beside the ECO's at ``-j 4``, on the DEF of release 1.1. When the
+session ended it had passed 23 checks, each as in ``signoff-1e855c2`` (lock, design, size, structure,
+crossings, equiv, rtl, placement, lvs, bench, grid, power, coverage, macros, parasitics, electrical, corners,
+slack, ir, routing, gatesim, drc, and mutants with the same two survivors), and the clock, constraint,
+exception and SDC checks and the goals were still running. Its verdict is not recorded, and a whole run of
+this configuration at this commit is the next work.
 
 Not run or not passed
 ---------------------

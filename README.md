@@ -6,7 +6,7 @@ Offing-RSE is the two-tier memory remap and swap engine of one DDR5 sub-channel.
 
 Routed layout, signal layers M2 to M7 (release 1.2, commit `a4b5537`, 450.90 x 90.18 um): the remap SRAMs at the east end, the port pins along the north and south edges, and the logic in the middle of the core. The upright SRAMs, 84 um tall, set the core height of 88 um.
 
-**Release 1.2** is commit `a4b5537`, a functional ECO of release 1.1 that adds the read-only counter CNT_TRACKER_FULL at 0x038 (the `clk_mc` cycles in which an accepted request waits for a tracker entry and every entry is taken) and splits the two full adders that the timing views could not follow. Release 1.1's RTL, testbench, flow and constraints are frozen: the ECO is the patches in `eco/` and a scripted stage on release 1.1's routed database (run record on the functional ECO). The release run `signoff-a4b5537` rebuilt release 1.1's database from a clean checkout, with the same DEF (sha256 `620b9fe3...`), applied the ECO and ran the whole sign-off of both configurations: `offing_rse_eco` ended SIGNOFF OPEN (28 checks passed, the die area goal open), and `offing_rse` had passed 21 of its checks, each as in release 1.1, when this commit was made, and its end is not recorded. Neither is signed off, since the die area goal stays open (run record on the seventh sign-off run).
+**Release 1.2** is commit `a4b5537`, a functional ECO of release 1.1 that adds the read-only counter CNT_TRACKER_FULL at 0x038 (the `clk_mc` cycles in which an accepted request waits for a tracker entry and every entry is taken) and splits the two full adders that the timing views could not follow. Release 1.1's RTL, testbench, flow and constraints are frozen: the ECO is the patches in `eco/` and a scripted stage on release 1.1's routed database (run record on the functional ECO). The release run `signoff-a4b5537` rebuilt release 1.1's database from a clean checkout, with the same DEF (sha256 `620b9fe3...`), applied the ECO and ran the whole sign-off of both configurations: `offing_rse_eco` ended SIGNOFF OPEN (28 checks passed, the die area goal open), and `offing_rse` had passed 23 of its checks, each as in release 1.1, when the session ended, with the clock and constraint checks and the goals still running, so its verdict is not recorded. Neither is signed off, since the die area goal stays open (run record on the seventh sign-off run).
 
 **Release 1.1** is commit `1e855c2`, whose run `signoff-1e855c2` ended SIGNOFF OPEN on the die area goal. **Release 1.0** is commit `dc5a3cc`, whose run `signoff-dc5a3cc` ended the same way at 635.85 x 127.17 um. Both stay buildable from their commits.
 
@@ -55,7 +55,7 @@ The releases side by side, from their sign-off runs:
 
 ## Status
 
-Only SIGNOFF PASS is signed off, so release 1.2 is not. In run `signoff-a4b5537` the ECO configuration `offing_rse_eco` ended SIGNOFF OPEN (28 checks passed, the die area goal open), and release 1.1's configuration `offing_rse` had passed 21 of its checks, each as in release 1.1, when this commit was made, and its end is not recorded, on the same DEF as release 1.1 (run record on the seventh sign-off run). The die area goal stands in `signoff/pending` under both names, with its cause.
+Only SIGNOFF PASS is signed off, so release 1.2 is not. In run `signoff-a4b5537` the ECO configuration `offing_rse_eco` ended SIGNOFF OPEN (28 checks passed, the die area goal open), and release 1.1's configuration `offing_rse` had passed 23 of its checks, each as in release 1.1, when the session ended, with the clock and constraint checks and the goals still running, so its verdict is not recorded, on the same DEF as release 1.1 (run record on the seventh sign-off run). The die area goal stands in `signoff/pending` under both names, with its cause.
 
 Closed: the specification and plan, the two protocol models (`make model`), the RTL at full size with clock-gated register banks and a tracker of 24 entries, the self-checking testbench with its reference model, the constraints of the three modes, the flow from synthesis through scan, placement, clock trees, routing and a repair stage on extracted parasitics to the GDS, and the functional ECO of release 1.2 on that layout. The ECO adds 310 cells and removes 55, moves no start cell and adds no hold buffer, and on its layout every mode meets setup and hold at SS, TT and FF, the clocks meet the insertion, skew and slew limits, no pin is over the slew or load limits, and IR drop, DRC, LVS, equivalence with the resynthesized patched RTL, coverage and mutants pass. The hand-off views of the ECO layout now agree with the block on every arc (`make handoff check-views VIEWS_BUILD=build/eco`), and the pin order and the integration notes in `doc/integration.rst` are unchanged by the ECO.
 
