@@ -3,9 +3,10 @@ BUILD := build/flow
 THREADS := 8
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-MAIN_SDC := constraints/func_hi.sdc
+MAIN_MODE := func_hi_7200
+MAIN_SDC := constraints/$(MAIN_MODE).sdc
+MODES := func_hi_7200 func_hi func_lo scan_shift
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
-ECO := build/eco
 
 include tools/tools.mk
 include model/model.mk
@@ -16,7 +17,7 @@ include tools/mutant_proofs.mk
 export BUILD_DIR := $(BUILD)
 export SDC := $(MAIN_SDC)
 
-.PHONY: check-rate-switch check-rate-switch-rtl check-rate-switch-bad check-clocks check-clocks-bad check-scan-shift check-scan-shift-bad checks check-four-state check-clk-mux check-regs check-core check-slvt-share
+.PHONY: check-rate-switch check-rate-switch-rtl check-rate-switch-bad check-clocks check-clocks-bad check-scan-shift check-scan-shift-bad checks check-four-state check-clk-mux check-regs check-counters check-core check-slvt-share
 .PHONY: sram-turned-trial synth floorplan scan global-place place clock-tree route repair final signoff handoff check-views pin-order equivalence equivalence-global early check-floorplan check-floorplan-bad check-flow-bad ci-flow ci route-estimate route-trial picture clean-flow
 
 # synthesis
@@ -72,24 +73,24 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/clock_tree/$(TOP).odb $(CONSTRAINTS) $(FLOW_
 	grep -E '^(worst slack|tns)' $(@D)/route.log
 
 # the last timing repair on extracted parasitics: a round in scan_shift for its hold and for the test nets,
-# which are constant in the functional modes, with the nets that func_hi needs held, then the round in
-# func_hi, and the clock gates behind the latest clk_mc registers upsized; every mode is timed at the end
+# which are constant in the functional modes, with the nets that the main mode needs held, then the round in
+# the main mode, and the clock gates behind the latest clk_mc registers upsized; every mode is timed at the end
 repair: $(BUILD)/repair/$(TOP).odb
 $(BUILD)/repair/$(TOP).odb: $(BUILD)/route/$(TOP).odb $(CONSTRAINTS) $(FLOW_COMMON) flow/repair.tcl flow/port_buffers.tcl flow/clock_insertion.tcl flow/report_modes.tcl tools/layout_hooks.tcl
 	mkdir -p $(@D)
-	REPORT_MODE=func_hi REPORT_DB=$< REPORT_TIGHT_NETS=$(@D)/tight_nets.txt $(LAYOUT) flow/report_modes.tcl > $(@D)/route.func_hi.timing.log 2>&1 || (tail -20 $(@D)/route.func_hi.timing.log; exit 1)
-	grep -E '^(mode|tight)' $(@D)/route.func_hi.timing.log
+	REPORT_MODE=$(MAIN_MODE) REPORT_DB=$< REPORT_TIGHT_NETS=$(@D)/tight_nets.txt $(LAYOUT) flow/report_modes.tcl > $(@D)/route.$(MAIN_MODE).timing.log 2>&1 || (tail -20 $(@D)/route.$(MAIN_MODE).timing.log; exit 1)
+	grep -E '^(mode|tight)' $(@D)/route.$(MAIN_MODE).timing.log
 	REPAIR_MODE=scan_shift REPAIR_HELD_NETS=$(@D)/tight_nets.txt REPAIR_FROM=$< REPAIR_TO=$(@D)/scan_shift.odb $(LAYOUT) flow/repair.tcl > $(@D)/scan_shift.log 2>&1 || (tail -20 $(@D)/scan_shift.log; exit 1)
 	grep -E '^(worst slack|tns)' $(@D)/scan_shift.log
-	REPAIR_MODE=func_hi REPAIR_FROM=$(@D)/scan_shift.odb REPAIR_TO=$(@D)/func_hi.odb $(LAYOUT) flow/repair.tcl > $(@D)/func_hi.log 2>&1 || (tail -20 $(@D)/func_hi.log; exit 1)
-	grep -E '^(worst slack|tns)' $(@D)/func_hi.log
-	REPAIR_FROM=$(@D)/func_hi.odb REPAIR_TO=$@ $(LAYOUT) flow/clock_insertion.tcl > $(@D)/clock_insertion.log 2>&1 || (tail -20 $(@D)/clock_insertion.log; exit 1)
+	REPAIR_MODE=$(MAIN_MODE) REPAIR_FROM=$(@D)/scan_shift.odb REPAIR_TO=$(@D)/$(MAIN_MODE).odb $(LAYOUT) flow/repair.tcl > $(@D)/$(MAIN_MODE).log 2>&1 || (tail -20 $(@D)/$(MAIN_MODE).log; exit 1)
+	grep -E '^(worst slack|tns)' $(@D)/$(MAIN_MODE).log
+	REPAIR_FROM=$(@D)/$(MAIN_MODE).odb REPAIR_TO=$@ $(LAYOUT) flow/clock_insertion.tcl > $(@D)/clock_insertion.log 2>&1 || (tail -20 $(@D)/clock_insertion.log; exit 1)
 	grep -E '^clock insertion' $(@D)/clock_insertion.log
-	for mode in func_hi func_lo scan_shift; do \
+	for mode in $(MODES); do \
 	  REPORT_MODE=$$mode REPORT_DB=$@ $(LAYOUT) flow/report_modes.tcl > $(@D)/$$mode.timing.log 2>&1 || { tail -20 $(@D)/$$mode.timing.log; exit 1; }; \
 	  grep -E '^mode' $(@D)/$$mode.timing.log; \
 	done
-	REPORT_NO_CASE=1 REPORT_MODE=func_hi REPORT_DB=$@ $(LAYOUT) flow/report_modes.tcl > $(@D)/no_case.timing.log 2>&1 || { tail -20 $(@D)/no_case.timing.log; exit 1; }
+	REPORT_NO_CASE=1 REPORT_MODE=$(MAIN_MODE) REPORT_DB=$@ $(LAYOUT) flow/report_modes.tcl > $(@D)/no_case.timing.log 2>&1 || { tail -20 $(@D)/no_case.timing.log; exit 1; }
 	grep -E '^mode' $(@D)/no_case.timing.log
 
 # the files that sign-off reads
@@ -103,12 +104,13 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/repair/$(TOP).odb flow/gds.py
 # and pin order
 VIEWS_BUILD ?= $(BUILD)
 HANDOFF := $(VIEWS_BUILD)/handoff
-HANDOFF_VIEWS := $(foreach mode,func_hi func_lo,$(foreach corner,slow fast,--view $(HANDOFF)/$(TOP)_$(mode)_$(corner).lib $(HANDOFF)/$(TOP)_$(mode)_$(corner).paths $(HANDOFF)/$(TOP)_$(mode).sdc))
+VIEW_MODES := func_hi_7200 func_hi func_lo
+HANDOFF_VIEWS := $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,--view $(HANDOFF)/$(TOP)_$(mode)_$(corner).lib $(HANDOFF)/$(TOP)_$(mode)_$(corner).paths $(HANDOFF)/$(TOP)_$(mode).sdc))
 COMPARE_VIEWS = scripts/compare_views.py --def $(VIEWS_BUILD)/final/$(TOP).def $(HANDOFF_VIEWS)
 PIN_ORDER = scripts/pin_order.py $(VIEWS_BUILD)/final/$(TOP).def $(HANDOFF)/pin_order
 handoff: $(VIEWS_BUILD)/final/$(TOP).gds flow/handoff.tcl scripts/pin_order.py scripts/def_pins.py
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	for mode in func_hi func_lo; do for corner in slow fast; do \
+	for mode in $(VIEW_MODES); do for corner in slow fast; do \
 	  BUILD_DIR=$(VIEWS_BUILD) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/$$mode.$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$mode.$$corner.log; exit 1; }; \
 	done; done
 	cp $(VIEWS_BUILD)/final/$(TOP).gds $(VIEWS_BUILD)/final/$(TOP).v $(HANDOFF)/
@@ -137,14 +139,37 @@ pin-order: $(VIEWS_BUILD)/final/$(TOP).def scripts/pin_order.py scripts/def_pins
 	grep '^PIN ORDER FAIL: pin mc_rst_n is not placed' $(HANDOFF)/pin_order_unplaced.log
 	$(PIN_ORDER)
 
-# the release: sign-off of the frozen layout and of its functional ECO, one after the other, then the project's
-# own checks on the ECO layout; every step runs, and any failure fails the target
-signoff: $(BUILD)/final/$(TOP).gds $(ECO)/final/$(TOP).gds
-	sha256sum $(BUILD)/final/$(TOP).def $(ECO)/final/$(TOP).def
+# release 1.2, rebuilt from its own commit in a work tree of its own, for the footprint comparison of sign-off's
+# [frozen] table: its make builds release 1.1's layout and the functional ECO on it
+RELEASE_1_2 := a4b5537
+RELEASE_1_2_DEF := build/release_1.2/build/eco/final/$(TOP).def
+.PHONY: release-1.2 release-checks
+release-1.2: $(RELEASE_1_2_DEF)
+$(RELEASE_1_2_DEF):
+	rm -rf build/release_1.2
+	git worktree prune
+	git worktree add --detach build/release_1.2 $(RELEASE_1_2)
+	$(MAKE) -C build/release_1.2 eco-final > build/release_1.2.log 2>&1 || (tail -20 build/release_1.2.log; exit 1)
+
+# the release: release 1.2 rebuilt, one whole sign-off in the four modes, then the project's own checks on the
+# final layout; every step runs, and any failure fails the target
+signoff: $(BUILD)/final/$(TOP).gds $(RELEASE_1_2_DEF)
+	sha256sum $(RELEASE_1_2_DEF) $(BUILD)/final/$(TOP).def
 	status=0; \
 	signoff run signoff/$(TOP).toml --record --out $(BUILD)/signoff -j $(THREADS) || status=1; \
-	signoff run signoff/$(TOP)_eco.toml --record --out $(ECO)/signoff -j $(THREADS) || status=1; \
-	$(MAKE) eco-checks || status=1; \
+	$(MAKE) release-checks || status=1; \
+	exit $$status
+
+# the project's own checks on the final layout: scan shift through every chain, the clock figures, the rate
+# switch at both grades, and the hand-off views with their comparison and pin order
+release-checks: $(BUILD)/final/$(TOP).gds
+	status=0; \
+	$(MAKE) check-scan-shift SCAN_NETLIST=$(BUILD)/final/$(TOP).v SCAN_SHIFT=$(BUILD)/final_scan_shift || status=1; \
+	$(MAKE) check-clocks CLOCK_DB=$(BUILD)/final/$(TOP).odb CLOCKS_DIR=$(BUILD)/final_clocks || status=1; \
+	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/final/$(TOP).odb || status=1; \
+	$(MAKE) check-rate-switch || status=1; \
+	$(MAKE) check-four-state || status=1; \
+	$(MAKE) handoff check-views pin-order || status=1; \
 	exit $$status
 
 # equivalence with the RTL of the placed netlist, or of the globally placed one
@@ -207,7 +232,7 @@ check-clocks: $(CLOCK_DB)
 check-clocks-bad: $(CLOCK_DB)
 	mkdir -p $(BUILD)
 	! LAYOUT="$(LAYOUT)" CHECK_DB=$(CLOCK_DB) CHECK_EDIT=tests/cases/check_clocks_bad.tcl scripts/check_clocks.sh $(BUILD)/clocks_bad > $(BUILD)/clocks_bad.log 2>&1
-	grep -q 'CHECK FAIL: .*port register .* beyond 59 ps' $(BUILD)/clocks_bad.log
+	grep -qE 'CHECK FAIL: .*port register .* beyond (55.6|59.0) ps' $(BUILD)/clocks_bad.log
 	grep -q 'CHECK FAIL: .*(BUFx2_ASAP7_75t_R) is not SLVT' $(BUILD)/clocks_bad.log
 	grep -E '^(func|mode|CHECK FAIL: [0-9])' $(BUILD)/clocks_bad.log
 
@@ -222,6 +247,10 @@ check-clk-mux:
 
 check-regs:
 	tests/regs/run_regs_test.sh $(CHECKS)/regs
+
+# clears in an event's cycle and reads at a carry of every counter, which must fail on tests/cases/counters_*.patch
+check-counters:
+	tests/regs/run_counters_test.sh $(CHECKS)/counters
 
 check-core:
 	tests/core/run_core_smoke.sh $(CHECKS)/core
@@ -263,13 +292,13 @@ check-rate-switch-bad:
 	grep -q 'ERROR .*: both source gates are open' $(RATE_SWITCH)/no_other_wait.log
 	grep -E '^CHECK FAIL' $(RATE_SWITCH)/no_other_wait.log
 
-checks: check-four-state check-clk-mux check-rate-switch-rtl check-rate-switch-bad check-regs check-core check-slvt-share
+checks: check-four-state check-clk-mux check-rate-switch-rtl check-rate-switch-bad check-regs check-counters check-core check-slvt-share
 
-# continuous integration: sign-off's source checks of the design that ships (the ECO's patched RTL and
-# testbench), the frozen flow through placement with its checks, and the project's checks
+# continuous integration: sign-off's source checks, the flow through placement with its checks, and the
+# project's checks
 CI_CHECKS := lock,design,bench,coverage,mutants
-ci: eco-source
-	signoff run signoff/$(TOP)_eco.toml --only $(CI_CHECKS) --out $(ECO)/signoff_ci -j $(THREADS)
+ci:
+	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(BUILD)/signoff_ci -j $(THREADS)
 	$(MAKE) ci-flow
 	$(MAKE) checks
 
@@ -296,71 +325,3 @@ picture: $(BUILD)/final/$(TOP).gds
 
 clean-flow:
 	rm -rf $(BUILD)
-
-# functional ECO on the frozen release: the patches of eco/ applied to a copy of the RTL and testbench, the
-# patched RTL synthesized as the flow does it, and the change brought into the frozen routed database
-ECO_SOURCE := $(ECO)/source
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-
-.PHONY: eco-source eco-synth
-eco-source: $(ECO_SOURCE)/design.json
-$(ECO_SOURCE)/design.json: design.json $(ECO_PATCHES) $(wildcard eco/bench.json) $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv) scripts/eco_source.py
-	scripts/eco_source.py $(ECO_SOURCE) $(ECO_PATCHES)
-
-eco-synth: $(ECO)/synth/$(TOP).v
-$(ECO)/synth/$(TOP).v: $(ECO_SOURCE)/design.json $(CONSTRAINTS) tools/synth.tcl
-	mkdir -p $(@D)
-	$(SYNTHESIZE) $(@D) $(MAIN_SDC) $(ECO_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-	$(SYNTHESIS_SUMMARY) $(@D)/synth.log
-
-# the target netlist: the resynthesized netlist with the frozen layout's scan chains
-SCAN_SWAPS = $(shell sed -n 's/^set scan_swaps {\(.*\)}$$/\1/p' flow/settings.tcl)
-eco-target: $(ECO)/target/$(TOP).v
-$(ECO)/target/$(TOP).v: $(ECO)/synth/$(TOP).v $(BUILD)/final/$(TOP).gds scripts/eco_target.py flow/settings.tcl
-	mkdir -p $(@D)
-	scripts/eco_target.py --synth $< --layout $(BUILD)/final/$(TOP).v --swaps "$(SCAN_SWAPS)" --out $@
-
-# the change brought into the frozen routed database, placed, clocked and routed, with the view fix
-.PHONY: eco-target eco-import eco-repair eco-final
-eco-import: $(ECO)/import/$(TOP).odb
-$(ECO)/import/$(TOP).odb: $(ECO)/target/$(TOP).v $(BUILD)/final/$(TOP).gds $(FLOW_COMMON) flow/eco_import.tcl flow/port_adders.tcl tools/layout_hooks.tcl
-	mkdir -p $(@D)
-	ECO_FROM=$(BUILD)/final/$(TOP).odb ECO_TARGET=$< ECO_DIR=$(@D) $(LAYOUT) flow/eco_import.tcl > $(@D)/import.log 2>&1 || (tail -20 $(@D)/import.log; exit 1)
-	grep -E '^eco import: [0-9]+ cells' $(@D)/import.log
-
-# timing repair of the ECO in the same rounds as the flow's, with every start cell held as and where it is, and a
-# hold margin just under 0 ps, so that only paths that miss hold are padded
-ECO_HOLD_MARGIN := -0.01
-eco-repair: $(ECO)/repair/$(TOP).odb
-$(ECO)/repair/$(TOP).odb: $(ECO)/import/$(TOP).odb $(CONSTRAINTS) $(FLOW_COMMON) flow/repair.tcl flow/port_buffers.tcl flow/report_modes.tcl
-	mkdir -p $(@D)
-	REPORT_MODE=func_hi REPORT_DB=$< REPORT_TIGHT_NETS=$(@D)/tight_nets.txt $(LAYOUT) flow/report_modes.tcl > $(@D)/import.func_hi.timing.log 2>&1 || (tail -20 $(@D)/import.func_hi.timing.log; exit 1)
-	grep -E '^(mode|tight)' $(@D)/import.func_hi.timing.log
-	REPAIR_MODE=scan_shift REPAIR_HOLD_MARGIN=$(ECO_HOLD_MARGIN) REPAIR_HELD_NETS=$(@D)/tight_nets.txt REPAIR_HELD_CELLS=$(ECO)/import/held.txt REPAIR_FROM=$< REPAIR_TO=$(@D)/scan_shift.odb $(LAYOUT) flow/repair.tcl > $(@D)/scan_shift.log 2>&1 || (tail -20 $(@D)/scan_shift.log; exit 1)
-	grep -E '^(worst slack|tns|held)' $(@D)/scan_shift.log
-	REPAIR_MODE=func_hi REPAIR_HOLD_MARGIN=$(ECO_HOLD_MARGIN) REPAIR_HELD_CELLS=$(ECO)/import/held.txt REPAIR_FROM=$(@D)/scan_shift.odb REPAIR_TO=$@ $(LAYOUT) flow/repair.tcl > $(@D)/func_hi.log 2>&1 || (tail -20 $(@D)/func_hi.log; exit 1)
-	grep -E '^(worst slack|tns|held)' $(@D)/func_hi.log
-	for mode in func_hi func_lo scan_shift; do \
-	  REPORT_MODE=$$mode REPORT_DB=$@ $(LAYOUT) flow/report_modes.tcl > $(@D)/$$mode.timing.log 2>&1 || { tail -20 $(@D)/$$mode.timing.log; exit 1; }; \
-	  grep -E '^mode' $(@D)/$$mode.timing.log; \
-	done
-
-# the ECO's files for sign-off
-eco-final: $(ECO)/final/$(TOP).gds
-$(ECO)/final/$(TOP).gds: $(ECO)/repair/$(TOP).odb flow/gds.py
-	mkdir -p $(@D)
-	cp $(ECO)/repair/$(TOP).def $(ECO)/repair/$(TOP).odb $(ECO)/repair/$(TOP).v $(@D)/
-	$(PYTHON_EXE) flow/gds.py $(@D)/$(TOP).def $@
-
-# the project's own checks on the ECO layout and the patched RTL: scan shift through every chain, the clock
-# figures, the rate switch, the four-state reset, and the hand-off views with their comparison and pin order
-.PHONY: eco-checks
-eco-checks: $(ECO)/final/$(TOP).gds
-	status=0; \
-	$(MAKE) check-scan-shift SCAN_NETLIST=$(ECO)/final/$(TOP).v SCAN_SHIFT=$(ECO)/scan_shift || status=1; \
-	$(MAKE) check-clocks CLOCK_DB=$(ECO)/final/$(TOP).odb CLOCKS_DIR=$(ECO)/clocks || status=1; \
-	$(MAKE) check-rate-switch RATE_DB=$(ECO)/final/$(TOP).odb RATE_NETLIST=$(ECO)/final/$(TOP).v RATE_SWITCH=$(ECO)/rate_switch || status=1; \
-	$(MAKE) check-four-state FOUR_STATE_DESIGN=$(ECO_SOURCE)/design.json CHECKS=$(ECO)/checks || status=1; \
-	$(MAKE) handoff check-views pin-order VIEWS_BUILD=$(ECO) || status=1; \
-	exit $$status

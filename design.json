@@ -10,6 +10,7 @@
     "rtl/rse_sram_256x128.sv",
     "rtl/rse_rf_64x64.sv",
     "rtl/rse_linebuf.sv",
+    "rtl/rse_counter.sv",
     "rtl/rse_regs.sv",
     "rtl/rse_rate.sv",
     "rtl/rse_host_if.sv",
@@ -24,8 +25,8 @@
   "clocks": [
     {
       "port": "clk_mc_hi",
-      "period_ns": 1.176,
-      "target_ns": 1.176
+      "period_ns": 1.111,
+      "target_ns": 1.111
     },
     {
       "port": "clk_mc_lo",
@@ -62,6 +63,7 @@
       "tb/rse_tier_model.sv",
       "tb/rse_host_agent.sv",
       "tb/rse_ahb_master.sv",
+      "tb/rse_rate_latency.sv",
       "tb/offing_rse_tb.sv"
     ],
     "inc": [],

@@ -18,5 +18,6 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_pins u_clk_mux/u_lo_gate/u_cell/ENA]
 
 set mc_period 1176
+set hi_period 1176
 source [file join [file dirname [info script]] environment.sdc]
 source [file join [file dirname [info script]] functional.sdc]

@@ -36,7 +36,7 @@ set_output_delay {*}$fab_reference -min 0 $ahb_outputs
 
 # crossings
 # every crossing and asynchronous input is bounded by one period of clk_mc_hi, the fastest clock
-set crossing_bound 1176
+set crossing_bound $hi_period
 
 # resets
 # both resets assert asynchronously and release through synchronizers, so only their spread to the clear pins

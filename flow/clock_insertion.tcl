@@ -7,7 +7,7 @@ source $::env(LAYOUT_HOOKS)
 set_thread_count $threads
 read_db $::env(REPAIR_FROM)
 set ::clock_tree_built 1
-read_sdc constraints/func_hi.sdc
+read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set extraction_rules $platform/rcx_patterns.rules

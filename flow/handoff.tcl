@@ -37,7 +37,7 @@ set_propagated_clock [all_clocks]
 
 # parasitics
 extract_for_timing $platform/rcx_patterns.rules
-if {$mode eq "func_hi"} {
+if {$mode eq "func_hi_7200"} {
   write_spef $out/offing_rse_$corner.spef
 }
 
@@ -69,6 +69,6 @@ if {$corner eq "slow"} {
 write_timing_model -library_name offing_rse_${mode}_$corner $out/offing_rse_${mode}_$corner.lib
 
 # abstract, once
-if {$mode eq "func_hi" && $corner eq "slow"} {
+if {$mode eq "func_hi_7200" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/offing_rse.lef
 }

@@ -20,7 +20,7 @@ set held_buffers [restore_port_buffers]
 if {[llength $held_buffers]} {
   set_dont_touch $held_buffers
 }
-# nets that have little setup slack in func_hi keep their cells and loads through the shift round, so that its
+# nets that have little setup slack in the main mode keep their cells and loads through the shift round, so that its
 # hold cells go on branches that have slack in both modes
 if {[info exists ::env(REPAIR_HELD_NETS)]} {
   set stream [open $::env(REPAIR_HELD_NETS)]
@@ -30,27 +30,7 @@ if {[info exists ::env(REPAIR_HELD_NETS)]} {
   puts "held nets [llength $held_nets]"
 }
 
-# a functional ECO names the start cells of its frozen layout, which stay as and where they are: only new
-# cells are sized, and new buffers take free sites
-set held_cells {}
-if {[info exists ::env(REPAIR_HELD_CELLS)]} {
-  set stream [open $::env(REPAIR_HELD_CELLS)]
-  foreach name [split [string trim [read $stream]] "\n"] {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held_cells $inst
-    }
-  }
-  close $stream
-  foreach inst $held_cells {
-    $inst setDoNotTouch 1
-  }
-  puts "held cells [llength $held_cells]"
-}
-
-# a functional ECO pads no hold path that meets: with a margin over 0 the repair pads every endpoint that meets
-# hold narrowly, hundreds of them in the frozen layout, which the change does not touch
+# a hold margin of the run's own, for a trial
 if {[info exists ::env(REPAIR_HOLD_MARGIN)]} {
   set hold_margin $::env(REPAIR_HOLD_MARGIN)
 }
@@ -68,12 +48,6 @@ if {[llength $held_buffers]} {
 }
 if {[info exists held_nets]} {
   unset_dont_touch $held_nets
-}
-if {[llength $held_cells]} {
-  foreach inst $held_cells {
-    $inst setDoNotTouch 0
-    $inst setPlacementStatus PLACED
-  }
 }
 
 # written before the last extraction, which drops the router's patches

@@ -23,7 +23,7 @@ set lefs [list \
   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $platform/lef/fakeram_256x128.lef \
   $platform/lef/fakeregfile_64x64.lef]
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R *_ASAP7_75t_SL}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R *_ASAP7_75t_SL FAx1_ASAP7_75t_R}
 
 # floorplan
 set utilization 0.52

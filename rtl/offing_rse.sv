@@ -146,6 +146,7 @@ module offing_rse
   logic       count_miss;
   logic       count_swap;
   logic       count_error;
+  logic       count_tracker_full;
   logic       status_source_lo;
   logic       status_draining;
   logic       status_switching;
@@ -183,6 +184,7 @@ module offing_rse
     .count_miss       (count_miss),
     .count_swap       (count_swap),
     .count_error      (count_error),
+    .count_tracker_full (count_tracker_full),
     .status_source_lo (status_source_lo),
     .status_draining  (status_draining),
     .status_switching (status_switching),
@@ -521,7 +523,8 @@ module offing_rse
     .answer_take     (answer_take),
     .finish          (finish),
     .finish_entry    (finish_entry),
-    .idle            (tracker_idle)
+    .idle            (tracker_idle),
+    .request_held_full (count_tracker_full)
   );
 
   // swap slots and line buffer

@@ -32,6 +32,7 @@ module rse_regs (
   input  logic        count_miss,
   input  logic        count_swap,
   input  logic        count_error,
+  input  logic        count_tracker_full,
 
   input  logic        status_source_lo,
   input  logic        status_draining,
@@ -52,6 +53,7 @@ module rse_regs (
   localparam logic [9:0] ADDR_CNT_MISS  = 10'h00b;
   localparam logic [9:0] ADDR_CNT_SWAP  = 10'h00c;
   localparam logic [9:0] ADDR_CNT_ERROR = 10'h00d;
+  localparam logic [9:0] ADDR_CNT_TRACKER_FULL = 10'h00e;
 
   localparam logic [31:0] ID_VALUE = 32'h5253_4501;
 
@@ -232,6 +234,7 @@ module rse_regs (
   logic [31:0] count_miss_value;
   logic [31:0] count_swap_value;
   logic [31:0] count_error_value;
+  logic [31:0] count_tracker_full_value;
   logic [31:0] status_value;
   logic [31:0] read_value;
 
@@ -290,47 +293,54 @@ module rse_regs (
   assign rate_target_lo = rate_lo;
 
   // event counters; a write clears the counter and drops an event of that cycle
-  always_ff @(posedge clk_mc) begin
-    if (regfile_reset || (write_access && cross_address == ADDR_CNT_READ))
-      count_read_value <= '0;
-    else if (count_read)
-      count_read_value <= count_read_value + 32'd1;
-  end
+  rse_counter #(.WIDTH(32)) u_count_read (
+    .clk   (clk_mc),
+    .clear (regfile_reset || (write_access && cross_address == ADDR_CNT_READ)),
+    .count (count_read),
+    .value (count_read_value)
+  );
 
-  always_ff @(posedge clk_mc) begin
-    if (regfile_reset || (write_access && cross_address == ADDR_CNT_WRITE))
-      count_write_value <= '0;
-    else if (count_write)
-      count_write_value <= count_write_value + 32'd1;
-  end
+  rse_counter #(.WIDTH(32)) u_count_write (
+    .clk   (clk_mc),
+    .clear (regfile_reset || (write_access && cross_address == ADDR_CNT_WRITE)),
+    .count (count_write),
+    .value (count_write_value)
+  );
 
-  always_ff @(posedge clk_mc) begin
-    if (regfile_reset || (write_access && cross_address == ADDR_CNT_HIT))
-      count_hit_value <= '0;
-    else if (count_hit)
-      count_hit_value <= count_hit_value + 32'd1;
-  end
+  rse_counter #(.WIDTH(32)) u_count_hit (
+    .clk   (clk_mc),
+    .clear (regfile_reset || (write_access && cross_address == ADDR_CNT_HIT)),
+    .count (count_hit),
+    .value (count_hit_value)
+  );
 
-  always_ff @(posedge clk_mc) begin
-    if (regfile_reset || (write_access && cross_address == ADDR_CNT_MISS))
-      count_miss_value <= '0;
-    else if (count_miss)
-      count_miss_value <= count_miss_value + 32'd1;
-  end
+  rse_counter #(.WIDTH(32)) u_count_miss (
+    .clk   (clk_mc),
+    .clear (regfile_reset || (write_access && cross_address == ADDR_CNT_MISS)),
+    .count (count_miss),
+    .value (count_miss_value)
+  );
 
-  always_ff @(posedge clk_mc) begin
-    if (regfile_reset || (write_access && cross_address == ADDR_CNT_SWAP))
-      count_swap_value <= '0;
-    else if (count_swap)
-      count_swap_value <= count_swap_value + 32'd1;
-  end
+  rse_counter #(.WIDTH(32)) u_count_swap (
+    .clk   (clk_mc),
+    .clear (regfile_reset || (write_access && cross_address == ADDR_CNT_SWAP)),
+    .count (count_swap),
+    .value (count_swap_value)
+  );
 
-  always_ff @(posedge clk_mc) begin
-    if (regfile_reset || (write_access && cross_address == ADDR_CNT_ERROR))
-      count_error_value <= '0;
-    else if (count_error)
-      count_error_value <= count_error_value + 32'd1;
-  end
+  rse_counter #(.WIDTH(32)) u_count_error (
+    .clk   (clk_mc),
+    .clear (regfile_reset || (write_access && cross_address == ADDR_CNT_ERROR)),
+    .count (count_error),
+    .value (count_error_value)
+  );
+
+  rse_counter #(.WIDTH(32)) u_count_tracker_full (
+    .clk   (clk_mc),
+    .clear (regfile_reset || (write_access && cross_address == ADDR_CNT_TRACKER_FULL)),
+    .count (count_tracker_full),
+    .value (count_tracker_full_value)
+  );
 
   // read data, held while the acknowledge is high
   assign status_value = {26'd0, engine_idle, status_paused, status_switching,
@@ -349,6 +359,7 @@ module rse_regs (
       ADDR_CNT_MISS:  read_value = count_miss_value;
       ADDR_CNT_SWAP:  read_value = count_swap_value;
       ADDR_CNT_ERROR: read_value = count_error_value;
+      ADDR_CNT_TRACKER_FULL: read_value = count_tracker_full_value;
       default:        read_value = '0;
     endcase
   end

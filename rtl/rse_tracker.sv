@@ -103,7 +103,8 @@ module rse_tracker
   input  logic         finish,
   input  logic [$clog2(TRACKER_DEPTH)-1:0] finish_entry,
 
-  output logic         idle
+  output logic         idle,
+  output logic         request_held_full
 );
 
   localparam int EW = $clog2(TRACKER_DEPTH);
@@ -712,5 +713,8 @@ module rse_tracker
   end
 
   assign idle = entry_free == '1 && !s2_valid && !s3_valid;
+
+  // a request waits at the queue head with every entry taken, whatever else holds it
+  assign request_held_full = request_valid && !free_found;
 
 endmodule

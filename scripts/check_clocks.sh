@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${1:-$root/build/checks/clocks}
-modes=${CHECK_MODES:-"func_hi func_lo"}
+modes=${CHECK_MODES:-"func_hi_7200 func_hi func_lo"}
 corners=${CHECK_CORNERS:-"SS FF"}
 wall_limit_s=${CHECK_WALL_LIMIT_S:-600}
 

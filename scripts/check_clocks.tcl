@@ -20,7 +20,6 @@ proc plain {name} {
 # limits
 set insertion_limit 350.0
 set skew_limit 80.0
-set port_offset_limit 59.0
 
 # inputs
 foreach name {CHECK_DB CHECK_MODE CHECK_CORNER} {
@@ -30,13 +29,15 @@ foreach name {CHECK_DB CHECK_MODE CHECK_CORNER} {
 }
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
-if {$mode ni {func_hi func_lo}} {
-  give_up "mode $mode is not a functional mode (func_hi or func_lo)"
+if {$mode ni {func_hi_7200 func_hi func_lo}} {
+  give_up "mode $mode is not a functional mode (func_hi_7200, func_hi or func_lo)"
 }
 if {$corner ni {SS FF}} {
   give_up "corner $corner is neither SS nor FF"
 }
 set sdc $root/constraints/$mode.sdc
+# 5% of the clk_mc_hi period of the grade, and the 850 MHz figure in func_lo
+set port_offset_limit [dict get {func_hi_7200 55.6 func_hi 59.0 func_lo 59.0} $mode]
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set edit [expr {[info exists ::env(CHECK_EDIT)] ? $::env(CHECK_EDIT) : ""}]
 foreach file [concat $::env(CHECK_DB) $sdc $spef $edit] {
@@ -203,7 +204,7 @@ if {[dict size $mc_registers] < 2} {
 lassign [spread $mc_registers] mc_least mc_mean mc_most mc_skew
 
 # clock path of clk_mc: back from the mux output to the pin of the mode's source clock, then the tree down to the sinks
-set source_port [dict get {func_hi clk_mc_hi func_lo clk_mc_lo} $mode]
+set source_port [dict get {func_hi_7200 clk_mc_hi func_hi clk_mc_hi func_lo clk_mc_lo} $mode]
 set mux_output [get_property [get_clocks clk_mc] sources]
 set upstream {}
 set source_ports {}
@@ -372,7 +373,7 @@ proc worst_offset {registers arrivals mean} {
 lassign [worst_offset [dict get $port_registers clk_mc] $mc_registers $mc_mean] port_offset port_register
 
 # report
-puts [format "CLOCKS $mode $corner: limits insertion %.0f ps, skew %.0f ps, port register offset from the mean %.0f ps either way, every clock path cell SLVT" \
+puts [format "CLOCKS $mode $corner: limits insertion %.0f ps, skew %.0f ps, port register offset from the mean %.1f ps either way, every clock path cell SLVT" \
   $insertion_limit $skew_limit $port_offset_limit]
 puts "CLOCKS $mode $corner: parasitics $parasitics; cell timing at $corner, the SRAMs' ([join $macro_masters {, }]) at typical only"
 puts [format "CLOCKS $mode $corner: clk_mc from %s through %s, %d registers, %d cells from the pins to the mux output, %d in the tree" \
@@ -404,7 +405,7 @@ if {$skew_verdict eq "FAIL"} {
   fail [format "clk_mc skew %.1f ps is over %.0f ps" $mc_skew $skew_limit]
 }
 if {$port_verdict eq "FAIL"} {
-  fail [format "port register %s sees the clock %+.1f ps from the mean, beyond %.0f ps" $port_register $port_offset $port_offset_limit]
+  fail [format "port register %s sees the clock %+.1f ps from the mean, beyond %.1f ps" $port_register $port_offset $port_offset_limit]
 }
 puts [format "CLOCKS ROW %-7s %-6s %7.1f %7.1f %7.1f %6.1f %+7.1f %-4s %-4s %-4s %-4s %4d %s" \
   $mode $corner $mc_least $mc_mean $mc_most $mc_skew $port_offset \

@@ -13,6 +13,7 @@ rtl/rse_tracker.sv
 rtl/rse_swap.sv
 rtl/rse_issue.sv
 rtl/rse_resp.sv
+rtl/rse_counter.sv
 rtl/rse_regs.sv
 rtl/rse_rate.sv
 rtl/offing_rse.sv
@@ -22,4 +23,5 @@ tb/rse_ref_pkg.sv
 tb/rse_tier_model.sv
 tb/rse_host_agent.sv
 tb/rse_ahb_master.sv
+tb/rse_rate_latency.sv
 tb/offing_rse_tb.sv

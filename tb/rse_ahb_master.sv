@@ -29,6 +29,18 @@ module rse_ahb_master
   longint fab_cycle;
   int     last_wait;
 
+  // clk_mc cycle count at the edge that ends the last transfer's address phase, and at the one that ends it
+  longint edge_cycle = 0;
+  longint address_cycle = 0;
+  longint end_cycle = 0;
+
+  // sampled just after the edge: the clk_mc edge of the same instant then counts as earlier, as it does
+  // for the block's synchronizers
+  always @(posedge clk) begin
+    #0.001;
+    edge_cycle = cycle;
+  end
+
   initial begin
     hsel = 0;
     haddr = 0;
@@ -166,6 +178,7 @@ module rse_ahb_master
     hsize = $urandom();
     if (!rst_n)
       return;
+    address_cycle = edge_cycle;
     data_phase = 1;
     hwdata = request_wdata;
 
@@ -190,6 +203,7 @@ module rse_ahb_master
     last_wait = waits;
     @(posedge clk);
     #0.2;
+    end_cycle = edge_cycle;
     data_phase = 0;
     hwdata = $urandom();
     if (!rst_n)

@@ -166,7 +166,168 @@ package rse_ref_pkg;
     return (longint'(tier) << 40) | addr;
   endfunction
 
+  // tracker-full counter model, from the host and tier ports
+  localparam int TRACKER_DEPTH = 24;
+  localparam int REQUEST_QUEUE = 2;
+  localparam int TOTAL_BUSY = 0;
+  localparam int TOTAL_FULL = 1;
+  localparam int TOTAL_SURE = 2;
+
+  // context: the cycle from which it runs (a point of rest or mc_rst_n), its first tier response and swap
+  bit     tracker_known = 0;
+  longint tracker_start = 0;
+  longint tracker_response = -1;
+  longint tracker_swap = -1;
+  bit     tracker_read_group [longint unsigned];
+  int     tracker_peak = 0;
+
+  // per cycle from tracker_start: requests in flight, requests that cannot have been answered yet
+  int     tracker_level [$];
+  int     tracker_unanswered [$];
+
+  // running totals per cycle of the cycles that may count (a request in flight, or 25 of them) and must count
+  longint tracker_busy [$];
+  longint tracker_full [$];
+  longint tracker_sure [$];
+
+  // counter value and the cycles from which its growth is bounded above and below
+  bit [31:0] tracker_value = 0;
+  longint    tracker_from = 0;
+  longint    tracker_sure_from = 0;
+  longint    tracker_low = 0;
+  longint    tracker_high = 0;
+
   class rse_ref;
+
+    // tracker-full counter: restart the context at a point of rest or at mc_rst_n, with the counter's value
+    static function automatic void tracker_restart(bit [31:0] value);
+      tracker_known = 1;
+      tracker_start = cycle;
+      tracker_response = -1;
+      tracker_swap = -1;
+      tracker_read_group.delete();
+      tracker_peak = 0;
+      tracker_level.delete();
+      tracker_unanswered.delete();
+      tracker_busy.delete();
+      tracker_full.delete();
+      tracker_sure.delete();
+      tracker_value = value;
+      tracker_from = cycle;
+      tracker_sure_from = cycle;
+    endfunction
+
+    // a write cleared the counter: taken no earlier than two cycles after its address phase, and before
+    // the transfer ended
+    static function automatic void tracker_cleared(longint address_cycle, longint end_cycle);
+      tracker_value = 0;
+      tracker_from = address_cycle + 2;
+      tracker_sure_from = end_cycle;
+    endfunction
+
+    // once per clk_mc cycle, after the agents have stepped. A request that the ports show cannot have been
+    // answered yet is an in-range request accepted before a tier has answered anything in this context,
+    // and for a write, in a group that no read of this context could have started a swap in.
+    static function automatic void tracker_sample(bit tier_response, bit swap_command, int partial_tag);
+      int     level;
+      int     unanswered;
+      int     count;
+      int     most;
+      int     fewest;
+      longint total;
+      if (!tracker_known)
+        return;
+      if (tier_response && tracker_response < 0)
+        tracker_response = cycle;
+      if (swap_command && tracker_swap < 0)
+        tracker_swap = cycle;
+
+      level = 0;
+      for (int tag = 0; tag < 256; tag++)
+        if (inflight_valid[tag]) begin
+          level++;
+          if (!inflight[tag].write && !out_of_range(inflight[tag].addr))
+            tracker_read_group[group_of(inflight[tag].addr)] = 1;
+        end
+      unanswered = 0;
+      if (tracker_response < 0)
+        for (int tag = 0; tag < 256; tag++)
+          if (inflight_valid[tag] && tag != partial_tag && !out_of_range(inflight[tag].addr) &&
+              !reserved_group(group_of(inflight[tag].addr)) &&
+              (!inflight[tag].write || !tracker_read_group.exists(group_of(inflight[tag].addr))))
+            unanswered++;
+      if (level > tracker_peak)
+        tracker_peak = level;
+      tracker_level.push_back(level);
+      tracker_unanswered.push_back(unanswered);
+
+      // the cycle before this one, taken one cycle either way
+      count = tracker_level.size();
+      if (count < 2)
+        return;
+      most = 0;
+      fewest = TRACKER_DEPTH + REQUEST_QUEUE;
+      for (int index = (count >= 3 ? count - 3 : 0); index < count; index++) begin
+        if (tracker_level[index] > most)
+          most = tracker_level[index];
+        if (tracker_unanswered[index] < fewest)
+          fewest = tracker_unanswered[index];
+      end
+      total = tracker_busy.size() > 0 ? tracker_busy[$] : 0;
+      tracker_busy.push_back(total + (most >= 1));
+      total = tracker_full.size() > 0 ? tracker_full[$] : 0;
+      tracker_full.push_back(total + (most >= TRACKER_DEPTH + 1));
+      total = tracker_sure.size() > 0 ? tracker_sure[$] : 0;
+      tracker_sure.push_back(total + (fewest >= TRACKER_DEPTH + REQUEST_QUEUE));
+    endfunction
+
+    static function automatic longint tracker_total(int kind, longint first, longint last);
+      longint low_index;
+      longint high_index;
+      longint below;
+      low_index = first - tracker_start;
+      high_index = last - tracker_start;
+      if (low_index < 0)
+        low_index = 0;
+      if (high_index >= tracker_busy.size())
+        high_index = tracker_busy.size() - 1;
+      if (high_index < low_index)
+        return 0;
+      case (kind)
+        TOTAL_BUSY: begin
+          below = low_index > 0 ? tracker_busy[low_index - 1] : 0;
+          return tracker_busy[high_index] - below;
+        end
+        TOTAL_FULL: begin
+          below = low_index > 0 ? tracker_full[low_index - 1] : 0;
+          return tracker_full[high_index] - below;
+        end
+        default: begin
+          below = low_index > 0 ? tracker_sure[low_index - 1] : 0;
+          return tracker_sure[high_index] - below;
+        end
+      endcase
+    endfunction
+
+    // the value read is the count up to a cycle in taken_first to taken_last. Its growth must lie between
+    // the cycles in which the ports show 24 entries taken and a request waiting, and those in which 25
+    // requests could be in flight (any request at all once a swap has been seen, since a deferred swap
+    // parks its entry after the answer).
+    static function automatic void tracker_check(bit [31:0] value, longint taken_first, longint taken_last, string what);
+      bit [31:0] grown;
+      if (!tracker_known)
+        return;
+      grown = value - tracker_value;
+      tracker_low = tracker_total(TOTAL_SURE, tracker_sure_from, taken_first - 1);
+      if (tracker_swap >= 0)
+        tracker_high = tracker_total(TOTAL_BUSY, tracker_from, taken_last);
+      else
+        tracker_high = tracker_total(TOTAL_FULL, tracker_from, taken_last);
+      if (longint'(grown) < tracker_low || longint'(grown) > tracker_high)
+        fail($sformatf("CNT_TRACKER_FULL %s reads %0d, a growth of %0d where the ports allow %0d to %0d (%s)",
+                       what, value, grown, tracker_low, tracker_high,
+                       tracker_swap >= 0 ? "swaps seen" : "no swap"));
+    endfunction
 
     // tier contents and the location rule
     static function automatic longint unsigned mix64(longint unsigned value);

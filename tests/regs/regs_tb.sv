@@ -135,6 +135,7 @@ module regs_tb;
     .count_miss       (count_events[3]),
     .count_swap       (count_events[4]),
     .count_error      (count_events[5]),
+    .count_tracker_full (1'b0),
     .status_source_lo (status_source_lo),
     .status_draining  (status_draining),
     .status_switching (status_switching),

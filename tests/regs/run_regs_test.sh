@@ -32,6 +32,7 @@ write_list() {
     echo "$root/rtl/rse_icg.sv"
     echo "$root/rtl/rse_clk_mux.sv"
     echo "$root/rtl/rse_rate.sv"
+    echo "$root/rtl/rse_counter.sv"
     echo "$regs_file"
     echo "$root/tests/regs/regs_tb.sv"
   } > "$list"

@@ -1,4 +1,0 @@
-{
-  "files": ["tb/rse_rate_latency.sv"],
-  "plusargs": []
-}

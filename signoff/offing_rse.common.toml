@@ -1,65 +1,0 @@
-[[mode]]
-name = "func_hi"
-sdc = ["constraints/func_hi.sdc"]
-
-[[mode]]
-name = "func_lo"
-sdc = ["constraints/func_lo.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/scan_shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/macros/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/macros/fakeregfile_64x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flops are swapped for scan flops after the floorplan and stitched into 16 chains after global placement"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.request", "u_regs.acknowledge", "u_regs.regfile_active"]
-reason = "request and acknowledge of the register handshake, and the register file's state, each through a two-flop rse_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.cross_address", "u_regs.cross_write", "u_regs.cross_field", "u_regs.cross_bit"]
-reason = "address and data of a register access, held on the clk_fab side from the request until the acknowledge returns, and read on the clk_mc side only once the synchronized request is seen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.read_data_mc"]
-to = ["u_regs.hrdata"]
-reason = "the read word, held on the clk_mc side with the acknowledge, and taken on the clk_fab side only once the synchronized acknowledge is seen"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_rate.select_lo"]
-to = ["u_clk_mux.u_hi_sync.stage", "u_clk_mux.u_lo_sync.stage"]
-gated_by = ["u_clk_mux.u_hi_sync.stage", "u_clk_mux.u_lo_sync.stage"]
-reason = "the clock mux's select into the falling-edge enable chain of each source, gated by the other chain's gate state"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_clk_mux.u_hi_sync.stage", "u_clk_mux.u_lo_sync.stage"]
-to = ["u_clk_mux.u_hi_sync.stage", "u_clk_mux.u_lo_sync.stage", "u_clk_mux.u_source_sync.stage"]
-gated_by = ["u_rate.select_lo"]
-reason = "each source's gate state into the other source's enable chain, and the lo state back to clk_mc through u_source_sync"
-
-[[crossing]]
-scheme = "reset"
-from = ["mc_rst_n", "fab_rst_n"]
-reason = "both resets assert asynchronously and release through rse_rst_sync; mc_rst_n also enters the clock mux's enable chains and clears the pending register request"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata", "host_req_last"]
-reason = "the AHB-Lite slave treats sequential and non-sequential transfers alike, and its registers store only some bits of the write data; the host interface counts a request's beats from host_req_write, so host_req_last carries nothing it needs"
