@@ -13,7 +13,3 @@ proc repair_routed {setup_margin hold_margin rules} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] -more_rounds -all_gains
 }
 
-# a functional change: the design takes on the target netlist's logic, keeping every cell that still serves
-proc bring_in_netlist {netlist} {
-  update_netlist $netlist
-}

@@ -16,8 +16,10 @@ read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeregfile_64x64.lib
 
 # cells
-# SLVT serves only the clock cells that the RTL places by name, and DFFHQx4 has no scan twin
-set_dont_use {*_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R}
+# SLVT serves only the clock cells that the RTL places by name, and DFFHQx4 has no scan twin; the full adder
+# stays out, since the timing model writer drops its carry-to-sum arc, and an adder on a port's input path
+# then leaves that port's arc out of the hand-off views
+set_dont_use {*_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R FAx1_ASAP7_75t_R}
 set_tie_cells -low {TIELOx1_ASAP7_75t_R L} -high {TIEHIx1_ASAP7_75t_R H}
 
 # rules
