@@ -35,7 +35,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # clock cells and reset synchronizers
 # the synchronizers keep their test-mode bypass as a gate of its own; merged into the logic behind it, the
 # raw reset would reach data pins by paths that case analysis no longer cuts
-set_dont_touch [get_cells {u_clk_mux/u_combine u_clk_mux/u_hi_gate/u_cell u_clk_mux/u_lo_gate/u_cell u_clk_tmux/*}]
+set_dont_touch [get_cells {u_clk_mux/u_combine u_clk_mux/u_combine_nor u_clk_mux/u_combine_lo u_clk_mux/u_hi_gate/u_cell u_clk_mux/u_lo_gate/u_cell u_clk_tmux/*}]
 set_dont_touch [get_cells {u_mc_rst_sync u_fab_rst_sync}]
 
 synthesize -provable -stages $out_dir/stages
