@@ -151,6 +151,21 @@ $(RELEASE_1_2_DEF):
 	git worktree add --detach build/release_1.2 $(RELEASE_1_2)
 	$(MAKE) -C build/release_1.2 eco-final > build/release_1.2.log 2>&1 || (tail -20 build/release_1.2.log; exit 1)
 
+# the work list of release 2.0: release 1.2's routed layout timed at 900 MHz by sign-off (which fails on the
+# short paths it is run to find), every endpoint under 40 ps grouped by unit and kind, and the flow's own
+# timing of the same endpoints with their logic levels
+WORKLIST := build/worklist
+.PHONY: worklist
+worklist: $(RELEASE_1_2_DEF)
+	mkdir -p $(WORKLIST)
+	signoff run signoff/$(TOP)_1_2_at_7200.toml --only slack --out $(WORKLIST)/signoff -j 4 > $(WORKLIST)/signoff.log 2>&1 || true
+	grep -E '^(SIGNOFF|figures)' $(WORKLIST)/signoff.log
+	scripts/short_endpoints.py --signoff $(WORKLIST)/signoff/timing/func_hi_7200/SS/sta.tsv --margin 40 > $(WORKLIST)/signoff_setup.txt
+	scripts/short_endpoints.py --signoff $(WORKLIST)/signoff/timing/func_hi_7200/FF/sta.tsv --check min --margin 0 > $(WORKLIST)/signoff_hold.txt
+	REPORT_MODE=func_hi_7200 REPORT_DB=$(RELEASE_1_2_DEF:.def=.odb) SHORT_MARGIN=40 FLOW_THREADS=4 $(LAYOUT) flow/short_endpoints.tcl > $(WORKLIST)/flow.log 2>&1 || (tail -20 $(WORKLIST)/flow.log; exit 1)
+	scripts/short_endpoints.py $(WORKLIST)/flow.log --margin 40 > $(WORKLIST)/flow_setup.txt
+	cat $(WORKLIST)/signoff_setup.txt $(WORKLIST)/signoff_hold.txt $(WORKLIST)/flow_setup.txt
+
 # the release: release 1.2 rebuilt, one whole sign-off in the four modes, then the project's own checks on the
 # final layout; every step runs, and any failure fails the target
 signoff: $(BUILD)/final/$(TOP).gds $(RELEASE_1_2_DEF)
@@ -259,16 +274,24 @@ check-slvt-share: $(BUILD)/synth/$(TOP).v
 	scripts/check_slvt_share.py $(CHECKS)/slvt_share --netlist $(BUILD)/synth/$(TOP).v
 
 # the bench's rate run with a monitor on clk_mc and on the end of each drain, on the RTL and on the routed
-# netlist without delays and with the delays of SS and FF; every run goes ahead, and any failure fails the target
+# netlist without delays and with the delays of SS and FF, at each speed grade; every run goes ahead, and any
+# failure fails the target
 RATE_SWITCH ?= $(CHECKS)/rate_switch
 RATE_DB ?= $(BUILD)/final/$(TOP).odb
 RATE_NETLIST ?= $(BUILD)/final/$(TOP).v
+# each grade is the simulated clk_mc_hi period in ns and the least clk_mc phase in ps; 1.110 ns stands in for
+# 1.111 ns, whose half is below the simulator's 1 ps step
+RATE_GRADES ?= 1.176:588 1.110:555
+RATE_CHECK = SIMULATE_RATE=$(SIMULATE_RATE) scripts/check_rate_switch.sh --period $${grade%%:*} --floor $${grade\#\#*:}
 check-rate-switch: $(RATE_NETLIST) $(RATE_SWITCH)/$(TOP)_slow.sdf $(RATE_SWITCH)/$(TOP)_fast.sdf
 	status=0; \
-	SIMULATE_RATE=$(SIMULATE_RATE) scripts/check_rate_switch.sh $(RATE_SWITCH)/rtl || status=1; \
-	SIMULATE_RATE=$(SIMULATE_RATE) scripts/check_rate_switch.sh --netlist $(RATE_NETLIST) $(RATE_SWITCH)/netlist || status=1; \
-	SIMULATE_RATE=$(SIMULATE_RATE) scripts/check_rate_switch.sh --netlist $(RATE_NETLIST) --sdf $(RATE_SWITCH)/$(TOP)_slow.sdf max $(RATE_SWITCH)/slow || status=1; \
-	SIMULATE_RATE=$(SIMULATE_RATE) scripts/check_rate_switch.sh --netlist $(RATE_NETLIST) --sdf $(RATE_SWITCH)/$(TOP)_fast.sdf min $(RATE_SWITCH)/fast || status=1; \
+	for grade in $(RATE_GRADES); do \
+	  out=$(RATE_SWITCH)/$${grade%%:*}; \
+	  $(RATE_CHECK) $$out/rtl || status=1; \
+	  $(RATE_CHECK) --netlist $(RATE_NETLIST) $$out/netlist || status=1; \
+	  $(RATE_CHECK) --netlist $(RATE_NETLIST) --sdf $(RATE_SWITCH)/$(TOP)_slow.sdf max $$out/slow || status=1; \
+	  $(RATE_CHECK) --netlist $(RATE_NETLIST) --sdf $(RATE_SWITCH)/$(TOP)_fast.sdf min $$out/fast || status=1; \
+	done; \
 	exit $$status
 
 # delays of the routed layout, one corner a session
@@ -277,20 +300,28 @@ $(RATE_SWITCH)/$(TOP)_%.sdf: $(RATE_DB) $(CONSTRAINTS) $(FLOW_COMMON) flow/sdf.t
 	SDF_CORNER=$* SDF_DB=$(RATE_DB) SDF_OUT=$@ $(LAYOUT) flow/sdf.tcl > $(@:.sdf=.log) 2>&1 || (tail -20 $(@:.sdf=.log); exit 1)
 	grep '^sdf' $(@:.sdf=.log)
 
-# the RTL run alone, which needs no layout
+# the RTL runs alone, which need no layout
 check-rate-switch-rtl:
-	SIMULATE_RATE=$(SIMULATE_RATE) scripts/check_rate_switch.sh $(RATE_SWITCH)/rtl
+	status=0; \
+	for grade in $(RATE_GRADES); do \
+	  $(RATE_CHECK) $(RATE_SWITCH)/$${grade%%:*}/rtl || status=1; \
+	done; \
+	exit $$status
 
-# the same check on two spoiled muxes, which must fail: tests/cases/rate_switch_mux_no_wait.patch opens each
-# gate as soon as the select moves, and tests/cases/clk_mux_no_wait.patch drops only the wait on the other side
+# the same check on two spoiled muxes at each grade, which must fail: tests/cases/rate_switch_mux_no_wait.patch
+# opens each gate as soon as the select moves, and tests/cases/clk_mux_no_wait.patch drops only the wait on the
+# other side
 check-rate-switch-bad:
-	mkdir -p $(RATE_SWITCH)
-	! SIMULATE_RATE=$(SIMULATE_RATE) scripts/check_rate_switch.sh --mux-patch tests/cases/rate_switch_mux_no_wait.patch $(RATE_SWITCH)/no_wait > $(RATE_SWITCH)/no_wait.log 2>&1
-	grep -qE 'ERROR .*: clk_mc (high|low) for [0-9.]+ ps' $(RATE_SWITCH)/no_wait.log
-	grep -E '^(CHECK FAIL|  (short phase|clk_mc_min))' $(RATE_SWITCH)/no_wait.log
-	! SIMULATE_RATE=$(SIMULATE_RATE) scripts/check_rate_switch.sh --mux-patch tests/cases/clk_mux_no_wait.patch $(RATE_SWITCH)/no_other_wait > $(RATE_SWITCH)/no_other_wait.log 2>&1
-	grep -q 'ERROR .*: both source gates are open' $(RATE_SWITCH)/no_other_wait.log
-	grep -E '^CHECK FAIL' $(RATE_SWITCH)/no_other_wait.log
+	for grade in $(RATE_GRADES); do \
+	  out=$(RATE_SWITCH)/$${grade%%:*}; \
+	  mkdir -p $$out || exit 1; \
+	  ! $(RATE_CHECK) --mux-patch tests/cases/rate_switch_mux_no_wait.patch $$out/no_wait > $$out/no_wait.log 2>&1 || exit 1; \
+	  grep -qE 'ERROR .*: clk_mc (high|low) for [0-9.]+ ps' $$out/no_wait.log || exit 1; \
+	  grep -E '^(CHECK FAIL|  (short phase|clk_mc_min))' $$out/no_wait.log; \
+	  ! $(RATE_CHECK) --mux-patch tests/cases/clk_mux_no_wait.patch $$out/no_other_wait > $$out/no_other_wait.log 2>&1 || exit 1; \
+	  grep -q 'ERROR .*: both source gates are open' $$out/no_other_wait.log || exit 1; \
+	  grep -E '^CHECK FAIL' $$out/no_other_wait.log; \
+	done
 
 checks: check-four-state check-clk-mux check-rate-switch-rtl check-rate-switch-bad check-regs check-counters check-core check-slvt-share
 

@@ -18,6 +18,8 @@ module rse_clk_mux (
   logic lo_enable;
   logic gclk_hi;
   logic gclk_lo;
+  logic lo_or_scan;
+  logic clk_out_n;
 
   // mc_rst_n clears the lo side at once and requests the hi side through its
   // own synchronizer, so clk_out keeps running on clk_mc_hi for the synchronous
@@ -60,12 +62,28 @@ module rse_clk_mux (
     .gated_clk   (gclk_lo)
   );
 
-  AO211x2_ASAP7_75t_SL u_combine (
+  // the lo source and the masked scan clock merge ahead of the combining pair, so that
+  // clk_mc_hi passes the pair alone and the pair's other input stays low while it does
+  AO21x1_ASAP7_75t_SL u_combine_lo (
     .A1 (scan_clk),
     .A2 (test_mode),
+    .B  (gclk_lo),
+    .Y  (lo_or_scan)
+  );
+
+  // combining pair, inverting twice so that every clk_out edge passes one rising and one
+  // falling transition. an AOI21x1 taking the hi gate on B and an INVx3 on the root net
+  // match the rise and fall delays from the hi gate's clock pin within 1 ps at SS and FF.
+  AOI21x1_ASAP7_75t_SL u_combine_nor (
+    .A1 (lo_or_scan),
+    .A2 (lo_or_scan),
     .B  (gclk_hi),
-    .C  (gclk_lo),
-    .Y  (clk_out)
+    .Y  (clk_out_n)
+  );
+
+  INVx3_ASAP7_75t_SL u_combine (
+    .A (clk_out_n),
+    .Y (clk_out)
   );
 
   // source report in the output clock

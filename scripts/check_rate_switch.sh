@@ -6,9 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 simulate=${SIMULATE_RATE:-$root/tools/simulate_rate.sh}
 seed=${RATE_SWITCH_SEED:-1}
 wall_limit_s=${RATE_SWITCH_WALL_LIMIT_S:-3600}
-period_ns=1.176
 switch_limit=16
-pulse_limit_ps=588
 agent_clock_delay_ns=0.8
 
 fail() {
@@ -17,17 +15,21 @@ fail() {
 }
 
 usage() {
-  echo "usage: $0 [--mux-patch PATCH] [--netlist NETLIST [--sdf SDF min|max]] BUILD_DIR"
+  echo "usage: $0 [--period NS] [--floor PS] [--mux-patch PATCH] [--netlist NETLIST [--sdf SDF min|max]] BUILD_DIR"
   exit 2
 }
 
-# arguments
+# arguments; the speed grade is the simulated clk_mc_hi period and the least clk_mc phase
+period_ns=1.176
+pulse_limit_ps=588
 mux_patch=
 netlist=
 sdf=-
 delay=-
 while [ $# -gt 1 ]; do
   case $1 in
+    --period) [ $# -ge 3 ] || usage; period_ns=$2; shift 2 ;;
+    --floor) [ $# -ge 3 ] || usage; pulse_limit_ps=$2; shift 2 ;;
     --mux-patch) [ $# -ge 3 ] || usage; mux_patch=$2; shift 2 ;;
     --netlist) [ $# -ge 3 ] || usage; netlist=$2; shift 2 ;;
     --sdf) [ $# -ge 4 ] || usage; sdf=$2; delay=$3; shift 3 ;;
@@ -42,6 +44,11 @@ case $delay in
   -|min|max) ;;
   *) fail "delay '$delay' is neither min nor max" ;;
 esac
+[[ $period_ns =~ ^[0-9]+\.[0-9]{1,3}$ ]] || fail "period '$period_ns' is not in ns with at most three decimals"
+[[ $pulse_limit_ps =~ ^[0-9]+$ ]] || fail "floor '$pulse_limit_ps' is not a whole number of ps"
+half_period_ps=$(awk -v period="$period_ns" 'BEGIN { printf "%.1f", period * 500 }')
+awk -v floor="$pulse_limit_ps" -v half="$half_period_ps" 'BEGIN { exit !(floor > 0 && floor <= half) }' ||
+  fail "floor $pulse_limit_ps ps is not within one phase ($half_period_ps ps) of the $period_ns ns clock"
 
 # inputs
 [ -x "$simulate" ] || fail "simulator hook $simulate not found"
@@ -60,15 +67,23 @@ while read -r file; do
   [ -f "$root/$file" ] || fail "bench file $file not found"
   bench_files+=("$file")
 done < "$root/tb/bench.f"
-for file in tb/rse_rate_monitor.sv tb/rate_switch_tb.sv tb/rate_switch_probes.sv tests/cells/asap7_slvt_shim.v; do
+for file in tb/rse_rate_monitor.sv tb/rate_switch_tb.sv tests/cells/asap7_slvt_shim.v; do
   [ -f "$root/$file" ] || fail "$file not found"
 done
 [ -z "$netlist" ] || [ -f "$netlist" ] || fail "netlist $netlist not found"
 [ "$sdf" = "-" ] || [ -f "$sdf" ] || fail "SDF $sdf not found"
 [ -z "$mux_patch" ] || [ -f "$mux_patch" ] || fail "mux patch $mux_patch not found"
 mkdir -p "$out" || fail "cannot make $out"
-rm -f "$out"/rate.log "$out"/rate.f "$out"/timing_checks.txt "$out"/rate_switch_probes.sv "$out"/slvt_cells.v "$out"/rse_clk_mux.sv "$out"/netlist.v
+rm -f "$out"/rate.log "$out"/rate.f "$out"/timing_checks.txt "$out"/rate_switch_probes.sv "$out"/rate_switch_grade.sv "$out"/slvt_cells.v "$out"/rse_clk_mux.sv "$out"/netlist.v
 list=$out/rate.f
+
+# the monitor takes the grade's floor through a configuration, since the testbench sets none
+cat > "$out/rate_switch_grade.sv" <<EOF || fail "cannot write $out/rate_switch_grade.sv"
+config rate_switch_grade;
+  design rate_switch_tb;
+  instance rate_switch_tb.monitor use #(.PULSE_LIMIT_PS($pulse_limit_ps));
+endconfig
+EOF
 
 if [ -z "$netlist" ]; then
   # RTL, with the mux spoiled by a patch for the bad input
@@ -80,6 +95,30 @@ if [ -z "$netlist" ]; then
     mux=$out/rse_clk_mux.sv
     echo "bad input: rtl/rse_clk_mux.sv with $(basename "$mux_patch") applied"
   fi
+  # probes at the gates' outputs and at the combining stage's output, as on the netlist
+  mux_scope=rate_switch_tb.bench.dut.u_clk_mux
+  rate_scope=rate_switch_tb.bench.dut.u_rate
+  cat > "$out/rate_switch_probes.sv" <<EOF || fail "cannot write $out/rate_switch_probes.sv"
+\`timescale 1ns/1ps
+
+module rate_switch_probes (
+  output wire clk_mc,
+  output wire gated_hi,
+  output wire gated_lo,
+  output wire switching,
+  output wire select_lo,
+  output wire source_lo
+);
+
+  assign clk_mc = $mux_scope.u_combine.Y;
+  assign gated_hi = $mux_scope.u_hi_gate.u_cell.GCLK;
+  assign gated_lo = $mux_scope.u_lo_gate.u_cell.GCLK;
+  assign switching = $rate_scope.switching;
+  assign select_lo = $rate_scope.select_lo;
+  assign source_lo = $mux_scope.source_lo;
+
+endmodule
+EOF
   {
     for file in "${bench_files[@]}"; do
       if [ "$file" = rtl/rse_clk_mux.sv ]; then
@@ -90,7 +129,7 @@ if [ -z "$netlist" ]; then
     done
     echo "$root/tests/cells/asap7_slvt_shim.v"
     printf '%s\n' "${models[@]}"
-    echo "$root/tb/rate_switch_probes.sv"
+    echo "$out/rate_switch_probes.sv"
   } > "$list"
   design="RTL"
 else
@@ -114,14 +153,16 @@ else
 fi
 echo "$root/tb/rse_rate_monitor.sv" >> "$list"
 echo "$root/tb/rate_switch_tb.sv" >> "$list"
+echo "$out/rate_switch_grade.sv" >> "$list"
 echo "design: $design"
+echo "grade: clk_mc_hi simulated at $period_ns ns, clk_mc phases of $pulse_limit_ps ps or more"
 
 # the bench's rate run under the monitor; with delays the agents' clocks follow the block's clock to its ports
 agent_delay=()
 [ "$sdf" = "-" ] || agent_delay=("+agent_clock_delay_ns=$agent_clock_delay_ns")
 log=$out/rate.log
 start=$(date +%s)
-timeout "$wall_limit_s" "$simulate" "$list" rate_switch_tb "$seed" rate_switch_tb.bench.dut "$sdf" "$delay" "$out/timing_checks.txt" \
+timeout "$wall_limit_s" "$simulate" "$list" rate_switch_grade "$seed" rate_switch_tb.bench.dut "$sdf" "$delay" "$out/timing_checks.txt" \
   +test=rate "+period_ns=$period_ns" "${agent_delay[@]}" > "$log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
@@ -136,6 +177,9 @@ miss() {
 }
 [ $status -eq 0 ] || miss "simulation exit $status"
 grep -q '^BENCH PASS$' "$log" || miss "the bench did not pass"
+bench_period=$(sed -n 's/^run rate, seed [0-9]*, clk_mc_hi period \([0-9.]*\) ns$/\1/p' "$log")
+awk -v seen="$bench_period" -v asked="$period_ns" 'BEGIN { exit !(seen != "" && seen + 0 == asked + 0) }' ||
+  miss "the bench ran clk_mc_hi at '${bench_period:-no period}', not at $period_ns ns"
 ! grep -qE 'BENCH FAIL|%Error|Assertion failed' "$log" || miss "the bench reported a failure"
 grep -q '^RATE MONITOR DONE, 0 errors$' "$log" || miss "the monitor did not finish clean: $(grep -m1 '^RATE MONITOR DONE' "$log" || echo 'no summary')"
 grep -m5 '^RATE MONITOR ERROR' "$log" | sed 's/^/  /'
@@ -210,5 +254,5 @@ if [ "$sdf" != "-" ]; then
 fi
 
 grep -E '^(SWITCH|FIGURE (rate_|clk_mc_|requests_))' "$log" | sed 's/^/  /'
-[ $misses -eq 0 ] || fail "rate switch on the $design: $misses misses"
-echo "CHECK PASS: rate switch on the $design within $switch_limit clk_mc_lo cycles and $pulse_limit_ps ps"
+[ $misses -eq 0 ] || fail "rate switch on the $design at $period_ns ns: $misses misses"
+echo "CHECK PASS: rate switch on the $design at $period_ns ns within $switch_limit clk_mc_lo cycles and $pulse_limit_ps ps"

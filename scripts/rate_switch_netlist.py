@@ -33,10 +33,10 @@ with netlist_path.open() as netlist:
                 current = None
 
 
-def find(prefix, pins):
-    names = [name for name in cells if name.startswith(prefix)]
+def find(prefix, pins, exact=False):
+    names = [name for name in cells if name == prefix or (not exact and name.startswith(prefix))]
     if len(names) != 1:
-        fail(f"{len(names)} instances named {prefix}* in {netlist_path}")
+        fail(f"{len(names)} instances named {prefix}{'' if exact else '*'} in {netlist_path}")
     name = names[0]
     kind, found = cells[name]
     missing = [pin for pin in pins if pin not in found]
@@ -55,12 +55,15 @@ def register(prefix):
     fail(f"{name} ({kind}) has neither Q nor QN")
 
 
-combine, _, _ = find("\\u_clk_mux/u_combine", ["Y", "B", "C"])
-combine_scope = f"rate_switch_tb.bench.dut.{combine} "
+def cell_pin(name, pin_name):
+    find(name, [pin_name], exact=True)
+    return f"rate_switch_tb.bench.dut.{name} .{pin_name}"
+
+
 probes = {
-    "clk_mc": f"{combine_scope}.Y",
-    "gated_hi": f"{combine_scope}.B",
-    "gated_lo": f"{combine_scope}.C",
+    "clk_mc": cell_pin("\\u_clk_mux/u_combine", "Y"),
+    "gated_hi": cell_pin("\\u_clk_mux/u_hi_gate/u_cell", "GCLK"),
+    "gated_lo": cell_pin("\\u_clk_mux/u_lo_gate/u_cell", "GCLK"),
     "switching": register("\\u_rate/switching"),
     "select_lo": register("\\u_rate/select_lo"),
     "source_lo": register("\\u_clk_mux/u_source_sync/stage[1]"),

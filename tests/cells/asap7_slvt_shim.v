@@ -23,3 +23,21 @@ module AO211x2_ASAP7_75t_SL (Y, A1, A2, B, C);
   input A1, A2, B, C;
   AO211x2_ASAP7_75t_R u_cell (.Y(Y), .A1(A1), .A2(A2), .B(B), .C(C));
 endmodule
+
+module AO21x1_ASAP7_75t_SL (Y, A1, A2, B);
+  output Y;
+  input A1, A2, B;
+  AO21x1_ASAP7_75t_R u_cell (.Y(Y), .A1(A1), .A2(A2), .B(B));
+endmodule
+
+module AOI21x1_ASAP7_75t_SL (Y, A1, A2, B);
+  output Y;
+  input A1, A2, B;
+  AOI21x1_ASAP7_75t_R u_cell (.Y(Y), .A1(A1), .A2(A2), .B(B));
+endmodule
+
+module INVx3_ASAP7_75t_SL (Y, A);
+  output Y;
+  input A;
+  INVx3_ASAP7_75t_R u_cell (.Y(Y), .A(A));
+endmodule

@@ -28,7 +28,7 @@ list=$out/core_smoke.f
   echo "$root/tb/macros/fakeram_256x128.sv"
   echo "$root/tb/macros/fakeregfile_64x64.sv"
   for unit in rse_pkg rse_sync rse_rst_sync rse_icg rse_clk_mux rse_clk_tmux rse_sram_256x128 rse_rf_64x64 \
-              rse_linebuf rse_regs rse_rate rse_host_if rse_remap rse_tracker rse_swap rse_issue rse_resp offing_rse; do
+              rse_linebuf rse_counter rse_regs rse_rate rse_host_if rse_remap rse_tracker rse_swap rse_issue rse_resp offing_rse; do
     echo "$root/rtl/$unit.sv"
   done
   echo "$root/tests/core/core_smoke_tb.sv"
