@@ -30,6 +30,7 @@ if {[info exists ::env(REPAIR_HELD_NETS)]} {
   puts "held nets [llength $held_nets]"
 }
 
+set hold_margin $repair_hold_margin
 # a hold margin of the run's own, for a trial
 if {[info exists ::env(REPAIR_HOLD_MARGIN)]} {
   set hold_margin $::env(REPAIR_HOLD_MARGIN)

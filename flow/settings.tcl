@@ -89,7 +89,11 @@ set clock_max_skew 50
 set sync_clock_buffer BUFx4_ASAP7_75t_SL
 set hold_margin 10
 set setup_margin 5
-# the ECO stage repairs slew to this target, in ps, below the cells' limit of 320, since sign-off's extraction
+# the repair stage on extracted parasitics pads hold to 2 ps only: the earlier stages' 10 ps covers their
+# estimated wires, and on the final parasitics each ps more cost about 100 buffers, mostly on scan inputs
+# (runs hold-margin-5 and hold-margin-2)
+set repair_hold_margin 2
+# the repair stage repairs slew to this target, in ps, below the cells' limit of 320, since sign-off's extraction
 # read up to 346 ps on long nets that the flow's own read within the limit (run signoff-457f1a2)
 set slew_target 290
 
