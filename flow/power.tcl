@@ -25,8 +25,18 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows $stack_row
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macros: their M4 supply pins run east to west, so M5 straps cross them
-define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeregfile_64x64} -voltage_domains CORE -orient {R0 R180 MX MY} \
+define_pdn_grid -name macros -macro -cells {fakeram_256x128} -voltage_domains CORE -orient {R0 R180 MX MY} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# the register files peak the static drop at 900 MHz, since the core straps cross each 8.4 um macro only once
+# or twice: denser M5 straps of their own, clear of the signal pins on the macro's outer edge, reach the
+# M6 straps above
+define_pdn_grid -name register_files -macro -cells {fakeregfile_64x64} -voltage_domains CORE -orient {R0 R180 MX MY} \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid register_files -layer M5 -width $strap5_width -spacing [expr {$rf_strap_pitch / 2 - $strap5_width}] \
+  -pitch $rf_strap_pitch -offset $rf_strap_offset -number_of_straps $rf_straps
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
 
 pdngen

@@ -62,6 +62,11 @@ set mesh_width 1.6
 set mesh8_pitch 10.8
 set mesh9_pitch 21.6
 set stack_rows 3
+# M5 straps over each register file: VDD and VSS alternate every 0.54 um, ten of them across the 8.36 um
+# macro, clear of its pin edge
+set rf_strap_pitch 1.08
+set rf_strap_offset 0.9
+set rf_straps 10
 
 # scan
 set scan_swaps {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R}
