@@ -15,7 +15,7 @@ Clocks
      - Frequency
      - Use
    * - ``clk_mc_hi``
-     - 850 MHz (1.176 ns)
+     - 900 MHz (1.111 ns) for DDR5-7200, or 850 MHz (1.176 ns)
      - high bin source of ``clk_mc``
    * - ``clk_mc_lo``
      - 600 MHz (1.666 ns)
@@ -499,7 +499,7 @@ Performance
      - from the cycle in which the request's first beat is accepted to the cycle in which the tier command is valid at the pins, remap hit, no contention
    * - write line rate
      - one line every 2 cycles (two beats)
-     - remap hits that start no swap, tier ready, tier round trip at most 2 x TRACKER_DEPTH cycles
+     - remap hits that start no swap, tier ready, tier round trip at most 2 x TRACKER_DEPTH cycles (48 cycles: 53.3 ns at 900 MHz, 56.5 ns at 850 MHz)
    * - read line rate
      - one line every 2 cycles (``host_req_ready`` is low in the cycle after a read is accepted)
      - as above

@@ -2,8 +2,10 @@
 """Group the endpoint lines of flow/short_endpoints.tcl by unit and kind.
 
 usage: short_endpoints.py LOG [--margin PS] [--check max|min]
+       short_endpoints.py --signoff TSV [--margin PS] [--check max|min]
 
-A line is 'endpoint CHECK SLACK START END LEVELS START_CLOCK END_CLOCK'. The unit is the first level of the
+A line of the layout log is 'endpoint CHECK SLACK START END LEVELS START_CLOCK END_CLOCK'; with --signoff,
+the slack lines of sign-off's timing table of one mode and corner are read instead (slack in ns, no levels). The unit is the first level of the
 end point's instance name (the start point's for an output port); the kind is the pair of start and end
 classes: in (input port), out (output port), reg (a register), macro (an SRAM or register file). Every
 endpoint line must parse, and the log must hold the tool's count line for the check, or the script fails."""
@@ -16,6 +18,7 @@ MACRO = re.compile(r"/u_macro/")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("log")
+parser.add_argument("--signoff", action="store_true", help="LOG is sign-off's timing table of one mode and corner")
 parser.add_argument("--margin", type=float, default=0.0, help="count endpoints under this slack, in ps")
 parser.add_argument("--check", default="max", choices=["max", "min"])
 args = parser.parse_args()
@@ -31,7 +34,25 @@ def classify(pin, is_start):
 
 counted = None
 rows = []
-for number, line in enumerate(open(args.log), 1):
+if args.signoff:
+    checks = {"max": ("setup", "output setup"), "min": ("hold", "output hold")}[args.check]
+    for number, line in enumerate(open(args.log), 1):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] != "slack" or fields[1] != args.check:
+            continue
+        if len(fields) != 7:
+            sys.exit(f"short endpoints: line {number} does not parse: {line.strip()}")
+        if fields[2] not in checks:
+            continue
+        try:
+            slack = 1000.0 * float(fields[4])
+        except ValueError:
+            sys.exit(f"short endpoints: line {number} does not parse: {line.strip()}")
+        rows.append((slack, fields[6], fields[5], -1, "-", "-"))
+    if not rows:
+        sys.exit(f"short endpoints: {args.log} has no {args.check} slack lines")
+    counted = len(rows)
+for number, line in enumerate([] if args.signoff else open(args.log), 1):
     if line.startswith(f"short {args.check} "):
         counted = int(line.split()[2])
     if not line.startswith("endpoint "):
@@ -67,4 +88,5 @@ print(f"{len(short)} endpoints under {args.margin:+.1f} ps ({args.check})")
 print(f"{'unit':<14} {'kind':<16} {'count':>5} {'worst ps':>9} {'levels':>7}  worst endpoint")
 for (unit, kind), members in sorted(groups.items(), key=lambda item: min(r[0] for r in item[1])):
     worst = min(members, key=lambda r: r[0])
-    print(f"{unit:<14} {kind:<16} {len(members):>5} {worst[0]:>9.1f} {worst[3]:>7}  {worst[2]} (from {worst[1]})")
+    levels = "-" if worst[3] < 0 else worst[3]
+    print(f"{unit:<14} {kind:<16} {len(members):>5} {worst[0]:>9.1f} {levels:>7}  {worst[2]} (from {worst[1]})")
