@@ -181,7 +181,7 @@ release-checks: $(BUILD)/final/$(TOP).gds
 	status=0; \
 	$(MAKE) check-scan-shift SCAN_NETLIST=$(BUILD)/final/$(TOP).v SCAN_SHIFT=$(BUILD)/final_scan_shift || status=1; \
 	$(MAKE) check-clocks CLOCK_DB=$(BUILD)/final/$(TOP).odb CLOCKS_DIR=$(BUILD)/final_clocks || status=1; \
-	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/final/$(TOP).odb || status=1; \
+	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-rate-switch || status=1; \
 	$(MAKE) check-four-state || status=1; \
 	$(MAKE) handoff check-views pin-order || status=1; \

@@ -235,3 +235,38 @@ The plan's revision for area recovery, "Revision for area recovery (after releas
      - minor
      - The SRAMs stand a halo below the north edge, and the floor is an 88 um core in a 450.90 x 90.18 um die.
      - ``make check-floorplan`` at the floor (run ``place-floor-88``), and the pending row of the die area
+
+Review of the DDR5-7200 revision
+--------------------------------
+
+The plan's revision for the DDR5-7200 speed grade, "Revision for the DDR5-7200 speed grade (after release 1.2)" in the plan, was read against the requirements and the records of release 1.2 (R32 to R35).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R32
+     - The IR drop estimate scaled only the logic with the clock, while the SRAMs' clock-pin energy scales too, so the workload draws about 64 mW at 900 MHz and VDD reaches about 3.0%. A denser M8 and M9 mesh would change the supply pins, and a placed trial reads low.
+     - serious
+     - The margin is found below M8, where the drop peaks: the four register files get M5 straps of their own, ten across each macro. IR drop is judged after the clock tree and repair, with the workload at 1,111 ps.
+     - sign-off's power and IR checks on the first routed layout at 900 MHz (2.96% VDD, 2.87% VSS, peaking at the register files, run ``signoff-t1``) and on each later layout, in ``runs/signoff_eighth.rst``
+   * - R33
+     - Half of 1,111.1 ps is below the simulator's 1 ps step, and the combining cell's rise-fall difference takes about 4 ps off every high phase, so a floor of half the period admits no distortion.
+     - minor
+     - The floor is 555 ps at a simulated 1.110 ns. The combining stage is an inverting pair balanced from the Liberty tables, judged with SS and FF delays at both grades.
+     - ``make check-rate-switch`` at 1.176 ns with 588 ps and 1.110 ns with 555 ps, on the RTL and on the final netlist without delays and with SS and FF delays (``runs/rate_switch_2_0.rst``)
+   * - R34
+     - A stage after tracker allocation holds every entry a cycle longer and shrinks the round trip over which 24 entries keep one line every two cycles.
+     - minor
+     - No stage is added: the counters' increment was the only short path at 900 MHz, and it was fixed inside its cycle. The hit latency stays 4 cycles and the window 48 cycles, stated in the specification in ns at both grades (53.3 ns at 900 MHz).
+     - bench ``workload`` (hit latency 4, 2.00 cycles per line with tier latencies of 20 to 28 cycles); the work list in ``runs/worklist_7200.rst``. No run at a tier latency at the window's edge was made, since no stage changed the window
+   * - R35
+     - A registered full indication counts every event a cycle late, and a carry registered at bit 15 makes a read in the cycle after 0x0000FFFF return 0. The locked bench reads counters at rest and below a few hundred counts, so it sees neither.
+     - serious
+     - Every counter is one ``rse_counter`` with a parallel-prefix carry over the value alone, its event and clear entering in the last two levels, and no registered indication.
+     - ``make check-counters`` (clears in an event's cycle and reads at every carry of each counter, failing on ``tests/cases/counters_*.patch``)

@@ -92,9 +92,9 @@ Every signal pin is 0.024 um wide and 0.192 um deep, on M5 on the north and sout
 Clocks
 ------
 
-The block takes both memory PLL outputs at the south centre and makes ``clk_mc`` with its own glitch-free mux. ``clk_mc`` is a generated clock of divide ratio 1 on the output of the mux's combining gate (``u_clk_mux/u_combine/Y``), with ``clk_mc_hi`` as its master in ``func_hi`` and ``clk_mc_lo`` in ``func_lo``. Chip-level constraints must create it in the same way. The channel controllers must clock their engine-side interfaces with the source that STATUS.SOURCE_LO reports. ``clk_fab`` clocks only the AHB-Lite slave.
+The block takes both memory PLL outputs at the south centre and makes ``clk_mc`` with its own glitch-free mux. ``clk_mc`` is a generated clock of divide ratio 1 on the output of the mux's combining stage (``u_clk_mux/u_combine/Y``, an inverter after an AOI21 gate), with ``clk_mc_hi`` as its master in ``func_hi_7200`` (900 MHz) and ``func_hi`` (850 MHz) and ``clk_mc_lo`` in ``func_lo``. Chip-level constraints must create it in the same way. The channel controllers must clock their engine-side interfaces with the source that STATUS.SOURCE_LO reports. ``clk_fab`` clocks only the AHB-Lite slave.
 
-The ``clk_mc`` insertion delay from the pin through the mux to the registers is 238.2 to 281.6 ps (mean 257.8 ps) at SS and 147.8 to 169.5 ps (mean 157.2 ps) at FF in ``func_hi``, and about 1 ps less in ``func_lo``, by the project's clock check on the final layout with parasitics extracted from the routing (``make check-clocks CLOCK_DB=build/flow/final/offing_rse.odb``, run ``clocks-1e855c2``). The channel controllers that share the clock must be balanced to it. The timing views carry the tree as the clock pin's clock tree paths, without derate. In ``func_hi`` the latest path of ``clk_mc_hi`` at the lowest input slew of the table is 256.5 ps (rise) and 260.2 ps (fall) at SS and 156.1 and 159.3 ps at FF. These lie under the clock check's latest register, and the difference has not been traced, so the chip must balance to the clock check's figures. The earliest path of ``clk_mc_hi``, about 20 ps at SS, reaches the mux's own enable flops, which take the raw clock. ``clk_mc_lo`` in ``func_lo`` is alike. The latest path of ``clk_fab`` is 68.3 ps (rise) and 76.8 ps (fall) at SS.
+The ``clk_mc`` insertion delay from the pin through the mux to the registers is 237.3 to 271.4 ps (mean 257.7 ps) at SS and 145.3 to 165.3 ps (mean 155.9 ps) at FF in ``func_hi_7200`` and ``func_hi``, and 269.4 to 303.5 ps (mean 289.8 ps) at SS in ``func_lo``, whose source passes one more gate of the combining stage, by the project's clock check on the final layout with parasitics extracted from the routing (``make check-clocks CLOCK_DB=build/flow/final/offing_rse.odb``, run ``clocks-4930d73`` on the trial layout of release 2.0). The channel controllers that share the clock must be balanced to it. The timing views carry the tree as the clock pin's clock tree paths, without derate. The earliest path of ``clk_mc_hi`` reaches the mux's own enable flops, which take the raw clock. The figures of the release run replace these once it is made.
 
 Port budgets
 ------------
@@ -106,28 +106,33 @@ Every input and output of the host, tier and AHB-Lite ports is timed against the
 
    * - Ports
      - Clock
-     - Input and output delay, ``func_hi`` (ps)
+     - Input and output delay, ``func_hi_7200`` (ps)
+     - ``func_hi`` (ps)
      - ``func_lo`` (ps)
    * - ``host_*``
      - ``clk_mc``
-     - 470.4 (40%)
+     - 444.4 (40%)
+     - 470.4
      - 666.4
    * - ``fast_*``
      - ``clk_mc``
-     - 529.2 (45%)
+     - 500.0 (45%)
+     - 529.2
      - 749.7
    * - ``slow_*``
      - ``clk_mc``
-     - 646.8 (55%)
+     - 611.1 (55%)
+     - 646.8
      - 916.3
    * - ``ahb_*``
      - ``clk_fab``
      - 1,250 (50%)
      - 1,250
+     - 1,250
 
 The minimum input and output delay is 0 on every port. The block's constraints assume a BUFx4_ASAP7_75t_R driving every input and 5 fF on every output. The timing views are written without that driver, so that their arcs start at the pin, and every arc contains the block's clock latency.
 
-Two properties of the views matter at the chip. Their clock-to-output arcs carry no on-chip-variation derate, so the chip must apply its 5% derates to the block's arcs as it does to every cell. Each output pin's capacitance holds the wire of the block's own port net, up to 9.2 fF on ``slow_cmd_data[71]`` and 28.9 fF on ``scan_out[2]``, and it must be counted into the load, as a timer does. The setup of ``slow_rsp_valid`` is 15.5 ps short and that of ``fast_rsp_valid`` 4.9 ps short in the SS views (run record on the hand-off views), so those inputs need that much more setup margin at the chip than their views state.
+Two properties of the views matter at the chip. Their clock-to-output arcs carry no on-chip-variation derate, so the chip must apply its 5% derates to the block's arcs as it does to every cell. Each output pin's capacitance holds the wire of the block's own port net, up to 9.2 fF on ``slow_cmd_data[71]`` and 28.9 fF on ``scan_out[2]``, and it must be counted into the load, as a timer does. The full adder, whose carry-to-sum arc the model writer does not follow, is kept out of synthesis, so every input arc of the views agrees with the block (release 1.1's views were short at ``slow_rsp_valid`` and ``fast_rsp_valid``, and release 1.2 split the two adders in its layout).
 
 Resets
 ------
@@ -163,7 +168,7 @@ The ECO changes no pin, port, clock or supply, and the outline and pin order are
 Hand-off views
 --------------
 
-Release 1.2 is the functional ECO of release 1.1, and its views are built from the ECO's routed database into ``build/eco/handoff`` by ``make handoff VIEWS_BUILD=build/eco``, one layout session for each functional mode and corner. ``make check-views VIEWS_BUILD=build/eco`` then compares them with the block's own timing and DEF, and ``make pin-order VIEWS_BUILD=build/eco`` writes the pin order, which the ECO leaves unchanged. Without ``VIEWS_BUILD`` the same targets build release 1.1's views from ``build/flow``. The views of release 1.2 agree with the block on every arc within 2 ps. The full adders in the cones of ``slow_rsp_valid`` and ``fast_rsp_valid``, whose CON to SN arc the model writer does not follow, are split into single-output gates by the ECO (run record on the functional ECO), so the margin that release 1.1's views asked of a top at those inputs is no longer needed.
+``make handoff`` builds the views from the final database into ``build/flow/handoff``, one layout session for each functional mode and corner, for ``func_hi_7200``, ``func_hi`` and ``func_lo``. ``make check-views`` then compares them with the block's own timing and DEF, and ``make pin-order`` writes the pin order. On the trial layout of release 2.0 every arc of the six views agrees with the block within 2 ps (worst +1.08 ps), and the pin order files equal release 1.2's (run ``views-4930d73``). Release 1.2's views are built from its own commit.
 
 .. list-table::
    :header-rows: 1
@@ -178,6 +183,10 @@ Release 1.2 is the functional ECO of release 1.1, and its views are built from t
      - built, not committed
    * - LEF abstract
      - ``offing_rse.lef``
+     - ``make handoff``
+     - built, not committed
+   * - timing view, ``func_hi_7200`` at SS and FF
+     - ``offing_rse_func_hi_7200_slow.lib``, ``offing_rse_func_hi_7200_fast.lib``
      - ``make handoff``
      - built, not committed
    * - timing view, ``func_hi`` at SS and FF
@@ -196,12 +205,12 @@ Release 1.2 is the functional ECO of release 1.1, and its views are built from t
      - ``offing_rse.v``
      - ``make handoff``
      - built, not committed
-   * - flat constraints of ``func_hi`` and ``func_lo``, as timed at SS without the input driver
-     - ``offing_rse_func_hi.sdc``, ``offing_rse_func_lo.sdc``
+   * - flat constraints of ``func_hi_7200``, ``func_hi`` and ``func_lo``, as timed at SS without the input driver
+     - ``offing_rse_func_hi_7200.sdc``, ``offing_rse_func_hi.sdc``, ``offing_rse_func_lo.sdc``
      - ``make handoff``
      - built, not committed
    * - constraints by mode, as signed off
-     - ``constraints/func_hi.sdc``, ``func_lo.sdc``, ``scan_shift.sdc`` with ``environment.sdc`` and ``functional.sdc``
+     - ``constraints/func_hi_7200.sdc``, ``func_hi.sdc``, ``func_lo.sdc``, ``scan_shift.sdc`` with ``environment.sdc`` and ``functional.sdc``
      - ``make handoff`` copies them
      - committed
    * - pin order

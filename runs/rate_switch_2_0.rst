@@ -255,10 +255,67 @@ Misses and what was not checked
   to lo too at 1.110 ns). The count starts at the bench's own ``clk_fab`` edge but counts edges of the agents'
   clock, which runs 0.8 ns late in these runs, so a ``clk_mc`` edge up to 0.8 ns before the ``clk_fab`` edge is
   counted too. Without delays the count is 6 in every run. The testbench is locked, so this stays a miss.
-- The routed netlist of the new stage has not been simulated. Its phases depend on the root net, and the
-  figures above assume release 1.2's.
 - At the simulator's 1 ps step every SDF delay is rounded on its own, which moves a phase by up to about
   1 ps. The chosen pair reads 587 ps at SS in the stage simulation at 1 ps, against 588.16 ps at 10 fs. The
   check runs at 1 ps, as before, since its timing check report is read in ps.
 - The SS and FF runs use the delays of ``func_hi``, and the SDF keeps one delay per arc, taken at the
   maximum or minimum slew at its input.
+
+The routed stage
+----------------
+
+The trial layout of release 2.0 (commit ``4930d73``, run ``rate-4930d73``, ``make check-rate-switch``) holds the
+new stage. Its SDF was written from the final database at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Grade
+     - Worst switch
+     - Shortest high / low
+     - Result
+   * - netlist, no delays
+     - 1.176 ns
+     - 4.24 / 5.24
+     - 588 / 588 ps
+     - pass
+   * - netlist, SS
+     - 1.176 ns
+     - 4.32 / 5.50
+     - 589 / 587 ps
+     - fail: low phases and the bench's latency case
+   * - netlist, FF
+     - 1.176 ns
+     - 4.28 / 5.35
+     - 588 / 588 ps
+     - fail: the bench's latency case
+   * - netlist, no delays
+     - 1.110 ns
+     - 4.09 / 5.09
+     - 555 / 555 ps
+     - pass
+   * - netlist, SS
+     - 1.110 ns
+     - 4.45 / 5.64
+     - 556 / 554 ps
+     - fail: low phases and the bench's latency case
+   * - netlist, FF
+     - 1.110 ns
+     - 4.19 / 5.22
+     - 555 / 555 ps
+     - fail: the bench's latency case
+
+The high phases from ``clk_mc_hi`` now meet the floor at both corners and grades, where release 1.2 lost 4 to
+5 ps. At SS the stage now errs the other way by about 1 ps: the low phases read 587 ps at 1.176 ns and 554 ps
+at 1.110 ns, one simulator step under floors of exactly half the simulated period. A floor of half the period
+admits no rounding of the stage's delays, and each SDF delay is rounded to 1 ps on its own, so this stays
+listed with that cause at both grades. No request was lost, reordered or corrupted, and every switch ended
+within 4.45 ``clk_mc_lo`` cycles of the drain. The removal check at ``u_lo_sync/stage[1]`` is still seen at SS,
+with the cause above.
+
+.. code-block:: text
+
+   RATE MONITOR ERROR at 4.472 ns: clk_mc low for 587.0 ps
+   670.680 ns: error: rate write to hi: host_req_ready fell 7 clk_mc edges after the crossing started, later than 6
+   CHECK FAIL: rate switch on the netlist build/flow/final/offing_rse.v, max delays of build/checks/rate_switch/offing_rse_slow.sdf at 1.176 ns: 10 misses
