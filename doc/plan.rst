@@ -3,7 +3,7 @@ Offing-RSE implementation plan
 
 Offing-RSE is the two-tier memory remap and swap engine of one DDR5 sub-channel. The processor carries 24 copies, one per sub-channel, each in the strip between the mesh stop (north) and the sub-channel's two channel controllers (south). Each copy pairs local DDR5 (the fast tier) with three times its capacity of CXL-attached memory (the slow tier), and presents the host with one flat line space. This document is the specification of the block's structure, floorplan and clocking. What is seen at the ports and registers is specified in the interface specification, and the core's cycle-level behaviour in the microarchitecture description.
 
-The block is one flat level, ``offing_rse``, in ASAP7 at 850 MHz, with about 50,000 instances and seven SRAM macros. It is signed off from one routed database in three modes (``func_hi``, ``func_lo``, ``scan_shift``) at the SS and FF corners.
+The block is one flat level, ``offing_rse``, in ASAP7, with about 50,000 instances and seven SRAM macros. Release 2.0 runs ``clk_mc_hi`` at 900 MHz for DDR5-7200 and keeps 850 MHz. It is signed off from one routed database in four modes (``func_hi_7200`` at 900 MHz, ``func_hi`` at 850 MHz, ``func_lo``, ``scan_shift``) at the SS and FF corners.
 
 Units
 -----
@@ -32,7 +32,7 @@ Units
    * - ``rse_rate``
      - drain, switch, pause and resume
    * - ``rse_clk_mux``
-     - glitch-free mux of ``clk_mc_hi`` and ``clk_mc_lo``, with ``scan_clk`` folded into its combining gate
+     - glitch-free mux of ``clk_mc_hi`` and ``clk_mc_lo``, with ``scan_clk`` folded into its combining stage
    * - wrappers
      - ``rse_sram_256x128``, ``rse_rf_64x64``, ``rse_icg``, ``rse_sync``, ``rse_rst_sync``, ``rse_clk_tmux`` (``scan_clk`` onto the ``clk_fab`` tree)
 
@@ -57,7 +57,7 @@ A remap hit moves through five stages of ``clk_mc``. The hit latency limit is si
    * - 4
      - tier command valid at the fast or slow pins
 
-The engine accepts at most one request every two cycles. A write brings two beats and a read one, after which the request channel is not ready for a cycle. This leaves every second cycle of the single-port remap SRAMs for writes (pseudo-LRU update, fill, tag update). The line rate of one line every two cycles holds for remap hits that start no swap while the tier round trip stays within 2 x ``TRACKER_DEPTH`` cycles (48 cycles, 56 ns at 850 MHz, for 24 entries). Reads that each start a swap put four beats on the fast command port and run at one line every four cycles.
+The engine accepts at most one request every two cycles. A write brings two beats and a read one, after which the request channel is not ready for a cycle. This leaves every second cycle of the single-port remap SRAMs for writes (pseudo-LRU update, fill, tag update). The line rate of one line every two cycles holds for remap hits that start no swap while the tier round trip stays within 2 x ``TRACKER_DEPTH`` cycles (48 cycles for 24 entries: 56.5 ns at 850 MHz, 53.3 ns at 900 MHz). Reads that each start a swap put four beats on the fast command port and run at one line every four cycles.
 
 Memories
 --------
@@ -131,21 +131,21 @@ Clocks and modes
      - ``test_mode`` 1, ``scan_en`` 1
      - ``scan_clk``, as ``scan_clk_mc`` on the ``clk_mc`` tree and ``scan_clk_fab`` on the ``clk_fab`` tree
 
-The four input clocks are asynchronous to one another. ``func_hi`` is the main mode and the power mode. One clock tree is built behind the mux and serves both functional modes.
+The four input clocks are asynchronous to one another. ``func_hi_7200`` is the main mode and the power mode. One clock tree is built behind the mux and serves every functional mode.
 
-The mux gates each source with a clock gate whose enable passes through two falling-edge flops of that source, and each side waits until the other side's gate is off before it turns on. A combining gate ORs the two gated clocks with ``scan_clk`` masked by ``test_mode``, so the test mux costs no extra stage. The mux flops and the reset synchronizers stay out of the scan chains. The switch from the end of the drain to the new source takes two falling edges of the old source, then two of the new one, plus the status synchronizer, well inside the limit of 16 cycles of ``clk_mc_lo``.
+The mux gates each source with a clock gate whose enable passes through two falling-edge flops of that source, and each side waits until the other side's gate is off before it turns on. A combining stage ORs the two gated clocks with ``scan_clk`` masked by ``test_mode``. The lo gate and the masked ``scan_clk`` merge first (AO21), and an inverting pair (AOI21 and an inverter, ``u_combine``) adds the hi gate, so ``clk_mc_hi`` passes one rising and one falling transition for each output edge and its phases keep their duty cycle within about 1 ps (run record on the rate switch at both speed grades). The mux flops and the reset synchronizers stay out of the scan chains. The switch from the end of the drain to the new source takes two falling edges of the old source, then two of the new one, plus the status synchronizer, well inside the limit of 16 cycles of ``clk_mc_lo``.
 
 Clock budget
 ~~~~~~~~~~~~
 
-The ``clk_mc`` insertion delay from the pin through the mux must be at most 350 ps at SS, and the skew at most 80 ps, in both functional modes. With RVT clock cells the path sums to about 530 ps, so every cell on the clock path is SLVT.
+The ``clk_mc`` insertion delay from the pin through the mux must be at most 350 ps at SS, and the skew at most 80 ps, in every functional mode. With RVT clock cells the path sums to about 530 ps, so every cell on the clock path is SLVT.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Budget at SS (ps)
-   * - source clock gate and combining gate
+   * - source clock gate and combining stage
      - 80
    * - buffer levels, about 50 ps each (four, or three behind a leaf clock gate)
      - 200 (150)
@@ -156,7 +156,7 @@ The ``clk_mc`` insertion delay from the pin through the mux must be at most 350 
    * - total, ungated (gated) leaf
      - 305 (310)
 
-The mux and its enable chains are held to a small region beside the clock pins at the south centre, and the tree is rooted at the mux output, so that no buffer stands between a pin and its source gate. Rooted at the pins, with the mux left where placement put it, the tree reached 402 ps (run record on clock trees). Registers on port paths must see the clock within 59 ps (5% of the period) of the mean arrival, so the port registers are kept on leaves of similar depth.
+The mux and its enable chains are held to a small region beside the clock pins at the south centre, and the tree is rooted at the mux output, so that no buffer stands between a pin and its source gate. Rooted at the pins, with the mux left where placement put it, the tree reached 402 ps (run record on clock trees). Registers on port paths must see the clock within 55.6 ps at 900 MHz and 59 ps at 850 MHz (5% of the period) of the mean arrival, so the port registers are kept on leaves of similar depth.
 
 The register banks whose enable comes from a register (the request store, the host response queue, the response input buffers, the swap merge masks and the tracker fields that load together) take their clock through 418 clock gates, one to a byte column of a beat or one to a narrow bank, with ``scan_en`` as the test enable. Banks whose enable depends on a port's ready or on the cycle-3 decision keep load enables, since a gate's enable is checked some 200 ps before the registers' own edge. The trees behind the gates are built first, so that the main trees see the delay behind each gate and feed it early. Built in one pass, the gates hung at the leaves and their registers came 100 to 200 ps after the rest (runs ``cts-gated-one-pass`` and ``cts-gated-two-pass`` in the run record on recovering the outline).
 
@@ -170,26 +170,31 @@ Interface budgets are given at SS, 0.63 V, 100 C with OCV, as shares of the ``cl
 
    * - Port group
      - External delay
+     - At 900 MHz (ps)
      - At 850 MHz (ps)
-     - Internal share less setup uncertainty (ps)
+     - Internal share at 900 MHz less setup uncertainty (ps)
    * - ``host_*``
      - 40%
+     - 444
      - 470
-     - 670
+     - 633
    * - ``fast_*``
      - 45%
+     - 500
      - 530
-     - 611
+     - 578
    * - ``slow_*``
      - 55%
+     - 611
      - 650
-     - 491
+     - 467
    * - ``ahb_*``
      - 50% of 2.5 ns
      - 1,250
+     - 1,250
      - 1,175
 
-Setup uncertainty is 3% of the period (35 ps at 850 MHz, 50 ps at 600 MHz, 75 ps on ``clk_fab``) and hold uncertainty 8 ps. The same budgets apply in ``func_lo`` as shares of 1.666 ns.
+Setup uncertainty is 3% of the period (33.3 ps at 900 MHz, 35 ps at 850 MHz, 50 ps at 600 MHz, 75 ps on ``clk_fab``) and hold uncertainty 8 ps. The same budgets apply in ``func_lo`` as shares of 1.666 ns.
 
 Resets
 ------
@@ -242,7 +247,7 @@ The remap SRAMs close the east end of the core, with the host control pins (addr
 Power grid
 ----------
 
-Signals use M1 to M7. Power uses the M1 and M2 rails, M5 and M6 straps, and a mesh on M8 and M9 whose straps are the block's supply pins. The quarter-turned SRAMs have their M4 supply pins running north to south and are reached from M6 straps. Static IR drop is held to 3% of the supply per rail (21 mV at 0.7 V), counting 2.0 mW per 256x128 macro and 0.8 mW per 64x64 macro (9.2 mW for the seven) on top of the logic's power from the workload run. The block is one level of the processor, so its 3% is its own share of the chip's drop budget.
+Signals use M1 to M7. Power uses the M1 and M2 rails, M5 and M6 straps, and a mesh on M8 and M9 whose straps are the block's supply pins. The SRAMs' M4 supply pins are crossed by M5 straps. Each line-buffer register file has ten M5 straps of its own, 0.54 um apart, since at 900 MHz the static drop peaked at them with the core's 5.4 um straps alone. Static IR drop is held to 3% of the supply per rail (21 mV at 0.7 V), counting 2.0 mW per 256x128 macro and 0.8 mW per 64x64 macro (9.2 mW for the seven) on top of the logic's power from the workload run. The block is one level of the processor, so its 3% is its own share of the chip's drop budget.
 
 Test
 ----

@@ -31,12 +31,14 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 # the register files peak the static drop at 900 MHz, since the core straps cross each 8.4 um macro only once
 # or twice: denser M5 straps of their own, clear of the signal pins on the macro's outer edge, reach the
-# M6 straps above
+# M6 straps and, by stacks of their own, the M8 mesh; the core's straps stop at the macro's halo, and
+# without the stacks the feed came sideways along M6 and the drop doubled
 define_pdn_grid -name register_files -macro -cells {fakeregfile_64x64} -voltage_domains CORE -orient {R0 R180 MX MY} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid register_files -layer M5 -width $strap5_width -spacing [expr {$rf_strap_pitch / 2 - $strap5_width}] \
   -pitch $rf_strap_pitch -offset $rf_strap_offset -number_of_straps $rf_straps
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M5 M8} -cut_pitch 0.114 -max_rows $stack_rows
 
 pdngen
