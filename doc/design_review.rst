@@ -253,8 +253,8 @@ The plan's revision for the DDR5-7200 speed grade, "Revision for the DDR5-7200 s
    * - R32
      - The IR drop estimate scaled only the logic with the clock, while the SRAMs' clock-pin energy scales too, so the workload draws about 64 mW at 900 MHz and VDD reaches about 3.0%. A denser M8 and M9 mesh would change the supply pins, and a placed trial reads low.
      - serious
-     - The margin is found below M8, where the drop peaks: the four register files get M5 straps of their own, ten across each macro. IR drop is judged after the clock tree and repair, with the workload at 1,111 ps.
-     - sign-off's power and IR checks on the first routed layout at 900 MHz (2.96% VDD, 2.87% VSS, peaking at the register files, run ``signoff-t1``) and on each later layout, in ``runs/signoff_eighth.rst``
+     - The margin is found below M8, where the drop peaks: the four register files get M5 straps of their own, ten across each macro, with stacks of their own to the M8 mesh. IR drop is judged after the clock tree and repair, with the workload at 1,111 ps.
+     - sign-off's power and IR checks: 2.96% on VDD and 2.87% on VSS on the first routed layout at 900 MHz, peaking at the register files (run ``signoff-t1``); 4.69% and 5.30% with the register files' straps but no stacks (``signoff-trial-4930d73``); 1.72% on both with the stacks (``signoff-t4``), and the release run in ``runs/signoff_eighth.rst``
    * - R33
      - Half of 1,111.1 ps is below the simulator's 1 ps step, and the combining cell's rise-fall difference takes about 4 ps off every high phase, so a floor of half the period admits no distortion.
      - minor

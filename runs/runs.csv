@@ -73,12 +73,12 @@ clocks-6df3c66,clock check on the final layout,,,,,,,clk_mc insertion 288.8 to 3
 place-density-40-110,global route of the placement,-70.7,-4671.2,25.3,45.3,,15193,the clock-gated netlist at 561.60 x 112.32 um with the placement density at 0.40 against 0.62: 7073 nets across the busiest line and 612364 of overflow; spread thinner the logic crosses more
 place-density-40-120,global route of the placement,-253.6,-57731.5,24.9,44.7,,15642,611.55 x 122.31 um at a density of 0.40: 5571 nets across and 261103 of overflow against 4453 and 19067 at 0.62
 place-density-80-115,global route of the placement,-158.9,-44997.6,29.7,33.4,,15218,585.90 x 117.18 um at a density of 0.80: 4605 nets across and 62855 of overflow against 5120 and 184572 at 0.62; not enough to route
-place-density-80-120,global route of the placement,-113.9,-23567.8,29.2,31.1,,15217,611.55 x 122.31 um at a density of 0.80: 4771 nets across and 87502 of overflow, worse than at 0.62; the density is kept
+place-density-80-120,global route of the placement,-113.9,-23567.8,29.2,31.1,,15217,"611.55 x 122.31 um at a density of 0.80: 4771 nets across and 87502 of overflow, worse than at 0.62; the density is kept"
 eco-port-held-all,ECO on extracted parasitics,-10.4,-87.0,10.6,,0,,every port buffer held unchanged through the repairs of the clock tree and route and ECO stages: the clock tree stage ended at -48.6 ps and the route stage at -128.9 ps; 13 slew violations in scan_shift; not kept
 eco-port-restore,ECO on extracted parasitics,8.0,0.0,11.0,,0,,the port that setup repair left without a buffer (slow_rsp_valid) gets one again at the start of each ECO round and keeps it through the round: func_lo +212.9 and +11.0 ps; scan_shift hold +10.1 ps; no slew or load violation in any mode nor with the case analysis removed
 signoff-f0c5f85,whole sign-off,24.5,,10.6,,0,10367,SIGNOFF FAIL in 2 h 17 min: electrical (slow_rsp_valid meets logic with no buffer) and goals open on the pending die area row; every mode met setup and hold at every corner; IR drop 2.73% VDD and 2.58% VSS; 68.0 mW; recorded in runs/signoff.csv
 rebuild-bc223c1,clean rebuild to GDS,8.0,0.0,11.0,,0,,the flow of commit bc223c1 from an empty build gives the DEF of eco-port-restore byte for byte
-clocks-bc223c1,clock check on the final layout,,,,,,,the same tree as clocks-6df3c66 and the same figures: clk_mc insertion 350.0 ps at SS in func_hi with parasitics extracted from the routing, over the limit by under 0.1 ps; the scan shift simulation passes all 16 chains on the final netlist
+clocks-bc223c1,clock check on the final layout,,,,,,,"the same tree as clocks-6df3c66 and the same figures: clk_mc insertion 350.0 ps at SS in func_hi with parasitics extracted from the routing, over the limit by under 0.1 ps; the scan shift simulation passes all 16 chains on the final netlist"
 signoff-bc223c1-timing,sign-off electrical and slack only,25.0,,10.6,,,,the layout of commit bc223c1: electrical 19 of 19 and slack 69 of 69 pass; every port meets a buffer or inverter; worst data slew 0.280 ns at SS; func_lo setup +205.0 ps
 eco-clock-gates,ECO on extracted parasitics,8.2,0.0,11.0,,0,,commit 7603e18: the last ECO step upsizes the one clock gate whose registers arrive after 342 ps at SS (u_resp/g_channel[1].g_entry[1].u_beat_gate[30] from ICGx2 to ICGx5) and routes its six nets again with no violation; func_lo +212.9 and +11.0 ps; scan_shift hold +10.1 ps; no slew or load violation in any mode nor with the case analysis removed
 clocks-7603e18,clock check on the final layout,,,,,,,clk_mc insertion 288.8 to 339.8 ps and skew 51.0 ps at SS in func_hi (181.2 to 212.9 ps and 31.7 ps at FF); func_lo 288.3 to 339.3 ps at SS; port registers within +25.1 ps of the mean; every mode and corner passes
@@ -99,10 +99,10 @@ route-chains-94,ECO on extracted parasitics,28.6,0.0,13.5,,0,14606,the whole flo
 route-floor-88,ECO on extracted parasitics,59.6,0.0,14.6,,0,14593,the whole flow at 450.90 x 90.18 um (named f88 in commit 64776a5): routed with no violation; func_lo +264.8 ps; scan_shift hold +12.3 ps; clk_mc insertion 281.6 ps at SS; 4829 hold buffers (680 flop to macro; 3032 flop to flop; 1117 on scan inputs) and 6010 repair buffers
 handoff-1e855c2,hand-off views,,,,,,,make handoff and make check-views on the 88 um layout of commit 1e855c2: all 1952 LEF pins equal the DEF; 3770 arcs a view within 2 ps but the setup of slow_rsp_valid (-15.54 ps at SS) and fast_rsp_valid (-4.87 ps at SS)
 ci-1e855c2,CI from a fresh clone,,,,,,,.ci/run with an empty HOME passes in 14 min 58 s beside two sign-off runs
-rate-switch-1e855c2,rate switch on the RTL and the final netlist,,,,,,,commit 1e855c2 (88 um layout): RTL and netlist without delays 4.01/5.01 cycles and 588 ps; SS 4.35/5.32 cycles with high phases down to 583 ps (7 misses); FF 3.89/4.99 with 585 ps (6 misses); bench passes in every run, the SS reset error of rate-switch-096744d is gone
+rate-switch-1e855c2,rate switch on the RTL and the final netlist,,,,,,,"commit 1e855c2 (88 um layout): RTL and netlist without delays 4.01/5.01 cycles and 588 ps; SS 4.35/5.32 cycles with high phases down to 583 ps (7 misses); FF 3.89/4.99 with 585 ps (6 misses); bench passes in every run, the SS reset error of rate-switch-096744d is gone"
 scan-shift-1e855c2,scan shift simulation on the final netlist,,,,,,,all 16 chains shift their pattern unchanged on the final netlist of commit 1e855c2
 clocks-1e855c2,clock check on the final layout,,,,,,,func_hi SS: clk_mc insertion 238.2 to 281.6 ps (mean 257.8) and 43.4 ps of skew; worst port register -19.5 ps from the mean; passes in 4 mode and corner sessions
-signoff-lt-88,sign-off's layout and timing groups on the 88 um layout (stopped),,,,,,,signoff run --only layout,timing on the layout of route-floor-88 (the same DEF as the clean checkout of 1e855c2): placement grid macros power parasitics electrical corners slack and ir passed (IR drop 2.83% on VDD and 2.75% on VSS with every strap in place); stopped during routing and the scan_shift audit so that the whole release run had the cores
+signoff-lt-88,sign-off's layout and timing groups on the 88 um layout (stopped),,,,,,,"signoff run --only layout,timing on the layout of route-floor-88 (the same DEF as the clean checkout of 1e855c2): placement grid macros power parasitics electrical corners slack and ir passed (IR drop 2.83% on VDD and 2.75% on VSS with every strap in place); stopped during routing and the scan_shift audit so that the whole release run had the cores"
 signoff-1e855c2,whole sign-off from a clean checkout (release 1.1),70.5,,14.4,,0,9593,SIGNOFF OPEN in 74 min with the flow: 27 checks pass; goals open on the pending die area row (40662 um2); IR drop 2.83% VDD and 2.75% VSS; power 60.92 mW; clock skew 35.1 ps; port skew 14.8 ps; clock slew TT 26.1 ps; coverage 99.34% lines 98.84% branches; mutants 28 of 30; DEF sha256 620b9fe3 as in route-floor-88
 s2-125,global route of the placement,-141.8,-22000.2,23.4,12.2,,14530,release netlist with the column-ordered chains of commit b908c35 and the SRAMs under the 8 um strip at 635.85 x 127.17 um: 1620 nets across and 78 of overflow
 s2-115,global route of the placement,-110.8,-8557.8,23.4,13.8,,14489,the same at 585.90 x 117.18 um: 1600 nets across and 31 of overflow
@@ -117,4 +117,22 @@ signoff-eco-trial,ECO sign-off of the logic and timing groups,,,,,,,on eco-repai
 release-1.2-start,release run,,,,,,,make signoff from a clean checkout of b23205f stopped after the flow (DEF sha256 620b9fe3 as release 1.1) on an empty prerequisite of the ECO; fixed in a4b5537 and continued in the same checkout
 signoff-a4b5537-eco,whole sign-off of the ECO configuration,42.1,0.0,14.4,,0,9625,release 1.2 run from the clean checkout: SIGNOFF OPEN offing_rse_eco with 28 passed and the die area goal open; frozen figures 310 added 55 removed 0 moved 558 nets rerouted; mutants 29 of 30; 69 min
 eco-checks-a4b5537,project checks on the ECO layout,,,,,,,scan shift of 16 chains passes; clocks pass (281.9 ps and 43.7 ps at SS); views within 2 ps on every arc; four-state passes; the rate switch fails on the listed phases of 583 to 587 ps; the spoiled scan cases do not apply to the final netlist
-ci-030457b,CI from a fresh clone,,,,,,,.ci/run with an empty HOME passes in 16 min 51 s beside the release run's sign-off: the ECO configuration's lock design bench coverage and mutants (29 of 30) in 6 min, the frozen flow through placement with equivalence, and the project's checks
+ci-030457b,CI from a fresh clone,,,,,,,".ci/run with an empty HOME passes in 16 min 51 s beside the release run's sign-off: the ECO configuration's lock design bench coverage and mutants (29 of 30) in 6 min, the frozen flow through placement with equivalence, and the project's checks"
+worklist-a4b5537,sign-off slack of release 1.2 at 900 MHz,-20.9,-70.8,14.4,,,,"make worklist on release 1.2 rebuilt from a4b5537 (DEF sha256 dd31068a as its release run): 6 of 26197 setup endpoints short at SS in func_hi_7200, all counters of u_regs; the flow's timer reads -38.6 ps with 14 OR3 levels of ripple carry (runs/worklist_7200.rst)"
+flow-dc0d9ef,flow to GDS at 1111 ps,42.7,0.0,14.7,,0,,first 2.0 layout: parallel-prefix counters; synthesis 49862 cells; the flow's own timing after the repair stage in func_hi_7200; func_hi +82.8 ps
+signoff-t1,sign-off timing power and IR of flow-dc0d9ef,47.1,0.0,13.8,,,,"func_hi +83.7 ps at SS; IR 2.96% VDD and 2.87% VSS peaking at the four register files (18.5 to 20.7 mV); its folder's layout was rebuilt while it ran (a make target rebuilt the flow), so its late checks may have read either of two layouts with the same grid; stopped before the audits"
+hold-t1,hold buffers of flow-dc0d9ef by cause,,,,,,,4592 hold buffers: 2478 flop to flop (2455 of them input ports into gated banks in scan_shift at FF) 1650 scan 464 flop to macro; gated branches arrive 0.7 ps earlier than ungated on average (runs/hold_buffers_2_0.rst)
+hold-margin-5,repair stage with a 5 ps hold margin,42.7,,12.1,,0,,4151 hold buffers; scan_shift hold +7.6 ps
+hold-margin-2,repair stage with a 2 ps hold margin,42.7,,11.5,,0,,3817 hold buffers (2255 flop to flop 1106 scan 456 flop to macro); scan_shift hold +5.9 ps; adopted as the repair stage's margin
+combine-stage,timing of the clock mux's combining stage,,,,,,,AOI21x1 and INVx3 pair: pin to u_combine/Y rise less fall -0.16 ps at SS and +0.55 ps at FF against +4.02 and +3.49 ps for the AO211x2 (runs/rate_switch_2_0.rst)
+rate-grades-rtl,rate switch on the RTL at both grades,,,,,,,passes at 1.176 ns with 588 ps and 1.110 ns with 555 ps; both spoiled muxes fail at both grades
+rate-grades-rel12,rate switch on release 1.2's netlist at both grades,,,,,,,old stage: high phases 583 and 585 ps at 1.176 ns and 550 and 552 ps at 1.110 ns (SS and FF); the bench's rate-write latency case fails in every run with delays
+flow-4930d73,flow to GDS with the new combining stage and register-file straps,44.9,0.0,10.3,,0,,the flow's timing; synthesis 48928 cells; test_mode slew repaired on the global routes (390 ps before the fix)
+rate-4930d73,rate switch on the trial layout at both grades,,,,,,,high phases meet the floors; low phases 587 ps (1.176 ns) and 554 ps (1.110 ns) at SS one step under; FF 588 and 555 ps; the bench's latency case fails in all four runs with delays; switches within 4.45 clk_mc_lo cycles
+clocks-4930d73,clock check of the trial layout,,,,,,,func_hi_7200 and func_hi 237.3 to 271.4 ps and 34.0 ps at SS; func_lo 269.4 to 303.5 ps; port registers -13.9 ps at SS and +9.4 ps at FF; passes
+views-4930d73,hand-off views of the trial layout,,,,,,,six views (func_hi_7200 func_hi func_lo at SS and FF) agree with the block within 2 ps on every arc (worst +1.08 ps) with no layout split; pin order equal to release 1.2's
+signoff-trial-4930d73,whole sign-off of the trial layout,47.1,,,,0,,trial: every check passed up to the audits except IR (4.69% VDD and 5.30% VSS at the register files: the register-file grid cut the core straps and fed them sideways); the audits had not ended when the release run needed the machine
+flow-t4,flow with stacks from the register-file straps to M8,37.5,0.0,10.9,,0,,the flow's timing
+signoff-t4,sign-off power IR and slack of flow-t4,45.5,0.0,10.2,,,,IR 1.72% on VDD and VSS; power 64.09 mW on the workload at 1111 ps; 93 of 93 slack items pass
+ci-a385551,CI from a fresh clone,,,,,,,.ci/run with an empty HOME passes in 23 min 21 s beside a whole sign-off: lock design bench coverage mutants (29 of 30) then the flow through placement and the project's checks
+west-density-50,flow with a placement density of 0.50,20.8,0.0,11.0,,0,,14.6% of the cells in the west quarter against 6.5% at 0.62; placed setup -116.2 ps against -149.9 but final +20.8 ps against +37.5 in the flow's timing; not adopted (runs/west_quarter.rst)
