@@ -188,11 +188,11 @@ which 13 and 53 are flop to flop. Most of the saving falls on scan inputs.
 Change
 ------
 
-The repair stage should get a hold margin of its own, 2 ps, in ``flow/settings.tcl``, for ``flow/repair.tcl`` to
-read instead of ``hold_margin``. The clock tree and route stages keep 10 ps, because they repair on estimated
+The repair stage now has a hold margin of its own, 2 ps (``repair_hold_margin`` in ``flow/settings.tcl``, which
+``flow/repair.tcl`` reads instead of ``hold_margin``). The clock tree and route stages keep 10 ps, because they repair on estimated
 parasitics. The measured gain is 775 hold buffers (17%), 223 of them flop to flop, with setup unchanged in every
 mode and at least +5.9 ps of hold by the flow's timer. The risk is the correlation with sign-off, which rests on
-release 1.1 alone. No flow file was changed.
+release 1.1 alone.
 
 The largest share lies in the port paths of ``scan_shift``. Without them, 693 more buffers of the class could go
 by path delays. In shift the scan flops take SI, but a D pin still captures a port in the first cycle after
@@ -210,3 +210,41 @@ What was not checked
   round.
 - Sign-off was not run on either trial.
 - The balance estimate moves each gate's registers by their mean offset. No tree was built again.
+
+The release layout
+------------------
+
+The release layout differs from the examined one in its netlist (the balanced combining stage of the clock mux)
+and its power grid, and repairs at 2 ps. Its hold buffers, counted by ``scripts/buffer_report.py`` on the
+final database (run ``flow-t4``, whose DEF equals the release run's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2
+     - First 2.0 layout, 10 ps
+     - Release 2.0, 2 ps
+   * - flop to flop
+     - 3,032
+     - 2,478
+     - 2,835
+   * - flop to flop, scan input
+     - 1,117
+     - 1,650
+     - 1,109
+   * - flop to macro
+     - 680
+     - 464
+     - 535
+   * - all
+     - 4,829
+     - 4,592
+     - 4,479
+
+The scan inputs gained what the 2 ps margin was measured to give. The flop-to-flop class rose by 357 against the
+first layout, although the margin took some of it out. In the release netlist ``scan_clk`` passes one more gate
+of the combining stage (the AO21 ahead of the inverting pair), which lengthens its insertion in shift, and the
+class is the port paths that bind in ``scan_shift`` at FF through that insertion, so the rise is likely that
+gate's. This was not timed path by path.
+
