@@ -319,3 +319,14 @@ with the cause above.
    RATE MONITOR ERROR at 4.472 ns: clk_mc low for 587.0 ps
    670.680 ns: error: rate write to hi: host_req_ready fell 7 clk_mc edges after the crossing started, later than 6
    CHECK FAIL: rate switch on the netlist build/flow/final/offing_rse.v, max delays of build/checks/rate_switch/offing_rse_slow.sdf at 1.176 ns: 10 misses
+
+On the release layout (commit ``b4f4965``, whose DEF equals that of run ``flow-t4``) the same runs give, at SS,
+high phases of 587 ps and low phases of 589 ps at 1.176 ns, and 554 and 556 ps at 1.110 ns, and at FF 588 and
+555 ps, so the phase one step under the floor moved from low to high with the new grid: the stage sits within
+1 ps of balance, and the rounding decides which phase reads short. The worst switch took 4.61 cycles to the new
+source's first edge and 5.79 to the report at SS, 1.176 ns. The bench's latency case fails in the four runs with
+delays as before. No timing check fires at ``u_lo_sync/stage[1]`` in any run on this layout: the release of
+``mc_rst_n`` no longer lands inside that flop's removal window at SS, which depends on the clock and reset
+delays of the layout, so the cause above stays possible on another one. These are the figures of the pending
+row.
+
