@@ -154,16 +154,16 @@ The block is idle on every port between PAUSED and RESUME, and its mux switches 
 Power and IR drop
 -----------------
 
-The M8 and M9 straps of the block's mesh are its supply pins: VDD has 8 straps on M8 and 21 on M9, and VSS 8 and 21, each 1.6 um wide across the core, and the chip grid connects to them. On the workload of the testbench the block draws 61.0 mW at TT (60.9 mW in release 1.1), and its static IR drop is 2.83% of the supply on VDD and 2.75% on VSS, against its own share of 3% per rail, which counts 2.0 mW for each 256x128 macro and 0.8 mW for each 64x64 macro (sign-off run ``signoff-a4b5537`` of release 1.2). The chip's own drop adds to these.
+The M8 and M9 straps of the block's mesh are its supply pins: VDD has 8 straps on M8 and 21 on M9, and VSS 8 and 21, each 1.6 um wide across the core, and the chip grid connects to them. On the workload of the testbench at 900 MHz the block draws 64.09 mW at TT (36.94 mW of it in the SRAMs), and its static IR drop is 1.72% of the supply on VDD and on VSS, against its own share of 3% per rail, which counts 2.0 mW for each 256x128 macro and 0.8 mW for each 64x64 macro (sign-off run ``signoff-b4f4965`` of release 2.0). The chip's own drop adds to these.
 
 Sign-off status
 ---------------
 
 .. admonition:: Sign-off verdict (replaced with the result of each whole sign-off run)
 
-   Release 1.2 is commit ``a4b5537``, the functional ECO of release 1.1 that adds the register CNT_TRACKER_FULL. In its release run ``signoff-a4b5537`` the ECO configuration ended SIGNOFF OPEN: 28 checks passed, and the die area goal is open (40,662 um2 against 27,200 um2). The block is not signed off. Release 1.1, commit ``1e855c2``, ended the same way (run ``signoff-1e855c2``), and so did release 1.0, commit ``dc5a3cc``, in a die of 80,861 um2.
+   Release 2.0 is commit ``b4f4965``, release 1.2's function at 900 MHz on release 1.2's footprint. In its release run ``signoff-b4f4965`` it ended SIGNOFF OPEN: 28 checks passed, and the die area goal is open (40,662 um2 against 27,200 um2). The block is not signed off. Releases 1.2 (``a4b5537``), 1.1 (``1e855c2``) and 1.0 (``dc5a3cc``) ended the same way.
 
-The ECO changes no pin, port, clock or supply, and the outline and pin order are those of release 1.1. On its layout setup and hold were met in every mode at SS, TT and FF (``func_hi`` setup +42.1 ps at SS, hold +14.4 ps at FF), and the clocks, constraints, slew, load and port buffers, static IR drop (2.83% on VDD, 2.75% on VSS), power (61.0 mW on the workload at TT), DRC, LVS, routing and power grid passed. The project's clock check passes on the same layout. With SS and FF delays the high phases of ``clk_mc_hi`` at the mux output are 583 to 587 ps against 588 ps, as in release 1.1, and stay listed. Timing through the SRAMs rests on the kit's typical-only macro views and is an estimate.
+Release 2.0 keeps release 1.2's outline, every pin's layer, shape and place, and the pin order, which sign-off's frozen check compared with release 1.2's final layout rebuilt in the same run, so the chip's integration is unchanged and the hand-off LEF differs only in its obstructions. Setup and hold are met in every mode at SS, TT and FF (``func_hi_7200`` setup +45.5 ps at SS, ``func_hi`` +83.6 ps, hold +10.2 ps at FF), and the clocks, constraints, slew, load and port buffers, IR drop, power, DRC, LVS, routing and power grid pass. With SS delays one phase of ``clk_mc`` from ``clk_mc_hi`` is 1 ps under its floor at each grade (587 ps against 588, 554 ps against 555) and stays listed. Timing through the SRAMs rests on the kit's typical-only macro views and is an estimate.
 
 Hand-off views
 --------------

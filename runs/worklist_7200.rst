@@ -111,22 +111,22 @@ stays 4 cycles and TRACKER_DEPTH 24.
 
    * - Figure
      - Release 1.2 at 900 MHz
-     - First 2.0 layout (``signoff-t1``)
+     - Release 2.0 (``signoff-b4f4965``)
    * - ``func_hi_7200`` setup at SS, sign-off
      - -20.9 ps (6 endpoints)
-     - +47.1 ps
+     - +45.5 ps
    * - ``func_hi`` setup at SS, sign-off
      - +42.1 ps
-     - +83.7 ps
+     - +83.6 ps
    * - hold at FF, sign-off
      - +14.4 ps
-     - +13.8 ps
+     - +10.2 ps
    * - cells after synthesis
      - 48,719 (at 1,176 ps)
-     - 49,862 (at 1,111 ps)
+     - 48,928 (at 1,111 ps)
 
-The first 2.0 layout is commit ``dc0d9ef`` run through the flow; sign-off ran its timing, power and IR checks
-only (run ``signoff-t1``).
+The first 2.0 layout (commit ``dc0d9ef``, run ``signoff-t1``) already had +47.1 ps in ``func_hi_7200``; the
+release adds the clock mux's balanced stage and the register files' grid.
 
 What was not checked
 --------------------
