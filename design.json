@@ -94,7 +94,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func_hi.sdc"
+      "constraints/func_hi_7200.sdc"
     ]
   },
   "goal": {
