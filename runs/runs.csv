@@ -136,6 +136,6 @@ flow-t4,flow with stacks from the register-file straps to M8,37.5,0.0,10.9,,0,,t
 signoff-t4,sign-off power IR and slack of flow-t4,45.5,0.0,10.2,,,,IR 1.72% on VDD and VSS; power 64.09 mW on the workload at 1111 ps; 93 of 93 slack items pass
 ci-a385551,CI from a fresh clone,,,,,,,.ci/run with an empty HOME passes in 23 min 21 s beside a whole sign-off: lock design bench coverage mutants (29 of 30) then the flow through placement and the project's checks
 west-density-50,flow with a placement density of 0.50,20.8,0.0,11.0,,0,,14.6% of the cells in the west quarter against 6.5% at 0.62; placed setup -116.2 ps against -149.9 but final +20.8 ps against +37.5 in the flow's timing; not adopted (runs/west_quarter.rst)
-signoff-b4f4965,release 2.0 run from a clean checkout,45.5,0.0,10.2,,0,9666,make signoff: release 1.2 rebuilt (DEF dd31068a as signoff-a4b5537) and release 2.0 (DEF 94e29a5d as flow-t4); SIGNOFF OPEN with 28 passed and the die area goal open; func_hi +83.6 ps; IR 1.72%; power 64.09 mW; sign-off 2 h 27 min; its make release-checks still running when recorded (runs/signoff_eighth.rst)
+signoff-b4f4965,release 2.0 run from a clean checkout,45.5,0.0,10.2,,0,9666,"make signoff: release 1.2 rebuilt (DEF dd31068a as signoff-a4b5537) and release 2.0 (DEF 94e29a5d as flow-t4); SIGNOFF OPEN with 28 passed and the die area goal open; func_hi +83.6 ps; IR 1.72%; power 64.09 mW; sign-off 2 h 27 min; its make release-checks pass but for the listed rate switch miss, so make signoff exits non-zero (runs/signoff_eighth.rst)"
 release-checks-t4,project checks on the layout of flow-t4 (DEF equal to the release run's),,,,,,,scan shift of 16 chains passes; clocks pass (269.4 ps and 31.9 ps at SS); floorplan passes; four-state passes; views within 2 ps on every arc (+1.07 ps); pin order equal to release 1.2's; rate switch fails only on the listed phases and bench latency case
 ci-c767328,CI from a fresh clone,,,,,,,.ci/run with an empty HOME passes in 21 min 29 s beside the release run's sign-off

@@ -109,8 +109,10 @@ the same RTL and bench in CI run ``ci-c767328``.
 Project checks
 --------------
 
-The release run's own ``make release-checks`` was still running when this record was written. The project's checks ran on the working build's layout of run ``flow-t4``, whose DEF equals the release run's
-byte for byte (``make release-checks BUILD=build/t4``, run ``release-checks-t4``):
+The release run's own ``make release-checks`` ended at 06:09 UTC with the results below, the same figures as the
+same checks on the working build's layout of run ``flow-t4``, whose DEF equals the release run's (run
+``release-checks-t4``). ``make signoff`` then exited non-zero, since the rate switch check fails on its listed
+miss:
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@ Offing-RSE is the two-tier memory remap and swap engine of one DDR5 sub-channel.
 
 Routed layout, signal layers M2 to M7 (release 2.0, commit `b4f4965`, run `signoff-b4f4965`, 450.90 x 90.18 um as release 1.2): the remap SRAMs at the east end, the port pins along the north and south edges, and the logic in the middle of the core. The upright SRAMs, 84 um tall, set the core height of 88 um.
 
-**Release 2.0** is commit `b4f4965`, release 1.2's function with `clk_mc_hi` at 900 MHz for the DDR5-7200 speed grade, on release 1.2's footprint. Release 1.2's ECO is now part of the RTL and the testbench, the counters take a parallel-prefix carry (the only short paths at 900 MHz, run record on the work list at 900 MHz), the clock mux has a balanced combining stage, the register files have M5 straps and stacks of their own, and the hand-off views agree with the block without a layout split. Its release run `signoff-b4f4965` was made as `make signoff` in a clean checkout: SIGNOFF OPEN: 28 checks passed, and only the die area goal is open, on its pending row. The block is not signed off. The same run rebuilt release 1.2's final DEF byte for byte (sha256 `dd31068a...`, as in run `signoff-a4b5537`), and release 2.0's DEF is `94e29a5d...`. The project's checks of `make release-checks` were still running in the release checkout when this README was written, so their figures below come from the same checks on the working build's layout, whose DEF equals the release run's (run `release-checks-t4`).
+**Release 2.0** is commit `b4f4965`, release 1.2's function with `clk_mc_hi` at 900 MHz for the DDR5-7200 speed grade, on release 1.2's footprint. Release 1.2's ECO is now part of the RTL and the testbench, the counters take a parallel-prefix carry (the only short paths at 900 MHz, run record on the work list at 900 MHz), the clock mux has a balanced combining stage, the register files have M5 straps and stacks of their own, and the hand-off views agree with the block without a layout split. Its release run `signoff-b4f4965` was made as `make signoff` in a clean checkout: SIGNOFF OPEN: 28 checks passed, and only the die area goal is open, on its pending row. The block is not signed off. The same run rebuilt release 1.2's final DEF byte for byte (sha256 `dd31068a...`, as in run `signoff-a4b5537`), and release 2.0's DEF is `94e29a5d...`. The project's checks of `make release-checks` in the same run pass but for the rate switch check's listed miss, so `make signoff` exits non-zero on it, and their figures equal those of the same checks on the working build's identical layout (run `release-checks-t4`).
 
 **Release 1.2** is commit `a4b5537`, the functional ECO of release 1.1 that added CNT_TRACKER_FULL (run `signoff-a4b5537`, SIGNOFF OPEN on the die area goal). It builds from its own commit, and `make release-1.2` rebuilds it in a work tree: the release run of 2.0 rebuilt its final DEF byte for byte (sha256 `dd31068a...`, as in `signoff-a4b5537`). **Release 1.1** is commit `1e855c2` (run `signoff-1e855c2`) and **release 1.0** commit `dc5a3cc` (run `signoff-dc5a3cc`), both SIGNOFF OPEN on the die area goal, and both build from their commits.
 
