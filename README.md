@@ -60,7 +60,7 @@ Open:
 - Weaknesses of the bench: it bounds CNT_TRACKER_FULL only from above once swaps occur, and the rate-write latency case pins a figure that the specification now states but that came from the RTL. The counter unit test covers a clear in an event's cycle, which the bench cannot see, by observing the register file's access strobe.
 - The west quarter of the core holds 6.5% of the cells. A placement density of 0.50 put 14.6% there but left the routed layout 16.7 ps worse, so it was not adopted (run record on the west quarter).
 - Hold buffers are 4,479 against release 1.2's 4,829. The flop-to-flop class (2,835) is mostly input ports into gated banks in `scan_shift` at FF, examined in the run record on the hold buffers. Excluding those shift-mode port paths needs the tester's input timing, which the specification does not give.
-- CI took 23 min 21 s beside a whole sign-off (run `ci-a385551`), over the plan's 20 minutes on a loaded machine.
+- CI took 21 min 29 s beside the release run (run `ci-c767328`), about the 20 minutes asked for, on a loaded machine.
 
 The design has one level, so sign-off's own timing is flat.
 
