@@ -139,3 +139,8 @@ west-density-50,flow with a placement density of 0.50,20.8,0.0,11.0,,0,,14.6% of
 signoff-b4f4965,release 2.0 run from a clean checkout,45.5,0.0,10.2,,0,9666,"make signoff: release 1.2 rebuilt (DEF dd31068a as signoff-a4b5537) and release 2.0 (DEF 94e29a5d as flow-t4); SIGNOFF OPEN with 28 passed and the die area goal open; func_hi +83.6 ps; IR 1.72%; power 64.09 mW; sign-off 2 h 27 min; its make release-checks pass but for the listed rate switch miss, so make signoff exits non-zero (runs/signoff_eighth.rst)"
 release-checks-t4,project checks on the layout of flow-t4 (DEF equal to the release run's),,,,,,,scan shift of 16 chains passes; clocks pass (269.4 ps and 31.9 ps at SS); floorplan passes; four-state passes; views within 2 ps on every arc (+1.07 ps); pin order equal to release 1.2's; rate switch fails only on the listed phases and bench latency case
 ci-c767328,CI from a fresh clone,,,,,,,.ci/run with an empty HOME passes in 21 min 29 s beside the release run's sign-off
+rebuild-2.0,release 2.0 rebuilt to GDS (make final at 746c870; flow inputs as b4f4965),37.5,0.0,10.9,,0,,"final DEF 94e29a5d, equal to signoff-b4f4965's; flow timing func_hi_7200 +37.5 ps setup; 6 min 39 s on 8 threads"
+power-2.0,sign-off power on rebuild-2.0,,,,,,,"power_mw 64.092 as signoff-b4f4965; 26.604 mW in the eleven macro clock pins, 5.619 mW clock tree, 8.950 mW free registers, 0.833 mW hold buffers (runs/power_2_0.rst)"
+window-2.0,sign-off power on rebuild-2.0 over the mixed traffic window,,,,,,,power_mw 63.164 (signoff/offing_rse_window.toml)
+duty-2.0,macro access duty on the RTL workload at 1.111 ns,,,,,,,"tag 36.9%, loc0 56.3%, loc1 34.7%, register file write 43.6% and read 43.8% of 11,645 cycles (scripts/access_duty.sh)"
+trace-2.0,hold buffers of rebuild-2.0 by class and group,,,,,,,"4,479: 2,835 flop to flop (2,826 port to a gated bank, binding scan_shift FF), 1,109 scan inputs, 535 flop to macro (runs/power_2_0.rst)"
