@@ -139,8 +139,20 @@ pin-order: $(VIEWS_BUILD)/final/$(TOP).def scripts/pin_order.py scripts/def_pins
 	grep '^PIN ORDER FAIL: pin mc_rst_n is not placed' $(HANDOFF)/pin_order_unplaced.log
 	$(PIN_ORDER)
 
-# release 1.2, rebuilt from its own commit in a work tree of its own, for the footprint comparison of sign-off's
-# [frozen] table: its make builds release 1.1's layout and the functional ECO on it
+# release 2.0, rebuilt from its own commit in a work tree of its own, for the footprint comparison of sign-off's
+# [frozen] table
+RELEASE_2_0 := b4f4965
+RELEASE_2_0_DEF := build/release_2.0/build/flow/final/$(TOP).def
+.PHONY: release-2.0
+release-2.0: $(RELEASE_2_0_DEF)
+$(RELEASE_2_0_DEF):
+	rm -rf build/release_2.0
+	git worktree prune
+	git worktree add --detach build/release_2.0 $(RELEASE_2_0)
+	$(MAKE) -C build/release_2.0 final > build/release_2.0.log 2>&1 || (tail -20 build/release_2.0.log; exit 1)
+
+# release 1.2, rebuilt from its own commit in a work tree of its own, for the work list of release 2.0 at 900 MHz;
+# its make builds release 1.1's layout and the functional ECO on it
 RELEASE_1_2 := a4b5537
 RELEASE_1_2_DEF := build/release_1.2/build/eco/final/$(TOP).def
 .PHONY: release-1.2 release-checks
@@ -166,10 +178,10 @@ worklist: $(RELEASE_1_2_DEF)
 	scripts/short_endpoints.py $(WORKLIST)/flow.log --margin 40 > $(WORKLIST)/flow_setup.txt
 	cat $(WORKLIST)/signoff_setup.txt $(WORKLIST)/signoff_hold.txt $(WORKLIST)/flow_setup.txt
 
-# the release: release 1.2 rebuilt, one whole sign-off in the four modes, then the project's own checks on the
+# the release: release 2.0 rebuilt, one whole sign-off in the four modes, then the project's own checks on the
 # final layout; every step runs, and any failure fails the target
-signoff: $(BUILD)/final/$(TOP).gds $(RELEASE_1_2_DEF)
-	sha256sum $(RELEASE_1_2_DEF) $(BUILD)/final/$(TOP).def
+signoff: $(BUILD)/final/$(TOP).gds $(RELEASE_2_0_DEF)
+	sha256sum $(RELEASE_2_0_DEF) $(BUILD)/final/$(TOP).def
 	status=0; \
 	signoff run signoff/$(TOP).toml --record --out $(BUILD)/signoff -j $(THREADS) || status=1; \
 	$(MAKE) release-checks || status=1; \

@@ -1,16 +1,21 @@
-include = ["signoff/offing_rse.limits.toml", "signoff/offing_rse_7200.limits.toml"]
+include = ["signoff/offing_rse.limits.toml", "signoff/offing_rse_7200.limits.toml", "signoff/offing_rse_power.limits.toml"]
 design = "design.json"
 patience = 3
 
-[files]
-synth = "build/flow/synth/offing_rse.v"
-def = "build/flow/final/offing_rse.def"
-gds = "build/flow/final/offing_rse.gds"
+# the flow's build folder; a trial layout is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
 
-# release 1.2's footprint, rebuilt from its commit by make release-1.2: the chip's integration keeps its outline,
-# every pin's layer, shape and place, and the pin order, while the macros and logic move inside the core
+[files]
+synth = "$flow/synth/offing_rse.v"
+def = "$flow/final/offing_rse.def"
+gds = "$flow/final/offing_rse.gds"
+
+# release 2.0's footprint, equal to release 1.2's, rebuilt from its commit by make release-2.0: the chip's
+# integration keeps its outline, every pin's layer, shape and place, and the pin order, while the macros and
+# logic move inside the core
 [frozen]
-start = "build/release_1.2/build/eco/final/offing_rse.def"
+start = "build/release_2.0/build/flow/final/offing_rse.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # the DDR5-7200 grade first, as the main and power mode, then the requirements' own modes
