@@ -320,6 +320,7 @@ module offing_rse
   rse_remap u_remap (
     .clk              (clk_mc),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .meta_base        (cfg_meta_base),
     .engine_ready     (engine_ready),
     .lookup_allowed   (lookup_allowed),
@@ -693,6 +694,7 @@ module offing_rse
 
   rse_linebuf u_linebuf (
     .clk            (clk_mc),
+    .scan_en        (scan_en),
     .write_enable   (buffer_write_enable),
     .write_address  (buffer_write_address),
     .write_data     (buffer_write_data),

@@ -1,5 +1,6 @@
 module rse_linebuf (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         write_enable,
   input  logic [5:0]   write_address,
   input  logic [255:0] write_data,
@@ -12,6 +13,7 @@ module rse_linebuf (
   // lane k of every beat in macro k
   rse_rf_64x64 u_linebuf0 (
     .clk            (clk),
+    .test_enable    (scan_en),
     .write_enable   (write_enable),
     .write_address  (write_address),
     .write_data     (write_data[63:0]),
@@ -23,6 +25,7 @@ module rse_linebuf (
 
   rse_rf_64x64 u_linebuf1 (
     .clk            (clk),
+    .test_enable    (scan_en),
     .write_enable   (write_enable),
     .write_address  (write_address),
     .write_data     (write_data[127:64]),
@@ -34,6 +37,7 @@ module rse_linebuf (
 
   rse_rf_64x64 u_linebuf2 (
     .clk            (clk),
+    .test_enable    (scan_en),
     .write_enable   (write_enable),
     .write_address  (write_address),
     .write_data     (write_data[191:128]),
@@ -45,6 +49,7 @@ module rse_linebuf (
 
   rse_rf_64x64 u_linebuf3 (
     .clk            (clk),
+    .test_enable    (scan_en),
     .write_enable   (write_enable),
     .write_address  (write_address),
     .write_data     (write_data[255:192]),

@@ -3,6 +3,7 @@ module rse_remap
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [7:0]   meta_base,
   output logic         engine_ready,
 
@@ -79,30 +80,33 @@ module rse_remap
   logic [127:0] loc1_read_data;
 
   rse_sram_256x128 u_remap_tag (
-    .clk        (clk),
-    .enable     (tag_enable),
-    .write      (tag_write),
-    .address    (tag_address),
-    .write_data (tag_write_data),
-    .read_data  (tag_read_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (tag_enable),
+    .write       (tag_write),
+    .address     (tag_address),
+    .write_data  (tag_write_data),
+    .read_data   (tag_read_data)
   );
 
   rse_sram_256x128 u_remap_loc0 (
-    .clk        (clk),
-    .enable     (loc0_enable),
-    .write      (loc0_write),
-    .address    (loc0_address),
-    .write_data (loc0_write_data),
-    .read_data  (loc0_read_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (loc0_enable),
+    .write       (loc0_write),
+    .address     (loc0_address),
+    .write_data  (loc0_write_data),
+    .read_data   (loc0_read_data)
   );
 
   rse_sram_256x128 u_remap_loc1 (
-    .clk        (clk),
-    .enable     (loc1_enable),
-    .write      (loc1_write),
-    .address    (loc1_address),
-    .write_data (loc1_write_data),
-    .read_data  (loc1_read_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (loc1_enable),
+    .write       (loc1_write),
+    .address     (loc1_address),
+    .write_data  (loc1_write_data),
+    .read_data   (loc1_read_data)
   );
 
   // set invalidation after reset

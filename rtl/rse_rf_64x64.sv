@@ -1,5 +1,6 @@
 module rse_rf_64x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        write_enable,
   input  logic [5:0]  write_address,
   input  logic [63:0] write_data,
@@ -9,9 +10,27 @@ module rse_rf_64x64 (
   output logic [63:0] read_data
 );
 
+  // clock gates, one per port
+  logic write_clk;
+  logic read_clk;
+
+  rse_icg u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  rse_icg u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .raddr_in  (read_address),
     .waddr_in  (write_address),
     .ren_in    (read_enable),

@@ -1,5 +1,6 @@
 module rse_sram_256x128 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -7,8 +8,19 @@ module rse_sram_256x128 (
   output logic [127:0] read_data
 );
 
+  // clock gate
+  logic macro_clk;
+
+  rse_icg u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
+  // the gate passes exactly the access cycles, and ce_in still qualifies each edge
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
