@@ -7,6 +7,8 @@ link_design offing_rse
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use $dont_use
+# the scan clock's net is left to the clock tree stage, which lays its entry with clock cells
+set_dont_touch [get_nets -of_objects [get_ports scan_clk]]
 
 # outline
 # the die is a 5:1 strip, sized from the netlist's cell and macro area at the starting utilization, but no

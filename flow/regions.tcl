@@ -74,3 +74,46 @@ set held [hold_cells $mux_group u_clk_mux/*]
 set tmux_group [edge_strip $block clock_test_mux $core_x0 [expr {$core_y1 - $mux_height}] [expr {$core_x0 + 2 * $mux_half_width}] $core_y1]
 incr held [hold_cells $tmux_group u_clk_tmux/*]
 puts "clock muxes: $held cells held beside their clock pins"
+
+# macro clock gates
+# each macro's gates stand just outside its edge at its clock pins, so that the tree reaches every macro pin
+# through one gate and a net of a few um
+set gated_macros 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set gates {}
+  set pin_ys {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lappend gates [$driver getInst]
+    lappend pin_ys [ord::dbu_to_microns [[$iterm getBBox] yCenter]]
+    set pin_x [ord::dbu_to_microns [[$iterm getBBox] xCenter]]
+  }
+  if {![llength $gates]} {
+    continue
+  }
+  set x_min [ord::dbu_to_microns [$box xMin]]
+  set x_max [ord::dbu_to_microns [$box xMax]]
+  if {$pin_x - $x_min < $x_max - $pin_x} {
+    set x0 [expr {$x_min - $macro_gate_width}]
+  } else {
+    set x0 $x_max
+  }
+  set y0 [expr {max($core_y0, [tcl::mathfunc::min {*}$pin_ys] - $macro_gate_reach)}]
+  set y1 [expr {min($core_y1, [tcl::mathfunc::max {*}$pin_ys] + $macro_gate_reach)}]
+  set group [edge_strip $block macro_gates_$gated_macros $x0 $y0 [expr {$x0 + $macro_gate_width}] $y1]
+  foreach gate $gates {
+    $group addInst $gate
+  }
+  incr gated_macros
+}
+puts "macro clock gates: held beside the clock pins of $gated_macros macros"

@@ -83,6 +83,9 @@ set mux_half_width 6.0
 set mux_height 4.32
 set place_density 0.62
 set place_seed 1
+# the box beside a macro's clock pins that holds its clock gates, in um
+set macro_gate_width 3.0
+set macro_gate_reach 1.08
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
@@ -92,6 +95,11 @@ set clock_sink_slew 45
 # the tree builder spends skew on data paths unless it is bounded
 set clock_max_skew 50
 set sync_clock_buffer BUFx4_ASAP7_75t_SL
+# scan_clk's entry from its pin to the mux: three repeaters, each driving about 74 um
+set scan_entry_buffer BUFx8_ASAP7_75t_SL
+set scan_entry_repeaters 3
+# one kit delay cell gives about 40 ps at FF, what a port path into a gated bank lacks in shift
+set port_delay_cell HB4xp67_ASAP7_75t_R
 set hold_margin 10
 set setup_margin 5
 # the repair stage on extracted parasitics pads hold to 2 ps only: the earlier stages' 10 ps covers their
