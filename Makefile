@@ -255,12 +255,14 @@ CLOCKS_DIR ?= $(BUILD)/clocks
 check-clocks: $(CLOCK_DB)
 	LAYOUT="$(LAYOUT)" CHECK_DB=$(CLOCK_DB) scripts/check_clocks.sh $(CLOCKS_DIR)
 
-# the same check on the tree spoiled by tests/cases/check_clocks_bad.tcl, which must fail on the late port register and the RVT buffer
+# the same check on the tree spoiled by tests/cases/check_clocks_bad.tcl, which must fail on the late port register, the RVT buffer
+# and the late SRAM clock pin
 check-clocks-bad: $(CLOCK_DB)
 	mkdir -p $(BUILD)
 	! LAYOUT="$(LAYOUT)" CHECK_DB=$(CLOCK_DB) CHECK_EDIT=tests/cases/check_clocks_bad.tcl scripts/check_clocks.sh $(BUILD)/clocks_bad > $(BUILD)/clocks_bad.log 2>&1
 	grep -qE 'CHECK FAIL: .*port register .* beyond (55.6|59.0) ps' $(BUILD)/clocks_bad.log
 	grep -q 'CHECK FAIL: .*(BUFx2_ASAP7_75t_R) is not SLVT' $(BUILD)/clocks_bad.log
+	grep -qE 'CHECK FAIL: .*SRAM clock pin insertion [0-9.]+ ps is over 350 ps' $(BUILD)/clocks_bad.log
 	grep -E '^(func|mode|CHECK FAIL: [0-9])' $(BUILD)/clocks_bad.log
 
 # the project's own checks of what sign-off does not measure

@@ -19,6 +19,7 @@ KINDS = [
     ('repair buffers (rebuffer)', re.compile(r'^rebuffer\d+$')),
     ('repair buffers (slew and load)', re.compile(r'^(load_slew|split|wire|max_cap|max_length|repair)\d+$')),
     ('port buffers', re.compile(r'^(input|output)\d+$|^scan_out_buffer')),
+    ('port delay cells', re.compile(r'^port_delay_\d+$')),
 ]
 MACRO = re.compile(r'^(fakeram|fakeregfile)')
 REGISTER = re.compile(r'^(DFF|SDF|DHL|DLL|ICG)')

@@ -72,7 +72,7 @@ done
 for mode in $modes; do
   for corner in $corners; do
     log=$out/$mode.$corner.log
-    grep -E '^CLOCKS [a-z_]+ [A-Z]+: (parasitics|clk_mc from|clk_fab)' "$log"
+    grep -E '^CLOCKS [a-z_]+ [A-Z]+: (parasitics|clk_mc from|SRAM clock pins|clk_fab)' "$log"
     grep '^CHECK FAIL' "$log" | sed "s/^CHECK FAIL: /CHECK FAIL: $mode $corner: /"
     if [ "$(cat "$out/$mode.$corner.status")" != "0" ] && ! grep -q '^CHECK FAIL' "$log"; then
       echo "CHECK FAIL: $mode $corner: the session ended without a verdict, see $log"

@@ -183,6 +183,21 @@ proc sink_arrivals {clock_name} {
       }
     }
   }
+  # a macro with two clock pins is listed above by one of them
+  foreach inst [dict keys $macros] {
+    foreach pin [get_pins -quiet [list $inst/clk $inst/rclk $inst/wclk]] {
+      set name [get_full_name $pin]
+      if {[dict exists $sram_pins $name] || $clock_name ni [lmap clock [get_property $pin clocks] { get_name $clock }]} {
+        continue
+      }
+      set arrival [late_arrival $pin $clock rise]
+      if {$arrival eq ""} {
+        fail "$name of $clock_name gets no propagated clock"
+        continue
+      }
+      dict set sram_pins $name $arrival
+    }
+  }
   list $registers $sram_pins
 }
 
@@ -383,6 +398,22 @@ puts "CLOCKS $mode $corner: [dict size [dict get $port_registers clk_mc]] port r
 foreach name [lsort [dict keys $mc_srams]] {
   set arrival [dict get $mc_srams $name]
   puts [format "CLOCKS $mode $corner: SRAM clock pin %s insertion %.1f ps, %+.1f ps from the register mean" $name $arrival [expr {$arrival - $mc_mean}]]
+}
+# the SRAM clock pins, each behind its own gate, are held to the same insertion and skew limits as the registers
+if {![dict size $mc_srams]} {
+  fail "no SRAM clock pin on clk_mc"
+} else {
+  set sinks [dict merge $mc_registers $mc_srams]
+  lassign [spread $sinks] all_least all_mean all_most all_skew
+  lassign [spread $mc_srams] sram_least sram_mean sram_most sram_skew
+  puts [format "CLOCKS $mode $corner: SRAM clock pins %d, insertion %.1f to %.1f ps; with the registers %.1f to %.1f ps, skew %.1f ps" \
+    [dict size $mc_srams] $sram_least $sram_most $all_least $all_most $all_skew]
+  if {$sram_most > $insertion_limit} {
+    fail [format "SRAM clock pin insertion %.1f ps is over %.0f ps" $sram_most $insertion_limit]
+  }
+  if {$all_skew > $skew_limit} {
+    fail [format "clk_mc skew over the registers and SRAM clock pins %.1f ps is over %.0f ps" $all_skew $skew_limit]
+  }
 }
 if {[dict size $fab_registers] > 1} {
   lassign [spread $fab_registers] fab_least fab_mean fab_most fab_skew
