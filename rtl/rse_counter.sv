@@ -1,7 +1,3 @@
-// event counter for the register file: a clear wins over an event of its own cycle, and the count wraps.
-// The increment's carries come from a parallel-prefix AND tree over the value alone (log2 WIDTH levels),
-// so the event and the clear, which arrive late, enter only in the last two levels, and every bit of
-// the count moves in the same cycle: no read can fall between the halves of a split increment.
 module rse_counter #(
   parameter int WIDTH = 32
 ) (
@@ -19,6 +15,8 @@ module rse_counter #(
 
   assign ones[0] = {value[WIDTH-2:0], 1'b1};
 
+  // the carry tree reads the value alone, so that the late count and clear enter only in the last
+  // two levels. every bit moves in the same cycle, and no read can fall between halves of an increment.
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
     localparam int SPAN = 1 << level;
     for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit

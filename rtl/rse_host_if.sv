@@ -275,7 +275,7 @@ module rse_host_if #(
 
   // queue entries, one clock gate for each byte of the beat and one for the rest
   // a pushed beat is written at the write pointer also when it passes the queue, so the host's ready
-  // stays off the gates; that entry is free then, and the pointer does not move
+  // stays off the gates. that entry is free then, and the pointer does not move.
   logic [QD-1:0] queue_load;
 
   always_comb begin

@@ -334,8 +334,7 @@ module rse_issue
   end
 
   // the wide fields load whenever the port is free, so that the late ready
-  // meets one gate before their enable; they are read only with cmd_valid
-
+  // meets one gate before their enable. they are read only with cmd_valid.
   always_ff @(posedge clk) begin
     if (port_free) begin
       cmd_addr <= next_addr;

@@ -55,7 +55,7 @@ module rse_rate (
       end
     end else if (switching) begin
       // the select moves one cycle after the ports are held, and follows
-      // any later rate write; clk_mc stops for a few cycles after it moves
+      // any later rate write. clk_mc stops for a few cycles after it moves.
       if (select_lo != target_lo) begin
         select_lo <= target_lo;
       end else if (mux_settled) begin

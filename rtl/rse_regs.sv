@@ -292,7 +292,8 @@ module rse_regs (
   assign cfg_meta_base = meta_base;
   assign rate_target_lo = rate_lo;
 
-  // event counters; a write clears the counter and drops an event of that cycle
+  // event counters
+  // a write clears its counter and drops an event of the same cycle
   rse_counter #(.WIDTH(32)) u_count_read (
     .clk   (clk_mc),
     .clear (regfile_reset || (write_access && cross_address == ADDR_CNT_READ)),

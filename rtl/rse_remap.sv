@@ -397,7 +397,7 @@ module rse_remap
     tag_enable = tag_enable && rst_n;
   end
 
-  // location engine: one read-modify-write of a location row at a time
+  // location engine, one read-modify-write of a location row at a time
   logic engine_take_fill;
   logic engine_take_update;
   logic engine_port;

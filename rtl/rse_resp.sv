@@ -140,7 +140,7 @@ module rse_resp
 
   // buffer entries, one clock gate for each byte of the beat and one for the rest
   // a free entry takes the channel's beat in every cycle, so its gates are enabled by its valid bit
-  // alone and the late valid of the tier port stays off them; a push always lands in a free entry
+  // alone and the late valid of the tier port stays off them. a push always lands in a free entry.
   for (genvar c = 0; c < 2; c++) begin : g_channel
     for (genvar k = 0; k < 2; k++) begin : g_entry
       logic [31:0] beat_clock;

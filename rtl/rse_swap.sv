@@ -184,8 +184,8 @@ module rse_swap
     end
   end
 
-  // a group has one slot at most, so the probe is one-hot; the members and
-  // bank of a probed or held slot cannot change, and cycle 3 keeps them
+  // a group has one slot at most, so the probe is one-hot. the members and
+  // bank of a probed or held slot cannot change, and cycle 3 keeps them.
   always_comb begin
     probe_match = 1'b0;
     probe_slot = '0;
@@ -260,8 +260,8 @@ module rse_swap
   assign tier_line = tier_from_fast;
   assign tier_beat = tier_from_fast ? fast_data_beat : slow_data_beat;
 
-  // tier data keeps the merged bytes; both ports' masks are found before the
-  // late choice between them
+  // tier data keeps the merged bytes, and both ports' masks are found before
+  // the late choice between them
   logic [31:0] fast_kept;
   logic [31:0] slow_kept;
   logic [31:0] kept;
@@ -304,9 +304,9 @@ module rse_swap
   logic       slow_read_start;
 
   // the next write-out and reads are chosen a cycle ahead, which keeps the
-  // search over the slots off the command address; a chosen line stays
+  // search over the slots off the command address. a chosen line stays
   // eligible until its command is taken, and no choice follows a take, since
-  // the search still sees the line that was taken
+  // the search still sees the line that was taken.
   logic [2*SLOT_COUNT-1:0] write_out_ready;
   logic [SLOT_COUNT-1:0]   fast_read_ready;
   logic [SLOT_COUNT-1:0]   slow_read_ready;
@@ -618,7 +618,7 @@ module rse_swap
 
   // merged bytes, one clock gate for each beat of a line
   // they clear in reset, in a free slot and as a restore turns to its promote, and a merge ORs its
-  // mask in; a merge never meets the promote, since its slot is held
+  // mask in. a merge never meets the promote, since its slot is held.
   logic [SLOT_COUNT-1:0]                 merge_clear;
   logic [SLOT_COUNT-1:0][1:0][1:0]       merge_hit;
   logic [SLOT_COUNT-1:0][1:0][1:0]       merge_load;

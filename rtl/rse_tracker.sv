@@ -141,8 +141,8 @@ module rse_tracker
 
   // reads by entry index
   // the index has codes past the last entry, so every read by index goes through a copy that is zero
-  // there; a read past the end is left open to synthesis, and the proof of the netlist against the RTL
-  // cannot be decided
+  // there. a read past the end is left open to synthesis, and the proof of the netlist against the RTL
+  // cannot be decided.
   logic [ENTRY_CODES-1:0]       retry_eligible_code;
   logic [ENTRY_CODES-1:0][1:0]  member_code;
   logic [ENTRY_CODES-1:0][27:0] group_code;
@@ -220,9 +220,9 @@ module rse_tracker
   logic [TRACKER_DEPTH-1:0] same_line;
 
   // the deferred swap to come back is found in one cycle and read out in the
-  // next, which keeps the search over the entries off the SRAM address; a
+  // next, which keeps the search over the entries off the SRAM address. a
   // found entry is checked again as it is read out, and stays eligible after
-  // that until it is taken, because nothing else clears its flags
+  // that until it is taken, because nothing else clears its flags.
   logic          retry_search_found;
   logic [EW-1:0] retry_search_entry;
   logic [1:0]    retry_member;
@@ -506,9 +506,10 @@ module rse_tracker
     end
   end
 
-  // older readers of the line, a cycle late; while a request sits in cycle 3
-  // no younger entry can start waiting, so the set only shrinks and the late
-  // copy only delays a merge, and nothing starts waiting as cycle 3 is entered
+  // older readers of the line, a cycle late
+  // while a request sits in cycle 3 no younger entry can start waiting, so the set
+  // only shrinks and the late copy only delays a merge. nothing starts waiting as
+  // cycle 3 is entered.
   always_ff @(posedge clk) begin
     if (s2_move)
       s3_older_reader <= (s2_same_line & reader_waiting) != '0;
@@ -673,9 +674,9 @@ module rse_tracker
   end
 
   // answer candidates, rotating first choice
-  // the answer is chosen a cycle ahead and offered from registers; an entry
+  // the answer is chosen a cycle ahead and offered from registers. an entry
   // leaves ENTRY_ANSWER only when it is taken, so the offer stays true, and
-  // no offer follows a take, since the search still sees the taken entry
+  // no offer follows a take, since the search still sees the taken entry.
   logic [EW-1:0] answer_pointer;
   logic [TRACKER_DEPTH-1:0] answer_ready;
   logic [TRACKER_DEPTH-1:0] answer_upper;
