@@ -1,6 +1,6 @@
-# func_hi_7200: the DDR5-7200 speed grade, the mux passing clk_mc_hi at 900 MHz (1,111 ps); budgets are the
-# same shares of the clk_mc period as in func_hi, and setup uncertainty is 3% of it
 # clocks
+# the DDR5-7200 speed grade runs clk_mc_hi at 900 MHz, with the port budgets and setup uncertainty
+# taken as the same shares of the clk_mc period as in func_hi
 create_clock -name clk_mc_hi -period 1111 [get_ports clk_mc_hi]
 create_clock -name clk_mc_lo -period 1666 [get_ports clk_mc_lo]
 create_clock -name clk_fab -period 2500 [get_ports clk_fab]
@@ -16,7 +16,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # functional operation, with the test clock and shift path off
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-# the mux passes clk_mc_hi: the clk_mc_lo gate is held off instead of holding the hi gate's enable at 1, which the timer would read as a gate that passes no rising edge
+# the clk_mc_lo gate is held off so that the mux passes clk_mc_hi, because a hi gate enable held at 1 would read to the timer as a gate that passes no rising edge
 set_case_analysis 0 [get_pins u_clk_mux/u_lo_gate/u_cell/ENA]
 
 set mc_period 1111

@@ -14,7 +14,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # functional operation, with the test clock and shift path off
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-# the mux passes clk_mc_lo: the clk_mc_hi gate is held off instead of holding the lo gate's enable at 1, which the timer would read as a gate that passes no rising edge
+# the clk_mc_hi gate is held off so that the mux passes clk_mc_lo, because a lo gate enable held at 1 would read to the timer as a gate that passes no rising edge
 set_case_analysis 0 [get_pins u_clk_mux/u_hi_gate/u_cell/ENA]
 
 set mc_period 1666

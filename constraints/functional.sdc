@@ -40,8 +40,8 @@ set crossing_bound $hi_period
 
 # resets
 # both resets assert asynchronously and release through synchronizers, so only their spread to the clear pins
-# and into the clock mux's enable chains is bounded; the test-mode bypass of each reset synchronizer is built
-# hazard-free, and its redundant term is a path to data pins that case analysis cannot cut and nothing depends on
+# and into the clock mux's enable chains is bounded. The test-mode bypass of each reset synchronizer is built
+# hazard-free, and its redundant term is a path to data pins that case analysis cannot cut and nothing depends on.
 set reset_ends [concat [all_registers -async_pins] [get_pins {u_clk_mux/u_hi_sync/stage*/D u_clk_mux/u_lo_sync/stage*/D}]]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {mc_rst_n fab_rst_n}] -to $reset_ends
 set_false_path -hold -from [get_ports {mc_rst_n fab_rst_n}]
@@ -64,6 +64,6 @@ set_false_path -hold -from [get_clocks clk_mc_lo] -to [get_clocks {clk_mc_hi clk
 
 # scan ports
 # the tester drives the chain inputs only in scan_shift, so in the functional modes they are asynchronous
-# inputs, bounded like the resets; the scan outputs need nothing, since test_mode at 0 holds them low
+# inputs, bounded like the resets. The scan outputs need no constraint, since test_mode at 0 holds them low.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]

@@ -1,6 +1,6 @@
 # clocks
-# scan_clk reaches the clk_mc tree through the mux's combining gate and the clk_fab tree through the test mux;
-# each tree gets a scan clock of its own at that gate, so that port budgets follow the tree that serves the port
+# scan_clk reaches the clk_mc tree through the mux's combining gate and the clk_fab tree through the test mux.
+# Each tree gets a scan clock of its own at that gate, so that port budgets follow the tree that serves the port.
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set combine_out [get_pins -of_objects [get_cells u_clk_mux/u_combine] -filter "direction == output"]
 set select_out [get_pins -of_objects [get_cells u_clk_tmux/u_select] -filter "direction == output"]
@@ -43,7 +43,7 @@ set crossing_bound 1176
 
 # resets
 # test mode bypasses the reset synchronizers, so the raw resets reach the clear pins and only their spread is
-# bounded; the tester holds them steady through shift, so they get the scan ports' budget, not a clk_mc_hi period
+# bounded. They get the scan ports' budget, not a clk_mc_hi period, because the tester holds them steady through shift.
 set reset_bound 4000
 set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {mc_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {mc_rst_n fab_rst_n}]
@@ -52,7 +52,7 @@ set_false_path -hold -from [get_ports {mc_rst_n fab_rst_n}]
 # the clk_fab tree clocks about 250 ps ahead of the clk_mc tree in shift, more hold delay than the register
 # handshake's data can take within its crossing bound in the functional modes. In shift the scan flops take SI,
 # which the scan shift simulation (make check-scan-shift) asserts through all 16 chains, so the hold of their
-# D pins from the clk_fab tree's registers is left out; their scan inputs and the ports stay timed.
+# D pins from the clk_fab tree's registers is left out. Their scan inputs and the ports stay timed.
 set mc_data_pins [lmap pin [all_registers -clock scan_clk_mc -data_pins] { if {[get_property $pin lib_pin_name] ne "D" || ![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue; set pin }]
 set_false_path -hold -from [all_registers -clock scan_clk_fab -clock_pins] -to $mc_data_pins
 
