@@ -1,8 +1,7 @@
 # flow checks
-# every endpoint is constrained (scan inputs of unstitched chains aside), macros are placed
-# legally, and both supplies reach every cell
 set failures {}
 
+# unconstrained endpoints, apart from the scan inputs of unstitched chains
 set block [ord::get_db_block]
 set open_scan_inputs {}
 foreach inst [$block getInsts] {
@@ -42,6 +41,7 @@ if {[llength $unconstrained]} {
   lappend failures "[llength $unconstrained] unconstrained endpoints, such as [lrange $unconstrained 0 4]"
 }
 
+# macros inside the die and apart
 set die [$block getDieArea]
 set macros {}
 foreach inst [$block getInsts] {

@@ -1,5 +1,3 @@
-# REPAIR_FROM names the routed database and REPAIR_TO the result; the clock gates whose registers see clk_mc later than
-# the insertion target at SS are upsized, and the nets that the change touched are routed again
 source [file join [file dirname [info script]] settings.tcl]
 # SS alone, since a generated clock's latency mixes the corners of a session
 source [file join [file dirname [info script]] libraries.tcl]
@@ -23,7 +21,7 @@ proc mc_arrival {pin} {
   return $late
 }
 
-# the clock gate that a register hangs on, found back through the buffers behind it; empty for an ungated register
+# the clock gate that a register hangs on, found back through the buffers behind it, or empty for an ungated register
 proc feeding_gate {pin} {
   while 1 {
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -42,7 +40,8 @@ proc feeding_gate {pin} {
   }
 }
 
-# registers past the target, by gate; the margin leaves room for the change that routing the gates' nets again makes
+# registers past the target, by gate
+# the margin leaves room for the change that routing the gates' nets again makes
 set clock_insertion_limit 350.0
 set clock_insertion_margin 8.0
 set insertion_target [expr {$clock_insertion_limit - $clock_insertion_margin}]
@@ -88,7 +87,7 @@ if {[llength $resized]} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 
-  # legalize around the larger gates; the nets of every cell that moved are routed again
+  # legalize around the larger gates and reroute the nets of every cell that moved
   set placed {}
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [$inst getLocation]

@@ -8,16 +8,16 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 
 # clock tree
-# SLVT buffers on the whole clock path; the clock wires are estimated on the layer that carries the trunk,
-# because the platform's default resistance is nearly three times that of M5
+# the clock wires are estimated on the layer that carries the trunk, because the platform's default
+# resistance is nearly three times that of M5
 set_wire_rc -clock -layer $clock_wire_layer
+# SLVT buffers on the whole clock path
 unset_dont_use $clock_buffers
-# each tree is rooted at its mux's output, which stands beside the clock pins; rooted at the pins, the
-# builder put buffers ahead of the mux and the clk_mc insertion grew by some 180 ps
+
 # the banks' clock gates get their own trees first, so that the main trees see the delay behind each gate
-# and feed the gates early; built in one pass, the gates hung at the leaves and their registers came up to
-# 100 ps after the rest, past the 350 ps insertion limit
-# a macro's gate stands at its clock pin and drives it alone, with no tree behind it
+# and feed the gates early. Built in one pass, the gates hung at the leaves and their registers came up to
+# 100 ps after the rest, past the 350 ps insertion limit. A macro's gate stands at its clock pin and drives
+# it alone, with no tree behind it.
 set gated_nets {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "direction == output"] {
   set net [get_nets -of_objects $pin]
@@ -27,6 +27,9 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filt
   }
 }
 clock_tree_synthesis -buf_list $clock_buffers -clk_nets $gated_nets -max_sink_slew $clock_sink_slew
+
+# each tree is rooted at its mux's output, which stands beside the clock pins. Rooted at the pins, the
+# builder put buffers ahead of the mux and the clk_mc insertion grew by some 180 ps.
 set mux_outputs [get_nets -of_objects [get_pins {u_clk_mux/u_combine/Y u_clk_tmux/u_select/Y}]]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets $mux_outputs -max_sink_slew $clock_sink_slew -max_skew $clock_max_skew
 
@@ -71,8 +74,8 @@ detailed_placement
 
 # port delays
 # an input port into a gated bank binds in shift at FF, where the port's reference takes the early derate and
-# the gated branch the late one over the whole insertion, with no common path; one delay cell after the port
-# buffer pads the path where the hold repair strings three or four buffers
+# the gated branch the late one over the whole insertion, with no common path. One delay cell after the port
+# buffer pads the path where the hold repair strings three or four buffers.
 source [file join [file dirname [info script]] port_delays.tcl]
 insert_port_delays $port_delay_cell
 

@@ -1,24 +1,26 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] libraries.tcl]
-# writes the connectivity of a placed layout for the cut diagnosis (scripts/cut_diagnosis.py):
-#   C x0 x1 y0 y1          the core, in um
-#   N net sigtype          every net
-#   P inst master pin direction net x    every connected signal pin of a cell or macro, x in um as
-#                                        flow/crossings.tcl counts it (a cell's origin, a macro pin's centre)
-#   B port direction net x  every port
-# CUT_DB names the layout, CUT_OUT the file
+
+# connectivity for the cut diagnosis (scripts/cut_diagnosis.py)
 read_db $::env(CUT_DB)
 set block [ord::get_db_block]
 set out [open $::env(CUT_OUT) w]
+# core, in um
 set core [$block getCoreArea]
 puts $out [format "C %.4f %.4f %.4f %.4f" [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core xMax]] \
   [ord::dbu_to_microns [$core yMin]] [ord::dbu_to_microns [$core yMax]]]
+
 proc plain {name} {
   string map {\\ "" " " "_"} $name
 }
+
+# nets
 foreach net [$block getNets] {
   puts $out "N [plain [$net getName]] [$net getSigType]"
 }
+
+# signal pins of cells and macros
+# x is in um as flow/crossings.tcl counts it, at a cell's origin or a macro pin's centre
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set block_master [$master isBlock]
@@ -35,6 +37,8 @@ foreach inst [$block getInsts] {
       [$iterm getIoType] [plain [$net getName]] $x]
   }
 }
+
+# ports
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
@@ -43,5 +47,6 @@ foreach bterm [$block getBTerms] {
   puts $out [format "B %s %s %s %.3f" [plain [$bterm getName]] [$bterm getIoType] [plain [$net getName]] \
     [ord::dbu_to_microns [[$bterm getBBox] xCenter]]]
 }
+
 close $out
 puts "cut dump: written $::env(CUT_OUT)"

@@ -8,7 +8,7 @@ set_dont_use $dont_use
 
 # repair and legalization
 estimate_parasitics -placement
-# every switching port meets a buffer first; test_mode and scan_en, under case analysis, are left out
+# every switching port meets a buffer first, except test_mode and scan_en, which are under case analysis
 buffer_ports -inputs -outputs
 # the scan outputs are constant under the functional modes' case analysis, so buffer_ports leaves them to their gates
 foreach port [get_ports {scan_out[*]}] {

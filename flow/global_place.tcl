@@ -11,11 +11,12 @@ source [file join [file dirname [info script]] regions.tcl]
 # placement
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
-# the chains follow the placement and do not change it: placed again after stitching, flops moved 100 um
-# and more from their neighbours in the chain (runs/cut_diagnosis.rst)
+# the chains are stitched after placement and leave it as it is, because placing again after stitching
+# moved flops 100 um and more from their neighbours in the chain (cut diagnosis of release 1.0)
 source [file join [file dirname [info script]] stitch.tcl]
 
-# the regions have placed the port registers and the muxes; later repair and legalization go free of them
+# the regions are removed once they have placed the port registers and the muxes, so that later repair
+# and legalization go free of them
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }

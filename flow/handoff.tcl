@@ -1,5 +1,5 @@
-# one mode and corner a session, since with several corners loaded a view gets the slow clock-to-output
 source [file join [file dirname [info script]] settings.tcl]
+# one mode and corner a session, since with several corners loaded a view gets the slow clock-to-output
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_DIR)

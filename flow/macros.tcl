@@ -1,7 +1,4 @@
 # macros
-# the remap SRAMs stand upright, since their pins cannot be reached clean when turned, and an upright
-# SRAM is a wall for the horizontal layers: their row closes the east end of the core, beside the host
-# control pins, and divides no logic
 proc find_macro {block suffix} {
   set found {}
   foreach inst [$block getInsts] {
@@ -16,6 +13,8 @@ proc find_macro {block suffix} {
   return [lindex $found 0]
 }
 
+# every macro pin is a 24 nm square on M4 with its centre 12 nm above a multiple of 48 nm, so a macro
+# whose origin lies on the 48 nm grid puts its pins on the M4 tracks
 proc snap_down {value grid} {
   expr {$grid * floor($value / $grid + 1e-6)}
 }
@@ -25,8 +24,6 @@ proc place_fixed {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-# every macro pin is a 24 nm square on M4 with its centre 12 nm above a multiple of 48 nm, so a macro
-# whose origin lies on the 48 nm grid puts its pins on the M4 tracks
 # each pair of line buffers stands under the mean position of the data pins of its two 64-bit lanes,
 # so that the byte columns reach it with the least horizontal wire
 proc lane_pins_x {block lanes} {
@@ -40,6 +37,7 @@ proc lane_pins_x {block lanes} {
   }
   expr {$sum / $count}
 }
+
 set rf_width [ord::dbu_to_microns [[[find_macro $block u_linebuf0] getMaster] getWidth]]
 set rf_y [snap_down [expr {$core_y0 + $south_strip}] 0.048]
 foreach {west east lanes} {u_linebuf0 u_linebuf1 {0 1} u_linebuf2 u_linebuf3 {2 3}} {
@@ -48,6 +46,9 @@ foreach {west east lanes} {u_linebuf0 u_linebuf1 {0 1} u_linebuf2 u_linebuf3 {2 
   place_fixed [find_macro $block $east] [expr {$pair_x + $rf_width}] $rf_y MY
 }
 
+# the remap SRAMs stand upright, since their pins cannot be reached clean when turned. An upright SRAM
+# is a wall for the horizontal layers, so their row closes the east end of the core, beside the host
+# control pins, where it divides no logic.
 set sram_width [ord::dbu_to_microns [[[find_macro $block u_remap_tag] getMaster] getWidth]]
 set sram_y [snap_down [expr {$core_y1 - $sram_top_gap - $sram_height}] 0.048]
 set sram_x $sram_row_x

@@ -1,4 +1,4 @@
-# pictures of a saved layout: cells and macros, and the power grid
+# pictures of a saved layout
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach lef [list $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $platform/lef/fakeram_256x128.lef $platform/lef/fakeregfile_64x64.lef] {

@@ -1,7 +1,7 @@
 # pins
 # the data pins of the 256-bit ports spread along their whole edge region, with both directions of a
 # byte side by side and the bytes in the same order on both edges, so that the datapath lays out in
-# byte columns; packed at the centre, 7,500 nets crossed the middle of a core 94 um tall
+# byte columns. Packed at the centre, 7,500 nets crossed the middle of a core 94 um tall.
 proc bus_bits {name width} {
   set bits {}
   for {set i [expr {$width - 1}]} {$i >= 0} {incr i -1} {
@@ -48,8 +48,8 @@ proc spread_row {names edge start end layer} {
   place_row $names $edge [expr {$start + $pitch / 2}] $pitch $layer
 }
 
-# a port's control pins sit packed at the east end of its data; in the middle of the data they drew
-# the control logic into the datapath, and 6,360 nets crossed one line of the core against 4,825
+# a port's control pins sit packed at the east end of its data. In the middle of the data they drew
+# the control logic into the datapath, and 6,360 nets crossed one line of the core against 4,825.
 proc port_row {data control edge start end} {
   global pin_pitch port_gap pin_layer_vertical
   set control_start [expr {$end - [llength $control] * $pin_pitch}]
@@ -61,8 +61,9 @@ set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set die_centre [expr {$die_width / 2}]
 
-# north edge: the AHB port at the west end, and the host port over the rest up to the remap SRAMs, its
-# control pins beside the SRAMs that the address reaches first
+# north edge
+# the AHB port takes the west end and the host port the rest up to the remap SRAMs, with its control pins
+# beside the SRAMs that the address reaches first
 set sram_row_width [expr {3 * [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram_256x128] getWidth]] + 2 * $sram_channel}]
 set sram_row_x [expr {0.048 * floor(($core_x1 - $sram_row_width) / 0.048)}]
 set ahb_pins [concat clk_fab fab_rst_n ahb_hsel [bus_bits ahb_htrans 2] ahb_hwrite ahb_hready [bus_bits ahb_hsize 3] \
@@ -74,8 +75,9 @@ set host_control [concat host_req_valid host_req_ready host_req_write host_req_l
 set host_end [expr {$sram_row_x - $port_gap}]
 port_row [byte_lanes host_req_mask host_req_data host_rsp_data 32] $host_control north [expr {$ahb_end + $port_gap}] $host_end
 
-# south edge: the clocks at the centre, the fast port over the west half and the slow port over the east
-# half up to the SRAMs
+# south edge
+# the clocks sit at the centre, the fast port over the west half and the slow port over the east half up
+# to the SRAMs
 proc tier_control {tier} {
   concat ${tier}_cmd_valid ${tier}_cmd_ready ${tier}_cmd_write ${tier}_cmd_last [bus_bits ${tier}_cmd_tag 8] \
     ${tier}_rsp_valid ${tier}_rsp_ready ${tier}_rsp_last ${tier}_rsp_error [bus_bits ${tier}_rsp_tag 8] \

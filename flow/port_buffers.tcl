@@ -1,8 +1,8 @@
 # the buffers at the ports
+# each ECO round gives a switching port that meets logic a buffer again and holds it through the round, because
 # setup repair takes buffers out of critical paths, the port buffers among them (slow_rsp_valid lost its own in
-# the clock tree stage), so each ECO round gives a switching port that meets logic a buffer again and holds it
-# through the round; an inverter serves as well, and the clock pins, which meet their mux, and test_mode and
-# scan_en, constant under case analysis, are left out
+# the clock tree stage). An inverter serves as well. The clock pins, which meet their mux, and test_mode and
+# scan_en, constant under case analysis, are left out.
 proc restore_port_buffers {} {
   global held_port_buffer
   foreach port [get_ports -filter "direction == input"] {

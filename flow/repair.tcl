@@ -1,4 +1,3 @@
-# REPAIR_MODE names the mode whose constraints the repair reads, REPAIR_FROM the database and REPAIR_TO the result
 source [file join [file dirname [info script]] settings.tcl]
 set corners {slow fast}
 source [file join [file dirname [info script]] libraries.tcl]
@@ -10,8 +9,9 @@ read_sdc constraints/$::env(REPAIR_MODE).sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use
-# shift's case analysis holds scan_en at 1, which leaves its tree constant and lets no clock gate pass an edge;
-# left free, its tree is sized for the switching it sees at the ends of shift, and gated banks are timed
+# scan_en is left free in shift, so that its tree is sized for the switching it sees at the ends of shift and
+# the gated banks are timed. Shift's case analysis holds it at 1, which leaves its tree constant and lets no
+# clock gate pass an edge.
 if {$::env(REPAIR_MODE) eq "scan_shift"} {
   unset_case_analysis [get_ports scan_en]
 }

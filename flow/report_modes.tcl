@@ -1,5 +1,3 @@
-# timing of one mode, REPORT_MODE, on a database, REPORT_DB, on extracted parasitics at both corners,
-# ending in a line "mode NAME setup WNS hold WNS tns TNS slew_violations N cap_violations N"
 source [file join [file dirname [info script]] settings.tcl]
 set corners {slow fast}
 source [file join [file dirname [info script]] libraries.tcl]
@@ -18,15 +16,16 @@ source $platform/setRC.tcl
 extract_for_timing $platform/rcx_patterns.rules
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
-# nets that are constant in one mode switch in another, so the limits are read in every mode; with REPORT_NO_CASE
-# set, they are read with the case analysis removed, so that test_mode, scan_en and their trees count too
+# the slew and capacitance limits are read in every mode, because nets that are constant in one mode switch in
+# another. With REPORT_NO_CASE set they are read with the case analysis removed, so that test_mode, scan_en and
+# their trees count too.
 if {[info exists ::env(REPORT_NO_CASE)]} {
   unset_case_analysis [get_ports {test_mode scan_en}]
 }
 report_check_types -max_slew -max_capacitance -violators
 
-# nets with little setup slack, for the repair round of another mode to keep as they are; the margin is
-# about what two hold buffers add at SS
+# nets with little setup slack, for the repair round of another mode to keep as they are
+# the margin is about what two hold buffers add at SS
 if {[info exists ::env(REPORT_TIGHT_NETS)]} {
   set tight_slack 60.0
   set tight_nets {}
@@ -50,5 +49,6 @@ if {[info exists ::env(REPORT_TIGHT_NETS)]} {
   puts "tight nets [llength $tight_nets] under $tight_slack ps of setup slack"
 }
 
+# summary line
 set label [expr {[info exists ::env(REPORT_NO_CASE)] ? "$::env(REPORT_MODE)/no_case" : $::env(REPORT_MODE)}]
 puts [format "mode %s setup %.1f hold %.1f tns %.1f slew_violations %d cap_violations %d" $label [worst_slack -max] [worst_slack -min] [total_negative_slack -max] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]

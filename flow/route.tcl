@@ -23,8 +23,8 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-# test_mode and scan_en are constant in every mode, so the repairs leave their trees alone, and a cell that
-# timing repair put on one can drive it far over the slew limit: freed, they get the repair of any net
+# test_mode and scan_en, constant in every mode, are freed for one more design repair, because the repairs
+# leave their trees alone and a cell that timing repair put on one can drive it far over the slew limit
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]

@@ -4,9 +4,9 @@ set_thread_count $threads
 read_db $build_dir/place/offing_rse.odb
 source $platform/setRC.tcl
 
-# one detailed route of the macro nets of a placement, to prove access to the SRAM and register file pins;
-# every other signal net is dropped from this copy, and the cells stay as they were placed, so the nets
-# meet the real pin and cell obstructions but not the congestion of the rest of the design
+# one detailed route of the macro nets of a placement, to prove access to the SRAM and register file pins.
+# Every other signal net is dropped from this copy, and the cells stay as they were placed, so the nets
+# meet the real pin and cell obstructions but not the congestion of the rest of the design.
 set block [ord::get_db_block]
 set kept 0
 set skipped {}

@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] libraries.tcl]
 read_db $build_dir/floorplan/offing_rse.odb
 
 # scan flops
-# every plain rising-edge flop becomes its scan twin under the same name; the twins have no
-# asynchronous clear, so flops with one stay plain, as do the clock mux and the reset synchronizers
+# every plain rising-edge flop becomes its scan twin under the same name. The twins have no
+# asynchronous clear, so flops with one stay plain, as do the clock mux and the reset synchronizers.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]

@@ -1,8 +1,8 @@
 # scan links back on their flops
-# repair rebuilds a register output's net into a tree of buffers and inverters, and puts the next flop's scan
-# input on any leaf of it, often tens of um from both flops, so that the link crosses the core for nothing
-# (runs/cut_diagnosis.rst); each scan input whose net comes from a flop's output through buffers and an even
-# number of inverters is joined to that output again, and buffers left with no load are removed
+# each scan input whose net comes from a flop's output through buffers and an even number of inverters is
+# joined to that output again, and buffers left with no load are removed. Repair rebuilds a register output's
+# net into a tree of buffers and inverters and puts the next flop's scan input on any leaf of it, often tens
+# of um from both flops, so that the link crosses the core for nothing (cut diagnosis of release 1.0).
 proc single_input_gate {inst} {
   set master [[$inst getMaster] getName]
   if {[string match BUF* $master] || [string match HB* $master]} {

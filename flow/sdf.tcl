@@ -1,5 +1,5 @@
-# one corner a session, as for the hand-off views, so that every arc takes that corner's own delays
 source [file join [file dirname [info script]] settings.tcl]
+# one corner a session, as for the hand-off views, so that every arc takes that corner's own delays
 set corner $::env(SDF_CORNER)
 source $::env(LAYOUT_HOOKS)
 set_thread_count $threads

@@ -29,8 +29,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R *_ASAP7_75t
 set utilization 0.52
 set aspect_ratio 5.0
 set core_margin 1.08
-# the least height whose placement routes; with the chains in columns the busiest line carries about 1,900
-# nets at 88 um, well inside its tracks, so the upright SRAMs set the height
+# the least height whose placement routes. With the chains in columns the busiest line carries about 1,900
+# nets at 88 um, well inside its tracks, so the upright SRAMs set the height.
 set least_core_height 88.0
 # a trial of another outline gives its least core height here, in um
 if {[info exists ::env(LEAST_CORE_HEIGHT)]} {
@@ -62,7 +62,7 @@ set mesh_width 1.6
 set mesh8_pitch 10.8
 set mesh9_pitch 21.6
 set stack_rows 3
-# M5 straps over each register file: VDD and VSS alternate every 0.54 um, ten of them across the 8.36 um
+# ten M5 straps over each register file, VDD and VSS alternating every 0.54 um across the 8.36 um
 # macro, clear of its pin edge
 set rf_strap_pitch 1.08
 set rf_strap_offset 0.9
@@ -95,15 +95,15 @@ set clock_sink_slew 45
 # the tree builder spends skew on data paths unless it is bounded
 set clock_max_skew 50
 set sync_clock_buffer BUFx4_ASAP7_75t_SL
-# scan_clk's entry from its pin to the mux: three repeaters, each driving about 74 um
+# scan_clk's entry from its pin to the mux takes three repeaters, each driving about 74 um
 set scan_entry_buffer BUFx8_ASAP7_75t_SL
 set scan_entry_repeaters 3
 # one kit delay cell gives about 40 ps at FF, what a port path into a gated bank lacks in shift
 set port_delay_cell HB4xp67_ASAP7_75t_R
 set hold_margin 10
 set setup_margin 5
-# the repair stage on extracted parasitics pads hold to 2 ps only: the earlier stages' 10 ps covers their
-# estimated wires, and on the final parasitics each ps more cost about 100 buffers, mostly on scan inputs
+# the repair stage on extracted parasitics pads hold to 2 ps only, because the earlier stages' 10 ps covers
+# their estimated wires and on the final parasitics each ps more cost about 100 buffers, mostly on scan inputs
 # (runs hold-margin-5 and hold-margin-2)
 set repair_hold_margin 2
 # the repair stage repairs slew to this target, in ps, below the cells' limit of 320, since sign-off's extraction

@@ -1,7 +1,3 @@
-# every endpoint of a mode, REPORT_MODE, on a database, REPORT_DB, whose setup slack at SS (or hold slack at FF)
-# is under SHORT_MARGIN ps, one line each, for scripts/short_endpoints.py to group by unit and kind:
-#   endpoint CHECK SLACK_PS START_PIN END_PIN LEVELS START_CLOCK END_CLOCK
-# and the worst paths in full
 source [file join [file dirname [info script]] settings.tcl]
 set corners {slow fast}
 source [file join [file dirname [info script]] libraries.tcl]
@@ -17,7 +13,7 @@ set margin [expr {[info exists ::env(SHORT_MARGIN)] ? $::env(SHORT_MARGIN) : 0.0
 set limit [expr {[info exists ::env(SHORT_LIMIT)] ? $::env(SHORT_LIMIT) : 20000}]
 
 proc path_levels {path} {
-  # cells passed: one output pin each, after the start point
+  # one output pin for each cell passed after the start point
   set levels 0
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -28,6 +24,8 @@ proc path_levels {path} {
   return [expr {$levels > 0 ? $levels - 1 : 0}]
 }
 
+# endpoints under the margin, one line each for scripts/short_endpoints.py to group by unit and kind
+#   endpoint CHECK SLACK_PS START_PIN END_PIN LEVELS START_CLOCK END_CLOCK
 foreach {check corner} {max slow min fast} {
   set paths [find_timing_paths -path_delay $check -corner $corner -group_path_count $limit -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
   puts "short $check [llength $paths] endpoints under $margin ps at $corner"
@@ -41,6 +39,8 @@ foreach {check corner} {max slow min fast} {
             [expr {$start_clock eq "" ? "-" : [get_name $start_clock]}] [expr {$end_clock eq "" ? "-" : [get_name $end_clock]}]]
   }
 }
+
+# worst paths in full
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew}
 report_checks -path_delay min -corner fast -group_path_count 3
 puts [format "mode %s setup %.1f hold %.1f tns %.1f" $::env(REPORT_MODE) [worst_slack -max] [worst_slack -min] [total_negative_slack -max]]

@@ -64,9 +64,9 @@ foreach {west east share} {u_linebuf0 u_linebuf1 0.25 u_linebuf2 u_linebuf3 0.75
 }
 
 # remap SRAMs
-# turned with the pins facing south, under the north strip at the east end; an R90 macro whose origin
+# turned with the pins facing south, under the north strip at the east end. An R90 macro whose origin
 # is 24 nm off the 48 nm grid has its pin centres on the M5 tracks and, with its origin on the grid
-# in y, on an M4 track
+# in y, on an M4 track.
 set sram_turned_width 84.0
 set sram_turned_height 16.72
 set sram_orientation [expr {[info exists ::env(TRIAL_ORIENTATION)] ? $::env(TRIAL_ORIENTATION) : "R90"}]
@@ -102,8 +102,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x [expr {max($macro_halo, $sram_halo)}] -halo_width_y [expr {max($macro_halo, $sram_halo)}]
 
 # power grid
-# the core grid of the flow; the turned SRAMs' M4 supply stripes run north to south, so M6 straps
-# cross them, and the macro grid's halo keeps the core's M5 straps off the pin edge
+# the core grid of the flow. The turned SRAMs' M4 supply stripes run north to south, so M6 straps
+# cross them, and the macro grid's halo keeps the core's M5 straps off the pin edge.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -183,7 +183,7 @@ write_def $trial_dir/sram_nets.def
 
 # pin access via
 # the library's VIA45 has an M4 pad 46 nm wide, which on a turned SRAM pin of 24 nm reaches into the
-# macro's M4 obstruction, and the router lays no M4 against its direction; this via keeps its M4 pad to
+# macro's M4 obstruction, and the router lays no M4 against its direction. This via keeps its M4 pad to
 # the width of the pin and runs it 60 nm out of the macro, with the cut 11 nm below the pin centre for
 # the enclosure and the pad long enough for the M4 minimum area. It is read after the grid, which would
 # take it for its own stacks.

@@ -1,8 +1,8 @@
 # scan chains
-# clk_fab registers get a chain of their own so that no chain crosses trees; the clk_mc registers
-# are ordered column by column, up one column and down the next, and cut into equal chains; the columns
+# clk_fab registers get a chain of their own so that no chain crosses trees. The clk_mc registers
+# are ordered column by column, up one column and down the next, and cut into equal chains. The columns
 # are narrow, since a link between two flops of a column crosses a vertical line inside it about every
-# second time (runs/cut_diagnosis.rst)
+# second time (cut diagnosis of release 1.0).
 proc clock_root {inst} {
   set seen 0
   while {$inst ne "NULL" && [incr seen] < 64} {
@@ -68,7 +68,7 @@ foreach inst [$block getInsts] {
     error "stitch: [$inst getName] is clocked by neither tree"
   }
 }
-# by column, and within a column by height: lsort is stable, so the last sort gives the first key
+# sorted by height and then by column, so that the stable lsort leaves the column as the first key
 set fabric_flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $fabric_flops]] { lindex $entry 2 }]
 set engine_flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $engine_flops]] { lindex $entry 2 }]
 
@@ -95,7 +95,7 @@ foreach flops $chains chain {15 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} {
       odb::dbNet_destroy $old
     }
   }
-  # the scan output is held low in operation, as the interface specifies, by a gate on test_mode
+  # a gate on test_mode holds the scan output low in operation
   set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] "scan_out_gate_$chain"]
   set last [[lindex $flops end] getBBox]
   $gate setLocation [$last xMin] [$last yMin]

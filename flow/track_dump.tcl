@@ -1,30 +1,33 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] libraries.tcl]
-# writes what takes the horizontal tracks of M2, M4 and M6 in a layout, for scripts/track_budget.py:
-#   C x0 x1 y0 y1                    the core, in dbu, and U the dbu per um
-#   L layer width spacing y..        a layer, its width and spacing, and the y of its tracks in the core
-#   S layer category x0 y0 x1 y1     a shape on it: rail, strap, pad (the grid's via pads and stack
-#                                    landings), pin or macro (a macro's obstruction)
-# TRACK_DB names the layout, TRACK_OUT the file
+
+# horizontal track use of M2, M4 and M6 for scripts/track_budget.py
 read_db $::env(TRACK_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set layers {M2 M4 M6}
 set out [open $::env(TRACK_OUT) w]
+# dbu per um and the core, in dbu
 set core [$block getCoreArea]
 puts $out "U [$block getDbUnitsPerMicron]"
 puts $out "C [$core xMin] [$core xMax] [$core yMin] [$core yMax]"
+
+# each layer's width, spacing and track heights in the core
 foreach name $layers {
   set layer [$tech findLayer $name]
   set grid [$block findTrackGrid $layer]
   set ys [lmap y [$grid getGridY] { expr {$y >= [$core yMin] && $y <= [$core yMax] ? $y : [continue]} }]
   puts $out "L $name [$layer getWidth] [$layer getSpacing] $ys"
 }
+
+# shapes on the layers by category
+# the categories are rail, strap, pad (the grid's via pads and stack landings), pin and macro (a macro's obstruction)
 proc shape {out layer category x0 y0 x1 y1} {
   if {$layer in $::layers} {
     puts $out "S $layer $category $x0 $y0 $x1 $y1"
   }
 }
+
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue
@@ -42,6 +45,7 @@ foreach net [$block getNets] {
     }
   }
 }
+
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
@@ -49,6 +53,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+
 # macros stand in R0 or MY, which keep y and mirror x
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -73,5 +78,6 @@ foreach inst [$block getInsts] {
     shape $out [[$box getTechLayer] getName] macro $x0 [expr {$iy + [$box yMin]}] $x1 [expr {$iy + [$box yMax]}]
   }
 }
+
 close $out
 puts "track dump: written $::env(TRACK_OUT)"
