@@ -270,3 +270,30 @@ The plan's revision for the DDR5-7200 speed grade, "Revision for the DDR5-7200 s
      - serious
      - Every counter is one ``rse_counter`` with a parallel-prefix carry over the value alone, its event and clear entering in the last two levels, and no registered indication.
      - ``make check-counters`` (clears in an event's cycle and reads at every carry of each counter, failing on ``tests/cases/counters_*.patch``)
+
+The plan's revision for power recovery, "Revision for power recovery (after release 2.0)" in the plan, was read against the requirements, the records and RTL of release 2.0 and the kit's views (R36 to R38). The clock-pin arithmetic holds (1.345 pJ a transition, 2.42 mW a pin at 900 MHz, 26.6 mW on eleven pins).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R36
+     - A hold exception on the shift-mode port paths would be false for capture: with ``test_mode`` at 1 the mux passes ``scan_clk``, and the first edge after ``scan_en`` falls samples D. A tier response into a gated response buffer is about 21 ps short at FF without its buffers.
+     - serious
+     - No new exception, and release 2.0's exception from the ``clk_fab`` tree stays. The hold is taken at its cause: the scan clock's entry is laid with SLVT repeaters and held, and each host and tier data input into gated banks gets one delay cell after its port buffer.
+     - the hold trace of release 2.0's layout (run ``trace-2.0``: 2,826 of 2,835 flop-to-flop buffers on port paths into gated banks, binding in ``scan_shift`` at FF); sign-off's hold in ``scan_shift`` at FF in the release run; the run record on the power recovery
+   * - R37
+     - A macro gate on ``test_mode`` would be padded against another clock view than the bank gates, and would run the macro clocks through the bench's test-mode register accesses.
+     - minor
+     - The macro gates take ``scan_en`` as their test enable, as the bank gates do.
+     - the flop-to-macro hold class of the release layout, and sign-off's hold in every mode
+   * - R38
+     - The hold lever was sized on the first 2.0 layout, whose flop-to-flop class was 2,478 buffers. The release layout has 2,835, and its 357 more were never traced. The kit's own SRAM model gives X on an edge with the enable low.
+     - minor
+     - The release layout is traced by class and group before any hold figure is quoted. The claim that a stopped macro clock changes no read rests on the project's macro models, which hold the read data, and on every macro output being read only in the cycle after its access.
+     - the first report (run ``trace-2.0``: the 357 lie in the port group, which grew from 2,455 to 2,826); the locked bench on the RTL and both netlists

@@ -74,6 +74,8 @@ Cycle 2 keeps the SRAM data path short. The cache tags of the SRAM row and of bo
 
 The request store entries, the host response queue, the response input buffers, the swap merge masks and the tracker fields that load together take their clock through ``rse_icg``, one gate to a byte column of a beat, with ``scan_en`` as the test enable. A free entry of the request store, of the queue and of the response input buffers loads its port's data in every cycle, so that each gate's enable comes from the entry's own valid flop and no port handshake reaches a gate. Outputs are unchanged while their valid is high. While ``fast_cmd_valid`` or ``slow_cmd_valid`` is low, the command data pins follow idle host data.
 
+Each macro clock pin also has its own ``rse_icg``, in the macro's wrapper. ``clk`` of a 256x128 macro passes in the cycles in which its ``enable`` is high, and ``wclk`` and ``rclk`` of a register file in the cycles of its write and read enables. The enables reach the macro's ``ce_in``, ``wen_in`` and ``ren_in`` as before. A stopped macro holds its read data, and no logic reads a macro output except in the cycle after an access of that macro, so the read data that the logic sees is the same as with a free-running clock. The register file wrapper keeps its assertion that no row is read and written in the same cycle.
+
 Host port
 ---------
 

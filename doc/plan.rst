@@ -84,6 +84,8 @@ Memories
 
 The remap SRAMs are single-port without a write mask, so ``rse_remap`` holds every row with a pending write by macro and set, and lookups and row writes take the newest copy. The line buffers are two-port with a bit mask. The kit gives the macros a typical timing view only (clock to output 218 ps, setup 50 ps), so every timing figure on a macro pin is an estimate, and the constraints derate the macros by 10% instead of 5%.
 
+Every macro clock pin is reached through a clock gate (``rse_icg``) in its wrapper. The 256x128 wrapper gates ``clk`` by the access enable, and the register file wrapper gates ``wclk`` by the write enable and ``rclk`` by the read enable. The macro's own ``ce_in``, ``wen_in`` and ``ren_in`` stay connected, so a cycle that the gate passes behaves exactly as without the gate. With its clock stopped a macro holds its read data, and every macro output is read only in the cycle after its access, so the gates change no read. The gates take ``scan_en`` as their test enable, as the bank gates do. The kit's views charge 1.345 pJ on every transition of a clock pin whatever the enables say, 2.42 mW a pin at 900 MHz, so on these views the gates save that energy in each cycle without an access. A compiled SRAM draws far less clock energy with its enable low, so most of this saving is a property of the abstract model.
+
 Clocks and modes
 ----------------
 
@@ -159,6 +161,8 @@ The ``clk_mc`` insertion delay from the pin through the mux must be at most 350 
 The mux and its enable chains are held to a small region beside the clock pins at the south centre, and the tree is rooted at the mux output, so that no buffer stands between a pin and its source gate. Rooted at the pins, with the mux left where placement put it, the tree reached 402 ps (run record on clock trees). Registers on port paths must see the clock within 55.6 ps at 900 MHz and 59 ps at 850 MHz (5% of the period) of the mean arrival, so the port registers are kept on leaves of similar depth.
 
 The register banks whose enable comes from a register (the request store, the host response queue, the response input buffers, the swap merge masks and the tracker fields that load together) take their clock through 418 clock gates, one to a byte column of a beat or one to a narrow bank, with ``scan_en`` as the test enable. Banks whose enable depends on a port's ready or on the cycle-3 decision keep load enables, since a gate's enable is checked some 200 ps before the registers' own edge. The trees behind the gates are built first, so that the main trees see the delay behind each gate and feed it early. Built in one pass, the gates hung at the leaves and their registers came 100 to 200 ps after the rest (runs ``cts-gated-one-pass`` and ``cts-gated-two-pass`` in the run record on recovering the outline).
+
+Each macro's clock gates are placed in a 3 um box just outside the macro's edge at its clock pins and drive the pin directly, with no tree behind them, so the tree reaches every macro pin through one gate and a net of a few um. The macro pins are held to the same insertion and skew limits as the registers, and the clock check reports each of them.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -252,7 +256,9 @@ Signals use M1 to M7. Power uses the M1 and M2 rails, M5 and M6 straps, and a me
 Test
 ----
 
-Scan uses 16 chains stitched after the last global placement, up and down columns 2 um wide, ``scan_en`` with its own buffer tree, and the ``clk_fab`` registers in chains of their own so that no chain crosses trees. No chain ends on a synchronizer's first stage. Each chain reaches its ``scan_out`` through an AND gate with ``test_mode``, so the scan outputs stay low in operation as the interface specifies. The paths from each scan flop to the next are timed in ``scan_shift`` alone. In that mode each tree takes ``scan_clk`` as a clock of its own, ``scan_clk_mc`` at the mux's combining gate and ``scan_clk_fab`` at the test mux, and each port is budgeted against the mean arrival of the tree that serves it. In shift every scan flop takes its scan input, so the hold of the scan flops' D pins is left out of that mode, as is the hold of the functional crossings between the trees into registers outside the chains; the scan inputs stay timed, and the scan shift simulation asserts the first of these by passing patterns unchanged through every chain. An earlier ECO round in ``scan_shift``, which read the functional crossings between the trees as hold paths, padded them and broke functional setup (run record on the second sign-off run), so the flow repairs in ``func_hi`` alone. Each scan output leaves the block through a buffer after its gate. Flip-flops are RVT. SLVT is used on the clock path only, and stays at or under 28% of cells.
+Scan uses 16 chains stitched after the last global placement, up and down columns 2 um wide, ``scan_en`` with its own buffer tree, and the ``clk_fab`` registers in chains of their own so that no chain crosses trees. No chain ends on a synchronizer's first stage. Each chain reaches its ``scan_out`` through an AND gate with ``test_mode``, so the scan outputs stay low in operation as the interface specifies. The paths from each scan flop to the next are timed in ``scan_shift`` alone. In that mode each tree takes ``scan_clk`` as a clock of its own, ``scan_clk_mc`` at the mux's combining gate and ``scan_clk_fab`` at the test mux, and each port is budgeted against the mean arrival of the tree that serves it. In shift every scan flop takes its scan input, so the hold of the scan flops' D pins from the ``clk_fab`` tree's registers is left out of that mode, and the scan shift simulation asserts it by passing patterns unchanged through every chain. Every other hold check of ``scan_shift`` is real: with ``test_mode`` at 1 the mux passes ``scan_clk``, and the first edge after ``scan_en`` falls samples D, so the port paths into the gated banks keep their hold check in that mode. The repair stage therefore has a ``scan_shift`` round, with the nets that are tight in the main mode held, before its round in the main mode.
+
+The port reference in shift takes the early derate and a gated bank the late one over the whole insertion, with no common path, so those port paths bind in ``scan_shift`` at FF (about 29 ps short before padding on release 2.0's layout). Two measures take this at its cause. ``scan_clk`` enters at the west end, some 220 um from the mux, so the clock tree stage lays its entry as three SLVT repeaters along the south strip and holds them and the net from the floorplan on, which keeps repair's RVT buffers off it (104.8 ps from the pin to the mux output at FF, against 139.7 ps on release 2.0's layout). Each host and tier data input that drives gated registers then gets one of the kit's delay cells (HB4xp67, about 40 ps at FF) after its port buffer, where the hold repair had strung three or four buffers (run record on the power recovery). Each scan output leaves the block through a buffer after its gate. Flip-flops are RVT. SLVT is used on the clock path only, and stays at or under 28% of cells.
 
 Size
 ----

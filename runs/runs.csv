@@ -144,3 +144,7 @@ power-2.0,sign-off power on rebuild-2.0,,,,,,,"power_mw 64.092 as signoff-b4f496
 window-2.0,sign-off power on rebuild-2.0 over the mixed traffic window,,,,,,,power_mw 63.164 (signoff/offing_rse_window.toml)
 duty-2.0,macro access duty on the RTL workload at 1.111 ns,,,,,,,"tag 36.9%, loc0 56.3%, loc1 34.7%, register file write 43.6% and read 43.8% of 11,645 cycles (scripts/access_duty.sh)"
 trace-2.0,hold buffers of rebuild-2.0 by class and group,,,,,,,"4,479: 2,835 flop to flop (2,826 port to a gated bank, binding scan_shift FF), 1,109 scan inputs, 535 flop to macro (runs/power_2_0.rst)"
+gates-t1,flow to GDS with the macro clock gates (RTL only),38.0,0.0,10.6,,0,,"power_mw 48.567 (clock pins 11.59 mW against 26.60); hold buffers 3,897 (2,176 flop to flop, 1,093 scan, 628 flop to macro); insertion 288.2 ps at SS (runs/power_recovery.rst)"
+gates-t2,flow to GDS: scan clock repeaters, port delay cells, macro gate boxes,7.5,0.0,11.5,,0,,"power_mw 48.497; 827 delay cells, hold buffers 2,154 (695 flop to flop); the bare scan_clk net kept repair's RVT cells ahead of the repeaters (200.0 ps to the mux output at FF), and two shift hold buffers reached fast_cmd_ready's setup path"
+gates-t3,flow to GDS: scan_clk port net held after the tree,20.0,0.0,11.5,,0,,"repair's RVT cells from the placement stage stayed on the port net (213.2 ps at FF); no power run"
+gates-t4,flow to GDS: scan_clk port net held from the floorplan,29.6,0.0,10.0,,0,,"power_mw 48.132; scan clock 104.8 ps to the mux output at FF; 1,795 hold buffers (114 flop to flop, 1,225 scan, 456 flop to macro) and 811 delay cells; DEF 66fab9a0, equal to the release run's"
