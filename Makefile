@@ -337,15 +337,25 @@ check-rate-switch-bad:
 	  grep -E '^CHECK FAIL' $$out/no_other_wait.log; \
 	done
 
-checks: check-four-state check-clk-mux check-rate-switch-rtl check-rate-switch-bad check-regs check-counters check-core check-slvt-share
+RTL_CHECKS := check-four-state check-clk-mux check-rate-switch-rtl check-rate-switch-bad check-regs check-counters check-core
+checks: $(RTL_CHECKS) check-slvt-share
 
 # continuous integration: sign-off's source checks, the flow through placement with its checks, and the
-# project's checks
+# project's checks; the source checks and the RTL checks run beside the flow, on four threads and one, and the
+# SLVT share follows the flow's synthesis; every part runs, and any failure fails the target
 CI_CHECKS := lock,design,bench,coverage,mutants
 ci:
-	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(BUILD)/signoff_ci -j $(THREADS)
-	$(MAKE) ci-flow
-	$(MAKE) checks
+	mkdir -p $(BUILD)
+	status=0; \
+	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(BUILD)/signoff_ci -j 4 > $(BUILD)/signoff_ci.log 2>&1 & source_checks=$$!; \
+	$(MAKE) $(RTL_CHECKS) > $(BUILD)/rtl_checks.log 2>&1 & rtl_checks=$$!; \
+	$(MAKE) ci-flow || status=1; \
+	$(MAKE) check-slvt-share || status=1; \
+	wait $$source_checks || status=1; \
+	cat $(BUILD)/signoff_ci.log; \
+	wait $$rtl_checks || status=1; \
+	cat $(BUILD)/rtl_checks.log; \
+	exit $$status
 
 # global route of the placement for congestion, and a detailed route of the macro nets alone for pin access
 route-estimate: $(BUILD)/place/$(TOP).def
