@@ -148,3 +148,7 @@ gates-t1,flow to GDS with the macro clock gates (RTL only),38.0,0.0,10.6,,0,,"po
 gates-t2,flow to GDS: scan clock repeaters, port delay cells, macro gate boxes,7.5,0.0,11.5,,0,,"power_mw 48.497; 827 delay cells, hold buffers 2,154 (695 flop to flop); the bare scan_clk net kept repair's RVT cells ahead of the repeaters (200.0 ps to the mux output at FF), and two shift hold buffers reached fast_cmd_ready's setup path"
 gates-t3,flow to GDS: scan_clk port net held after the tree,20.0,0.0,11.5,,0,,"repair's RVT cells from the placement stage stayed on the port net (213.2 ps at FF); no power run"
 gates-t4,flow to GDS: scan_clk port net held from the floorplan,29.6,0.0,10.0,,0,,"power_mw 48.132; scan clock 104.8 ps to the mux output at FF; 1,795 hold buffers (114 flop to flop, 1,225 scan, 456 flop to macro) and 811 delay cells; DEF 66fab9a0, equal to the release run's"
+window-t4,sign-off power on gates-t4 over the mixed traffic window,,,,,,,"power_mw 50.247 against 63.164 for release 2.0 (signoff/offing_rse_window.toml); DEF equal to the release run's"
+clocks-t4,project clock check on gates-t4,,,,,,,"func_hi_7200 256.2 to 289.4 ps and 33.1 ps skew at SS, 154.7 to 178.0 ps at FF; SRAM clock pins 262.7 to 277.0 ps at SS; port registers +15.5 ps"
+ci-989a800,CI from a fresh clone,,,,,,,.ci/run with an empty HOME passes in 15 min 19 s beside the release run's sign-off; source checks and RTL checks now run beside the flow
+signoff-da28090,release 2.1 run from a clean checkout,44.2,0.0,9.5,,0,9500,"make signoff: release 2.0 rebuilt (DEF 94e29a5d as signoff-b4f4965) and release 2.1 (DEF 66fab9a0 as gates-t4); SIGNOFF OPEN with 28 passed and the die area goal open; power 48.13 mW against the goal of 54.0; IR 0.98% and 1.06%; sign-off about 2 h 15 min (runs/signoff_ninth.rst)"
