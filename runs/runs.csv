@@ -152,3 +152,4 @@ window-t4,sign-off power on gates-t4 over the mixed traffic window,,,,,,,"power_
 clocks-t4,project clock check on gates-t4,,,,,,,"func_hi_7200 256.2 to 289.4 ps and 33.1 ps skew at SS, 154.7 to 178.0 ps at FF; SRAM clock pins 262.7 to 277.0 ps at SS; port registers +15.5 ps"
 ci-989a800,CI from a fresh clone,,,,,,,.ci/run with an empty HOME passes in 15 min 19 s beside the release run's sign-off; source checks and RTL checks now run beside the flow
 signoff-da28090,release 2.1 run from a clean checkout,44.2,0.0,9.5,,0,9500,"make signoff: release 2.0 rebuilt (DEF 94e29a5d as signoff-b4f4965) and release 2.1 (DEF 66fab9a0 as gates-t4); SIGNOFF OPEN with 28 passed and the die area goal open; power 48.13 mW against the goal of 54.0; IR 0.98% and 1.06%; sign-off about 2 h 15 min (runs/signoff_ninth.rst)"
+ci-9cd2dd9,CI from a fresh clone,,,,,,,.ci/run with an empty HOME passes in 15 min 57 s on a quiet machine at the release record commit

@@ -84,7 +84,7 @@ Open:
 - The clock insertion at SS rose by about 20 ps with the macro gates (289.4 ps against 269.4 ps, 323.2 ps in `func_lo` against the 350 ps limit). Its cause in the tree builder was not traced.
 - `func_hi_7200` setup at SS is +44.2 ps against +45.5 ps in release 2.0, and `func_hi` +71.4 against +83.6 ps. The worst paths are port paths from `slow_cmd_ready` and `fast_cmd_ready` into the command buffers, which vary from layout to layout.
 - The gated power figures rest on the kit's abstract views, which charge every clock-pin transition at 1.345 pJ. They are estimates.
-- CI took 15 min 19 s from a clean clone beside the release run (run `ci-989a800`).
+- CI took 15 min 19 s from a clean clone beside the release run (run `ci-989a800`), and 15 min 57 s at commit `9cd2dd9` on a quiet machine (run `ci-9cd2dd9`).
 
 The design has one level, so sign-off's own timing is flat.
 
