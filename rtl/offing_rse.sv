@@ -87,7 +87,6 @@ module offing_rse
   logic clk_fab_tree;
   logic rst_n;
   logic fab_rst_n_sync;
-  logic mc_rst_n_fab;
   logic select_lo;
   logic mux_source_lo;
   logic mux_switching;
@@ -125,13 +124,6 @@ module offing_rse
     .rst_n_out (fab_rst_n_sync)
   );
 
-  rse_rst_sync u_mc_fab_rst_sync (
-    .clk       (clk_fab_tree),
-    .rst_n_in  (mc_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (mc_rst_n_fab)
-  );
-
   // registers and rate switch
   logic       cfg_enable;
   logic [7:0] cfg_meta_base;
@@ -160,7 +152,6 @@ module offing_rse
     .clk_mc           (clk_mc),
     .mc_rst_n         (rst_n),
     .mc_rst_n_raw     (mc_rst_n),
-    .mc_rst_n_fab     (mc_rst_n_fab),
     .hsel             (ahb_hsel),
     .haddr            (ahb_haddr),
     .htrans           (ahb_htrans),
@@ -375,6 +366,7 @@ module offing_rse
   logic [3:0]   probe_slot;
   logic         held_valid;
   logic [3:0]   held_slot;
+  logic [SLOT_COUNT-1:0] merge_waiting;
   logic [1:0]   probe_a_member;
   logic [1:0]   probe_b_member;
   logic         probe_a_out;
@@ -471,6 +463,7 @@ module offing_rse
     .probe_slot      (probe_slot),
     .held_valid      (held_valid),
     .held_slot       (held_slot),
+    .merge_waiting   (merge_waiting),
     .probe_a_member  (probe_a_member),
     .probe_b_member  (probe_b_member),
     .probe_a_out     (probe_a_out),
@@ -594,6 +587,7 @@ module offing_rse
     .probe_slot           (probe_slot),
     .held_valid           (held_valid),
     .held_slot            (held_slot),
+    .merge_waiting        (merge_waiting),
     .probe_a_member       (probe_a_member),
     .probe_b_member       (probe_b_member),
     .probe_a_out          (probe_a_out),

@@ -4,7 +4,6 @@ module rse_regs (
   input  logic        clk_mc,
   input  logic        mc_rst_n,
   input  logic        mc_rst_n_raw,
-  input  logic        mc_rst_n_fab,
 
   input  logic        hsel,
   input  logic [11:0] haddr,
@@ -70,11 +69,13 @@ module rse_regs (
   bus_state_t  bus_state;
   logic [9:0]  bus_address;
   logic        bus_write;
+  logic        ready;
   logic        address_phase;
   logic        access_legal;
   logic        mc_alive;
   logic        ack_fab;
   logic        request;
+  logic        request_held;
   logic        start_crossing;
   logic [9:0]  cross_address;
   logic        cross_write;
@@ -104,9 +105,9 @@ module rse_regs (
     .q     (ack_fab)
   );
 
-  // a crossing starts only while the bus interface is out of reset, because the
-  // master drives no write data once fab_rst_n has asserted
-  assign start_crossing = bus_state == BUS_START && fab_rst_n && !request && !ack_fab && mc_alive;
+  // the address and data of a crossing load without any reset in their enable, so
+  // that a reset asserting at a clock edge cannot load them in part
+  assign start_crossing = bus_state == BUS_START && !request && !request_held && !ack_fab && mc_alive;
 
   // bus interface
   bus_state_t  bus_state_next;
@@ -117,7 +118,7 @@ module rse_regs (
 
   always_comb begin
     bus_state_next = bus_state;
-    ready_next = hreadyout;
+    ready_next = ready;
     resp_next = hresp;
     capture_address = 1'b0;
     capture_read_data = 1'b0;
@@ -130,14 +131,16 @@ module rse_regs (
           resp_next = 1'b1;
         end
       end
+      // a reset of the clk_mc domain wins over an acknowledge on its way back,
+      // because the write it acknowledges is cleared by that reset
       BUS_WAIT: begin
-        if (ack_fab) begin
+        if (!mc_alive) begin
+          bus_state_next = BUS_ERROR;
+          resp_next = 1'b1;
+        end else if (ack_fab) begin
           bus_state_next = BUS_IDLE;
           ready_next = 1'b1;
           capture_read_data = 1'b1;
-        end else if (!mc_alive) begin
-          bus_state_next = BUS_ERROR;
-          resp_next = 1'b1;
         end
       end
       BUS_ERROR: begin
@@ -148,7 +151,7 @@ module rse_regs (
         bus_state_next = BUS_IDLE;
         ready_next = 1'b1;
         resp_next = 1'b0;
-        if (address_phase && hreadyout) begin
+        if (address_phase && ready) begin
           capture_address = 1'b1;
           ready_next = 1'b0;
           if (access_legal && mc_alive) begin
@@ -166,14 +169,17 @@ module rse_regs (
     if (!fab_rst_n) begin
       bus_state <= BUS_IDLE;
       hresp <= 1'b0;
+      ready <= 1'b0;
     end else begin
       bus_state <= bus_state_next;
       hresp <= resp_next;
+      ready <= ready_next;
     end
   end
 
   // hreadyout falls with the reset, so no transfer is taken before the bus
-  // interface has left reset
+  // interface has left reset. it is read by nothing inside, which follows its
+  // copy ready instead.
   always_ff @(posedge clk_fab or negedge fab_rst_n) begin
     if (!fab_rst_n)
       hreadyout <= 1'b0;
@@ -182,10 +188,7 @@ module rse_regs (
   end
 
   always_ff @(posedge clk_fab) begin
-    if (!fab_rst_n) begin
-      bus_address <= '0;
-      bus_write <= 1'b0;
-    end else if (capture_address) begin
+    if (capture_address) begin
       bus_address <= haddr[11:2];
       bus_write <= hwrite;
     end
@@ -198,16 +201,24 @@ module rse_regs (
       hrdata <= bus_write ? '0 : read_data_mc;
   end
 
-  // request half of the handshake, kept through fab_rst_n so that a started
-  // crossing holds its request, address and data until acknowledged. mc_rst_n
-  // clears it as it asserts, and releases it through a synchronizer in clk_fab.
-  always_ff @(posedge clk_fab or negedge mc_rst_n_fab) begin
-    if (!mc_rst_n_fab)
+  // request half of the handshake. fab_rst_n clears the request, so that no
+  // crossing starts once the master has stopped driving its data, and
+  // request_held, set an edge after it and kept through fab_rst_n, raises it
+  // again after that reset, so that a started crossing holds its request,
+  // address and data until acknowledged. a reset of the clk_mc domain clears
+  // both once mc_alive has fallen.
+  always_ff @(posedge clk_fab) begin
+    if (!fab_rst_n || !mc_alive || (request && ack_fab))
       request <= 1'b0;
-    else if (request && ack_fab)
-      request <= 1'b0;
-    else if (start_crossing)
+    else if (start_crossing || request_held)
       request <= 1'b1;
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (!mc_alive || (request_held && ack_fab))
+      request_held <= 1'b0;
+    else if (request)
+      request_held <= 1'b1;
   end
 
   always_ff @(posedge clk_fab) begin
@@ -343,7 +354,8 @@ module rse_regs (
     .value (count_tracker_full_value)
   );
 
-  // read data, held while the acknowledge is high
+  // read data, held from the access until the next one, through mc_rst_n too,
+  // so that an acknowledged read returns its word
   assign status_value = {26'd0, engine_idle, status_paused, status_switching,
                          status_draining, status_source_lo, engine_ready};
 
@@ -366,9 +378,7 @@ module rse_regs (
   end
 
   always_ff @(posedge clk_mc) begin
-    if (regfile_reset)
-      read_data_mc <= '0;
-    else if (access)
+    if (access)
       read_data_mc <= cross_write ? '0 : read_value;
   end
 

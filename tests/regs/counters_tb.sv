@@ -37,7 +37,6 @@ module counters_tb;
   logic        mc_rst_pin_n;
   logic        fab_rst_n;
   logic        mc_rst_n;
-  logic        mc_rst_n_fab;
 
   logic        hsel = 1'b0;
   logic [11:0] haddr = '0;
@@ -70,20 +69,12 @@ module counters_tb;
     .rst_n_out (mc_rst_n)
   );
 
-  rse_rst_sync u_mc_fab_rst_sync (
-    .clk       (clk_fab),
-    .rst_n_in  (mc_rst_pin_n),
-    .test_mode (1'b0),
-    .rst_n_out (mc_rst_n_fab)
-  );
-
   rse_regs u_regs (
     .clk_fab            (clk_fab),
     .fab_rst_n          (fab_rst_n),
     .clk_mc             (clk_mc),
     .mc_rst_n           (mc_rst_n),
     .mc_rst_n_raw       (mc_rst_pin_n),
-    .mc_rst_n_fab       (mc_rst_n_fab),
     .hsel               (hsel),
     .haddr              (haddr),
     .htrans             (htrans),

@@ -9,25 +9,37 @@ module regs_tb;
   localparam logic [11:0] RESUME    = 12'h010;
   localparam logic [11:0] STATUS    = 12'h014;
   localparam logic [11:0] CNT_READ  = 12'h020;
+  localparam logic [11:0] CNT_HIT   = 12'h028;
   localparam logic [11:0] CNT_ERROR = 12'h034;
 
   localparam int RESP_OKAY = 0;
   localparam int RESP_ERROR = 1;
 
-  // clocks with random phases
+  localparam logic [31:0] ID_VALUE = 32'h5253_4501;
+  localparam realtime FAB_PERIOD = 2.5ns;
+
+  // clocks with random phases, clk_mc_hi at 850 or 900 MHz (+hi_mhz=850 or 900)
   logic clk_fab = 1'b0;
   logic clk_mc_hi = 1'b0;
   logic clk_mc_lo = 1'b0;
+  int hi_mhz;
+  realtime hi_half_period;
 
   initial begin
+    if (!$value$plusargs("hi_mhz=%d", hi_mhz))
+      hi_mhz = $urandom_range(1, 0) ? 900 : 850;
+    if (hi_mhz != 850 && hi_mhz != 900)
+      $fatal(1, "clk_mc_hi of %0d MHz is neither bin", hi_mhz);
+    hi_half_period = hi_mhz == 900 ? 0.556ns : 0.588ns;
+    $display("clk_mc_hi at %0d MHz", hi_mhz);
     fork
       begin
         #($urandom_range(2499, 0) * 1ps);
-        forever #1.25ns clk_fab = ~clk_fab;
+        forever #(FAB_PERIOD / 2) clk_fab = ~clk_fab;
       end
       begin
-        #($urandom_range(1175, 0) * 1ps);
-        forever #0.588ns clk_mc_hi = ~clk_mc_hi;
+        #($urandom_range(1111, 0) * 1ps);
+        forever #(hi_half_period) clk_mc_hi = ~clk_mc_hi;
       end
       begin
         #($urandom_range(1665, 0) * 1ps);
@@ -41,7 +53,6 @@ module regs_tb;
   logic        mc_rst_pin_n;
   logic        fab_rst_n;
   logic        mc_rst_n;
-  logic        mc_rst_n_fab;
   logic        clk_mc;
   logic        select_lo;
   logic        mux_source_lo;
@@ -98,20 +109,12 @@ module regs_tb;
     .rst_n_out (mc_rst_n)
   );
 
-  rse_rst_sync u_mc_fab_rst_sync (
-    .clk       (clk_fab),
-    .rst_n_in  (mc_rst_pin_n),
-    .test_mode (1'b0),
-    .rst_n_out (mc_rst_n_fab)
-  );
-
   rse_regs u_regs (
     .clk_fab          (clk_fab),
     .fab_rst_n        (fab_rst_n),
     .clk_mc           (clk_mc),
     .mc_rst_n         (mc_rst_n),
     .mc_rst_n_raw     (mc_rst_pin_n),
-    .mc_rst_n_fab     (mc_rst_n_fab),
     .hsel             (hsel),
     .haddr            (haddr),
     .htrans           (htrans),
@@ -167,7 +170,12 @@ module regs_tb;
     $error("%s at %t", message, $realtime);
   endtask
 
-  // one AHB-Lite transfer, address phase then data phase
+  // one AHB-Lite transfer, address phase then data phase. address_edge is the
+  // clk_fab edge that takes the address and end_edge the one that ends the data
+  // phase with HREADYOUT high.
+  realtime address_edge;
+  realtime end_edge;
+
   task automatic transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
                           input logic [2:0] size, output int response, output logic [31:0] read_data);
     int waits;
@@ -179,6 +187,7 @@ module regs_tb;
     haddr = address;
     hsize = size;
     do @(posedge clk_fab); while (hreadyout !== 1'b1);
+    address_edge = $realtime;
     #0.1ns;
     hsel = 1'b0;
     htrans = 2'b00;
@@ -190,11 +199,13 @@ module regs_tb;
       if (hresp === 1'b1 && hreadyout === 1'b0) begin
         response = RESP_ERROR;
         @(posedge clk_fab);
+        end_edge = $realtime;
         if (hresp !== 1'b1 || hreadyout !== 1'b1)
           fail("error response is not two cycles");
         break;
       end
       if (hreadyout === 1'b1) begin
+        end_edge = $realtime;
         if (hresp !== 1'b0)
           fail("one-cycle error response");
         read_data = hrdata;
@@ -258,7 +269,7 @@ module regs_tb;
       start_time = $realtime;
       transfer(1'b0, ID, '0, 3'b010, response, value);
       if (response == RESP_OKAY) begin
-        if (value !== 32'h5253_4501)
+        if (value !== ID_VALUE)
           fail("ID wrong after reset");
         if (start_time - release_time > longest_error_window)
           longest_error_window = start_time - release_time;
@@ -287,7 +298,7 @@ module regs_tb;
 
   // every register, written and read back
   task automatic test_register_map();
-    check_register(ID, 32'h5253_4501);
+    check_register(ID, ID_VALUE);
     check_register(CTRL, 32'h0);
     check_register(META_BASE, 32'h0);
     check_register(RATE, 32'h0);
@@ -296,7 +307,7 @@ module regs_tb;
       check_register(CNT_READ + 12'(4 * index), 32'h0);
 
     write_register(ID, 32'h1234_5678);
-    check_register(ID, 32'h5253_4501);
+    check_register(ID, ID_VALUE);
 
     write_register(META_BASE, 32'hffff_ffff);
     check_register(META_BASE, 32'h0ff0_0000);
@@ -414,6 +425,144 @@ module regs_tb;
     end
   endtask
 
+  function automatic logic [31:0] reset_value(logic [11:0] address);
+    return address == ID ? ID_VALUE : 32'h0;
+  endfunction
+
+  // value that the register file holds, seen at its outputs
+  function automatic logic [31:0] held_value(logic [11:0] address);
+    case (address)
+      CTRL:      return {31'd0, cfg_enable};
+      META_BASE: return {4'd0, cfg_meta_base, 20'd0};
+      default:   return 32'h0;
+    endcase
+  endfunction
+
+  task automatic pulse_mc_reset();
+    mc_rst_pin_n = 1'b0;
+    #10ns;
+    mc_rst_pin_n = 1'b1;
+    wait_alive();
+  endtask
+
+  // mc_rst_n of minimum length at several phases of every clk_fab cycle of one
+  // access, from its address phase to one cycle past its undisturbed end. An
+  // access that has not ended when the reset asserts must end with ERROR, except
+  // that one ending within three clk_fab edges of the assertion may end either
+  // way, because the bus side sees the reset through a two-flop synchronizer.
+  localparam int SWEEP_PHASES = 5;
+  localparam int SYNC_EDGES = 3;
+
+  task automatic sweep_mc_reset(string name, logic write, logic [11:0] address, logic [31:0] data);
+    int response;
+    logic [31:0] value;
+    int cycles;
+    int accesses = 0;
+    int error_count = 0;
+    int okay_count = 0;
+    int same_cycle = 0;
+    int crossing = 0;
+    int acknowledged = 0;
+    int late_okay = 0;
+    int misses = 0;
+
+    // undisturbed length
+    transfer(write, address, data, 3'b010, response, value);
+    if (response != RESP_OKAY)
+      fail($sformatf("%s ended with ERROR without a reset", name));
+    cycles = int'((end_edge - address_edge) / FAB_PERIOD);
+    pulse_mc_reset();
+
+    for (int cycle = 0; cycle <= cycles + 1; cycle++) begin
+      for (int phase = 0; phase < SWEEP_PHASES; phase++) begin
+        logic [31:0] expected;
+        logic [31:0] held;
+        realtime assert_time;
+        realtime end_delay;
+        realtime after_address;
+        logic request_seen;
+        logic acknowledge_seen;
+        string where;
+
+        // counter value to read back
+        expected = reset_value(address);
+        if (address == CNT_HIT) begin
+          expected = 32'(1 + accesses % 7);
+          pulse_events(2, 1 + accesses % 7);
+        end
+
+        // the offset never lands on a clk_fab edge, so the cycle of the assertion is exact
+        fork
+          transfer(write, address, data, 3'b010, response, value);
+          begin
+            @(posedge clk_fab);
+            repeat (cycle) @(posedge clk_fab);
+            #((phase * 500 + $urandom_range(499, 1)) * 1ps);
+            assert_time = $realtime;
+            request_seen = u_regs.request;
+            acknowledge_seen = u_regs.acknowledge;
+            held = held_value(address);
+            mc_rst_pin_n = 1'b0;
+            #10ns;
+            mc_rst_pin_n = 1'b1;
+          end
+        join
+
+        accesses++;
+        end_delay = end_edge - assert_time;
+        after_address = assert_time - address_edge;
+        where = $sformatf("%s (offset %03h), mc_rst_n asserted %.2f ns after the address was taken, access ended %.2f ns after it",
+                          name, address, after_address / 1ns, end_delay / 1ns);
+        if (request_seen === 1'b1)
+          crossing++;
+        if (acknowledge_seen === 1'b1)
+          acknowledged++;
+        if (response == RESP_ERROR)
+          error_count++;
+        else
+          okay_count++;
+        if (end_delay > 0.0ns && end_delay < SYNC_EDGES * FAB_PERIOD)
+          same_cycle++;
+
+        // response against the time of the assertion
+        if (end_delay < 0.0ns && response != RESP_OKAY) begin
+          fail($sformatf("ERROR before the reset: %s", where));
+          misses++;
+        end
+        if (end_delay > SYNC_EDGES * FAB_PERIOD && response == RESP_OKAY) begin
+          late_okay++;
+          fail($sformatf("OKAY after the reset: %s, request %b, acknowledge %b at the assertion",
+                         where, request_seen, acknowledge_seen));
+          misses++;
+        end
+
+        // what an OKAY carried
+        if (response == RESP_OKAY && !write && value !== expected) begin
+          fail($sformatf("read returned %08h, expected %08h: %s", value, expected, where));
+          misses++;
+        end
+        if (response == RESP_OKAY && write && held !== (data & (address == CTRL ? 32'h1 : 32'h0ff0_0000))) begin
+          fail($sformatf("write reported done but not held when mc_rst_n asserted (%08h): %s", held, where));
+          misses++;
+        end
+
+        // no write outlives the reset
+        wait_alive();
+        transfer(1'b0, address, '0, 3'b010, response, value);
+        if (response != RESP_OKAY || value !== reset_value(address)) begin
+          fail($sformatf("after the reset %03h reads %08h with response %0d, expected %08h: %s",
+                         address, value, response, reset_value(address), where));
+          misses++;
+        end
+      end
+    end
+
+    $display("mc_rst_n sweep, %s: %0d accesses over %0d clk_fab cycles x %0d phases, %0d ERROR, %0d OKAY (%0d after three clk_fab edges), %0d ended within three clk_fab edges of the assertion, %0d with the request crossing, %0d with the acknowledge high, %0d failed checks",
+             name, accesses, cycles + 2, SWEEP_PHASES, error_count, okay_count, late_okay, same_cycle, crossing, acknowledged, misses);
+    if (error_count == 0 || okay_count == 0 || crossing == 0 || crossing == accesses || acknowledged == 0)
+      fail($sformatf("mc_rst_n sweep of %s does not cover both sides of the crossing", name));
+  endtask
+
   // fab_rst_n in each cycle of a write crossing
   task automatic test_fab_reset();
     logic [7:0] old_value;
@@ -485,8 +634,12 @@ module regs_tb;
     test_rate();
     test_bad_accesses();
     test_mc_reset();
+    sweep_mc_reset("write of CTRL", 1'b1, CTRL, 32'h0000_0001);
+    sweep_mc_reset("write of META_BASE", 1'b1, META_BASE, 32'h0a50_0000);
+    sweep_mc_reset("read of ID", 1'b0, ID, '0);
+    sweep_mc_reset("read of CNT_HIT", 1'b0, CNT_HIT, '0);
     test_fab_reset();
-    check_register(ID, 32'h5253_4501);
+    check_register(ID, ID_VALUE);
 
     $display("accesses answered within %.1f ns of the mc_rst_n release", longest_error_window / 1ns);
     if (errors == 0)

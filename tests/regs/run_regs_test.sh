@@ -5,6 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/regs_test}
 simulate=${SIMULATE:-$root/tools/simulate.sh}
+rtl=${RTL_DIR:-$root/rtl}
 seeds=${REGS_SEEDS:-"1 2 3 4"}
 
 fail() {
@@ -13,6 +14,9 @@ fail() {
 }
 
 [ -x "$simulate" ] || fail "simulator hook $simulate not found"
+for file in rse_sync.sv rse_rst_sync.sv rse_icg.sv rse_clk_mux.sv rse_rate.sv rse_counter.sv rse_regs.sv; do
+  [ -f "$rtl/$file" ] || fail "$rtl/$file not found"
+done
 cells=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
 for model in asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v; do
   [ -f "$cells/$model" ] || fail "kit cell model $cells/$model not found"
@@ -27,49 +31,75 @@ write_list() {
     echo "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
     echo "$cells/asap7sc7p5t_AO_RVT_TT_201020.v"
     echo "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-    echo "$root/rtl/rse_sync.sv"
-    echo "$root/rtl/rse_rst_sync.sv"
-    echo "$root/rtl/rse_icg.sv"
-    echo "$root/rtl/rse_clk_mux.sv"
-    echo "$root/rtl/rse_rate.sv"
-    echo "$root/rtl/rse_counter.sv"
+    echo "$rtl/rse_sync.sv"
+    echo "$rtl/rse_rst_sync.sv"
+    echo "$rtl/rse_icg.sv"
+    echo "$rtl/rse_clk_mux.sv"
+    echo "$rtl/rse_rate.sv"
+    echo "$rtl/rse_counter.sv"
     echo "$regs_file"
     echo "$root/tests/regs/regs_tb.sv"
   } > "$list"
 }
 
-# every seed must end with the pass line and a clean exit
+# every seed must end with the pass line and a clean exit, and report all
+# four mc_rst_n sweeps. the seeds take the two clk_mc_hi bins in turn.
 run_seeds() {
   local name=$1
   local regs_file=$2
   local list=$out/$name.f
   local misses=0
   write_list "$regs_file" "$list"
+  local bin=850
   for seed in $seeds; do
     local log=$out/$name.seed$seed.log
-    "$simulate" "$list" regs_tb "$seed" > "$log" 2>&1
+    "$simulate" "$list" regs_tb "$seed" +hi_mhz=$bin > "$log" 2>&1
     local status=$?
-    if [ $status -eq 0 ] && grep -q '^REGS BENCH PASS' "$log"; then
-      echo "  seed $seed: pass"
+    local sweeps
+    sweeps=$(grep -c '^mc_rst_n sweep, ' "$log")
+    if [ $status -eq 0 ] && [ "$sweeps" -eq 4 ] && grep -q '^REGS BENCH PASS' "$log"; then
+      echo "  seed $seed, clk_mc_hi at $bin MHz: pass"
     else
-      echo "  seed $seed: fail, exit $status ($log)"
+      echo "  seed $seed, clk_mc_hi at $bin MHz: fail, exit $status, $sweeps of 4 sweeps, $(grep -c 'ERROR: ' "$log") error lines ($log)"
       grep -m 3 -E 'ERROR|BENCH FAIL' "$log" | sed 's/^/    /'
       misses=$((misses + 1))
     fi
+    grep '^mc_rst_n sweep, ' "$log" | sed 's/^/    /'
+    bin=$((1750 - bin))
   done
   [ $misses -eq 0 ]
 }
 
 # the bad input first: crossing registers cleared by fab_rst_n must be caught
 bad_file=$out/rse_regs_crossing_cleared.sv
-cp "$root/rtl/rse_regs.sv" "$bad_file" || fail "cannot copy the register block"
+cp "$rtl/rse_regs.sv" "$bad_file" || fail "cannot copy the register block"
 patch --quiet "$bad_file" "$root/tests/cases/regs_crossing_cleared_by_fab_reset.patch" || fail "bad-input patch does not apply"
 echo "bad input: crossing registers cleared by fab_rst_n (tests/cases/regs_crossing_cleared_by_fab_reset.patch)"
 if run_seeds bad_input "$bad_file"; then
   fail "the test passed a register block that loses a started write in fab_rst_n"
 fi
-echo "bad input failed, as it must"
 
-echo "design: rtl/rse_regs.sv"
-run_seeds regs "$root/rtl/rse_regs.sv" || fail "register block test failed"
+# a failure of another check must not stand in for this one
+for seed in $seeds; do
+  grep -q 'a write that had begun to cross was lost in fab_rst_n' "$out/bad_input.seed$seed.log" ||
+    fail "seed $seed did not find the write lost in fab_rst_n"
+done
+echo "bad input failed on the lost write, as it must"
+
+# the second bad input: an acknowledge that wins over mc_rst_n, and read data cleared by it
+bad_file=$out/rse_regs_acknowledge_first.sv
+cp "$rtl/rse_regs.sv" "$bad_file" || fail "cannot copy the register block"
+patch --quiet "$bad_file" "$root/tests/cases/regs_acknowledge_before_reset.patch" || fail "bad-input patch does not apply"
+echo "bad input: acknowledge before mc_rst_n (tests/cases/regs_acknowledge_before_reset.patch)"
+if run_seeds acknowledge_first "$bad_file"; then
+  fail "the test passed a register block that ends accesses cut by mc_rst_n with OKAY"
+fi
+for seed in $seeds; do
+  grep -q -E 'OKAY after the reset|read returned' "$out/acknowledge_first.seed$seed.log" ||
+    fail "seed $seed did not find an access cut by mc_rst_n that ended OKAY"
+done
+echo "bad input failed on accesses cut by mc_rst_n, as it must"
+
+echo "design: $rtl/rse_regs.sv"
+run_seeds regs "$rtl/rse_regs.sv" || fail "register block test failed"
 echo "TEST PASS: register block"
