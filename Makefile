@@ -17,7 +17,7 @@ include tools/mutant_proofs.mk
 export BUILD_DIR := $(BUILD)
 export SDC := $(MAIN_SDC)
 
-.PHONY: check-rate-switch check-rate-switch-rtl check-rate-switch-bad check-clocks check-clocks-bad check-scan-shift check-scan-shift-bad checks check-four-state check-clk-mux check-regs check-counters check-core check-slvt-share
+.PHONY: check-reset-cones check-reset-cones-bad check-rate-switch check-rate-switch-rtl check-rate-switch-bad check-clocks check-clocks-bad check-scan-shift check-scan-shift-bad checks check-four-state check-clk-mux check-regs check-counters check-core check-slvt-share
 .PHONY: sram-turned-trial synth floorplan scan global-place place clock-tree route repair final signoff handoff check-views pin-order equivalence equivalence-global early check-floorplan check-floorplan-bad check-flow-bad ci-flow ci route-estimate route-trial picture clean-flow
 
 # synthesis
@@ -337,7 +337,23 @@ check-rate-switch-bad:
 	  grep -E '^CHECK FAIL' $$out/no_other_wait.log; \
 	done
 
-RTL_CHECKS := check-four-state check-clk-mux check-rate-switch-rtl check-rate-switch-bad check-regs check-counters check-core
+# no flop takes its next value from a reset's assertion unless that reset clears it; the bad input puts
+# fab_rst_n back into the start of a register crossing, and must be caught on the crossing's address and data
+check-reset-cones:
+	scripts/check_reset_cones.sh $(CHECKS)/reset_cones
+
+check-reset-cones-bad:
+	rm -rf $(CHECKS)/reset_cones_bad && mkdir -p $(CHECKS)/reset_cones_bad/rtl
+	cp rtl/*.sv $(CHECKS)/reset_cones_bad/rtl/
+	patch --quiet $(CHECKS)/reset_cones_bad/rtl/rse_regs.sv tests/cases/regs_crossing_starts_on_reset.patch
+	python3 -c 'import json, sys; d = json.load(open("design.json")); d["files"] = ["rtl/" + f.split("/")[-1] for f in d["files"]]; json.dump(d, open(sys.argv[1], "w"))' $(CHECKS)/reset_cones_bad/design.json
+	if scripts/check_reset_cones.sh $(CHECKS)/reset_cones_bad/out $(CHECKS)/reset_cones_bad/design.json > $(CHECKS)/reset_cones_bad.log 2>&1; then \
+	  echo "CHECK FAIL: the reset cone check passed fab_rst_n in the start of a register crossing"; exit 1; \
+	fi
+	grep -q 'fab_rst_n reaches u_regs.cross_address\[0\], which it does not clear' $(CHECKS)/reset_cones_bad.log
+	grep -E '^(fab_rst_n|mc_rst_n):|^CHECK FAIL' $(CHECKS)/reset_cones_bad.log
+
+RTL_CHECKS := check-four-state check-clk-mux check-rate-switch-rtl check-rate-switch-bad check-regs check-counters check-core check-reset-cones check-reset-cones-bad
 checks: $(RTL_CHECKS) check-slvt-share
 
 # continuous integration: sign-off's source checks, the flow through placement with its checks, and the

@@ -70,6 +70,7 @@ module rse_host_if #(
   logic          second_beat;
 
   logic          accept;
+  logic          req_ready;
   logic          first_beat;
   logic          last_beat;
   logic [PW:0]   used_next;
@@ -77,7 +78,7 @@ module rse_host_if #(
   logic [PW-1:0] last_entry;
 
   // request beats land straight in the request store
-  assign accept = host_req_valid & host_req_ready;
+  assign accept = host_req_valid & req_ready;
   assign first_beat = accept & ~second_beat;
   assign last_beat = accept & second_beat;
   assign last_entry = write_pointer - 1'b1;
@@ -90,7 +91,7 @@ module rse_host_if #(
 
   always_comb begin
     for (int e = 0; e < REQUEST_DEPTH; e++) begin
-      header_load[e] = host_req_ready && !second_beat && write_pointer == PW'(e);
+      header_load[e] = req_ready && !second_beat && write_pointer == PW'(e);
       second_load[e] = second_beat && last_entry == PW'(e);
     end
   end
@@ -178,15 +179,27 @@ module rse_host_if #(
 
   // a read leaves the channel closed for one cycle, so requests come at most
   // every second cycle, and the second beat of a write is always taken
+  logic req_ready_next;
+
+  assign req_ready_next = hold_ports ? 1'b0 :
+                          second_beat_next ? 1'b1 :
+                          accept_enable && used_next < (PW+1)'(REQUEST_DEPTH) && !(first_beat && !host_req_write);
+
+  // the pin falls as the reset asserts, and the logic inside reads a copy that
+  // the reset clears at the next edge, so that no register here sees the
+  // assertion between edges
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       host_req_ready <= 1'b0;
-    else if (hold_ports)
-      host_req_ready <= 1'b0;
-    else if (second_beat_next)
-      host_req_ready <= 1'b1;
     else
-      host_req_ready <= accept_enable && used_next < (PW+1)'(REQUEST_DEPTH) && !(first_beat && !host_req_write);
+      host_req_ready <= req_ready_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      req_ready <= 1'b0;
+    else
+      req_ready <= req_ready_next;
   end
 
   always_ff @(posedge clk) begin
@@ -219,6 +232,7 @@ module rse_host_if #(
   logic [QW-1:0] queue_write;
   logic [QW:0]   queue_count;
   logic          output_load;
+  logic          rsp_valid;
   logic          queue_push;
   logic          queue_pop;
   logic [QW:0]   occupancy;
@@ -230,7 +244,7 @@ module rse_host_if #(
   logic         next_last;
   logic         next_error;
 
-  assign output_load = (!host_rsp_valid || host_rsp_ready) && next_valid;
+  assign output_load = (!rsp_valid || host_rsp_ready) && next_valid;
   assign next_valid = queue_count != '0 || response_push;
   assign queue_pop = output_load && queue_count != '0;
   assign queue_push = response_push && !(output_load && queue_count == '0);
@@ -252,8 +266,15 @@ module rse_host_if #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       host_rsp_valid <= 1'b0;
-    else if (!host_rsp_valid || host_rsp_ready)
+    else if (!rsp_valid || host_rsp_ready)
       host_rsp_valid <= next_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      rsp_valid <= 1'b0;
+    else if (!rsp_valid || host_rsp_ready)
+      rsp_valid <= next_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -327,9 +348,9 @@ module rse_host_if #(
     end
   end
 
-  assign occupancy = queue_count + {{QW{1'b0}}, host_rsp_valid};
+  assign occupancy = queue_count + {{QW{1'b0}}, rsp_valid};
   assign response_free = 3'(RESPONSE_DEPTH) - 3'(occupancy);
 
-  assign idle = used == '0 && !second_beat && !host_rsp_valid && queue_count == '0;
+  assign idle = used == '0 && !second_beat && !rsp_valid && queue_count == '0;
 
 endmodule

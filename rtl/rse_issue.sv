@@ -140,6 +140,7 @@ module rse_issue
 
   // selection by class, then age, and never past an older command to the same address
   logic                port_free;
+  logic                command_valid;
   logic [DEPTH-1:0]    eligible;
   logic [DEPTH-1:0]    in_class;
   logic [DEPTH-1:0]    chosen;
@@ -147,7 +148,7 @@ module rse_issue
   logic [EW-1:0]       choice;
   logic                buffer_empty;
 
-  assign port_free = !cmd_valid || cmd_ready;
+  assign port_free = !command_valid || cmd_ready;
   assign buffer_empty = entry_valid == '0;
 
   always_comb begin
@@ -316,11 +317,19 @@ module rse_issue
     end
   end
 
+  // the pin falls as the reset asserts, and the logic inside reads a copy that the reset clears at the next edge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       cmd_valid <= 1'b0;
     else if (port_free)
       cmd_valid <= next_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      command_valid <= 1'b0;
+    else if (port_free)
+      command_valid <= next_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -344,6 +353,6 @@ module rse_issue
     end
   end
 
-  assign idle = buffer_empty && !cmd_valid && !second_pending;
+  assign idle = buffer_empty && !command_valid && !second_pending;
 
 endmodule

@@ -351,16 +351,21 @@ module rse_remap
     end else begin
       if (hold_drain)
         hold_valid[hold_drain_index] <= 1'b0;
-      if (hold_update) begin
-        if (hold_match != '0) begin
-          for (int h = 0; h < HOLD_DEPTH; h++)
-            if (hold_match[h])
-              hold_row[h] <= hold_update_row;
-        end else begin
-          hold_valid[hold_free] <= 1'b1;
-          hold_set[hold_free] <= hold_update_set;
-          hold_row[hold_free] <= hold_update_row;
-        end
+      if (hold_update && hold_match == '0)
+        hold_valid[hold_free] <= 1'b1;
+    end
+  end
+
+  // the rows are read only while valid, and load without the reset in their enable
+  always_ff @(posedge clk) begin
+    if (hold_update) begin
+      if (hold_match != '0) begin
+        for (int h = 0; h < HOLD_DEPTH; h++)
+          if (hold_match[h])
+            hold_row[h] <= hold_update_row;
+      end else begin
+        hold_set[hold_free] <= hold_update_set;
+        hold_row[hold_free] <= hold_update_row;
       end
     end
   end

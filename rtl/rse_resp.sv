@@ -103,6 +103,7 @@ module rse_resp
   logic [1:0]             channel_last_in;
   logic [1:0]             channel_error_in;
   logic [1:0]             channel_ready;
+  logic [1:0]             channel_taking;
   logic [1:0][1:0]        buffer_valid;
   logic [1:0][1:0][7:0]   buffer_tag;
   logic [1:0][1:0][255:0] buffer_beat;
@@ -129,7 +130,7 @@ module rse_resp
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      push[c] = channel_valid_in[c] && channel_ready[c];
+      push[c] = channel_valid_in[c] && channel_taking[c];
       head_valid[c] = buffer_valid[c][head_index[c]];
       head_tag[c] = buffer_tag[c][head_index[c]];
       head_data[c] = buffer_beat[c][head_index[c]];
@@ -192,17 +193,31 @@ module rse_resp
     end
   end
 
-  // ready is registered, and one free entry is enough because at most one beat arrives a cycle
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      channel_ready <= '0;
-    end else begin
-      for (int c = 0; c < 2; c++) begin
-        logic [1:0] count_next;
-        count_next = 2'(buffer_valid[c][0]) + 2'(buffer_valid[c][1]) + 2'(push[c]) - 2'(pop[c]);
-        channel_ready[c] <= !hold_ports && count_next < 2'd2;
-      end
+  // ready is registered, and one free entry is enough because at most one beat arrives a cycle.
+  // the pins fall as the reset asserts, and the logic inside reads a copy that the reset clears at
+  // the next edge.
+  logic [1:0] ready_next;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      logic [1:0] count_next;
+      count_next = 2'(buffer_valid[c][0]) + 2'(buffer_valid[c][1]) + 2'(push[c]) - 2'(pop[c]);
+      ready_next[c] = !hold_ports && count_next < 2'd2;
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      channel_ready <= '0;
+    else
+      channel_ready <= ready_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      channel_taking <= '0;
+    else
+      channel_taking <= ready_next;
   end
 
   // kind of each head beat
