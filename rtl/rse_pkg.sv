@@ -1,6 +1,7 @@
 package rse_pkg;
 
   localparam int SLOT_COUNT = 16;
+  localparam int MERGE_WAIT_DEPTH = 2;
 
   // command classes, highest priority last
   localparam logic [1:0] CLASS_HOST = 2'd0;
@@ -22,6 +23,7 @@ package rse_pkg;
   localparam logic [2:0] ENTRY_ANSWER = 3'd4;
   localparam logic [2:0] ENTRY_SENDING = 3'd5;
   localparam logic [2:0] ENTRY_PARKED = 3'd6;
+  localparam logic [2:0] ENTRY_MERGE = 3'd7;
 
   function automatic logic [39:0] fast_address(input logic [27:0] group);
     fast_address = {12'd0, group};

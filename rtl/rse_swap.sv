@@ -15,6 +15,7 @@ module rse_swap
   output logic [3:0]   probe_slot,
   input  logic         held_valid,
   input  logic [3:0]   held_slot,
+  input  logic [SLOT_COUNT-1:0] merge_waiting,
   output logic [1:0]   probe_a_member,
   output logic [1:0]   probe_b_member,
   output logic         probe_a_out,
@@ -178,7 +179,7 @@ module rse_swap
   always_comb begin
     for (int s = 0; s < SLOT_COUNT; s++) begin
       probed[s] = probe_valid && active[s] && group[s] == probe_group;
-      held[s] = held_valid && held_slot == 4'(s);
+      held[s] = (held_valid && held_slot == 4'(s)) || merge_waiting[s];
       touched[s] = probed[s] || held[s];
       complete[s] = beat0_seen[s] & beat1_seen[s];
     end

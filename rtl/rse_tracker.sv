@@ -45,6 +45,7 @@ module rse_tracker
   input  logic [3:0]   probe_slot,
   output logic         held_valid,
   output logic [3:0]   held_slot,
+  output logic [SLOT_COUNT-1:0] merge_waiting,
   input  logic [1:0]   probe_a_member,
   input  logic [1:0]   probe_b_member,
   input  logic         probe_a_out,
@@ -123,6 +124,7 @@ module rse_tracker
   logic [TRACKER_DEPTH-1:0][3:0]  entry_defer_slot;
   logic [TRACKER_DEPTH-1:0]       entry_retry_ready;
   logic [TRACKER_DEPTH-1:0]       entry_retrying;
+  logic [TRACKER_DEPTH-1:0][MERGE_WAIT_DEPTH-1:0] entry_wait_for;
 
   logic [TRACKER_DEPTH-1:0] entry_free;
   logic [TRACKER_DEPTH-1:0] reader_waiting;
@@ -361,6 +363,51 @@ module rse_tracker
   assign line_fast = line_b ? probe_b_fast : probe_a_fast;
   assign single_exchange = s3_tag == 2'd0 || s3_member == 2'd0;
 
+  // writes waiting to merge
+  // a write to a swapping line whose older read still waits for its data leaves
+  // cycle 3 with both beats and waits here, so that later requests go on. writes
+  // of one line merge in age order, and a later read of the line waits for them.
+  localparam int WW = MERGE_WAIT_DEPTH > 1 ? $clog2(MERGE_WAIT_DEPTH) : 1;
+
+  logic [MERGE_WAIT_DEPTH-1:0]                       wait_valid;
+  logic [MERGE_WAIT_DEPTH-1:0][EW-1:0]               wait_entry;
+  logic [MERGE_WAIT_DEPTH-1:0][3:0]                  wait_slot;
+  logic [MERGE_WAIT_DEPTH-1:0]                       wait_line;
+  logic [MERGE_WAIT_DEPTH-1:0][TRACKER_DEPTH-1:0]    wait_older;
+  logic [MERGE_WAIT_DEPTH-1:0][MERGE_WAIT_DEPTH-1:0] wait_ahead;
+  logic [MERGE_WAIT_DEPTH-1:0]                       wait_second;
+  logic [MERGE_WAIT_DEPTH-1:0][255:0]                wait_data0;
+  logic [MERGE_WAIT_DEPTH-1:0][31:0]                 wait_mask0;
+  logic [MERGE_WAIT_DEPTH-1:0][255:0]                wait_data1;
+  logic [MERGE_WAIT_DEPTH-1:0][31:0]                 wait_mask1;
+
+  logic [MERGE_WAIT_DEPTH-1:0] wait_on_line;
+  logic [MERGE_WAIT_DEPTH-1:0] wait_ready;
+  logic [MERGE_WAIT_DEPTH-1:0] wait_done;
+  logic [MERGE_WAIT_DEPTH-1:0] wait_load;
+  logic                        wait_room;
+  logic [WW-1:0]               wait_free;
+  logic                        wait_merging;
+  logic                        wait_merge;
+  logic [WW-1:0]               wait_pick;
+  logic                        wait_take;
+  logic                        s3_merge_want;
+
+  // the write on its second beat merges in this cycle whatever else happens,
+  // so cycle 3 counts it as gone
+  always_comb begin
+    for (int k = 0; k < MERGE_WAIT_DEPTH; k++) begin
+      wait_on_line[k] = wait_valid[k] && !wait_second[k] && wait_slot[k] == s3_slot && wait_line[k] == line_b;
+      wait_ready[k] = wait_valid[k] && wait_older[k] == '0 && wait_ahead[k] == '0;
+      wait_done[k] = wait_second[k] && merge_grant;
+    end
+    wait_room = wait_valid != '1;
+    wait_free = WW'(lowest_set(64'(~wait_valid)));
+    wait_merging = wait_second != '0;
+    wait_merge = wait_merging || (!s3_merge_second && wait_ready != '0);
+    wait_pick = WW'(lowest_set(64'(wait_merging ? wait_second : wait_ready)));
+  end
+
   // outcome of the request in cycle 3
   logic          want_push;
   logic          want_fast;
@@ -377,6 +424,7 @@ module rse_tracker
   logic          defer_set;
   logic          defer_clear;
   logic          defer_any;
+  logic [MERGE_WAIT_DEPTH-1:0] next_wait_for;
 
   assign push_granted = want_fast ? fast_grant : slow_grant;
 
@@ -388,7 +436,9 @@ module rse_tracker
     start_now = 1'b0;
     start_on_grant = 1'b0;
     waits_for_line = 1'b0;
-    merge_valid = 1'b0;
+    s3_merge_want = 1'b0;
+    wait_take = 1'b0;
+    next_wait_for = '0;
     next_state = ENTRY_TIER;
     next_buffer = 1'b0;
     next_error = 1'b0;
@@ -416,11 +466,18 @@ module rse_tracker
         end else if (on_line && !line_out) begin
           if (!s3_write) begin
             done_now = 1'b1;
-            next_state = probe_complete[line_b] ? ENTRY_ANSWER : ENTRY_BUFFER;
+            next_state = probe_complete[line_b] && wait_on_line == '0 ? ENTRY_ANSWER : ENTRY_BUFFER;
             next_error = probe_complete[line_b] && probe_error[line_b];
             next_buffer = 1'b1;
-          end else if (!s3_older_reader) begin
-            merge_valid = 1'b1;
+            next_wait_for = wait_on_line;
+          end else if (s3_older_reader || wait_on_line != '0) begin
+            if (wait_room) begin
+              done_now = 1'b1;
+              next_state = ENTRY_MERGE;
+              wait_take = 1'b1;
+            end
+          end else begin
+            s3_merge_want = 1'b1;
             if (s3_merge_second && merge_grant) begin
               done_now = 1'b1;
               next_state = ENTRY_ANSWER;
@@ -484,11 +541,88 @@ module rse_tracker
   assign start_waiting = waits_for_line;
   assign start_entry = s3_entry;
 
-  assign merge_slot = s3_slot;
-  assign merge_line = line_b;
-  assign merge_beat = s3_merge_second;
-  assign merge_data = s3_merge_second ? data_beat1 : data_beat0;
-  assign merge_mask = s3_merge_second ? data_mask1 : data_mask0;
+  // the merge port goes to a waiting write first, except between the two beats of cycle 3's own merge
+  assign merge_valid = wait_merge || s3_merge_want;
+  assign merge_slot = wait_merge ? wait_slot[wait_pick] : s3_slot;
+  assign merge_line = wait_merge ? wait_line[wait_pick] : line_b;
+  assign merge_beat = wait_merge ? wait_merging : s3_merge_second;
+
+  always_comb begin
+    if (wait_merge) begin
+      merge_data = wait_merging ? wait_data1[wait_pick] : wait_data0[wait_pick];
+      merge_mask = wait_merging ? wait_mask1[wait_pick] : wait_mask0[wait_pick];
+    end else begin
+      merge_data = s3_merge_second ? data_beat1 : data_beat0;
+      merge_mask = s3_merge_second ? data_mask1 : data_mask0;
+    end
+  end
+
+  always_comb begin
+    merge_waiting = '0;
+    for (int k = 0; k < MERGE_WAIT_DEPTH; k++)
+      if (wait_valid[k])
+        merge_waiting[wait_slot[k]] = 1'b1;
+  end
+
+  // waiting writes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_valid <= '0;
+      wait_second <= '0;
+    end else begin
+      for (int k = 0; k < MERGE_WAIT_DEPTH; k++) begin
+        if (wait_load[k]) begin
+          wait_valid[k] <= 1'b1;
+          wait_second[k] <= 1'b0;
+        end else if (wait_done[k]) begin
+          wait_valid[k] <= 1'b0;
+          wait_second[k] <= 1'b0;
+        end else if (wait_merge && !wait_merging && wait_pick == WW'(k) && merge_grant) begin
+          wait_second[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // the older readers only leave the set, and an entry that leaves is not taken
+  // back into it when it is reused
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < MERGE_WAIT_DEPTH; k++) begin
+      if (wait_load[k]) begin
+        wait_entry[k] <= s3_entry;
+        wait_slot[k] <= s3_slot;
+        wait_line[k] <= line_b;
+        wait_older[k] <= s3_same_line & reader_waiting;
+        wait_ahead[k] <= wait_on_line;
+      end else begin
+        wait_older[k] <= wait_older[k] & reader_waiting;
+        wait_ahead[k] <= wait_ahead[k] & ~wait_done;
+      end
+    end
+  end
+
+  logic [MERGE_WAIT_DEPTH-1:0] wait_data_clock;
+
+  always_comb begin
+    for (int k = 0; k < MERGE_WAIT_DEPTH; k++)
+      wait_load[k] = wait_take && wait_free == WW'(k);
+  end
+
+  rse_icg u_wait_gate [MERGE_WAIT_DEPTH-1:0] (
+    .clk         (clk),
+    .enable      (wait_load),
+    .test_enable (scan_en),
+    .gated_clk   (wait_data_clock)
+  );
+
+  for (genvar k = 0; k < MERGE_WAIT_DEPTH; k++) begin : g_wait_data
+    always_ff @(posedge wait_data_clock[k]) begin
+      wait_data0[k] <= data_beat0;
+      wait_mask0[k] <= data_mask0;
+      wait_data1[k] <= data_beat1;
+      wait_mask1[k] <= data_mask1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -501,7 +635,7 @@ module rse_tracker
         s3_valid <= 1'b0;
       if (s3_done)
         s3_merge_second <= 1'b0;
-      else if (merge_valid && merge_grant)
+      else if (s3_merge_want && !wait_merge && merge_grant)
         s3_merge_second <= 1'b1;
     end
   end
@@ -595,6 +729,14 @@ module rse_tracker
     end
   end
 
+  // a read of a line with writes waiting to merge is answered once the last of them has merged
+  logic [TRACKER_DEPTH-1:0] writes_merged;
+
+  always_comb begin
+    for (int i = 0; i < TRACKER_DEPTH; i++)
+      writes_merged[i] = (entry_wait_for[i] & ~wait_done) == '0;
+  end
+
   // a deferred swap that is settled in the cycle of the last response beat frees the entry at once
   logic finish_parks;
 
@@ -625,9 +767,17 @@ module rse_tracker
       entry_defer_slot <= '0;
       entry_retry_ready <= '0;
       entry_retrying <= '0;
+      entry_wait_for <= '0;
     end else begin
+      for (int i = 0; i < TRACKER_DEPTH; i++)
+        entry_wait_for[i] <= entry_wait_for[i] & ~wait_done;
+      if (s3_valid && !s3_retry)
+        entry_wait_for[s3_entry] <= next_wait_for;
+
       for (int i = 0; i < TRACKER_DEPTH; i++) begin
-        if (line_waiter[i])
+        if (line_waiter[i] && writes_merged[i])
+          entry_state[i] <= ENTRY_ANSWER;
+        if (entry_state[i] == ENTRY_BUFFER && entry_wait_for[i] != '0 && writes_merged[i])
           entry_state[i] <= ENTRY_ANSWER;
         if (entry_defer[i] && (entry_defer_any[i] ? slot_freed != '0 : slot_freed[entry_defer_slot[i]]))
           entry_retry_ready[i] <= 1'b1;
@@ -664,6 +814,10 @@ module rse_tracker
             entry_state[s3_entry] <= ENTRY_FREE;
         end
       end
+
+      for (int k = 0; k < MERGE_WAIT_DEPTH; k++)
+        if (wait_done[k])
+          entry_state[wait_entry[k]] <= ENTRY_ANSWER;
 
       if (answer_take)
         entry_state[answer_entry] <= ENTRY_SENDING;

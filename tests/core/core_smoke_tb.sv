@@ -119,7 +119,15 @@ module core_smoke_tb #(
     logic         error;
     logic [511:0] data;
     int           due;
+    logic         held;
   } answer_t;
+
+  // one block read per port can be held for a fixed number of cycles
+  logic [39:0] hold_addr [2];
+  int          hold_cycles [2];
+  logic        hold_armed [2];
+  int          hold_start [2];
+  int          hold_release [2];
 
   answer_t pending [2][$];
   logic [39:0]  beat_addr [2];
@@ -174,6 +182,7 @@ module core_smoke_tb #(
             answer.write = cmd_write[port];
             answer.due = cycle + 2 + $urandom_range(0, tier_latency_max[port]);
             answer.error = 1'b0;
+            answer.held = 1'b0;
             for (int i = 0; i < pending[port].size(); i++)
               if (pending[port][i].tag == cmd_tag[port]) begin
                 $error("tier %0d: tag %h reused while outstanding", port, cmd_tag[port]);
@@ -194,6 +203,16 @@ module core_smoke_tb #(
               end
             end else begin
               answer.data = tier_read(port, cmd_addr[port]);
+
+              // only a block tag is held, so a host read of the same slot passes
+              if (hold_armed[port] && cmd_addr[port] == hold_addr[port] && cmd_tag[port][7]) begin
+                answer.due = cycle + hold_cycles[port];
+                answer.held = 1'b1;
+                hold_armed[port] = 1'b0;
+                hold_start[port] = cycle;
+                if (trace)
+                  $display("%0d tier %0d holds tag %h for %0d cycles", cycle, port, cmd_tag[port], hold_cycles[port]);
+              end
               if (error_armed[port] && !error_on_write[port] && cmd_addr[port] == error_addr[port]) begin
                 answer.error = 1'b1;
                 answer.data = {16{32'hdead_beef}};
@@ -234,6 +253,8 @@ module core_smoke_tb #(
             rsp_error[port] <= pending[port][pick].error;
             rsp_data[port] <= pending[port][pick].data[255:0];
             rsp_last[port] <= pending[port][pick].write;
+            if (pending[port][pick].held)
+              hold_release[port] = cycle;
           end
         end
       end
@@ -265,6 +286,7 @@ module core_smoke_tb #(
     logic [511:0] data;
     logic [63:0]  mask;
     logic         error;
+    int           label;
   } request_t;
 
   request_t     requests[$];
@@ -286,6 +308,12 @@ module core_smoke_tb #(
   int           rate_first = -1;
   int           rate_last = -1;
 
+  // cycles and data of labelled requests
+  int           label_accept [int];
+  int           label_answer [int];
+  logic [511:0] label_data [int];
+  logic [511:0] label_line [int];
+
   always @(posedge clk) begin
     if (!mc_rst_n) begin
       host_req_valid <= 1'b0;
@@ -306,6 +334,10 @@ module core_smoke_tb #(
         if (trace)
           $display("%0d host req tag=%h w=%b addr=%h", cycle, current_tag, request.write, request.addr);
         first_beat_cycle[current_tag] = cycle;
+        if (request.label >= 0) begin
+          label_accept[request.label] = cycle;
+          label_data[request.label] = request.data;
+        end
         issued++;
         if (!request.error)
           touched_groups[request.addr[27:0]] = 1'b1;
@@ -409,6 +441,10 @@ module core_smoke_tb #(
             $error("tag %h: data not zero", tag);
             errors++;
           end
+          if (outstanding[tag].label >= 0) begin
+            label_answer[outstanding[tag].label] = cycle;
+            label_line[outstanding[tag].label] = line;
+          end
           busy[tag] = 1'b0;
           answered++;
         end
@@ -464,18 +500,19 @@ module core_smoke_tb #(
     return {10'd0, 2'(member), 28'(group)};
   endfunction
 
-  task automatic read(input logic [39:0] addr, input logic error = 1'b0);
+  task automatic read(input logic [39:0] addr, input logic error = 1'b0, input int label = -1);
     request_t request;
     request.write = 1'b0;
     request.addr = addr;
     request.data = '0;
     request.mask = '0;
     request.error = error;
+    request.label = label;
     requests.push_back(request);
     pushed++;
   endtask
 
-  task automatic write(input logic [39:0] addr, input logic [63:0] mask, input logic error = 1'b0);
+  task automatic write(input logic [39:0] addr, input logic [63:0] mask, input logic error = 1'b0, input int label = -1);
     request_t request;
     request.write = 1'b1;
     request.addr = addr;
@@ -483,6 +520,7 @@ module core_smoke_tb #(
       request.data[32*k +: 32] = $urandom();
     request.mask = mask;
     request.error = error;
+    request.label = label;
     requests.push_back(request);
     pushed++;
   endtask
@@ -502,6 +540,7 @@ module core_smoke_tb #(
       request.data[32*k +: 32] = $urandom();
     request.mask = mask;
     request.error = 1'b1;
+    request.label = -1;
     requests.push_back(request);
     pushed++;
   endtask
@@ -553,6 +592,115 @@ module core_smoke_tb #(
     repeat (40) @(posedge clk);
   endtask
 
+  // swap reads held at the tier
+  localparam int HOLD_CYCLES = 600;
+  localparam int ANSWER_BOUND = 40;
+  localparam int UNRELATED_COUNT = 10;
+
+  task automatic hold(input int port, input logic [39:0] addr);
+    hold_addr[port] = addr;
+    hold_cycles[port] = HOLD_CYCLES;
+    hold_start[port] = -1;
+    hold_release[port] = -1;
+    hold_armed[port] = 1'b1;
+  endtask
+
+  // one group in each of the sets that follow the swapping group's word
+  function automatic int unrelated_group(input int word, input int n);
+    return (word + 1 + n) * 32 + 7;
+  endfunction
+
+  task automatic warm_words(input int word, input int group);
+    read(line_address(0, group));
+    for (int n = 0; n < UNRELATED_COUNT; n++)
+      read(line_address(0, unrelated_group(word, n)));
+    drain();
+  endtask
+
+  task automatic unrelated_reads(input int word, input int first_label);
+    for (int n = 0; n < UNRELATED_COUNT; n++)
+      read(line_address(0, unrelated_group(word, n)), 1'b0, first_label + n);
+  endtask
+
+  task automatic check_hold(input string name, input int port, input int trigger);
+    hold_armed[port] = 1'b0;
+    if (hold_start[port] < 0) begin
+      $error("case %s: no swap read of tier %0d address %h was seen, so nothing was held", name, port, hold_addr[port]);
+      errors++;
+    end else if (!label_accept.exists(trigger) || hold_start[port] - label_accept[trigger] > ANSWER_BOUND) begin
+      $error("case %s: the swap read reached tier %0d at cycle %0d, more than %0d cycles after its read was accepted", name, port,
+        hold_start[port], ANSWER_BOUND);
+      errors++;
+    end else if (hold_release[port] < 0) begin
+      $error("case %s: the held read on tier %0d was never answered", name, port);
+      errors++;
+    end else begin
+      $display("case %s: swap read of tier %0d address %h held from cycle %0d to %0d", name, port, hold_addr[port],
+        hold_start[port], hold_release[port]);
+    end
+  endtask
+
+  task automatic check_unrelated(input string name, input int port, input int first_label);
+    int late;
+    int slowest;
+    late = 0;
+    slowest = 0;
+    for (int label = first_label; label < first_label + UNRELATED_COUNT; label++) begin
+      int wait_cycles;
+      if (!label_accept.exists(label) || !label_answer.exists(label)) begin
+        $display("case %s: unrelated read %0d was never answered", name, label - first_label);
+        late++;
+        continue;
+      end
+      wait_cycles = label_answer[label] - label_accept[label];
+      if (wait_cycles > slowest)
+        slowest = wait_cycles;
+      if (wait_cycles > ANSWER_BOUND || label_answer[label] >= hold_release[port]) begin
+        $display("case %s: unrelated read %0d accepted at cycle %0d, answered at cycle %0d", name, label - first_label,
+          label_accept[label], label_answer[label]);
+        late++;
+      end
+    end
+    if (late > 0) begin
+      $error("case %s: %0d of %0d unrelated reads not answered within %0d cycles of acceptance and before the held read was released at cycle %0d (slowest %0d cycles)",
+        name, late, UNRELATED_COUNT, ANSWER_BOUND, hold_release[port], slowest);
+      errors++;
+    end else begin
+      $display("case %s: %0d unrelated reads answered within %0d cycles while the swap read was held", name, UNRELATED_COUNT, slowest);
+    end
+  endtask
+
+  task automatic show_requests(input string name, input int first_label, input int count);
+    for (int label = first_label; label < first_label + count; label++)
+      $display("case %s: request %0d accepted at cycle %0d, answered at cycle %0d", name, label - first_label,
+        label_accept.exists(label) ? label_accept[label] : -1, label_answer.exists(label) ? label_answer[label] : -1);
+  endtask
+
+  task automatic check_accepted_while_held(input string name, input int port, input int first_label, input int count);
+    for (int label = first_label; label < first_label + count; label++)
+      if (!label_accept.exists(label) || label_accept[label] >= hold_release[port]) begin
+        $error("case %s: request %0d was not accepted while the swap read was held (accepted at cycle %0d, held read released at cycle %0d)",
+          name, label - first_label, label_accept.exists(label) ? label_accept[label] : -1, hold_release[port]);
+        errors++;
+      end
+  endtask
+
+  // a write merges only after every older read of its line has its data
+  task automatic check_write_waits(input string name, input int port, input int label);
+    if (!label_answer.exists(label) || label_answer[label] <= hold_release[port]) begin
+      $error("case %s: the write was answered at cycle %0d, before the older read had its data at cycle %0d", name,
+        label_answer.exists(label) ? label_answer[label] : -1, hold_release[port]);
+      errors++;
+    end
+  endtask
+
+  task automatic check_line(input string name, input int label, input logic [511:0] line, input string what);
+    if (!label_line.exists(label) || label_line[label] !== line) begin
+      $error("case %s: the read did not return %s", name, what);
+      errors++;
+    end
+  endtask
+
   // directed cases and a random mix
   int random_count = RANDOM_COUNT;
   int random_words = 4;
@@ -580,6 +728,11 @@ module core_smoke_tb #(
     tier_latency_max[1] = 8;
     error_armed[0] = 1'b0;
     error_armed[1] = 1'b0;
+    for (int port = 0; port < 2; port++) begin
+      hold_armed[port] = 1'b0;
+      hold_start[port] = -1;
+      hold_release[port] = -1;
+    end
     host_req_valid = 1'b0;
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
@@ -712,6 +865,61 @@ module core_smoke_tb #(
     write_lost(line_address(0, 303), 64'hffff);
     drain();
     read(line_address(0, 303));
+    drain();
+
+    // write behind a read of a swapping slow line, slow read held
+    warm_words(100, 3203);
+    hold(1, 40'd3203);
+    read(line_address(1, 3203), 1'b0, 0);
+    write(line_address(1, 3203), 64'h0000_ffff_0000_ff0f, 1'b0, 1);
+    unrelated_reads(100, 2);
+    drain();
+    check_hold("A", 1, 0);
+    show_requests("A", 0, 2);
+    check_unrelated("A", 1, 2);
+    check_write_waits("A", 1, 1);
+    check_line("A", 0, host_initial(30'(line_address(1, 3203))), "the old data of member 1");
+    read(line_address(1, 3203));
+    read(line_address(0, 3203));
+    drain();
+
+    // write behind a read of a swapping fast line, fast read held
+    warm_words(120, 3843);
+    hold(0, 40'd3843);
+    read(line_address(1, 3843), 1'b0, 100);
+    read(line_address(0, 3843), 1'b0, 101);
+    write(line_address(0, 3843), 64'hff00_0000_00ff_ffff, 1'b0, 102);
+    unrelated_reads(120, 103);
+    drain();
+    check_hold("B", 0, 100);
+    show_requests("B", 100, 3);
+    check_unrelated("B", 0, 103);
+    check_write_waits("B", 0, 102);
+    check_line("B", 101, host_initial(30'(line_address(0, 3843))), "the old data of member 0");
+    read(line_address(0, 3843));
+    read(line_address(1, 3843));
+    drain();
+
+    // two writes waiting on one buffer line (message model, M1)
+    warm_words(140, 4483);
+    hold(0, 40'd4483);
+    read(line_address(1, 4483), 1'b0, 200);
+    read(line_address(0, 4483), 1'b0, 201);
+    write(line_address(0, 4483), '1, 1'b0, 202);
+    write(line_address(0, 4483), '1, 1'b0, 203);
+    read(line_address(0, 4483), 1'b0, 204);
+    unrelated_reads(140, 205);
+    drain();
+    check_hold("C", 0, 200);
+    show_requests("C", 200, 5);
+    check_accepted_while_held("C", 0, 200, 5);
+    check_unrelated("C", 0, 205);
+    check_write_waits("C", 0, 202);
+    check_write_waits("C", 0, 203);
+    check_line("C", 201, host_initial(30'(line_address(0, 4483))), "the old data of member 0");
+    check_line("C", 204, label_data.exists(203) ? label_data[203] : 'x, "the second write's data");
+    read(line_address(0, 4483));
+    read(line_address(1, 4483));
     drain();
 
     // random mix over a few words with back-pressure

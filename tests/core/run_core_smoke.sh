@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/core_smoke}
 simulate=${SIMULATE:-$root/tools/simulate.sh}
 seeds=${CORE_SEEDS:-"1 2 3"}
+rtl=${RTL_DIR:-$root/rtl}
 
 fail() {
   echo "TEST FAIL: $*"
@@ -17,6 +18,7 @@ cells=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
 for model in asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v; do
   [ -f "$cells/$model" ] || fail "kit cell model $cells/$model not found"
 done
+[ -d "$rtl" ] || fail "RTL folder $rtl not found"
 mkdir -p "$out" || fail "cannot make $out"
 
 list=$out/core_smoke.f
@@ -29,7 +31,7 @@ list=$out/core_smoke.f
   echo "$root/tb/macros/fakeregfile_64x64.sv"
   for unit in rse_pkg rse_sync rse_rst_sync rse_icg rse_clk_mux rse_clk_tmux rse_sram_256x128 rse_rf_64x64 \
               rse_linebuf rse_counter rse_regs rse_rate rse_host_if rse_remap rse_tracker rse_swap rse_issue rse_resp offing_rse; do
-    echo "$root/rtl/$unit.sv"
+    echo "$rtl/$unit.sv"
   done
   echo "$root/tests/core/core_smoke_tb.sv"
   echo "$root/tests/cases/core_smoke_broken_tag.sv"
