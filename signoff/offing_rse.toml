@@ -63,7 +63,7 @@ reason = "address and data of a register access, held on the clk_fab side from t
 scheme = "qualified"
 from = ["u_regs.read_data_mc"]
 to = ["u_regs.hrdata"]
-reason = "the read word, held on the clk_mc side with the acknowledge, and taken on the clk_fab side only once the synchronized acknowledge is seen"
+reason = "the read word, loaded on the clk_mc side by the access that raises the acknowledge and held until the next access, which no reset clears, and taken on the clk_fab side only once the synchronized acknowledge is seen"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -82,7 +82,20 @@ reason = "each source's gate state into the other source's enable chain, and the
 [[crossing]]
 scheme = "reset"
 from = ["mc_rst_n", "fab_rst_n"]
-reason = "both resets assert asynchronously and release through rse_rst_sync; mc_rst_n also enters the clock mux's enable chains and clears the pending register request"
+to = ["u_mc_rst_sync.stage", "u_fab_rst_sync.stage"]
+reason = "each reset clears its rse_rst_sync chain as it asserts, and the chain releases it two edges later"
+
+[[crossing]]
+scheme = "reset"
+from = ["mc_rst_n"]
+to = ["u_clk_mux.u_lo_sync.stage", "u_clk_mux.u_source_sync.stage", "u_clk_mux.u_hi_sync.stage"]
+reason = "mc_rst_n clears the lo enable chain and the source report of the clock mux as it asserts, and requests clk_mc_hi through the hi enable chain, each a two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["mc_rst_n"]
+to = ["u_regs.u_alive_sync.stage"]
+reason = "mc_rst_n gates the register file's state into u_alive_sync, the two-flop synchronizer through which the AHB side sees the clk_mc domain go down"
 
 [[allow]]
 what = "unread_input"
