@@ -38,7 +38,7 @@ Findings
    * - R5
      - The line rate was claimed for reads that start swaps and for any tier latency.
      - serious
-     - The rate holds for remap hits that start no swap with a tier round trip of at most 2 x TRACKER_DEPTH cycles. Swapping reads run at one line every four cycles.
+     - The rate holds for remap hits that start no swap with a tier round trip of at most 2 x TRACKER_DEPTH - 6 cycles. Swapping reads put five beats on the fast command port and run at about one line every six cycles.
      - bench ``workload`` FIGURE lines with the tier latencies printed beside them
    * - R6
      - The engine resumed on the new clock while a channel controller could still be on the old one, and came back on the high bin after ``mc_rst_n`` while the controllers stayed low.
@@ -103,7 +103,7 @@ Findings
    * - R18
      - A register write whose crossing started survives ``mc_rst_n`` (its request is held through ``fab_rst_n``) and is carried out after the reset, although the access ended with an error. A random request flop at power-up can do the same.
      - serious
-     - ``mc_rst_n`` also clears the AHB side's pending request as it asserts, through its own synchronizer in ``clk_fab`` (``u_mc_fab_rst_sync``, added when sign-off's crossing check found the raw reset on a ``clk_fab`` flop), and the register file stays in reset until it sees the request low.
+     - The AHB side clears its pending request once ``mc_alive`` has fallen, and the register file stays in reset until it sees the request low.
      - bench ``resets``, register unit test
    * - R19
      - The plan's clock budget (80 ps for the gates, 200 ps for four buffer levels, 55 ps for a leaf gate and 25 ps of wire) adds up to 360 ps, over the 350 ps limit, on a gated leaf.
@@ -263,7 +263,7 @@ The plan's revision for the DDR5-7200 speed grade, "Revision for the DDR5-7200 s
    * - R34
      - A stage after tracker allocation holds every entry a cycle longer and shrinks the round trip over which 24 entries keep one line every two cycles.
      - minor
-     - No stage is added: the counters' increment was the only short path at 900 MHz, and it was fixed inside its cycle. The hit latency stays 4 cycles and the window 48 cycles, stated in the specification in ns at both grades (53.3 ns at 900 MHz).
+     - No stage is added: the counters' increment was the only short path at 900 MHz, and it was fixed inside its cycle. The hit latency stays 4 cycles and the window 2 x TRACKER_DEPTH - 6 = 42 cycles of tier round trip, stated in the specification in ns at both grades (46.7 ns at 900 MHz).
      - bench ``workload`` (hit latency 4, 2.00 cycles per line with tier latencies of 20 to 28 cycles); the work list in ``runs/worklist_7200.rst``. No run at a tier latency at the window's edge was made, since no stage changed the window
    * - R35
      - A registered full indication counts every event a cycle late, and a carry registered at bit 15 makes a read in the cycle after 0x0000FFFF return 0. The locked bench reads counters at rest and below a few hundred counts, so it sees neither.
@@ -297,3 +297,30 @@ The plan's revision for power recovery, "Revision for power recovery (after rele
      - minor
      - The release layout is traced by class and group before any hold figure is quoted. The claim that a stopped macro clock changes no read rests on the project's macro models, which hold the read data, and on every macro output being read only in the cycle after its access.
      - the first report (run ``trace-2.0``: the 357 lie in the port group, which grew from 2,455 to 2,826); the locked bench on the RTL and both netlists
+
+Faults found in the RTL of release 2.1 (R39 to R41).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R39
+     - A register access whose acknowledge is on its way back when ``mc_rst_n`` asserts ends OKAY up to three ``clk_fab`` cycles later, and a read among them returns 0, since the read word is cleared by the reset.
+     - serious
+     - In the wait for the acknowledge a fallen ``mc_alive`` wins, and the read word is held through the reset. The window of three edges is what the two-flop synchronizer allows, and the specification states it.
+     - register unit test (``mc_rst_n`` at five phases of every cycle of four accesses, failing on ``tests/cases/regs_acknowledge_before_reset.patch``)
+   * - R40
+     - A reset's assertion decides the next value of flops that it does not clear: ``fab_rst_n`` in the start of a register crossing (its request, address and data), the asynchronously cleared request in the bus state, and in ``clk_mc`` the asynchronously cleared port flops and ``rst_n`` in the enables of data registers. Sign-off's crossing check does not judge reset-domain crossings and passed all of them.
+     - serious
+     - The crossing's address and data load without a reset in their enable, its request is cleared by ``fab_rst_n`` and raised again from ``request_held`` after it, and the request is cleared from ``mc_alive``. Each asynchronously cleared port flop drives only its pin, and the logic reads a synchronously reset copy.
+     - ``make check-reset-cones`` on the elaborated RTL, failing on ``tests/cases/regs_crossing_starts_on_reset.patch``; bench ``resets``
+   * - R41
+     - A write to a swapping line that waits for an older read holds cycle 3, and with it every later request, until that read's tier data returns.
+     - serious
+     - The write waits in one of two waiting-write places with its data. A third such write still holds cycle 3, which the specification states.
+     - core smoke test cases with a swap read held for 600 cycles (lines A and B, and the five requests of M1 followed by ten unrelated reads)

@@ -77,7 +77,7 @@ Host request (north)
      - 1
      - last beat of the request
 
-A write is two beats. Beat 0 carries bytes 0 to 31 of the line and beat 1 carries bytes 32 to 63, with ``host_req_last`` high on beat 1 only. ``write``, ``addr`` and ``tag`` are equal on both beats. A read is one beat with ``host_req_last`` high, and its data and mask are ignored. The host may keep tags unique or not; the block never compares them.
+A write is two beats. Beat 0 carries bytes 0 to 31 of the line and beat 1 carries bytes 32 to 63, with ``host_req_last`` high on beat 1 only. Idle cycles may come between the two beats of a write. ``write``, ``addr`` and ``tag`` are equal on both beats. A read is one beat with ``host_req_last`` high, and its data and mask are ignored. The host may keep tags unique or not; the block never compares them.
 
 Host response (north)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -114,7 +114,7 @@ Host response (north)
      - 1
      - the request failed
 
-Every accepted request gets exactly one response with its tag. A read response is two beats (bytes 0 to 31, then bytes 32 to 63, ``last`` on the second), with ``error`` equal on both beats. A write response is one beat with ``last`` high. The beats of one response are consecutive. Responses to different requests may come in any order. The host must accept responses without waiting for the block to accept its own requests.
+Every accepted request gets exactly one response with its tag. A read response is two beats (bytes 0 to 31, then bytes 32 to 63, ``last`` on the second), with ``error`` equal on both beats. A write response is one beat with ``last`` high. No beat of another response comes between the beats of one response, though idle cycles may. Responses to different requests may come in any order. The host must accept responses without waiting for the block to accept its own requests.
 
 Tier ports (south)
 ~~~~~~~~~~~~~~~~~~
@@ -185,7 +185,7 @@ The fast tier port (``fast_cmd_*``, ``fast_rsp_*``, south west) and the slow tie
      - 1
      - the command failed
 
-Commands follow the beat rules of the host request: a write is two beats with a byte mask on each, a read is one beat. The tier must carry out commands to one address in the order in which it accepted them, and it may answer commands in any order. A read is answered by two consecutive beats of data with ``last`` on the second (no other response between them), a write by one beat with ``last``. ``error`` on a read response means that the data is not valid. On a write response it means that the write was not done. The block never has two commands outstanding with one tag on one port. Tags below ``0x80`` name host requests, and tags with bit 7 set name the block's own operations (swap reads and writes, fills, tag write-through).
+Commands follow the beat rules of the host request: a write is two beats with a byte mask on each, a read is one beat. The tier must carry out commands to one address in the order in which it accepted them, and it may answer commands in any order. A read is answered by two consecutive beats of data with ``last`` on the second (no other response between them), a write by one beat with ``last``. A tier sets ``error`` equally on both beats of a read response. ``error`` on a read response means that the data is not valid. On a write response it means that the write was not done. The block never has two commands outstanding with one tag on one port. Tags below ``0x80`` name host requests, and tags with bit 7 set name the block's own operations (swap reads and writes, fills, tag write-through).
 
 AHB-Lite (north, west end)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -261,14 +261,14 @@ Normal operation
 
 The block behaves as one memory of 2^30 lines. A write stores the bytes that its masks enable. A read returns, for every byte of the line, the value of the newest write to that byte among the requests accepted before it, or the initial content of the line if there is none. Requests are ordered by the cycle in which their first beat was accepted.
 
-A write response is sent once the write has completed at its tier or has been merged into a swap's line buffer. A read response is sent once the data is complete. Neither response waits for unrelated requests.
+A write response is sent once the write has completed at its tier or has been merged into a swap's line buffer. A read response is sent once the data is complete. Neither response waits for unrelated requests. The one exception is a third write that must wait to merge into a swapping line while two others already wait, which holds later requests until one of them has merged.
 
 The initial content of member ``m`` of group ``g`` is what its tier holds at the member's location under the tag that the metadata region holds when the block is enabled. Software initializes the metadata region (all tags 0 means that every member is at home) before it sets ``CTRL.ENABLE``.
 
 Remap cache
 ~~~~~~~~~~~
 
-Tag words are cached in a 4-way remap cache of 256 sets, with set ``w[7:0]`` and cache tag ``w[22:8]``, and pseudo-LRU replacement. A lookup that misses reads the metadata line on the fast port (a fill), keeps the one word, and then continues with the request. A miss blocks later lookups until its word is installed. A fill that returns an error installs nothing, and its request gets an error response. Every tag change is written through to the metadata line at once as a two-beat fast write whose mask enables only the 8 bytes of that word, so the cache never holds a value that memory lacks. After ``mc_rst_n`` every set is invalid.
+Tag words are cached in a 4-way remap cache of 256 sets, with set ``w[7:0]`` and cache tag ``w[22:8]``, and pseudo-LRU replacement. A lookup that misses reads the metadata line on the fast port (a fill), keeps the one word, and then continues with the request. A miss blocks later lookups until its word is installed. A fill that returns an error installs nothing, and its request gets an error response. Every tag change is written through to the metadata line at once as a two-beat fast write whose mask enables only the 8 bytes of that word, so the cache never holds a value that memory lacks unless that write fails. After ``mc_rst_n`` every set is invalid.
 
 Swaps
 ~~~~~
@@ -353,11 +353,14 @@ Errors
    * - swap read error
      - error only to reads of the failed line
      - merged bytes written back, tag unchanged
+   * - swap write-out, write-back or tag write-through error
+     - no response
+     - that line, or that tag in memory, may be lost
 
 Registers
 ---------
 
-The registers are 32 bits wide at byte offsets of the AHB address. Only word accesses (``hsize`` 2, ``haddr[1:0]`` 0) are legal, and any other access ends with ERROR and has no effect. Unmapped offsets read 0 and ignore writes. An access while the ``clk_mc`` domain is in reset ends with ERROR.
+The registers are 32 bits wide at byte offsets of the AHB address. Only word accesses (``hsize`` 2, ``haddr[1:0]`` 0) are legal, and any other access ends with ERROR and has no effect. Unmapped offsets read 0 and ignore writes. Bits that a register does not list read 0 and ignore writes. An access while the ``clk_mc`` domain is in reset ends with ERROR.
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +384,7 @@ The registers are 32 bits wide at byte offsets of the AHB address. Only word acc
      - META_BASE
      - RW
      - 0
-     - bits 27:20, line address bits 27:20 of the metadata region; other bits read 0; a write while ENABLE is 1 has no effect
+     - bits 27:20, line address bits 27:20 of the metadata region; a write while ENABLE is 1 has no effect; a write while ENABLE is 0 applies to later fills, write-throughs and the reserved groups, and the remap cache keeps its words
    * - 0x00C
      - RATE
      - RW
@@ -391,7 +394,7 @@ The registers are 32 bits wide at byte offsets of the AHB address. Only word acc
      - RESUME
      - WO
      - 0
-     - writing 1 to bit 0 ends the pause after a switch; reads 0
+     - writing 1 to bit 0 ends the pause after a switch, and a write has no effect outside a pause; reads 0
    * - 0x014
      - STATUS
      - RO
@@ -451,7 +454,7 @@ Rate switch
 
 The channel drops to the low bin under thermal throttling and later returns. The block changes the source of ``clk_mc`` without a reset, in step with the channel controllers.
 
-1. Software writes RATE with the new bin. STATUS.DRAINING rises and ``host_req_ready`` falls, within six ``clk_mc`` cycles of the first ``clk_fab`` edge after the write's address phase. Writing the old bin back while the block drains cancels the switch, and a RATE write while paused starts a new switch with the ports still idle.
+1. Software writes RATE with the new bin. STATUS.DRAINING rises and ``host_req_ready`` falls, within six ``clk_mc`` cycles of the ``clk_fab`` edge that follows the one sampling the write's address. Writing the old bin back while the block drains cancels the switch, a RATE write while SWITCHING redirects the switch, which pauses on the bin last written, and a RATE write while paused starts a new switch with the ports still idle.
 2. The block waits until no request, swap, fill or response is in flight. Responses still flow while it drains.
 3. DRAINING falls and SWITCHING rises. The mux turns its current source off and the new one on.
 4. Once the mux reports the new source, SOURCE_LO shows it, SWITCHING falls and PAUSED rises. Every port is idle: no valid and no ready is high.
@@ -481,9 +484,9 @@ Resets
 
 Both resets assert asynchronously and release through a synchronizer in every clock they reach. 10 ns is four cycles of ``clk_fab``, the slowest clock that either reset must clear, and more than four cycles of every other clock. While a reset is asserted no port behind it accepts a transfer: every valid and ready output of its domain is low from the moment it asserts, not from the next clock edge, after the delay of the reset tree (up to 1.39 ns at SS on the routed layout of release 1.0, and within 1.30 ns on that of release 1.1, run record on the rate switch under traffic). ``ahb_hreadyout`` is low from the moment ``fab_rst_n`` asserts until the AHB interface has left reset, two to three cycles of ``clk_fab`` after the release, so a transfer presented in that time is stalled, not lost. Note that this departs from the AHB-Lite recommendation of a high ``HREADYOUT`` during reset. It is done so that no transfer is taken while the interface is still in reset, including one in the first cycle after ``fab_rst_n`` ends.
 
-``mc_rst_n`` is shared with the mesh stop's side of the host port and with both channel controllers' engine-side interfaces, and it returns the controllers to the high bin, so no transfer survives it and both sides restart on ``clk_mc_hi``. No register write survives it, even one whose crossing had started; such an access ends with ERROR. For up to 13 ns after its release a register access can still end with ERROR, while the reset is released in both clock domains. After its release the block invalidates all 256 sets (about 260 cycles of ``clk_mc``), sets STATUS.READY, and stays disabled with ``host_req_ready`` low until software has written META_BASE and set ENABLE. The two lines of a swap in flight at that reset hold undefined data. Every other line stays valid, because tags are written through only once both lines of an exchange have been read.
+``mc_rst_n`` is shared with the mesh stop's side of the host port and with both channel controllers' engine-side interfaces, and it returns the controllers to the high bin, so no transfer survives it and both sides restart on ``clk_mc_hi``. No register write survives it, even one whose crossing had started; such an access ends with ERROR, unless it ends within three ``clk_fab`` edges of the assertion, which the AHB side sees through a two-flop synchronizer. A read that ends OKAY then returns its register's value, and a write that ends OKAY then was taken before the reset and is cleared by it. For up to 13 ns after its release a register access can still end with ERROR, while the reset is released in both clock domains. After its release the block invalidates all 256 sets (about 260 cycles of ``clk_mc``), sets STATUS.READY, and stays disabled with ``host_req_ready`` low until software has written META_BASE and set ENABLE. The two lines of a swap in flight at that reset hold undefined data. Every other line stays valid, because tags are written through only once both lines of an exchange have been read.
 
-``fab_rst_n`` alone leaves the engine running. An access in flight at that reset is abandoned on the bus, but a register write that has begun to cross keeps its address and data until it is acknowledged, and the next access waits for that acknowledge.
+``fab_rst_n`` alone leaves the engine running. An access in flight at that reset is abandoned on the bus, but a register write that has begun to cross keeps its address and data until it is acknowledged, and the next access waits for that acknowledge. A write whose address phase was taken before the reset begins to cross at the end of its first data-phase cycle, with the data then on ``ahb_hwdata``.
 
 Performance
 -----------
@@ -499,13 +502,13 @@ Performance
      - from the cycle in which the request's first beat is accepted to the cycle in which the tier command is valid at the pins, remap hit, no contention
    * - write line rate
      - one line every 2 cycles (two beats)
-     - remap hits that start no swap, tier ready, tier round trip at most 2 x TRACKER_DEPTH cycles (48 cycles: 53.3 ns at 900 MHz, 56.5 ns at 850 MHz)
+     - remap hits that start no swap, tier ready, tier round trip (from the cycle in which a command's first beat is accepted to the cycle in which the last beat of its response is accepted) at most 2 x TRACKER_DEPTH - 6 cycles (42 cycles: 46.7 ns at 900 MHz, 49.4 ns at 850 MHz)
    * - read line rate
      - one line every 2 cycles (``host_req_ready`` is low in the cycle after a read is accepted)
      - as above
    * - swapping read rate
-     - one line every 4 cycles
-     - every read starts a swap (four beats on the fast command port per swap)
+     - about one line every 6 cycles, and never more than one every 5
+     - every read starts a swap, tag words cached, tiers ready at a fixed latency of 3 cycles; each swap puts five beats on the fast command port (the read of line B, the two-beat write-out of line A and the two-beat tag write-through)
    * - outstanding requests
      - TRACKER_DEPTH (24)
      - requests and swaps in flight

@@ -37,7 +37,7 @@ Units
      -
      - command classes, tier tag codes, entry states, address and pseudo-LRU functions
 
-The top also holds ``u_clk_mux``, ``u_clk_tmux``, ``u_regs``, ``u_rate`` and the reset synchronizers ``u_mc_rst_sync`` (``mc_rst_n`` into ``clk_mc``), ``u_fab_rst_sync`` (``fab_rst_n`` into ``clk_fab``) and ``u_mc_fab_rst_sync`` (``mc_rst_n`` into ``clk_fab``). ``scan_out`` is tied low until the chains are stitched in layout, where an AND gate with ``test_mode`` holds each scan output low in operation, and ``scan_in`` and ``scan_en`` are not read by the RTL.
+The top also holds ``u_clk_mux``, ``u_clk_tmux``, ``u_regs``, ``u_rate`` and the reset synchronizers ``u_mc_rst_sync`` (``mc_rst_n`` into ``clk_mc``) and ``u_fab_rst_sync`` (``fab_rst_n`` into ``clk_fab``). ``scan_out`` is tied low until the chains are stitched in layout, where an AND gate with ``test_mode`` holds each scan output low in operation, and ``scan_in`` and ``scan_en`` are not read by the RTL.
 
 Pipeline
 --------
@@ -185,6 +185,9 @@ The tracker holds every host request from cycle 1 until its last response beat h
    * - ``ENTRY_PARKED``
      - response done, deferred swap still waiting
      - the deferred swap is settled
+   * - ``ENTRY_MERGE``
+     - write waiting in a waiting-write place to merge into its swap line
+     - its second beat merges
 
 In cycle 1 every entry compares its group and member with the new request, and the result travels with the request as ``s2_same_line`` and ``s3_same_line``. The entries that a bit names are all older than the request. A stale bit can only name an entry that was freed and allocated again to a younger request, which is still in cycle 2 and never in a waiting state, so the vector needs no clearing.
 
@@ -201,10 +204,11 @@ Cycle 3 is the single point at which requests are ordered against swaps, and it 
 
 The swapping-line rules for a request to line ``L`` of slot ``s``:
 
-* Before ``L`` has been written out, a read goes to ``ENTRY_BUFFER``, or straight to ``ENTRY_ANSWER`` when ``L`` is already complete. A write waits while any older read of the same line waits for its data or is still being answered from the buffer, then merges its two beats into the buffer in two consecutive cycles, adds its byte masks to the line's merge mask, and goes to ``ENTRY_ANSWER``. The older readers are taken from a register (``s3_older_reader``), one cycle late. While a request is in cycle 3 no younger entry can start to wait, and none starts in the cycle that it enters, so the late copy can only delay a merge by one cycle.
+* Before ``L`` has been written out, a read goes to ``ENTRY_BUFFER``, or straight to ``ENTRY_ANSWER`` when ``L`` is already complete and no write waits on it. A write with no older reader of the line and no waiting write on it merges its two beats into the buffer in two consecutive cycles, adds its byte masks to the line's merge mask, and goes to ``ENTRY_ANSWER``. The older readers are taken from a register (``s3_older_reader``), one cycle late. While a request is in cycle 3 no younger entry can start to wait, and none starts in the cycle that it enters, so the late copy can only delay a merge by one cycle.
+* A write that must wait for an older reader of ``L``, still waiting for its data or being answered from the buffer, or for an older waiting write to ``L``, leaves cycle 3 for one of ``MERGE_WAIT_DEPTH`` (2) waiting-write places with both beats and masks, and its entry goes to ``ENTRY_MERGE``. A place keeps the set of older readers, which only shrinks, and the older places of the same line. It merges once both are empty, ahead of a merge from cycle 3 but never between that merge's two beats, and its entry then goes to ``ENTRY_ANSWER``. A read of ``L`` in cycle 3 records the places waiting on ``L`` and stays in ``ENTRY_BUFFER`` until they have merged. A waiting write holds its slot like the request in cycle 3, so the slot neither writes ``L`` out nor frees before the merge. With both places taken, a further write that must wait stays in cycle 3 and holds later requests until a place frees.
 * After ``L`` has been written out, the request is sent to the line's new location (line A to the fast slot, line B to slow slot ``k``, or the old slots after a failed exchange). The port's command buffer places it behind the write-out.
 
-A write merges in two consecutive cycles and the next request waits for it, so a younger read of the line always finds both beats merged.
+A write merges in two consecutive cycles, and a younger read of the line waits for it in cycle 3 or in ``ENTRY_BUFFER``, so it always finds both beats merged.
 
 Nothing reads the answer fields of an entry in ``ENTRY_PIPE``, so cycle 3 writes its entry's slot, line, buffer flag and error in every cycle, and only the entry state waits for the decision.
 
@@ -332,9 +336,9 @@ The host response port is shared by the two tier channels and by answers from th
 Resets and idle
 ---------------
 
-``rst_n`` is ``mc_rst_n`` through ``u_mc_rst_sync``. ``host_req_ready``, ``host_rsp_valid``, ``fast_cmd_valid``, ``slow_cmd_valid``, ``fast_rsp_ready`` and ``slow_rsp_ready`` are cleared asynchronously by it. Every other control register has a synchronous reset, and registers that only carry data, addresses or tags have none. The macro enables are gated with ``rst_n`` so that no macro sees an unknown enable during reset.
+``rst_n`` is ``mc_rst_n`` through ``u_mc_rst_sync``. ``host_req_ready``, ``host_rsp_valid``, ``fast_cmd_valid``, ``slow_cmd_valid``, ``fast_rsp_ready`` and ``slow_rsp_ready`` are cleared asynchronously by it and drive only their pins. The logic reads a copy of each with a synchronous reset, so that no register whose next value it decides sees the reset between clock edges. Every other control register has a synchronous reset, and registers that only carry data, addresses or tags have none and load without the reset in their enable. The same rule holds in ``clk_fab``: ``ahb_hreadyout`` is cleared asynchronously by ``fab_rst_n`` and drives only its pin, and the bus logic reads a copy. ``make check-reset-cones`` checks the rule on the elaborated RTL for both resets. The macro enables are gated with ``rst_n`` so that no macro sees an unknown enable during reset.
 
-The request flag of the register handshake lives in ``clk_fab`` and is cleared by ``mc_rst_n`` through ``u_mc_fab_rst_sync``, so it falls as ``mc_rst_n`` asserts and is released two ``clk_fab`` edges after ``mc_rst_n`` ends. No crossing can start before then, because the bus side waits for ``mc_alive``, which follows the register file's state through its own two-flop synchronizer.
+The AHB side sees a reset of the ``clk_mc`` domain only through ``mc_alive``, the register file's state and the raw ``mc_rst_n`` through a two-flop synchronizer. The request flag of the register handshake is cleared while ``mc_alive`` is low, no crossing starts, and an access waiting for its acknowledge ends with ERROR even if the acknowledge arrives in the same cycle. An access can therefore end OKAY up to three ``clk_fab`` edges after ``mc_rst_n`` asserts. The read word on the ``clk_mc`` side is held from its access to the next one, through the reset too, so such a read still returns its register. A crossing starts from the bus state, the request flag, the acknowledge and ``mc_alive`` only, so ``fab_rst_n`` cannot start one in part. A write whose address phase was taken before ``fab_rst_n`` asserts starts to cross at the end of its first data-phase cycle.
 
 ``engine_idle`` is the registered AND of the idle outputs of every unit: empty request store and response queue, no tracker entry and no request in cycles 2 or 3, no fill, location engine or held row, no active slot or buffer read, empty command buffers and port registers, and empty response buffers with no answer in progress and no beat in the router's register.
 

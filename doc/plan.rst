@@ -57,7 +57,7 @@ A remap hit moves through five stages of ``clk_mc``. The hit latency limit is si
    * - 4
      - tier command valid at the fast or slow pins
 
-The engine accepts at most one request every two cycles. A write brings two beats and a read one, after which the request channel is not ready for a cycle. This leaves every second cycle of the single-port remap SRAMs for writes (pseudo-LRU update, fill, tag update). The line rate of one line every two cycles holds for remap hits that start no swap while the tier round trip stays within 2 x ``TRACKER_DEPTH`` cycles (48 cycles for 24 entries: 56.5 ns at 850 MHz, 53.3 ns at 900 MHz). Reads that each start a swap put four beats on the fast command port and run at one line every four cycles.
+The engine accepts at most one request every two cycles. A write brings two beats and a read one, after which the request channel is not ready for a cycle. This leaves every second cycle of the single-port remap SRAMs for writes (pseudo-LRU update, fill, tag update). The line rate of one line every two cycles holds for remap hits that start no swap while the tier round trip stays within 2 x ``TRACKER_DEPTH`` - 6 cycles (42 cycles for 24 entries: 49.4 ns at 850 MHz, 46.7 ns at 900 MHz), because an entry is held from cycle 1 to the hand-off of its last response beat, which adds the pipeline before the tier pins and the response path after them to the round trip. Reads that each start a swap put five beats on the fast command port (the read of line B, the write-out of line A and the tag write-through) and run at about one line every six cycles.
 
 Memories
 --------

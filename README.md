@@ -21,7 +21,7 @@ Figures come from the runs named. `runs/runs.csv` lists every run, the records i
 | Bench on the RTL and both netlists | every run passes | 12 runs, 18 of 18 items; gate-level simulation 24 of 24 | the same | met |
 | Hit latency | at most 6 `clk_mc` cycles | 4 cycles | 4 cycles | met |
 | Line rate on remap hits | one line per 2 cycles | 2.00 cycles per line, writes and reads, tier latencies of 20 to 28 cycles | 2.00 | met |
-| Line-rate window (2 x TRACKER_DEPTH cycles of tier round trip) | stated in the specification | 48 cycles, 53.3 ns at 900 MHz (56.5 ns at 850 MHz) | the same | stated, see Status |
+| Line-rate window (2 x TRACKER_DEPTH - 6 cycles of tier round trip) | stated in the specification | 42 cycles, 46.7 ns at 900 MHz (49.4 ns at 850 MHz) | the same | stated, see Status |
 | Rate switch after the drain, under traffic | at most 16 `clk_mc_lo` cycles | at most 4.61 cycles to the new source's first edge and 5.80 to the mux's report at 850 MHz, 4.45 and 5.64 at 900 MHz (SS delays) | at most 4.45 and 5.63 cycles | met |
 | Mux output phases | none under 555 ps (900 MHz) and 588 ps (850 MHz) | every phase 588 ps and 555 ps at SS; at FF one high phase 1 ps under its floor at each grade (587 and 554 ps, low phases 589 and 556 ps) | 554 and 587 ps at SS | missed by 1 ps at FF, pending |
 | Size | about 50,000 instances (ceiling 100,000) | 49,118 cells after synthesis (12,440 registers), 59,784 placed | 48,928 and 61,694 | met |
@@ -78,7 +78,7 @@ Open:
 
 - The outline. The die is 40,662 um2 against the goal of 27,200, at 32.1% utilization at the start against 52% (rows of `signoff/pending`). The upright 84 um SRAM with its halos sets the 88 um core (design review row R31), and the footprint is kept by requirement.
 - The mux output phases with FF delays. One high phase at each grade is 1 ps under its floor (587 ps against 588 at 850 MHz, 554 ps against 555 at 900 MHz), because the floors are exactly half the simulated period and the simulator rounds each delay of the balanced stage to 1 ps on its own. With SS delays both grades now meet, the reverse of release 2.0. Every run with delays also fails the locked bench's rate-write latency case (7 `clk_mc` edges against 6), which counts the agents' clock, 0.8 ns late in those runs, as on releases 1.2 and 2.0 (row `rate_switch_phases`, `make check-rate-switch` in run `signoff-da28090`). No timing check fired outside the switch pauses and the synchronizers' first stages.
-- The line-rate window at 900 MHz is 48 cycles, 53.3 ns, under release 1.2's 56.5 ns. TRACKER_DEPTH cannot rise, since the locked bench's reference model fixes it at 24. No bench run at a tier latency at the window's edge was made.
+- The line-rate window at 900 MHz is 42 cycles of tier round trip, 46.7 ns (49.4 ns at 850 MHz). TRACKER_DEPTH cannot rise, since the locked bench's reference model fixes it at 24. No bench run of this project at a round trip at the window's edge was made.
 - One mutant survives: `rse_tracker.sv` line 295, `s3_broadcast_match` held at 0. By the reasoning in the run record on the mutant proofs no port can show it, and the equivalence checker's block proofs end undecided (`make mutant-proofs` fails), so it stays a weakness.
 - Weaknesses of the bench: it bounds CNT_TRACKER_FULL only from above once swaps occur, and the rate-write latency case pins a figure that the specification states but that came from the RTL. The counter unit test covers a clear in an event's cycle, which the bench cannot see.
 - The clock insertion at SS rose by about 20 ps with the macro gates (289.4 ps against 269.4 ps, 323.2 ps in `func_lo` against the 350 ps limit). Its cause in the tree builder was not traced.
