@@ -153,3 +153,10 @@ clocks-t4,project clock check on gates-t4,,,,,,,"func_hi_7200 256.2 to 289.4 ps 
 ci-989a800,CI from a fresh clone,,,,,,,.ci/run with an empty HOME passes in 15 min 19 s beside the release run's sign-off; source checks and RTL checks now run beside the flow
 signoff-da28090,release 2.1 run from a clean checkout,44.2,0.0,9.5,,0,9500,"make signoff: release 2.0 rebuilt (DEF 94e29a5d as signoff-b4f4965) and release 2.1 (DEF 66fab9a0 as gates-t4); SIGNOFF OPEN with 28 passed and the die area goal open; power 48.13 mW against the goal of 54.0; IR 0.98% and 1.06%; sign-off about 2 h 15 min (runs/signoff_ninth.rst)"
 ci-9cd2dd9,CI from a fresh clone,,,,,,,.ci/run with an empty HOME passes in 15 min 57 s on a quiet machine at the release record commit
+cross-base,sign-off crossing check on release 2.1's layout with the reset waiver narrowed,,,,,,,"crossings: 7 unlisted, all the raw mc_rst_n into the clock mux's enable chains and u_alive_sync; nothing from fab_rst_n into the register crossing (runs/crossing_and_tracker_mends.rst)"
+cones-2.1,project reset cone check on release 2.1's RTL,,,,,,,"2078 flops for mc_rst_n and 21 for fab_rst_n take their next value from the reset's assertion without being cleared by it"
+mends-t1,flow to GDS of the mended RTL before the register unit's last change,2.5,,10.1,,,,"flow timer; func_hi_7200 worst path slow_cmd_ready into the slow command buffer; 13721 registers"
+mends-t2,flow to GDS of release 2.2's RTL,6.0,0.0,10.0,,,15090,"flow timer; DEF equal to signoff-fb11bea's (sha256 3f2183cb); 54843 cells, 13722 registers after synthesis"
+ci-fb11bea,CI from a fresh clone,,,,,,,.ci/run with an empty HOME passes in 9 min 37 s at commit fb11bea with the reset cone checks among the RTL checks
+signoff-fb11bea,release 2.2 run from a clean checkout,10.4,0.0,10.0,,0,10324,"make signoff: release 2.0 rebuilt (DEF 94e29a5d) and release 2.2 (DEF 3f2183cb as mends-t2); SIGNOFF OPEN with 28 passed and the die area goal open; power 48.83 mW against the goal of 54.0; IR 0.93% and 1.16%; make signoff 1 h 49 min; release checks pass but the bench's rate-write latency case with delays (runs/crossing_and_tracker_mends.rst)"
+window-2.2,sign-off power on the release 2.2 layout over the mixed traffic window,,,,,,,"power_mw 51.139 (signoff/offing_rse_window.toml, activity 2774.9 to 12665.4 ns); DEF equal to signoff-fb11bea's"

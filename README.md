@@ -1,90 +1,101 @@
 # Offing-RSE
 
-Offing-RSE is the two-tier memory remap and swap engine of one DDR5 sub-channel. It presents the host with one flat space of 64-byte lines, four times the size of the local DDR5, and keeps each line either in local DDR5 (the fast tier) or in CXL-attached memory (the slow tier). Lines form groups of four, and a 2-bit tag per group names the line in the fast slot. A read of a slow line swaps it into the fast slot, while an ordering tracker of 24 entries keeps every request to the swapping lines in order. The block is one flat level, `offing_rse`, in ASAP7, with seven SRAM macros, 418 clock gates on its register banks, eleven on its macro clock pins and one glitch-free mux for its memory clocks. Since release 2.0 it runs `clk_mc_hi` at 900 MHz for DDR5-7200 and still at 850 MHz, in four modes on one layout (`func_hi_7200` at 900 MHz, `func_hi` at 850 MHz, `func_lo` at 600 MHz and `scan_shift`), and is taken here from RTL to a routed GDS.
+Offing-RSE is the two-tier memory remap and swap engine of one DDR5 sub-channel. It presents the host with one flat space of 64-byte lines, four times the size of the local DDR5, and keeps each line either in local DDR5 (the fast tier) or in CXL-attached memory (the slow tier). Lines form groups of four, and a 2-bit tag per group names the line in the fast slot. A read of a slow line swaps it into the fast slot, while an ordering tracker of 24 entries keeps every request to the swapping lines in order. The block is one flat level, `offing_rse`, in ASAP7, with seven SRAM macros, 420 clock gates on its register banks, eleven on its macro clock pins and one glitch-free mux for its memory clocks. Since release 2.0 it runs `clk_mc_hi` at 900 MHz for DDR5-7200 and still at 850 MHz, in four modes on one layout (`func_hi_7200` at 900 MHz, `func_hi` at 850 MHz, `func_lo` at 600 MHz and `scan_shift`), and is taken here from RTL to a routed GDS.
 
 ![Routed layout](doc/images/offing_rse_routed.png)
 
-Routed layout, signal layers M2 to M7 (release 2.1, commit `da28090`, run `signoff-da28090`, 450.90 x 90.18 um as releases 1.2 and 2.0): the remap SRAMs at the east end, the port pins along the north and south edges, and the logic in the middle of the core. The upright SRAMs, 84 um tall, set the core height of 88 um.
+Routed layout, signal layers M2 to M7 (release 2.2, commit `fb11bea`, run `signoff-fb11bea`, 450.90 x 90.18 um as releases 1.2 to 2.1): the remap SRAMs at the east end, the port pins along the north and south edges, and the logic in the middle of the core. The upright SRAMs, 84 um tall, set the core height of 88 um.
 
-**Release 2.1** is commit `da28090`, release 2.0's function, clocks, modes and footprint with the power that served nothing taken out. Every macro clock pin now passes through a clock gate in its wrapper, enabled in the cycles that access the macro, the scan clock's entry is laid with SLVT repeaters, and each host and tier data input into a gated bank gets one of the kit's delay cells in place of a chain of hold buffers (run record on the power recovery, after the first report in the run record on the power of release 2.0). Its release run `signoff-da28090` was made as `make signoff` in a clean checkout: SIGNOFF OPEN, with 28 checks passed, the power goal met (48.13 mW against 54.0 mW) and only the die area goal open, on its pending row. The block is not signed off. The same run rebuilt release 2.0's final DEF from its commit byte for byte (sha256 `94e29a5d...`, as in run `signoff-b4f4965`), and release 2.1's DEF is `66fab9a0...`. Later commits change documents and comments only.
+**Release 2.2** is commit `fb11bea`, release 2.1 with three faults of its RTL mended and the layout made anew. A register access cut by `mc_rst_n` ends with ERROR unless it ends within three `clk_fab` edges of the assertion, and a read that ends OKAY returns its register. No flop takes its next value from a reset's assertion unless that reset clears it. A write that must wait to merge into a swapping line waits beside the pipeline, so later requests go on (run record on the register crossing, reset cones and waiting writes). Its release run `signoff-fb11bea` was made as `make signoff` in a clean checkout: SIGNOFF OPEN, with 28 checks passed, the power goal met (48.83 mW against 54.0 mW) and only the die area goal open, on its pending row. The block is not signed off. The same run rebuilt release 2.0's final DEF from its commit byte for byte (sha256 `94e29a5d...`), and release 2.2's DEF is `3f2183cb...`. No ECO script of an earlier release runs in its flow. Later commits change documents only.
 
-**Release 2.0** is commit `b4f4965`, release 1.2's function with `clk_mc_hi` at 900 MHz for the DDR5-7200 speed grade, on release 1.2's footprint (run `signoff-b4f4965`, SIGNOFF OPEN on the die area goal). `make release-2.0` rebuilds it from its commit in a work tree. **Release 1.2** is commit `a4b5537`, the functional ECO of release 1.1 that added CNT_TRACKER_FULL (run `signoff-a4b5537`), and `make release-1.2` rebuilds it. **Release 1.1** is commit `1e855c2` (run `signoff-1e855c2`) and **release 1.0** commit `dc5a3cc` (run `signoff-dc5a3cc`). All four ended SIGNOFF OPEN on the die area goal, and all build from their commits.
+**Release 2.1** is commit `da28090`, release 2.0 with its macro clocks gated and its hold padding recut (run `signoff-da28090`, SIGNOFF OPEN on the die area goal).
+
+**Release 2.0** is commit `b4f4965`, release 1.2's function with `clk_mc_hi` at 900 MHz for the DDR5-7200 speed grade, on release 1.2's footprint (run `signoff-b4f4965`, SIGNOFF OPEN on the die area goal). `make release-2.0` rebuilds it from its commit in a work tree. **Release 1.2** is commit `a4b5537`, the functional ECO of release 1.1 that added CNT_TRACKER_FULL (run `signoff-a4b5537`), and `make release-1.2` rebuilds it. **Release 1.1** is commit `1e855c2` (run `signoff-1e855c2`) and **release 1.0** commit `dc5a3cc` (run `signoff-dc5a3cc`). All ended SIGNOFF OPEN on the die area goal, and all build from their commits; release 1.2's functional ECO runs in its own work tree at `a4b5537`.
 
 ## Targets and results
 
-Figures come from the runs named. `runs/runs.csv` lists every run, the records in `runs/` give the reports behind them, and `runs/signoff.csv` holds sign-off's figures of `signoff-da28090`. Timing and power figures rest on the kit's typical-only, abstract SRAM views, so every figure through the SRAMs is an estimate. A compiled SRAM draws far less clock energy with its enable low than these views charge, so most of the macro clock gates' saving is a property of the model.
+Figures come from the runs named. `runs/runs.csv` lists every run, the records in `runs/` give the reports behind them, and `runs/signoff.csv` holds sign-off's figures of `signoff-fb11bea`. Timing and power figures rest on the kit's typical-only, abstract SRAM views, so every figure through the SRAMs is an estimate. A compiled SRAM draws far less clock energy with its enable low than these views charge, so most of the macro clock gates' saving is a property of the model.
 
-| Target (specification) | Limit | Release 2.1 (`signoff-da28090`) | Release 2.0 (`signoff-b4f4965`) | Status |
+| Target (specification) | Limit | Release 2.2 (`signoff-fb11bea`) | Release 2.1 (`signoff-da28090`) | Status |
 |---|---|---|---|---|
-| Power on the workload at 900 MHz, TT | at most 54.0 mW | 48.13 mW, 21.93 mW of it in the SRAMs | 64.09 mW, 36.94 mW in the SRAMs | met |
-| Power over the bench's mixed traffic window (not a goal) | recorded | 50.25 mW (run `window-t4`, the release layout) | 63.16 mW (run `window-2.0`) | recorded |
+| Power on the workload at 900 MHz, TT | at most 54.0 mW | 48.83 mW, 22.08 mW of it in the SRAMs | 48.13 mW, 21.93 mW in the SRAMs | met |
+| Power over the bench's mixed traffic window (not a goal) | recorded | 51.14 mW (run `window-2.2`, the release layout) | 50.25 mW (run `window-t4`) | recorded |
 | Bench on the RTL and both netlists | every run passes | 12 runs, 18 of 18 items; gate-level simulation 24 of 24 | the same | met |
 | Hit latency | at most 6 `clk_mc` cycles | 4 cycles | 4 cycles | met |
 | Line rate on remap hits | one line per 2 cycles | 2.00 cycles per line, writes and reads, tier latencies of 20 to 28 cycles | 2.00 | met |
-| Line-rate window (2 x TRACKER_DEPTH - 6 cycles of tier round trip) | stated in the specification | 42 cycles, 46.7 ns at 900 MHz (49.4 ns at 850 MHz) | the same | stated, see Status |
-| Rate switch after the drain, under traffic | at most 16 `clk_mc_lo` cycles | at most 4.61 cycles to the new source's first edge and 5.80 to the mux's report at 850 MHz, 4.45 and 5.64 at 900 MHz (SS delays) | at most 4.45 and 5.63 cycles | met |
-| Mux output phases | none under 555 ps (900 MHz) and 588 ps (850 MHz) | every phase 588 ps and 555 ps at SS; at FF one high phase 1 ps under its floor at each grade (587 and 554 ps, low phases 589 and 556 ps) | 554 and 587 ps at SS | missed by 1 ps at FF, pending |
-| Size | about 50,000 instances (ceiling 100,000) | 49,118 cells after synthesis (12,440 registers), 59,784 placed | 48,928 and 61,694 | met |
-| SLVT share | at most 28% of cells | 0.89% after synthesis, 2.18% routed (the clock path) | 0.87%, 2.30% | met |
-| Footprint | release 2.0's outline, pins, pin layers, shapes and places, and pin order | no change against release 2.0's final DEF rebuilt in the run (sha256 `94e29a5d...`) | no change against release 1.2 | met |
-| Outline | 5:1 at 52% utilization | 450.90 x 90.18 um, 40,662 um2 against the goal of 27,200 | the same | open, pending |
-| `func_hi_7200` setup at SS, TT, FF | met, with OCV and uncertainty | +44.2, +173.7, +232.5 ps | +45.5, +185.4, +249.0 ps | met |
-| `func_hi` setup at SS, TT, FF | met | +71.4, +200.9, +259.7 ps | +83.6, +212.6, +276.3 ps | met |
-| `func_lo` setup at SS, TT, FF | met | +277.2, +406.7, +465.5 ps | +289.4 ps at SS | met |
-| `scan_shift` setup at SS, TT, FF | met | +769.3, +805.1, +824.5 ps | +755.1 ps at SS | met |
-| Hold at SS, TT, FF, functional modes | met | +33.9, +16.8, +9.5 ps | +43.0, +23.4, +10.2 ps | met |
-| Hold at SS, TT, FF, `scan_shift` | met | +31.3, +19.2, +9.8 ps | +10.2 ps at FF | met |
+| Line-rate window (2 x TRACKER_DEPTH - 6 cycles of tier round trip) | stated in the specification | 42 cycles, 46.7 ns at 900 MHz (49.4 ns at 850 MHz) | the same design, stated as 48 cycles | stated, see Status |
+| Unrelated requests while a swap read is held | answered at their own latency | every one of ten reads answered within 25 cycles, and the five requests of case M1 accepted, with the swap read held 600 cycles (core smoke test) | up to 631 cycles, M1's fifth request not accepted | met, see Status |
+| Register access cut by `mc_rst_n` | ERROR, except one ending within three `clk_fab` edges of the assertion; a read ending OKAY returns its register | every access of the sweep (160 a seed, four seeds) as stated (register unit test) | 8 to 12 of each 40 ended OKAY 2.5 to 8.4 ns after the assertion, the reads among them with 0 | met, see Status |
+| No flop takes its next value from a reset's assertion unless that reset clears it | none (`make check-reset-cones`) | none for either reset | 2,078 flops for `mc_rst_n`, 21 for `fab_rst_n` | met by the project's check, see Status |
+| Rate switch after the drain, under traffic | at most 16 `clk_mc_lo` cycles | at most 4.32 cycles to the new source's first edge and 5.54 to the mux's report at 850 MHz, 4.67 and 5.89 at 900 MHz (SS delays) | at most 4.61 and 5.80, 4.45 and 5.64 | met |
+| Mux output phases | none under 555 ps (900 MHz) and 588 ps (850 MHz) | every phase 588 ps and 555 ps with SS and with FF delays | at FF one high phase 1 ps under at each grade | met |
+| Rate-write latency of the locked bench with delays | 6 `clk_mc` edges | 7 edges in the write back to the high bin, with SS and FF delays at both grades (6 on the RTL and the netlist without delays) | the same | missed, pending |
+| Size | about 50,000 instances (ceiling 100,000) | 54,836 cells after synthesis (13,722 registers), 67,530 placed | 49,118 (12,440 registers) and 59,784 | met |
+| SLVT share | at most 28% of cells | 0.80% after synthesis, 2.03% routed (the clock path) | 0.89%, 2.18% | met |
+| Footprint | release 2.0's outline, pins, pin layers, shapes and places, and pin order | no change against release 2.0's final DEF rebuilt in the run (sha256 `94e29a5d...`) | the same | met |
+| Outline | 5:1 at 52% utilization | 450.90 x 90.18 um, 40,662 um2 against the goal of 27,200, 33.9% utilization at the start | the same, 32.1% | open, pending |
+| `func_hi_7200` setup at SS, TT, FF | met, with OCV and uncertainty | +10.4, +140.3, +206.7 ps | +44.2, +173.7, +232.5 ps | met |
+| `func_hi` setup at SS, TT, FF | met | +37.7, +167.5, +233.9 ps | +71.4, +200.9, +259.7 ps | met |
+| `func_lo` setup at SS, TT, FF | met | +243.5, +373.3, +439.7 ps | +277.2, +406.7, +465.5 ps | met |
+| `scan_shift` setup at SS, TT, FF | met | +770.0, +805.6, +824.8 ps | +769.3, +805.1, +824.5 ps | met |
+| Hold at SS, TT, FF, functional modes | met | +34.5, +17.0, +10.0 ps | +33.9, +16.8, +9.5 ps | met |
+| Hold at SS, TT, FF, `scan_shift` | met | +38.1, +19.5, +10.3 ps | +31.3, +19.2, +9.8 ps | met |
 | Constraints, exceptions, slew, load, port buffers | every endpoint timed, every exception matched with its reason, Liberty's 320 ps | 34 exceptions, every one matched; no pin over the slew or load limits in any mode and corner; every switching input meets a buffer | the same | met |
-| `clk_mc` insertion and skew, registers | 350 ps from the pin through the mux; 80 ps | 256.2 to 289.4 ps, 33.1 ps skew at SS; 154.7 to 178.0 ps, 23.3 ps at FF; `func_lo` 290.0 to 323.2 ps at SS | 237.5 to 269.4 ps, 31.9 ps | met |
-| `clk_mc` insertion, the eleven SRAM clock pins | the same limits, with the registers | 262.7 to 277.0 ps at SS, 153.8 to 166.2 ps at FF, -6.9 to +7.4 ps from the register mean at SS; skew with the registers 33.1 ps | not reported | met |
-| Port registers against the mean arrival | within 55.6 ps (900 MHz) and 59 ps (850 MHz) | +15.5 ps at SS, +10.4 ps at FF by the project's check; sign-off's port skew 13.1 ps | -12.6 and +9.3 ps | met |
-| Sign-off's clock figures | clock slew 60 ps at TT | register skew 27.7 ps, port skew 13.1 ps, clock slew 28.8 ps | 28.4, 13.0, 29.3 ps | met |
-| Static IR drop | 3% per rail | 0.98% on VDD, 1.06% on VSS (7.4 mV) | 1.72% on both | met |
-| Hold buffers by endpoint class | counted | 1,795: 114 flop to flop, 1,225 scan inputs, 456 flop to macro, and 811 port delay cells | 4,479: 2,835, 1,109, 535 | recorded |
+| `clk_mc` insertion and skew, registers | 350 ps from the pin through the mux; 80 ps | 253.8 to 290.8 ps, 37.0 ps skew at SS; 154.7 to 176.1 ps, 21.3 ps at FF; `func_lo` 283.8 to 320.8 ps at SS | 256.2 to 289.4 ps, 33.1 ps; 154.7 to 178.0 ps, 23.3 ps; 290.0 to 323.2 ps | met |
+| `clk_mc` insertion, the eleven SRAM clock pins | the same limits, with the registers | 267.1 to 279.4 ps at SS, 155.7 to 164.7 ps at FF, -6.0 to +6.3 ps from the register mean at SS | 262.7 to 277.0 ps, 153.8 to 166.2 ps, -6.9 to +7.4 ps | met |
+| Port registers against the mean arrival | within 55.6 ps (900 MHz) and 59 ps (850 MHz) | -19.3 ps at SS, -11.1 ps at FF by the project's check | +15.5 and +10.4 ps | met |
+| Sign-off's clock figures | clock slew 60 ps at TT | register skew 36.5 ps, port skew 20.0 ps, clock slew 30.1 ps | 27.7, 13.1, 28.8 ps | met |
+| Static IR drop | 3% per rail | 0.93% on VDD, 1.16% on VSS (8.1 mV) | 0.98%, 1.06% | met |
+| Hold buffers by endpoint class | counted | 3,132: 768 flop to flop, 2,068 scan inputs, 296 flop to macro, and 812 port delay cells | 1,795: 114, 1,225, 456, and 811 | recorded |
 | DRC, LVS, routing, grid, placement, crossings, macros | pass | pass, 0 router violations, 0 DRC violations | pass | met |
-| Coverage | 90% of lines and branches | 99.33% of lines, 98.81% of branches | 99.33%, 98.81% | met |
+| Coverage | 90% of lines and branches | 99.37% of lines, 98.88% of branches | 99.33%, 98.81% | met |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, control 20 of 20; the survivor is listed below | 29 of 30, 20 of 20 | met |
 | Scan shift, four-state reset, floorplan | every chain shifts unchanged; no control output unknown after reset; floorplan and scan targets | all 16 chains shift unchanged on the final netlist; every control output known from the first edge after a 10 ns reset; floorplan and scan targets met (`make release-checks` in the run) | pass | met |
 | Equivalence | the layout netlist equals the RTL | the final netlist equals the synthesized one and the RTL (sign-off's equiv and rtl checks) | equal | met |
-| Hand-off views | the views agree with the block within 2 ps | six views (`func_hi_7200`, `func_hi`, `func_lo` at SS and FF), 3,770 port arcs each, all within 2 ps (worst +1.09 ps); every LEF pin equals the DEF; the pin order unchanged by sign-off's frozen check | within 2 ps (worst +1.07 ps) | met |
+| Hand-off views | the views agree with the block within 2 ps | six views (`func_hi_7200`, `func_hi`, `func_lo` at SS and FF), 3,770 port arcs each, all within 2 ps (worst +1.06 ps); every LEF pin equals the DEF; the pin order unchanged by sign-off's frozen check | within 2 ps (worst +1.09 ps) | met |
 
 ### Power by group
 
-Sign-off's instance table of each release run's power check, read by `scripts/power_groups.py` (the first report and the power recovery record give the same split for each trial). The release layout's DEF equals that of trial `gates-t4`.
+Sign-off's instance table of each release run's power check, read by `scripts/power_groups.py`.
 
-| Group | Release 2.0 (mW) | Release 2.1 (mW) |
+| Group | Release 2.1 (mW) | Release 2.2 (mW) |
 |---|---|---|
-| seven macros, with the specification's 9.2 mW | 36.94 | 21.93 |
-| of it, the eleven macro clock pins | 26.60 | 11.59 |
-| clock tree buffers | 5.62 (990 cells) | 5.25 (865 cells) |
-| bank and macro clock gates | 0.76 | 0.87 |
-| registers behind a clock gate | 2.61 | 2.60 |
-| registers on the free tree | 8.95 | 8.95 |
-| hold buffers and port delay cells | 0.83 | 0.45 |
-| the rest (logic, repair and port buffers) | 8.36 | 8.07 |
-| total | 64.09 | 48.13 |
+| seven macros, with the specification's 9.2 mW | 21.93 | 22.08 |
+| of it, the eleven macro clock pins | 11.59 | 11.75 |
+| clock tree buffers, muxes and scan clock entry | 5.25 (865 cells) | 5.34 (929 cells) |
+| bank and macro clock gates | 0.87 | 0.88 |
+| registers behind a clock gate | 2.60 | 2.67 |
+| registers on the free tree | 8.95 | 9.08 |
+| hold buffers and port delay cells | 0.45 | 0.44 |
+| the rest (logic, repair and port buffers) | 8.07 | 8.35 |
+| total | 48.13 | 48.83 |
 
-By kind (release 2.1, release 2.0 in brackets, mW): internal 26.98 (42.60), switching 11.01 (11.34), leakage 0.95 (0.95), clock 6.13 (6.39), sequential 11.56 (11.57), combinational 8.52 (9.19), macro 21.93 (36.94).
+By kind (release 2.2, release 2.1 in brackets, mW): internal 27.54 (26.98), switching 11.14 (11.01), leakage 0.95 (0.95), clock 6.21 (6.13), sequential 11.75 (11.56), combinational 8.79 (8.52), macro 22.08 (21.93).
 
 The macro clock pins' access duty over the workload, measured on the RTL (run `duty-2.0`), is 36.9% for the tag SRAM, 56.3% and 34.7% for the two location SRAMs, and 43.6% (write) and 43.8% (read) for the register files; the gate-level run gives the same within one point.
 
 ## Status
 
-Only SIGNOFF PASS is signed off, so release 2.1 is not: in run `signoff-da28090` it ended SIGNOFF OPEN, with 28 checks passed and only the die area goal open, on its pending row. The power goal is met.
+Only SIGNOFF PASS is signed off, so release 2.2 is not: in run `signoff-fb11bea` it ended SIGNOFF OPEN, with 28 checks passed and only the die area goal open, on its pending row. The power goal is met.
 
-Closed in release 2.1: the first report of release 2.0's power by kind and group, with the macro pins' access duties and the release layout's hold buffers traced by class and group (run record on the power of release 2.0); one clock gate per macro clock pin in the wrappers, with `scan_en` as the test enable, placed beside the macro's pins, and the clock check holding the macro pins to the insertion and skew limits; the scan clock's entry as SLVT repeaters; one delay cell for each port into gated banks, where the kit's delay cells routed clean and passed every sign-off check; CI with the source checks and RTL checks beside the flow. No hold exception was added, and release 2.0's exception from the `clk_fab` tree stays. The tree and the banks were not changed, since the first report showed no cause there (run record on the power recovery).
+Closed in release 2.2: in the wait for the acknowledge a fallen `mc_alive` wins, and the read word is held through `mc_rst_n`. The register crossing's address and data load without a reset in their enable. Its request is cleared by `fab_rst_n` and raised again after that reset from `request_held`, and it is cleared from `mc_alive`. The port flops that `mc_rst_n` clears asynchronously drive only their pins, and the logic reads synchronously reset copies. Two waiting-write places take a write that must wait to merge out of cycle 3. The crossing waivers name only the paths that their reasons hold. The specification's swapping read rate, line-rate window and the outcomes it left open were corrected (documents only). Each mend has a test that failed on release 2.1: the register unit test's `mc_rst_n` sweep, `make check-reset-cones`, and the core smoke test's held swap reads.
 
 Open:
 
-- The outline. The die is 40,662 um2 against the goal of 27,200, at 32.1% utilization at the start against 52% (rows of `signoff/pending`). The upright 84 um SRAM with its halos sets the 88 um core (design review row R31), and the footprint is kept by requirement.
-- The mux output phases with FF delays. One high phase at each grade is 1 ps under its floor (587 ps against 588 at 850 MHz, 554 ps against 555 at 900 MHz), because the floors are exactly half the simulated period and the simulator rounds each delay of the balanced stage to 1 ps on its own. With SS delays both grades now meet, the reverse of release 2.0. Every run with delays also fails the locked bench's rate-write latency case (7 `clk_mc` edges against 6), which counts the agents' clock, 0.8 ns late in those runs, as on releases 1.2 and 2.0 (row `rate_switch_phases`, `make check-rate-switch` in run `signoff-da28090`). No timing check fired outside the switch pauses and the synchronizers' first stages.
-- The line-rate window at 900 MHz is 42 cycles of tier round trip, 46.7 ns (49.4 ns at 850 MHz). TRACKER_DEPTH cannot rise, since the locked bench's reference model fixes it at 24. No bench run of this project at a round trip at the window's edge was made.
-- One mutant survives: `rse_tracker.sv` line 295, `s3_broadcast_match` held at 0. By the reasoning in the run record on the mutant proofs no port can show it, and the equivalence checker's block proofs end undecided (`make mutant-proofs` fails), so it stays a weakness.
-- Weaknesses of the bench: it bounds CNT_TRACKER_FULL only from above once swaps occur, and the rate-write latency case pins a figure that the specification states but that came from the RTL. The counter unit test covers a clear in an event's cycle, which the bench cannot see.
-- The clock insertion at SS rose by about 20 ps with the macro gates (289.4 ps against 269.4 ps, 323.2 ps in `func_lo` against the 350 ps limit). Its cause in the tree builder was not traced.
-- `func_hi_7200` setup at SS is +44.2 ps against +45.5 ps in release 2.0, and `func_hi` +71.4 against +83.6 ps. The worst paths are port paths from `slow_cmd_ready` and `fast_cmd_ready` into the command buffers, which vary from layout to layout.
+- The outline. The die is 40,662 um2 against the goal of 27,200, at 33.9% utilization at the start against 52% (rows of `signoff/pending`). The upright 84 um SRAM with its halos sets the 88 um core (design review row R31), and the footprint is kept by requirement.
+- The locked bench's rate-write latency case fails in every run with delays: `host_req_ready` falls 7 `clk_mc` edges after the crossing starts in the write back to the high bin, against 6, because the bench counts the agents' clock, 0.8 ns late in those runs, as on releases 1.2 to 2.1 (row `rate_switch_phases`, `make check-rate-switch` in run `signoff-fb11bea`). The mux output phases now meet their floors with SS and with FF delays at both grades, and no timing check fired outside the switch pauses and the synchronizers' first stages.
+- A register access cut by `mc_rst_n` can still end OKAY within three `clk_fab` edges of the assertion, where only the cycle of the assertion was asked for. The AHB side sees the reset through the two-flop synchronizer of `mc_alive`, and a shorter window would need the reset's assertion in the bus state, which the reset cone rule forbids. A write that ends OKAY in that window was taken before the reset and is cleared by it.
+- The reset cone rule is checked only by the project's own check. Sign-off's crossing check leaves reset-domain crossings unjudged and passed release 2.1's 21 crossing flops (`tool:` row `reset_assertion_cones`).
+- A third write that must wait to merge while both waiting-write places are taken holds cycle 3 and every later request until a place frees, as the specification states.
+- A register crossing whose request `fab_rst_n` clears in its first cycle, after the `clk_mc` side took it, is taken a second time after the reset if its acknowledge reaches `clk_fab` only then. That needs a `clk_mc` cycle longer than about 1.5 ns, so only `clk_mc_lo` can show it; the second access writes the same word, and a counter write clears its counter twice. No run shows it.
+- The line-rate window at 900 MHz is 42 cycles of tier round trip, 46.7 ns (49.4 ns at 850 MHz). TRACKER_DEPTH cannot rise, since the locked bench's reference model fixes it at 24. No bench run of this project at a round trip at the window's edge was made, and no run of this project measures the swapping read rate of about one line every 6 cycles that the specification now states.
+- One mutant survives: `rse_tracker.sv` line 297, `s3_broadcast_match` held at 0. By the reasoning in the run record on the mutant proofs no port can show it, and the equivalence checker's block proofs end undecided (`make mutant-proofs` fails), so it stays a weakness.
+- Weaknesses of the benches: the locked bench bounds CNT_TRACKER_FULL only from above once swaps occur, and the rate-write latency case pins a figure that the specification states but that came from the RTL. The counter unit test covers a clear in an event's cycle, which the bench cannot see. The core smoke test's held swap reads run with the tiers and the host always ready and one group swapping, bound the unrelated reads by its own 40 cycles, and hold only the fast line in cases B and M1 and only the slow line in case A. The register unit test runs the register block alone, without the reset tree's delay, and sweeps neither both resets together nor writes of RATE, RESUME or the counters under `mc_rst_n`.
+- `func_hi_7200` setup at SS is +10.4 ps against +44.2 ps in release 2.1, and `func_hi` +37.7 against +71.4 ps. The worst paths are the port paths from `slow_cmd_ready` into the slow command buffer, which vary from layout to layout, and the layout now holds 1,282 more registers.
+- The hold buffers grew from 1,795 to 3,132 (flop to flop 114 to 768, scan inputs 1,225 to 2,068) with the new registers and a new placement. They were not traced by group.
+- The clock insertion at SS is 290.8 ps (320.8 ps in `func_lo`, against the 350 ps limit). Its rise of about 20 ps with release 2.1's macro gates was not traced.
 - The gated power figures rest on the kit's abstract views, which charge every clock-pin transition at 1.345 pJ. They are estimates.
-- CI took 15 min 19 s from a clean clone beside the release run (run `ci-989a800`), and 15 min 57 s at commit `9cd2dd9` on a quiet machine (run `ci-9cd2dd9`).
+- CI took 9 min 37 s from a clean clone at commit `fb11bea` (run `ci-fb11bea`).
 
 The design has one level, so sign-off's own timing is flat.
 
@@ -96,11 +107,11 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks of `signoff/offing_rse.toml` and the project's RTL checks (the four-state reset simulation, the clock mux simulation, the rate switch under the bench's traffic on the RTL at both speed grades, the register test, the counter test and the core smoke test) beside the flow through placement with equivalence, sign-off's early checks, the floorplan check and the scan shift simulation (`make ci-flow`), and then the SLVT share of the synthesized netlist. Each of those checks is shown failing on a bad input in `tests/cases/` on every run.
+It runs sign-off's lock, design, bench, coverage and mutant checks of `signoff/offing_rse.toml` and the project's RTL checks (the four-state reset simulation, the clock mux simulation, the rate switch under the bench's traffic on the RTL at both speed grades, the register test, the counter test, the core smoke test and the reset cone check) beside the flow through placement with equivalence, sign-off's early checks, the floorplan check and the scan shift simulation (`make ci-flow`), and then the SLVT share of the synthesized netlist. Each of those checks is shown failing on a bad input in `tests/cases/` on every run.
 
-`make signoff` is the release run. It rebuilds release 2.0 from its commit in a work tree of its own (`make release-2.0`, for the footprint comparison), builds release 2.1 to GDS, runs the whole sign-off of `signoff/offing_rse.toml` in its four modes, recorded in `runs/signoff.csv`, and then the project's own checks on the final layout (`make release-checks`: scan shift, clocks in the three functional modes, the floorplan, the rate switch at both grades, the four-state reset, the hand-off views with their comparison, and pin order).
+`make signoff` is the release run. It rebuilds release 2.0 from its commit in a work tree of its own (`make release-2.0`, for the footprint comparison), builds the current release to GDS, runs the whole sign-off of `signoff/offing_rse.toml` in its four modes, recorded in `runs/signoff.csv`, and then the project's own checks on the final layout (`make release-checks`: scan shift, clocks in the three functional modes, the floorplan, the rate switch at both grades, the four-state reset, the hand-off views with their comparison, and pin order).
 
-Flow targets: `make synth`, `floorplan`, `scan`, `global-place`, `place`, `clock-tree`, `route`, `repair` (the last timing repair on extracted parasitics), `final` (DEF, database and GDS). Other targets: `worklist` (release 1.2's layout timed at 900 MHz, every short endpoint by unit and kind), `handoff` (GDS, abstract LEF, Liberty for each functional mode and corner, SPEF, netlist, SDC and pin order), `check-views` (the views against the block), `pin-order`, `check-rate-switch` (the rate switch on the RTL and on the final netlist without delays and with SS and FF delays, at each grade of `RATE_GRADES`), `check-counters`, `equivalence`, `early`, `check-floorplan`, `check-clocks`, `check-scan-shift`, `picture`, `sram-turned-trial` (the turned SRAM trial), `model`, `model-faults` and `mutant-proofs` (the equivalence set-ups of the mutant survivor, whose block proofs end undecided, so the target fails). `scripts/run_bench.sh` builds and runs the locked bench alone. `scripts/access_duty.sh` measures each macro clock pin's access duty on the RTL workload, and `scripts/power_groups.py` splits a sign-off power check by group; `signoff/offing_rse_window.toml` takes the power over the bench's mixed traffic window, and `-D flow=FOLDER` judges a trial layout in its own build folder. Releases 1.0 (`dc5a3cc`), 1.1 (`1e855c2`), 1.2 (`a4b5537`) and 2.0 (`b4f4965`) build from their own commits. The flow takes about 7 minutes from synthesis to GDS on eight threads, and a whole sign-off about 2 h 15 min (run `signoff-da28090`), with up to about 36 GB of memory and about 10 GB of disk.
+Flow targets: `make synth`, `floorplan`, `scan`, `global-place`, `place`, `clock-tree`, `route`, `repair` (the last timing repair on extracted parasitics), `final` (DEF, database and GDS). Other targets: `worklist` (release 1.2's layout timed at 900 MHz, every short endpoint by unit and kind), `handoff` (GDS, abstract LEF, Liberty for each functional mode and corner, SPEF, netlist, SDC and pin order), `check-views` (the views against the block), `pin-order`, `check-rate-switch` (the rate switch on the RTL and on the final netlist without delays and with SS and FF delays, at each grade of `RATE_GRADES`), `check-counters`, `check-reset-cones` (no flop takes its next value from a reset's assertion unless that reset clears it, on the elaborated RTL), `equivalence`, `early`, `check-floorplan`, `check-clocks`, `check-scan-shift`, `picture`, `sram-turned-trial` (the turned SRAM trial), `model`, `model-faults` and `mutant-proofs` (the equivalence set-ups of the mutant survivor, whose block proofs end undecided, so the target fails). `scripts/run_bench.sh` builds and runs the locked bench alone. `scripts/access_duty.sh` measures each macro clock pin's access duty on the RTL workload, and `scripts/power_groups.py` splits a sign-off power check by group; `signoff/offing_rse_window.toml` takes the power over the bench's mixed traffic window, and `-D flow=FOLDER` judges a trial layout in its own build folder. Releases 1.0 (`dc5a3cc`), 1.1 (`1e855c2`), 1.2 (`a4b5537`), 2.0 (`b4f4965`) and 2.1 (`da28090`) build from their own commits. The flow takes about 5 minutes from synthesis to GDS on eight threads, and `make signoff` about 1 h 50 min (run `signoff-fb11bea`), with up to about 36 GB of memory and about 10 GB of disk.
 
 ## Layout of the repository
 
