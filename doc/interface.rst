@@ -486,7 +486,7 @@ Both resets assert asynchronously and release through a synchronizer in every cl
 
 ``mc_rst_n`` is shared with the mesh stop's side of the host port and with both channel controllers' engine-side interfaces, and it returns the controllers to the high bin, so no transfer survives it and both sides restart on ``clk_mc_hi``. No register write survives it, even one whose crossing had started; such an access ends with ERROR, unless it ends within three ``clk_fab`` edges of the assertion, which the AHB side sees through a two-flop synchronizer. A read that ends OKAY then returns its register's value, and a write that ends OKAY then was taken before the reset and is cleared by it. For up to 13 ns after its release a register access can still end with ERROR, while the reset is released in both clock domains. After its release the block invalidates all 256 sets (about 260 cycles of ``clk_mc``), sets STATUS.READY, and stays disabled with ``host_req_ready`` low until software has written META_BASE and set ENABLE. The two lines of a swap in flight at that reset hold undefined data. Every other line stays valid, because tags are written through only once both lines of an exchange have been read.
 
-``fab_rst_n`` alone leaves the engine running. An access in flight at that reset is abandoned on the bus, but a register write that has begun to cross keeps its address and data until it is acknowledged, and the next access waits for that acknowledge. A write whose address phase was taken before the reset begins to cross at the end of its first data-phase cycle, with the data then on ``ahb_hwdata``.
+``fab_rst_n`` alone leaves the engine running. An access in flight at that reset is abandoned on the bus, but a register write that has begun to cross keeps its address and data until it is acknowledged, and the next access waits for that acknowledge. A write begins to cross at the end of its first data-phase cycle, and not if ``fab_rst_n`` has asserted by then.
 
 Performance
 -----------

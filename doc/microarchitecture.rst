@@ -338,7 +338,7 @@ Resets and idle
 
 ``rst_n`` is ``mc_rst_n`` through ``u_mc_rst_sync``. ``host_req_ready``, ``host_rsp_valid``, ``fast_cmd_valid``, ``slow_cmd_valid``, ``fast_rsp_ready`` and ``slow_rsp_ready`` are cleared asynchronously by it and drive only their pins. The logic reads a copy of each with a synchronous reset, so that no register whose next value it decides sees the reset between clock edges. Every other control register has a synchronous reset, and registers that only carry data, addresses or tags have none and load without the reset in their enable. The same rule holds in ``clk_fab``: ``ahb_hreadyout`` is cleared asynchronously by ``fab_rst_n`` and drives only its pin, and the bus logic reads a copy. ``make check-reset-cones`` checks the rule on the elaborated RTL for both resets. The macro enables are gated with ``rst_n`` so that no macro sees an unknown enable during reset.
 
-The AHB side sees a reset of the ``clk_mc`` domain only through ``mc_alive``, the register file's state and the raw ``mc_rst_n`` through a two-flop synchronizer. The request flag of the register handshake is cleared while ``mc_alive`` is low, no crossing starts, and an access waiting for its acknowledge ends with ERROR even if the acknowledge arrives in the same cycle. An access can therefore end OKAY up to three ``clk_fab`` edges after ``mc_rst_n`` asserts. The read word on the ``clk_mc`` side is held from its access to the next one, through the reset too, so such a read still returns its register. A crossing starts from the bus state, the request flag, the acknowledge and ``mc_alive`` only, so ``fab_rst_n`` cannot start one in part. A write whose address phase was taken before ``fab_rst_n`` asserts starts to cross at the end of its first data-phase cycle.
+The AHB side sees a reset of the ``clk_mc`` domain only through ``mc_alive``, the register file's state and the raw ``mc_rst_n`` through a two-flop synchronizer. The request flag of the register handshake is cleared while ``mc_alive`` is low, no crossing starts, and an access waiting for its acknowledge ends with ERROR even if the acknowledge arrives in the same cycle. An access can therefore end OKAY up to three ``clk_fab`` edges after ``mc_rst_n`` asserts. The read word on the ``clk_mc`` side is held from its access to the next one, through the reset too, so such a read still returns its register. The crossing's address and data load at the end of the first data-phase cycle with no reset in their enable, and the request rises there only while ``fab_rst_n`` is high, so ``fab_rst_n`` cannot start a crossing in part. The request is cleared by ``fab_rst_n``, and ``request_held``, set an edge after it and kept through that reset, raises it again once the reset ends, so a crossing that had started keeps its request until it is acknowledged.
 
 ``engine_idle`` is the registered AND of the idle outputs of every unit: empty request store and response queue, no tracker entry and no request in cycles 2 or 3, no fill, location engine or held row, no active slot or buffer read, empty command buffers and port registers, and empty response buffers with no answer in progress and no beat in the router's register.
 
