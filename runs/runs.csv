@@ -160,3 +160,4 @@ mends-t2,flow to GDS of release 2.2's RTL,6.0,0.0,10.0,,,15090,"flow timer; DEF 
 ci-fb11bea,CI from a fresh clone,,,,,,,.ci/run with an empty HOME passes in 9 min 37 s at commit fb11bea with the reset cone checks among the RTL checks
 signoff-fb11bea,release 2.2 run from a clean checkout,10.4,0.0,10.0,,0,10324,"make signoff: release 2.0 rebuilt (DEF 94e29a5d) and release 2.2 (DEF 3f2183cb as mends-t2); SIGNOFF OPEN with 28 passed and the die area goal open; power 48.83 mW against the goal of 54.0; IR 0.93% and 1.16%; make signoff 1 h 49 min; release checks pass but the bench's rate-write latency case with delays (runs/crossing_and_tracker_mends.rst)"
 window-2.2,sign-off power on the release 2.2 layout over the mixed traffic window,,,,,,,"power_mw 51.139 (signoff/offing_rse_window.toml, activity 2774.9 to 12665.4 ns); DEF equal to signoff-fb11bea's"
+ci-b6074c6,CI from a fresh clone,,,,,,,.ci/run with an empty HOME passes in 9 min 21 s at the release record commit

@@ -95,7 +95,7 @@ Open:
 - The hold buffers grew from 1,795 to 3,132 (flop to flop 114 to 768, scan inputs 1,225 to 2,068) with the new registers and a new placement. They were not traced by group.
 - The clock insertion at SS is 290.8 ps (320.8 ps in `func_lo`, against the 350 ps limit). Its rise of about 20 ps with release 2.1's macro gates was not traced.
 - The gated power figures rest on the kit's abstract views, which charge every clock-pin transition at 1.345 pJ. They are estimates.
-- CI took 9 min 37 s from a clean clone at commit `fb11bea` (run `ci-fb11bea`).
+- CI took 9 min 37 s from a clean clone at commit `fb11bea` (run `ci-fb11bea`), and 9 min 21 s at the release record commit `b6074c6` (run `ci-b6074c6`).
 
 The design has one level, so sign-off's own timing is flat.
 
