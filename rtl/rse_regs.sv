@@ -78,6 +78,7 @@ module rse_regs (
   logic        request_held;
   logic        start_crossing;
   logic [9:0]  cross_address;
+  logic        cross_turn;
   logic        cross_write;
   logic [7:0]  cross_field;
   logic        cross_bit;
@@ -221,6 +222,15 @@ module rse_regs (
       request_held <= 1'b1;
   end
 
+  // the turn changes as a crossing ends, so that the clk_mc side can tell a request
+  // raised again after fab_rst_n from a new one
+  always_ff @(posedge clk_fab) begin
+    if (!mc_alive)
+      cross_turn <= 1'b0;
+    else if (request_held && ack_fab)
+      cross_turn <= !cross_turn;
+  end
+
   always_ff @(posedge clk_fab) begin
     if (start_crossing) begin
       cross_address <= bus_address;
@@ -233,6 +243,9 @@ module rse_regs (
   // clk_mc side
 
   logic        request_mc;
+  logic        taken_valid;
+  logic        taken_turn;
+  logic        repeated;
   logic        regfile_reset;
   logic        access;
   logic        write_access;
@@ -271,8 +284,22 @@ module rse_regs (
     end
   end
 
+  // fab_rst_n can drop a request before its acknowledge is seen, and the request
+  // comes back after that reset. one whose turn was already taken is acknowledged
+  // again but not carried out.
+  always_ff @(posedge clk_mc) begin
+    if (regfile_reset) begin
+      taken_valid <= 1'b0;
+      taken_turn <= 1'b0;
+    end else if (access) begin
+      taken_valid <= 1'b1;
+      taken_turn <= cross_turn;
+    end
+  end
+
   assign regfile_reset = !mc_rst_n || !regfile_active;
-  assign access = regfile_active && request_mc && !acknowledge;
+  assign repeated = taken_valid && taken_turn == cross_turn;
+  assign access = regfile_active && request_mc && !acknowledge && !repeated;
   assign write_access = access && cross_write;
 
   // configuration

@@ -56,8 +56,8 @@ reason = "request and acknowledge of the register handshake, and the register fi
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.cross_address", "u_regs.cross_write", "u_regs.cross_field", "u_regs.cross_bit"]
-reason = "address and data of a register access, held on the clk_fab side from the request until the acknowledge returns, and read on the clk_mc side only once the synchronized request is seen"
+from = ["u_regs.cross_address", "u_regs.cross_turn", "u_regs.cross_write", "u_regs.cross_field", "u_regs.cross_bit"]
+reason = "address, data and turn of a register access, held on the clk_fab side from the request until the acknowledge returns, and read on the clk_mc side only once the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"

@@ -618,6 +618,216 @@ module regs_tb;
       fail("fab_rst_n offsets do not cover both sides of the request");
   endtask
 
+  // register file accesses, sampled between clk_mc edges where the strobes are
+  // settled. an event is lost when it falls in the cycle of a CNT_HIT write.
+  int access_count = 0;
+  int write_access_count = 0;
+  int hit_events = 0;
+  int hit_events_at_clear = -1;
+  realtime write_access_times [$];
+  realtime read_access_time;
+
+  always @(negedge clk_mc) begin
+    if (u_regs.write_access === 1'b1) begin
+      write_access_count++;
+      write_access_times.push_back($realtime);
+      if (write_access_count == 1)
+        hit_events_at_clear = hit_events + (count_events[2] === 1'b1);
+    end else if (u_regs.access === 1'b1) begin
+      read_access_time = $realtime;
+    end
+    if (u_regs.access === 1'b1)
+      access_count++;
+    if (count_events[2] === 1'b1)
+      hit_events++;
+  end
+
+  // hit events every second clk_mc cycle while enabled
+  logic hit_events_on = 1'b0;
+
+  always begin
+    wait (hit_events_on);
+    @(posedge clk_mc);
+    #0.05ns;
+    count_events[2] = 1'b1;
+    @(posedge clk_mc);
+    #0.05ns;
+    count_events[2] = 1'b0;
+  end
+
+  function automatic string clock_name();
+    return mux_source_lo ? "clk_mc_lo at 600 MHz" : $sformatf("clk_mc_hi at %0d MHz", hi_mhz);
+  endfunction
+
+  // fab_rst_n of 10 or 12 ns from the first data-phase cycle of a write
+  // (cycle -1) to the third clk_fab cycle after the edge where its crossing
+  // begins, at FAB_RESET_PHASES phases of each
+  localparam int FAB_RESET_PHASES = 8;
+
+  int fab_crossed;
+  int fab_not_crossed;
+  int fab_twice;
+  int fab_lost;
+  int fab_misses;
+
+  task automatic fab_reset_write(string name, logic [11:0] address, int cycle, int phase);
+    logic [7:0] old_value;
+    logic [7:0] new_value;
+    logic [31:0] data;
+    logic [31:0] value;
+    int response;
+    realtime length;
+    realtime crossing_edge;
+    realtime assert_time;
+    realtime offset;
+    logic crossed;
+    int expected_count;
+    string where;
+    string takes;
+    int misses = 0;
+
+    // start value
+    old_value = 8'h5a ^ 8'(cycle * FAB_RESET_PHASES + phase);
+    new_value = ~old_value;
+    if (address == CNT_HIT) begin
+      data = 32'hffff_ffff;
+      write_register(CNT_HIT, '0);
+    end else begin
+      data = {4'd0, new_value, 20'd0};
+      write_register(address, {4'd0, old_value, 20'd0});
+    end
+
+    access_count = 0;
+    write_access_count = 0;
+    hit_events = 0;
+    hit_events_at_clear = -1;
+    write_access_times.delete();
+    read_access_time = 0.0ns;
+    hit_events_on = 1'b1;
+    repeat (4) @(posedge clk_fab);
+
+    // the offset never lands on a clk_fab edge
+    length = phase % 4 == 3 ? 12ns : 10ns;
+    offset = (phase * 312 + $urandom_range(292, 20)) * 1ps;
+    address_edge = 0.0ns;
+    fork
+      begin
+        fork
+          transfer(1'b1, address, data, 3'b010, response, value);
+        join_none
+        wait (address_edge > 0.0ns);
+        crossing_edge = address_edge + FAB_PERIOD;
+        #((cycle + 1) * FAB_PERIOD + offset);
+        fab_rst_pin_n = 1'b0;
+        assert_time = $realtime;
+        disable fork;
+        #0.1ns;
+        hsel = 1'b0;
+        htrans = 2'b00;
+        #(length - 0.1ns);
+        fab_rst_pin_n = 1'b1;
+        hit_events_on = 1'b0;
+      end
+    join
+
+    // first access after the reset
+    transfer(1'b0, address, '0, 3'b010, response, value);
+    repeat (4) @(posedge clk_fab);
+
+    crossed = assert_time > crossing_edge;
+    where = $sformatf("%s at %s, fab_rst_n of %.0f ns asserted %.3f ns after the crossing edge (cycle %0d, phase %0d)",
+                      name, clock_name(), length / 1ns, (assert_time - crossing_edge) / 1ns, cycle, phase);
+    takes = "";
+    foreach (write_access_times[index])
+      takes = {takes, $sformatf(" %.3f", (write_access_times[index] - crossing_edge) / 1ns)};
+    if (crossed)
+      fab_crossed++;
+    else
+      fab_not_crossed++;
+
+    // accesses taken
+    if (write_access_count > 1) begin
+      fab_twice++;
+      fail($sformatf("write taken %0d times (at%s ns from the crossing edge): %s", write_access_count, takes, where));
+      misses++;
+    end else if (crossed && write_access_count == 0) begin
+      fab_lost++;
+      fail($sformatf("a write that had begun to cross was never taken: %s", where));
+      misses++;
+    end else if (!crossed && write_access_count != 0) begin
+      fail($sformatf("a write cut before its crossing began was taken (at%s ns from the crossing edge): %s", takes, where));
+      misses++;
+    end
+    if (access_count != write_access_count + 1) begin
+      fail($sformatf("%0d accesses for %0d takes of the write and one read: %s", access_count, write_access_count, where));
+      misses++;
+    end
+    if (write_access_count > 0 && access_count == write_access_count + 1 && read_access_time < write_access_times[0]) begin
+      fail($sformatf("the read after the reset was taken before the write: %s", where));
+      misses++;
+    end
+
+    // value read back
+    if (response != RESP_OKAY) begin
+      fail($sformatf("read after fab_rst_n ended with ERROR: %s", where));
+      misses++;
+    end else if (address == CNT_HIT) begin
+      expected_count = crossed ? hit_events - hit_events_at_clear : hit_events;
+      if (crossed && write_access_count > 0 && expected_count == 0) begin
+        fail($sformatf("no hit event after the clear: %s", where));
+        misses++;
+      end
+      if (!(crossed && write_access_count == 0) && value !== 32'(expected_count)) begin
+        fail($sformatf("CNT_HIT reads %0d, expected %0d events since the one clear: %s", value, expected_count, where));
+        misses++;
+      end
+    end else if (value !== {4'd0, crossed ? new_value : old_value, 20'd0}) begin
+      fail($sformatf("%03h reads %08h, expected the %s value: %s", address, value, crossed ? "new" : "old", where));
+      misses++;
+    end
+    fab_misses += misses;
+  endtask
+
+  task automatic sweep_fab_reset();
+    realtime period;
+    realtime expected_period;
+    fab_crossed = 0;
+    fab_not_crossed = 0;
+    fab_twice = 0;
+    fab_lost = 0;
+    fab_misses = 0;
+
+    // clk_mc as selected by the mux
+    @(posedge clk_mc);
+    period = $realtime;
+    @(posedge clk_mc);
+    period = $realtime - period;
+    expected_period = mux_source_lo ? 1.666ns : 2 * hi_half_period;
+    if (period < expected_period - 0.01ns || period > expected_period + 0.01ns)
+      fail($sformatf("clk_mc period %.3f ns is not that of %s", period / 1ns, clock_name()));
+
+    for (int cycle = -1; cycle <= 2; cycle++)
+      for (int phase = 0; phase < FAB_RESET_PHASES; phase++) begin
+        fab_reset_write("write of CNT_HIT", CNT_HIT, cycle, phase);
+        fab_reset_write("write of META_BASE", META_BASE, cycle, phase);
+      end
+
+    $display("fab_rst_n sweep, %s: %0d writes of CNT_HIT and META_BASE over 4 clk_fab cycles x %0d phases, %0d crossed, %0d did not, %0d taken twice, %0d lost, %0d failed checks",
+             clock_name(), fab_crossed + fab_not_crossed, FAB_RESET_PHASES, fab_crossed, fab_not_crossed, fab_twice, fab_lost, fab_misses);
+    if (fab_crossed == 0 || fab_not_crossed == 0)
+      fail($sformatf("fab_rst_n sweep at %s does not cover both sides of the crossing edge", clock_name()));
+  endtask
+
+  // rate switch by register, with the engine idle
+  task automatic switch_rate(logic to_lo);
+    write_register(RATE, {31'd0, to_lo});
+    wait_status({2'b11, 2'b00, to_lo, 1'b1}, 20);
+    write_register(RESUME, 32'h1);
+    check_status({2'b10, 2'b00, to_lo, 1'b1});
+    if (mux_source_lo !== to_lo)
+      fail("clk_mc source does not follow RATE");
+  endtask
+
   // the resets start unknown and fall, as at power-up
   initial begin
     #1ps;
@@ -639,6 +849,10 @@ module regs_tb;
     sweep_mc_reset("read of ID", 1'b0, ID, '0);
     sweep_mc_reset("read of CNT_HIT", 1'b0, CNT_HIT, '0);
     test_fab_reset();
+    sweep_fab_reset();
+    switch_rate(1'b1);
+    sweep_fab_reset();
+    switch_rate(1'b0);
     check_register(ID, ID_VALUE);
 
     $display("accesses answered within %.1f ns of the mc_rst_n release", longest_error_window / 1ns);

@@ -4,6 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/regs_test}
+repeat_patch=${2:-regs_repeated_request_taken.patch}
 simulate=${SIMULATE:-$root/tools/simulate.sh}
 rtl=${RTL_DIR:-$root/rtl}
 seeds=${REGS_SEEDS:-"1 2 3 4"}
@@ -43,7 +44,8 @@ write_list() {
 }
 
 # every seed must end with the pass line and a clean exit, and report all
-# four mc_rst_n sweeps. the seeds take the two clk_mc_hi bins in turn.
+# four mc_rst_n sweeps and the fab_rst_n sweeps at its clk_mc_hi bin and at
+# clk_mc_lo. the seeds take the two clk_mc_hi bins in turn.
 run_seeds() {
   local name=$1
   local regs_file=$2
@@ -56,15 +58,17 @@ run_seeds() {
     "$simulate" "$list" regs_tb "$seed" +hi_mhz=$bin > "$log" 2>&1
     local status=$?
     local sweeps
+    local fab_sweeps
     sweeps=$(grep -c '^mc_rst_n sweep, ' "$log")
-    if [ $status -eq 0 ] && [ "$sweeps" -eq 4 ] && grep -q '^REGS BENCH PASS' "$log"; then
+    fab_sweeps=$(grep -c -E "^fab_rst_n sweep, (clk_mc_hi at $bin|clk_mc_lo at 600) MHz: " "$log")
+    if [ $status -eq 0 ] && [ "$sweeps" -eq 4 ] && [ "$fab_sweeps" -eq 2 ] && grep -q '^REGS BENCH PASS' "$log"; then
       echo "  seed $seed, clk_mc_hi at $bin MHz: pass"
     else
-      echo "  seed $seed, clk_mc_hi at $bin MHz: fail, exit $status, $sweeps of 4 sweeps, $(grep -c 'ERROR: ' "$log") error lines ($log)"
-      grep -m 3 -E 'ERROR|BENCH FAIL' "$log" | sed 's/^/    /'
+      echo "  seed $seed, clk_mc_hi at $bin MHz: fail, exit $status, $sweeps of 4 mc_rst_n sweeps, $fab_sweeps of 2 fab_rst_n sweeps, $(grep -c 'ERROR: ' "$log") error lines ($log)"
+      grep -m 3 -E 'ERROR: |BENCH FAIL' "$log" | sed 's/^/    /'
       misses=$((misses + 1))
     fi
-    grep '^mc_rst_n sweep, ' "$log" | sed 's/^/    /'
+    grep -E '^(mc|fab)_rst_n sweep, ' "$log" | sed 's/^/    /'
     bin=$((1750 - bin))
   done
   [ $misses -eq 0 ]
@@ -100,6 +104,40 @@ for seed in $seeds; do
 done
 echo "bad input failed on accesses cut by mc_rst_n, as it must"
 
+# the third bad input: a write cut by fab_rst_n early in its crossing is taken
+# again after the reset. its absence is a check that did not run.
+unrun=""
+repeat_file=$root/tests/cases/$repeat_patch
+bad_file=$out/rse_regs_write_repeated.sv
+echo "bad input: write taken again after fab_rst_n (tests/cases/$repeat_patch)"
+if [ ! -f "$repeat_file" ]; then
+  echo "  not run: tests/cases/$repeat_patch not found"
+  unrun="bad input tests/cases/$repeat_patch not found"
+elif ! cp "$rtl/rse_regs.sv" "$bad_file" || ! patch --quiet "$bad_file" "$repeat_file"; then
+  echo "  not run: tests/cases/$repeat_patch does not apply to $rtl/rse_regs.sv"
+  unrun="bad input tests/cases/$repeat_patch does not apply"
+else
+  if run_seeds write_repeated "$bad_file"; then
+    fail "the test passed a register block that takes a write twice after fab_rst_n"
+  fi
+  for seed in $seeds; do
+    grep -q -E 'write taken [0-9]+ times' "$out/write_repeated.seed$seed.log" ||
+      fail "seed $seed did not find the write taken twice"
+  done
+  echo "bad input failed on the write taken twice, as it must"
+fi
+
 echo "design: $rtl/rse_regs.sv"
 run_seeds regs "$rtl/rse_regs.sv" || fail "register block test failed"
+
+# both clk_mc_hi bins over the seeds
+for bin in 850 900; do
+  found=0
+  for seed in $seeds; do
+    grep -q "^fab_rst_n sweep, clk_mc_hi at $bin MHz: " "$out/regs.seed$seed.log" && found=1
+  done
+  [ $found -eq 1 ] || fail "no seed ran the fab_rst_n sweep with clk_mc_hi at $bin MHz"
+done
+
+[ -z "$unrun" ] || fail "$unrun"
 echo "TEST PASS: register block"
