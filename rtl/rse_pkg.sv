@@ -1,7 +1,6 @@
 package rse_pkg;
 
   localparam int SLOT_COUNT = 16;
-  localparam int MERGE_WAIT_DEPTH = 2;
 
   // command classes, highest priority last
   localparam logic [1:0] CLASS_HOST = 2'd0;

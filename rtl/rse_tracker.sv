@@ -109,6 +109,7 @@ module rse_tracker
 );
 
   localparam int EW = $clog2(TRACKER_DEPTH);
+  localparam int MERGE_WAIT_DEPTH = TRACKER_DEPTH / 2 + 2;
   localparam int ENTRY_CODES = 2 ** EW;
 
   // entries
@@ -365,15 +366,16 @@ module rse_tracker
 
   // writes waiting to merge
   // a write to a swapping line whose older read still waits for its data leaves
-  // cycle 3 with both beats and waits here, so that later requests go on. writes
-  // of one line merge in age order, and a later read of the line waits for them.
-  localparam int WW = MERGE_WAIT_DEPTH > 1 ? $clog2(MERGE_WAIT_DEPTH) : 1;
-
+  // cycle 3 with both beats and waits in a place, so that later requests go on.
+  // writes of one line with no read of it between them share a place, younger
+  // bytes over older ones, and places of one line merge in age order. a later read
+  // of the line waits for them and closes them to further writes.
   logic [MERGE_WAIT_DEPTH-1:0]                       wait_valid;
-  logic [MERGE_WAIT_DEPTH-1:0][EW-1:0]               wait_entry;
+  logic [MERGE_WAIT_DEPTH-1:0]                       wait_open;
   logic [MERGE_WAIT_DEPTH-1:0][3:0]                  wait_slot;
   logic [MERGE_WAIT_DEPTH-1:0]                       wait_line;
   logic [MERGE_WAIT_DEPTH-1:0][TRACKER_DEPTH-1:0]    wait_older;
+  logic [MERGE_WAIT_DEPTH-1:0][TRACKER_DEPTH-1:0]    wait_entries;
   logic [MERGE_WAIT_DEPTH-1:0][MERGE_WAIT_DEPTH-1:0] wait_ahead;
   logic [MERGE_WAIT_DEPTH-1:0]                       wait_second;
   logic [MERGE_WAIT_DEPTH-1:0][255:0]                wait_data0;
@@ -382,15 +384,23 @@ module rse_tracker
   logic [MERGE_WAIT_DEPTH-1:0][31:0]                 wait_mask1;
 
   logic [MERGE_WAIT_DEPTH-1:0] wait_on_line;
+  logic [MERGE_WAIT_DEPTH-1:0] wait_joinable;
+  logic [MERGE_WAIT_DEPTH-1:0] wait_free;
+  logic [MERGE_WAIT_DEPTH-1:0] wait_target;
   logic [MERGE_WAIT_DEPTH-1:0] wait_ready;
   logic [MERGE_WAIT_DEPTH-1:0] wait_done;
   logic [MERGE_WAIT_DEPTH-1:0] wait_load;
+  logic [MERGE_WAIT_DEPTH-1:0] wait_new;
+  logic [MERGE_WAIT_DEPTH-1:0] wait_close;
+  logic [MERGE_WAIT_DEPTH-1:0] wait_pick;
+  logic [MERGE_WAIT_DEPTH-1:0] wait_candidates;
+  logic                        wait_join;
   logic                        wait_room;
-  logic [WW-1:0]               wait_free;
+  logic                        wait_first;
   logic                        wait_merging;
   logic                        wait_merge;
-  logic [WW-1:0]               wait_pick;
   logic                        wait_take;
+  logic                        read_waits;
   logic                        s3_merge_want;
 
   // the write on its second beat merges in this cycle whatever else happens,
@@ -398,14 +408,30 @@ module rse_tracker
   always_comb begin
     for (int k = 0; k < MERGE_WAIT_DEPTH; k++) begin
       wait_on_line[k] = wait_valid[k] && !wait_second[k] && wait_slot[k] == s3_slot && wait_line[k] == line_b;
+      wait_joinable[k] = wait_on_line[k] && wait_open[k] && !wait_pick[k];
       wait_ready[k] = wait_valid[k] && wait_older[k] == '0 && wait_ahead[k] == '0;
       wait_done[k] = wait_second[k] && merge_grant;
     end
+    wait_join = wait_joinable != '0;
     wait_room = wait_valid != '1;
-    wait_free = WW'(lowest_set(64'(~wait_valid)));
+    wait_free = ~wait_valid & (wait_valid + 1'b1);
+    wait_target = wait_join ? wait_joinable : wait_free;
+    wait_load = wait_take ? wait_target : '0;
+    wait_new = wait_join ? '0 : wait_load;
+    wait_close = read_waits || wait_new != '0 ? wait_on_line : '0;
     wait_merging = wait_second != '0;
-    wait_merge = wait_merging || (!s3_merge_second && wait_ready != '0);
-    wait_pick = WW'(lowest_set(64'(wait_merging ? wait_second : wait_ready)));
+    wait_first = !wait_merging && !s3_merge_second && wait_pick != '0;
+    wait_merge = wait_merging || wait_first;
+    wait_candidates = wait_ready & ~wait_done;
+  end
+
+  // the place to merge is chosen a cycle ahead, among those ready then, and kept
+  // for its second beat. a ready place stays ready until it merges.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      wait_pick <= '0;
+    else if (!wait_first)
+      wait_pick <= wait_candidates & ~(wait_candidates - 1'b1);
   end
 
   // outcome of the request in cycle 3
@@ -438,6 +464,7 @@ module rse_tracker
     waits_for_line = 1'b0;
     s3_merge_want = 1'b0;
     wait_take = 1'b0;
+    read_waits = 1'b0;
     next_wait_for = '0;
     next_state = ENTRY_TIER;
     next_buffer = 1'b0;
@@ -470,8 +497,11 @@ module rse_tracker
             next_error = probe_complete[line_b] && probe_error[line_b];
             next_buffer = 1'b1;
             next_wait_for = wait_on_line;
+            read_waits = 1'b1;
           end else if (s3_older_reader || wait_on_line != '0) begin
-            if (wait_room) begin
+            // never all taken here, since a place that is not ready is kept by an
+            // unanswered read and a write of its own, and at most two are ready
+            if (wait_join || wait_room) begin
               done_now = 1'b1;
               next_state = ENTRY_MERGE;
               wait_take = 1'b1;
@@ -542,54 +572,99 @@ module rse_tracker
   assign start_entry = s3_entry;
 
   // the merge port goes to a waiting write first, except between the two beats of cycle 3's own merge
+  logic [3:0]   picked_slot;
+  logic         picked_line;
+  logic [255:0] picked_data0;
+  logic [31:0]  picked_mask0;
+  logic [255:0] picked_data1;
+  logic [31:0]  picked_mask1;
+
+  always_comb begin
+    picked_slot = '0;
+    picked_line = 1'b0;
+    picked_data0 = '0;
+    picked_mask0 = '0;
+    picked_data1 = '0;
+    picked_mask1 = '0;
+    for (int k = 0; k < MERGE_WAIT_DEPTH; k++) begin
+      if (wait_pick[k]) begin
+        picked_slot |= wait_slot[k];
+        picked_line |= wait_line[k];
+        picked_data0 |= wait_data0[k];
+        picked_mask0 |= wait_mask0[k];
+        picked_data1 |= wait_data1[k];
+        picked_mask1 |= wait_mask1[k];
+      end
+    end
+  end
+
   assign merge_valid = wait_merge || s3_merge_want;
-  assign merge_slot = wait_merge ? wait_slot[wait_pick] : s3_slot;
-  assign merge_line = wait_merge ? wait_line[wait_pick] : line_b;
+  assign merge_slot = wait_merge ? picked_slot : s3_slot;
+  assign merge_line = wait_merge ? picked_line : line_b;
   assign merge_beat = wait_merge ? wait_merging : s3_merge_second;
 
   always_comb begin
     if (wait_merge) begin
-      merge_data = wait_merging ? wait_data1[wait_pick] : wait_data0[wait_pick];
-      merge_mask = wait_merging ? wait_mask1[wait_pick] : wait_mask0[wait_pick];
+      merge_data = wait_merging ? picked_data1 : picked_data0;
+      merge_mask = wait_merging ? picked_mask1 : picked_mask0;
     end else begin
       merge_data = s3_merge_second ? data_beat1 : data_beat0;
       merge_mask = s3_merge_second ? data_mask1 : data_mask0;
     end
   end
 
+  // slots held by waiting writes, registered from the places' next state
+  logic [SLOT_COUNT-1:0] merge_waiting_next;
+
   always_comb begin
-    merge_waiting = '0;
-    for (int k = 0; k < MERGE_WAIT_DEPTH; k++)
-      if (wait_valid[k])
-        merge_waiting[wait_slot[k]] = 1'b1;
+    merge_waiting_next = '0;
+    for (int k = 0; k < MERGE_WAIT_DEPTH; k++) begin
+      if (wait_new[k])
+        merge_waiting_next[s3_slot] = 1'b1;
+      else if (wait_valid[k] && !wait_done[k])
+        merge_waiting_next[wait_slot[k]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      merge_waiting <= '0;
+    else
+      merge_waiting <= merge_waiting_next;
   end
 
   // waiting writes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_valid <= '0;
+      wait_open <= '0;
       wait_second <= '0;
     end else begin
       for (int k = 0; k < MERGE_WAIT_DEPTH; k++) begin
-        if (wait_load[k]) begin
+        if (wait_new[k]) begin
           wait_valid[k] <= 1'b1;
+          wait_open[k] <= 1'b1;
           wait_second[k] <= 1'b0;
-        end else if (wait_done[k]) begin
-          wait_valid[k] <= 1'b0;
-          wait_second[k] <= 1'b0;
-        end else if (wait_merge && !wait_merging && wait_pick == WW'(k) && merge_grant) begin
-          wait_second[k] <= 1'b1;
+        end else begin
+          if (wait_close[k] || wait_pick[k])
+            wait_open[k] <= 1'b0;
+          if (wait_done[k]) begin
+            wait_valid[k] <= 1'b0;
+            wait_second[k] <= 1'b0;
+          end else if (wait_first && wait_pick[k]) begin
+            wait_second[k] <= 1'b1;
+          end
         end
       end
     end
   end
 
   // the older readers only leave the set, and an entry that leaves is not taken
-  // back into it when it is reused
+  // back into it when it is reused. a write that joins a place has no older reader
+  // outside its set.
   always_ff @(posedge clk) begin
     for (int k = 0; k < MERGE_WAIT_DEPTH; k++) begin
-      if (wait_load[k]) begin
-        wait_entry[k] <= s3_entry;
+      if (wait_new[k]) begin
         wait_slot[k] <= s3_slot;
         wait_line[k] <= line_b;
         wait_older[k] <= s3_same_line & reader_waiting;
@@ -598,29 +673,63 @@ module rse_tracker
         wait_older[k] <= wait_older[k] & reader_waiting;
         wait_ahead[k] <= wait_ahead[k] & ~wait_done;
       end
+      if (wait_load[k])
+        wait_entries[k] <= (wait_new[k] ? '0 : wait_entries[k]) | (TRACKER_DEPTH'(1) << s3_entry);
     end
   end
 
-  logic [MERGE_WAIT_DEPTH-1:0] wait_data_clock;
+  // place data, a clock gate to each byte column of a beat, so that a write that
+  // joins a place loads only its own bytes. the places see write data only while
+  // a write to a swapping line is in cycle 3.
+  logic         wait_feed;
+  logic [255:0] wait_in_data0;
+  logic [31:0]  wait_in_mask0;
+  logic [255:0] wait_in_data1;
+  logic [31:0]  wait_in_mask1;
 
-  always_comb begin
-    for (int k = 0; k < MERGE_WAIT_DEPTH; k++)
-      wait_load[k] = wait_take && wait_free == WW'(k);
-  end
-
-  rse_icg u_wait_gate [MERGE_WAIT_DEPTH-1:0] (
-    .clk         (clk),
-    .enable      (wait_load),
-    .test_enable (scan_en),
-    .gated_clk   (wait_data_clock)
-  );
+  assign wait_feed = s3_valid && s3_write && s3_swapping;
+  assign wait_in_data0 = data_beat0 & {256{wait_feed}};
+  assign wait_in_mask0 = data_mask0 & {32{wait_feed}};
+  assign wait_in_data1 = data_beat1 & {256{wait_feed}};
+  assign wait_in_mask1 = data_mask1 & {32{wait_feed}};
 
   for (genvar k = 0; k < MERGE_WAIT_DEPTH; k++) begin : g_wait_data
-    always_ff @(posedge wait_data_clock[k]) begin
-      wait_data0[k] <= data_beat0;
-      wait_mask0[k] <= data_mask0;
-      wait_data1[k] <= data_beat1;
-      wait_mask1[k] <= data_mask1;
+    logic        mask_clock;
+    logic [31:0] data0_clock;
+    logic [31:0] data1_clock;
+
+    rse_icg u_mask_gate (
+      .clk         (clk),
+      .enable      (wait_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (mask_clock)
+    );
+
+    rse_icg u_data0_gate [31:0] (
+      .clk         (clk),
+      .enable      ({32{wait_load[k]}} & wait_in_mask0),
+      .test_enable (scan_en),
+      .gated_clk   (data0_clock)
+    );
+
+    rse_icg u_data1_gate [31:0] (
+      .clk         (clk),
+      .enable      ({32{wait_load[k]}} & wait_in_mask1),
+      .test_enable (scan_en),
+      .gated_clk   (data1_clock)
+    );
+
+    always_ff @(posedge mask_clock) begin
+      wait_mask0[k] <= wait_in_mask0 | (wait_new[k] ? '0 : wait_mask0[k]);
+      wait_mask1[k] <= wait_in_mask1 | (wait_new[k] ? '0 : wait_mask1[k]);
+    end
+
+    for (genvar b = 0; b < 32; b++) begin : g_byte
+      always_ff @(posedge data0_clock[b])
+        wait_data0[k][8*b +: 8] <= wait_in_data0[8*b +: 8];
+
+      always_ff @(posedge data1_clock[b])
+        wait_data1[k][8*b +: 8] <= wait_in_data1[8*b +: 8];
     end
   end
 
@@ -758,9 +867,49 @@ module rse_tracker
       entry_error[s3_entry] <= next_error;
   end
 
+  // entry states, with the full indication registered from their next value
+  logic [TRACKER_DEPTH-1:0][2:0] entry_state_next;
+  logic [TRACKER_DEPTH-1:0]      entry_free_next;
+  logic                          tracker_full;
+
+  always_comb begin
+    entry_state_next = entry_state;
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      if (line_waiter[i] && writes_merged[i])
+        entry_state_next[i] = ENTRY_ANSWER;
+      if (entry_state[i] == ENTRY_BUFFER && entry_wait_for[i] != '0 && writes_merged[i])
+        entry_state_next[i] = ENTRY_ANSWER;
+    end
+    if (host_take)
+      entry_state_next[free_entry] = ENTRY_PIPE;
+    if (s3_done && !s3_retry)
+      entry_state_next[s3_entry] = next_state;
+    if (s3_done && s3_retry && defer_clear && state_code[s3_entry] == ENTRY_PARKED)
+      entry_state_next[s3_entry] = ENTRY_FREE;
+    for (int k = 0; k < MERGE_WAIT_DEPTH; k++)
+      for (int i = 0; i < TRACKER_DEPTH; i++)
+        if (wait_done[k] && wait_entries[k][i])
+          entry_state_next[i] = ENTRY_ANSWER;
+    if (answer_take)
+      entry_state_next[answer_entry] = ENTRY_SENDING;
+    if (finish)
+      entry_state_next[finish_entry] = finish_parks ? ENTRY_PARKED : ENTRY_FREE;
+    for (int i = 0; i < TRACKER_DEPTH; i++)
+      entry_free_next[i] = entry_state_next[i] == ENTRY_FREE;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_state <= '0;
+      tracker_full <= 1'b0;
+    end else begin
+      entry_state <= entry_state_next;
+      tracker_full <= entry_free_next == '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       entry_buffer <= '0;
       entry_defer <= '0;
       entry_defer_any <= '0;
@@ -775,16 +924,11 @@ module rse_tracker
         entry_wait_for[s3_entry] <= next_wait_for;
 
       for (int i = 0; i < TRACKER_DEPTH; i++) begin
-        if (line_waiter[i] && writes_merged[i])
-          entry_state[i] <= ENTRY_ANSWER;
-        if (entry_state[i] == ENTRY_BUFFER && entry_wait_for[i] != '0 && writes_merged[i])
-          entry_state[i] <= ENTRY_ANSWER;
         if (entry_defer[i] && (entry_defer_any[i] ? slot_freed != '0 : slot_freed[entry_defer_slot[i]]))
           entry_retry_ready[i] <= 1'b1;
       end
 
       if (host_take) begin
-        entry_state[free_entry] <= ENTRY_PIPE;
         entry_defer[free_entry] <= 1'b0;
         entry_retrying[free_entry] <= 1'b0;
       end
@@ -796,8 +940,6 @@ module rse_tracker
 
       if (s3_valid && !s3_retry)
         entry_buffer[s3_entry] <= next_buffer;
-      if (s3_done && !s3_retry)
-        entry_state[s3_entry] <= next_state;
 
       if (s3_done && defer_set) begin
         entry_defer[s3_entry] <= 1'b1;
@@ -810,20 +952,9 @@ module rse_tracker
         entry_retrying[s3_entry] <= 1'b0;
         if (defer_clear) begin
           entry_defer[s3_entry] <= 1'b0;
-          if (state_code[s3_entry] == ENTRY_PARKED)
-            entry_state[s3_entry] <= ENTRY_FREE;
         end
       end
 
-      for (int k = 0; k < MERGE_WAIT_DEPTH; k++)
-        if (wait_done[k])
-          entry_state[wait_entry[k]] <= ENTRY_ANSWER;
-
-      if (answer_take)
-        entry_state[answer_entry] <= ENTRY_SENDING;
-
-      if (finish)
-        entry_state[finish_entry] <= finish_parks ? ENTRY_PARKED : ENTRY_FREE;
     end
   end
 
@@ -870,6 +1001,6 @@ module rse_tracker
   assign idle = entry_free == '1 && !s2_valid && !s3_valid;
 
   // a request waits at the queue head with every entry taken, whatever else holds it
-  assign request_held_full = request_valid && !free_found;
+  assign request_held_full = request_valid && tracker_full;
 
 endmodule

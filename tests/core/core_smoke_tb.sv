@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 module core_smoke_tb #(
-  parameter int TRACKER_DEPTH = 32,
+  parameter int TRACKER_DEPTH = 24,
   parameter int RANDOM_COUNT = 2000,
   parameter bit BREAK_METADATA = 1'b0
 );
@@ -120,14 +120,16 @@ module core_smoke_tb #(
     logic [511:0] data;
     int           due;
     logic         held;
+    logic [39:0]  addr;
   } answer_t;
 
-  // one block read per port can be held for a fixed number of cycles
-  logic [39:0] hold_addr [2];
-  int          hold_cycles [2];
-  logic        hold_armed [2];
-  int          hold_start [2];
-  int          hold_release [2];
+  // block reads held for a fixed number of cycles, by port and tier address
+  localparam int HOLD_CYCLES = 600;
+
+  logic hold_armed [2][logic [39:0]];
+  int   hold_start [2][logic [39:0]];
+  int   hold_release [2][logic [39:0]];
+  int   tier_latency_fixed [2];
 
   answer_t pending [2][$];
   logic [39:0]  beat_addr [2];
@@ -180,7 +182,11 @@ module core_smoke_tb #(
             answer_t answer;
             answer.tag = cmd_tag[port];
             answer.write = cmd_write[port];
-            answer.due = cycle + 2 + $urandom_range(0, tier_latency_max[port]);
+            if (tier_latency_fixed[port] > 0)
+              answer.due = cycle + tier_latency_fixed[port];
+            else
+              answer.due = cycle + 2 + $urandom_range(0, tier_latency_max[port]);
+            answer.addr = cmd_addr[port];
             answer.error = 1'b0;
             answer.held = 1'b0;
             for (int i = 0; i < pending[port].size(); i++)
@@ -205,13 +211,13 @@ module core_smoke_tb #(
               answer.data = tier_read(port, cmd_addr[port]);
 
               // only a block tag is held, so a host read of the same slot passes
-              if (hold_armed[port] && cmd_addr[port] == hold_addr[port] && cmd_tag[port][7]) begin
-                answer.due = cycle + hold_cycles[port];
+              if (cmd_tag[port][7] && hold_armed[port].exists(cmd_addr[port]) && hold_armed[port][cmd_addr[port]]) begin
+                answer.due = cycle + HOLD_CYCLES;
                 answer.held = 1'b1;
-                hold_armed[port] = 1'b0;
-                hold_start[port] = cycle;
+                hold_armed[port][cmd_addr[port]] = 1'b0;
+                hold_start[port][cmd_addr[port]] = cycle;
                 if (trace)
-                  $display("%0d tier %0d holds tag %h for %0d cycles", cycle, port, cmd_tag[port], hold_cycles[port]);
+                  $display("%0d tier %0d holds tag %h for %0d cycles", cycle, port, cmd_tag[port], HOLD_CYCLES);
               end
               if (error_armed[port] && !error_on_write[port] && cmd_addr[port] == error_addr[port]) begin
                 answer.error = 1'b1;
@@ -254,7 +260,7 @@ module core_smoke_tb #(
             rsp_data[port] <= pending[port][pick].data[255:0];
             rsp_last[port] <= pending[port][pick].write;
             if (pending[port][pick].held)
-              hold_release[port] = cycle;
+              hold_release[port][pending[port][pick].addr] = cycle;
           end
         end
       end
@@ -301,6 +307,7 @@ module core_smoke_tb #(
   logic         second_beat = 1'b0;
   logic [7:0]   current_tag;
   int           host_ready_percent = 100;
+  int           host_outstanding_limit = 256;
   int           first_beat_cycle [256];
   logic         latency_probe = 1'b0;
   int           probe_accept = -1;
@@ -312,6 +319,7 @@ module core_smoke_tb #(
   int           label_accept [int];
   int           label_answer [int];
   logic [511:0] label_data [int];
+  logic [63:0]  label_mask [int];
   logic [511:0] label_line [int];
 
   always @(posedge clk) begin
@@ -337,6 +345,7 @@ module core_smoke_tb #(
         if (request.label >= 0) begin
           label_accept[request.label] = cycle;
           label_data[request.label] = request.data;
+          label_mask[request.label] = request.mask;
         end
         issued++;
         if (!request.error)
@@ -365,7 +374,8 @@ module core_smoke_tb #(
         second_beat = 1'b0;
         host_req_valid <= 1'b0;
       end
-      if (!second_beat && (!host_req_valid || accepted) && requests.size() > 0 && !busy[next_tag]) begin
+      if (!second_beat && (!host_req_valid || accepted) && requests.size() > 0 && !busy[next_tag] &&
+          issued - answered < host_outstanding_limit) begin
         current_tag = next_tag;
         next_tag = next_tag + 8'd1;
         host_req_valid <= 1'b1;
@@ -557,7 +567,7 @@ module core_smoke_tb #(
     $display("resp head %h valid %b grant %b merge %b lookup_now %b lookup_valid %b allowed %b engine_set %h way %b",
       dut.u_resp.head_tag[0], dut.u_resp.head_valid, dut.fast_data_grant, dut.merge_valid, dut.u_remap.lookup_now,
       dut.lookup_valid, dut.lookup_allowed, dut.u_remap.engine_set, dut.u_remap.engine_way);
-    for (int i = 0; i < 32; i++)
+    for (int i = 0; i < TRACKER_DEPTH; i++)
       if (dut.u_tracker.entry_state[i] != 0)
         $display("entry %0d state %0d defer %b ready %b retrying %b group %h member %0d", i, dut.u_tracker.entry_state[i], dut.u_tracker.entry_defer[i],
           dut.u_tracker.entry_retry_ready[i], dut.u_tracker.entry_retrying[i], dut.u_tracker.entry_group[i], dut.u_tracker.entry_member[i]);
@@ -593,17 +603,36 @@ module core_smoke_tb #(
   endtask
 
   // swap reads held at the tier
-  localparam int HOLD_CYCLES = 600;
   localparam int ANSWER_BOUND = 40;
   localparam int UNRELATED_COUNT = 10;
 
+  // bound on an unrelated read with the tiers at a latency of one cycle, and it grows
+  // with the tier latency, because a hit read cannot be answered before its tier answers
+  localparam int UNRELATED_BOUND = 25;
+
   task automatic hold(input int port, input logic [39:0] addr);
-    hold_addr[port] = addr;
-    hold_cycles[port] = HOLD_CYCLES;
-    hold_start[port] = -1;
-    hold_release[port] = -1;
-    hold_armed[port] = 1'b1;
+    hold_armed[port][addr] = 1'b1;
+    hold_start[port][addr] = -1;
+    hold_release[port][addr] = -1;
   endtask
+
+  function automatic int released(input int port, input logic [39:0] addr);
+    if (!hold_release[port].exists(addr))
+      return -1;
+    return hold_release[port][addr];
+  endfunction
+
+  // -1 when any of the reads was never released
+  function automatic int first_release(input int port, input logic [39:0] addrs [$]);
+    int first;
+    first = released(port, addrs[0]);
+    foreach (addrs[i])
+      if (released(port, addrs[i]) < 0)
+        return -1;
+      else if (released(port, addrs[i]) < first)
+        first = released(port, addrs[i]);
+    return first;
+  endfunction
 
   // one group in each of the sets that follow the swapping group's word
   function automatic int unrelated_group(input int word, input int n);
@@ -622,25 +651,25 @@ module core_smoke_tb #(
       read(line_address(0, unrelated_group(word, n)), 1'b0, first_label + n);
   endtask
 
-  task automatic check_hold(input string name, input int port, input int trigger);
-    hold_armed[port] = 1'b0;
-    if (hold_start[port] < 0) begin
-      $error("case %s: no swap read of tier %0d address %h was seen, so nothing was held", name, port, hold_addr[port]);
+  task automatic check_hold(input string name, input int port, input logic [39:0] addr, input int trigger);
+    hold_armed[port][addr] = 1'b0;
+    if (!hold_start[port].exists(addr) || hold_start[port][addr] < 0) begin
+      $error("case %s: no swap read of tier %0d address %h was seen, so nothing was held", name, port, addr);
       errors++;
-    end else if (!label_accept.exists(trigger) || hold_start[port] - label_accept[trigger] > ANSWER_BOUND) begin
+    end else if (!label_accept.exists(trigger) || hold_start[port][addr] - label_accept[trigger] > ANSWER_BOUND) begin
       $error("case %s: the swap read reached tier %0d at cycle %0d, more than %0d cycles after its read was accepted", name, port,
-        hold_start[port], ANSWER_BOUND);
+        hold_start[port][addr], ANSWER_BOUND);
       errors++;
-    end else if (hold_release[port] < 0) begin
+    end else if (released(port, addr) < 0) begin
       $error("case %s: the held read on tier %0d was never answered", name, port);
       errors++;
     end else begin
-      $display("case %s: swap read of tier %0d address %h held from cycle %0d to %0d", name, port, hold_addr[port],
-        hold_start[port], hold_release[port]);
+      $display("case %s: swap read of tier %0d address %h held from cycle %0d to %0d", name, port, addr,
+        hold_start[port][addr], released(port, addr));
     end
   endtask
 
-  task automatic check_unrelated(input string name, input int port, input int first_label);
+  task automatic check_unrelated(input string name, input int release_cycle, input int first_label, input int bound);
     int late;
     int slowest;
     late = 0;
@@ -655,7 +684,7 @@ module core_smoke_tb #(
       wait_cycles = label_answer[label] - label_accept[label];
       if (wait_cycles > slowest)
         slowest = wait_cycles;
-      if (wait_cycles > ANSWER_BOUND || label_answer[label] >= hold_release[port]) begin
+      if (wait_cycles > bound || label_answer[label] >= release_cycle) begin
         $display("case %s: unrelated read %0d accepted at cycle %0d, answered at cycle %0d", name, label - first_label,
           label_accept[label], label_answer[label]);
         late++;
@@ -663,7 +692,7 @@ module core_smoke_tb #(
     end
     if (late > 0) begin
       $error("case %s: %0d of %0d unrelated reads not answered within %0d cycles of acceptance and before the held read was released at cycle %0d (slowest %0d cycles)",
-        name, late, UNRELATED_COUNT, ANSWER_BOUND, hold_release[port], slowest);
+        name, late, UNRELATED_COUNT, bound, release_cycle, slowest);
       errors++;
     end else begin
       $display("case %s: %0d unrelated reads answered within %0d cycles while the swap read was held", name, UNRELATED_COUNT, slowest);
@@ -676,20 +705,20 @@ module core_smoke_tb #(
         label_accept.exists(label) ? label_accept[label] : -1, label_answer.exists(label) ? label_answer[label] : -1);
   endtask
 
-  task automatic check_accepted_while_held(input string name, input int port, input int first_label, input int count);
+  task automatic check_accepted_while_held(input string name, input int release_cycle, input int first_label, input int count);
     for (int label = first_label; label < first_label + count; label++)
-      if (!label_accept.exists(label) || label_accept[label] >= hold_release[port]) begin
+      if (!label_accept.exists(label) || label_accept[label] >= release_cycle) begin
         $error("case %s: request %0d was not accepted while the swap read was held (accepted at cycle %0d, held read released at cycle %0d)",
-          name, label - first_label, label_accept.exists(label) ? label_accept[label] : -1, hold_release[port]);
+          name, label - first_label, label_accept.exists(label) ? label_accept[label] : -1, release_cycle);
         errors++;
       end
   endtask
 
   // a write merges only after every older read of its line has its data
-  task automatic check_write_waits(input string name, input int port, input int label);
-    if (!label_answer.exists(label) || label_answer[label] <= hold_release[port]) begin
+  task automatic check_write_waits(input string name, input int release_cycle, input int label);
+    if (!label_answer.exists(label) || release_cycle < 0 || label_answer[label] <= release_cycle) begin
       $error("case %s: the write was answered at cycle %0d, before the older read had its data at cycle %0d", name,
-        label_answer.exists(label) ? label_answer[label] : -1, hold_release[port]);
+        label_answer.exists(label) ? label_answer[label] : -1, release_cycle);
       errors++;
     end
   endtask
@@ -699,6 +728,261 @@ module core_smoke_tb #(
       $error("case %s: the read did not return %s", name, what);
       errors++;
     end
+  endtask
+
+  function automatic logic [63:0] byte_window(input int first, input int count);
+    logic [63:0] mask;
+    mask = '0;
+    for (int b = first; b < first + count; b++)
+      mask[b] = 1'b1;
+    return mask;
+  endfunction
+
+  // labelled writes applied oldest first
+  function automatic logic [511:0] merge_writes(input logic [511:0] line, input int first_label, input int count);
+    for (int label = first_label; label < first_label + count; label++)
+      if (label_data.exists(label))
+        for (int b = 0; b < 64; b++)
+          if (label_mask[label][b])
+            line[8*b +: 8] = label_data[label][8*b +: 8];
+    return line;
+  endfunction
+
+  // both tiers answer every command after one latency, drawn per case
+  task automatic fix_latency(input string name, output int latency);
+    latency = $urandom_range(1, 23);
+    if ($value$plusargs("case_latency=%d", latency))
+      ;
+    if (latency < 1 || latency > 23) begin
+      $error("case %s: tier latency %0d is outside 1 to 23 cycles", name, latency);
+      errors++;
+      latency = 1;
+    end
+    tier_latency_fixed[0] = latency;
+    tier_latency_fixed[1] = latency;
+    $display("case %s: both tiers answer after %0d cycles", name, latency);
+  endtask
+
+  // requests accepted and not yet answered, peak over a case
+  int   peak_outstanding = 0;
+  logic watch_outstanding = 1'b0;
+
+  always @(posedge clk)
+    if (watch_outstanding && issued - answered > peak_outstanding)
+      peak_outstanding = issued - answered;
+
+  task automatic check_peak(input string name);
+    watch_outstanding = 1'b0;
+    if (peak_outstanding >= TRACKER_DEPTH) begin
+      $error("case %s: %0d requests were outstanding, so the case over-fills the tracker of %0d entries", name, peak_outstanding,
+        TRACKER_DEPTH);
+      errors++;
+    end else begin
+      $display("case %s: at most %0d requests outstanding", name, peak_outstanding);
+    end
+  endtask
+
+  // waiting-write places taken in the tracker, peak per case and over the run
+  localparam int MERGE_WAIT_DEPTH = TRACKER_DEPTH / 2 + 2;
+
+  string place_case = "basic";
+  int    peak_places = 0;
+  int    run_peak_places = 0;
+  logic  places_full = 1'b0;
+
+  always @(posedge clk)
+    if (mc_rst_n) begin
+      int taken;
+      taken = $countones(dut.u_tracker.wait_valid);
+      if (taken > peak_places)
+        peak_places = taken;
+      if (taken > run_peak_places)
+        run_peak_places = taken;
+      if (taken >= MERGE_WAIT_DEPTH && !places_full) begin
+        $error("case %s: all %0d waiting-write places taken at cycle %0d", place_case, taken, cycle);
+        places_full = 1'b1;
+        errors++;
+      end
+    end
+
+  task automatic place_segment(input string next_case);
+    $display("case %s: at most %0d waiting-write places taken", place_case, peak_places);
+    place_case = next_case;
+    peak_places = 0;
+    places_full = 1'b0;
+  endtask
+
+  // reads of member 1 start swaps whose slow reads are held, writes of member 1 wait
+  // behind them round robin over the groups, then unrelated reads in sets of their own
+  task automatic waiting_writes(input string name, input int groups [$], input int count, input int stride, input int width,
+                                input int first_label);
+    int latency;
+    int release_cycle;
+    int word;
+    int write_label;
+    int read_label;
+    int final_label;
+    logic [39:0] held [$];
+
+    fix_latency(name, latency);
+    word = groups[$] >> 5;
+    write_label = first_label + groups.size();
+    read_label = write_label + count;
+    final_label = read_label + UNRELATED_COUNT;
+    foreach (groups[i])
+      read(line_address(0, groups[i]));
+    warm_words(word, groups[$]);
+
+    foreach (groups[i]) begin
+      held.push_back(40'(groups[i]));
+      hold(1, held[i]);
+    end
+    peak_outstanding = 0;
+    watch_outstanding = 1'b1;
+    foreach (groups[i])
+      read(line_address(1, groups[i]), 1'b0, first_label + i);
+    for (int k = 0; k < count; k++)
+      write(line_address(1, groups[k % groups.size()]), byte_window(stride * (k / groups.size()), width), 1'b0, write_label + k);
+    unrelated_reads(word, read_label);
+    drain();
+
+    check_peak(name);
+    foreach (groups[i])
+      check_hold(name, 1, held[i], first_label + i);
+    release_cycle = first_release(1, held);
+    show_requests(name, first_label, groups.size() + count);
+    check_accepted_while_held(name, release_cycle, first_label, groups.size() + count);
+    check_unrelated(name, release_cycle, read_label, UNRELATED_BOUND + latency - 1);
+    for (int k = 0; k < count; k++)
+      check_write_waits(name, release_cycle, write_label + k);
+    foreach (groups[i])
+      check_line(name, first_label + i, host_initial(30'(line_address(1, groups[i]))), "the old data of member 1");
+
+    foreach (groups[i]) begin
+      read(line_address(1, groups[i]), 1'b0, final_label + i);
+      read(line_address(0, groups[i]));
+    end
+    drain();
+    foreach (groups[i]) begin
+      logic [511:0] line;
+      line = host_initial(30'(line_address(1, groups[i])));
+      for (int k = i; k < count; k += groups.size())
+        line = merge_writes(line, write_label + k, 1);
+      check_line(name, final_label + i, line, "the writes of member 1 merged in age order");
+    end
+    tier_latency_fixed[0] = 0;
+    tier_latency_fixed[1] = 0;
+  endtask
+
+  function automatic logic all_answered(input int first_label, input int count);
+    for (int label = first_label; label < first_label + count; label++)
+      if (!label_answer.exists(label))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // per group a read of member 1 that starts a swap, then writes and reads of member 1
+  // by turns, one step over every group at a time. the swap reads are held, so every
+  // write waits, and a read between two writes makes the later write take a place.
+  task automatic interleaved_writes(input string name, input int groups [$], input int steps, input int first_label);
+    int latency;
+    int release_cycle;
+    int word;
+    int count;
+    int total;
+    int read_label;
+    int final_label;
+    int next_label;
+    int group_of [int];
+    logic write_of [int];
+    logic [511:0] merged [$];
+    logic [39:0] held [$];
+
+    fix_latency(name, latency);
+    word = groups[$] >> 5;
+    count = steps * groups.size();
+    total = count + 2 * ((TRACKER_DEPTH - count) / 2);
+    read_label = first_label + TRACKER_DEPTH;
+    final_label = read_label + UNRELATED_COUNT;
+    foreach (groups[i])
+      read(line_address(0, groups[i]));
+    warm_words(word, groups[$]);
+
+    foreach (groups[i]) begin
+      held.push_back(40'(groups[i]));
+      hold(1, held[i]);
+    end
+    peak_outstanding = 0;
+    watch_outstanding = 1'b1;
+
+    // the host keeps one tracker entry free, so the unrelated reads never wait for one
+    host_outstanding_limit = TRACKER_DEPTH - 1;
+    next_label = first_label;
+    for (int step = 0; step < steps; step++)
+      foreach (groups[i]) begin
+        group_of[next_label] = i;
+        write_of[next_label] = step % 2 == 1;
+        if (write_of[next_label])
+          write(line_address(1, groups[i]), byte_window(20 + step / 2, 24), 1'b0, next_label);
+        else
+          read(line_address(1, groups[i]), 1'b0, next_label);
+        next_label++;
+      end
+    unrelated_reads(word, read_label);
+    for (int waited = 0; waited < HOLD_CYCLES && !all_answered(read_label, UNRELATED_COUNT); waited++)
+      @(posedge clk);
+    check_peak(name);
+
+    // then fill the tracker with a read and a write per group in turn, still held
+    host_outstanding_limit = TRACKER_DEPTH;
+    for (int n = 0; next_label < first_label + total; n++) begin
+      group_of[next_label] = n % groups.size();
+      write_of[next_label] = 1'b0;
+      read(line_address(1, groups[n % groups.size()]), 1'b0, next_label);
+      group_of[next_label + 1] = n % groups.size();
+      write_of[next_label + 1] = 1'b1;
+      write(line_address(1, groups[n % groups.size()]), byte_window(20 + steps / 2 + n / groups.size(), 24), 1'b0, next_label + 1);
+      next_label += 2;
+    end
+    for (int waited = 0; waited < HOLD_CYCLES && requests.size() > 0; waited++)
+      @(posedge clk);
+    $display("case %s: %0d requests outstanding with the tracker filled", name, issued - answered);
+    drain();
+    host_outstanding_limit = 256;
+
+    foreach (groups[i])
+      check_hold(name, 1, held[i], first_label + i);
+    release_cycle = first_release(1, held);
+    show_requests(name, first_label, total);
+    check_accepted_while_held(name, release_cycle, first_label, total);
+    check_unrelated(name, release_cycle, read_label, UNRELATED_BOUND + latency - 1);
+
+    // read k of a group returns the old line with writes 1 to k - 1 merged
+    foreach (groups[i]) begin
+      int writes;
+      merged.push_back(host_initial(30'(line_address(1, groups[i]))));
+      writes = 0;
+      for (int label = first_label; label < first_label + total; label++)
+        if (group_of[label] != i)
+          continue;
+        else if (write_of[label]) begin
+          check_write_waits(name, release_cycle, label);
+          merged[i] = merge_writes(merged[i], label, 1);
+          writes++;
+        end else begin
+          check_line(name, label, merged[i], $sformatf("the old data of member 1 with its %0d older writes", writes));
+        end
+    end
+
+    foreach (groups[i]) begin
+      read(line_address(1, groups[i]), 1'b0, final_label + i);
+      read(line_address(0, groups[i]));
+    end
+    drain();
+    foreach (groups[i])
+      check_line(name, final_label + i, merged[i], "the writes of member 1 merged in age order");
+    tier_latency_fixed[0] = 0;
+    tier_latency_fixed[1] = 0;
   endtask
 
   // directed cases and a random mix
@@ -728,11 +1012,8 @@ module core_smoke_tb #(
     tier_latency_max[1] = 8;
     error_armed[0] = 1'b0;
     error_armed[1] = 1'b0;
-    for (int port = 0; port < 2; port++) begin
-      hold_armed[port] = 1'b0;
-      hold_start[port] = -1;
-      hold_release[port] = -1;
-    end
+    tier_latency_fixed[0] = 0;
+    tier_latency_fixed[1] = 0;
     host_req_valid = 1'b0;
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
@@ -752,6 +1033,10 @@ module core_smoke_tb #(
     register_write(12'h008, {4'd0, META_BASE, 20'd0});
     register_write(12'h004, 32'd1);
     $display("enabled at %t, cycle %0d", $realtime, cycle);
+    if ($bits(dut.u_tracker.wait_valid) != MERGE_WAIT_DEPTH) begin
+      $error("the tracker has %0d waiting-write places, not %0d", $bits(dut.u_tracker.wait_valid), MERGE_WAIT_DEPTH);
+      errors++;
+    end
     repeat (20) @(posedge clk);
     if (trace)
       $display("valid %b ready %b enable %b ready %b hold %b queue %0d", host_req_valid, host_req_ready, dut.cfg_enable, dut.engine_ready, dut.hold_requests, requests.size());
@@ -868,22 +1153,24 @@ module core_smoke_tb #(
     drain();
 
     // write behind a read of a swapping slow line, slow read held
+    place_segment("A");
     warm_words(100, 3203);
     hold(1, 40'd3203);
     read(line_address(1, 3203), 1'b0, 0);
     write(line_address(1, 3203), 64'h0000_ffff_0000_ff0f, 1'b0, 1);
     unrelated_reads(100, 2);
     drain();
-    check_hold("A", 1, 0);
+    check_hold("A", 1, 40'd3203, 0);
     show_requests("A", 0, 2);
-    check_unrelated("A", 1, 2);
-    check_write_waits("A", 1, 1);
+    check_unrelated("A", released(1, 40'd3203), 2, ANSWER_BOUND);
+    check_write_waits("A", released(1, 40'd3203), 1);
     check_line("A", 0, host_initial(30'(line_address(1, 3203))), "the old data of member 1");
     read(line_address(1, 3203));
     read(line_address(0, 3203));
     drain();
 
     // write behind a read of a swapping fast line, fast read held
+    place_segment("B");
     warm_words(120, 3843);
     hold(0, 40'd3843);
     read(line_address(1, 3843), 1'b0, 100);
@@ -891,16 +1178,17 @@ module core_smoke_tb #(
     write(line_address(0, 3843), 64'hff00_0000_00ff_ffff, 1'b0, 102);
     unrelated_reads(120, 103);
     drain();
-    check_hold("B", 0, 100);
+    check_hold("B", 0, 40'd3843, 100);
     show_requests("B", 100, 3);
-    check_unrelated("B", 0, 103);
-    check_write_waits("B", 0, 102);
+    check_unrelated("B", released(0, 40'd3843), 103, ANSWER_BOUND);
+    check_write_waits("B", released(0, 40'd3843), 102);
     check_line("B", 101, host_initial(30'(line_address(0, 3843))), "the old data of member 0");
     read(line_address(0, 3843));
     read(line_address(1, 3843));
     drain();
 
     // two writes waiting on one buffer line (message model, M1)
+    place_segment("C");
     warm_words(140, 4483);
     hold(0, 40'd4483);
     read(line_address(1, 4483), 1'b0, 200);
@@ -910,19 +1198,40 @@ module core_smoke_tb #(
     read(line_address(0, 4483), 1'b0, 204);
     unrelated_reads(140, 205);
     drain();
-    check_hold("C", 0, 200);
+    check_hold("C", 0, 40'd4483, 200);
     show_requests("C", 200, 5);
-    check_accepted_while_held("C", 0, 200, 5);
-    check_unrelated("C", 0, 205);
-    check_write_waits("C", 0, 202);
-    check_write_waits("C", 0, 203);
+    check_accepted_while_held("C", released(0, 40'd4483), 200, 5);
+    check_unrelated("C", released(0, 40'd4483), 205, ANSWER_BOUND);
+    check_write_waits("C", released(0, 40'd4483), 202);
+    check_write_waits("C", released(0, 40'd4483), 203);
     check_line("C", 201, host_initial(30'(line_address(0, 4483))), "the old data of member 0");
     check_line("C", 204, label_data.exists(203) ? label_data[203] : 'x, "the second write's data");
     read(line_address(0, 4483));
     read(line_address(1, 4483));
     drain();
 
+    // three writes waiting on one swapping line, then unrelated reads
+    place_segment("D");
+    waiting_writes("D", '{5123}, 3, 12, 36, 300);
+
+    // one write waiting on each of three swapping lines
+    place_segment("E");
+    waiting_writes("E", '{5763, 5795, 5827}, 3, 0, 36, 400);
+
+    // twelve writes waiting on one swapping line, within the tracker
+    place_segment("F");
+    waiting_writes("F", '{6403}, 12, 4, 20, 500);
+
+    // writes and reads by turns on one swapping line, up to a full tracker
+    place_segment("G");
+    interleaved_writes("G", '{7683}, 22, 600);
+
+    // the same on five swapping lines, two writes each, then a full tracker
+    place_segment("H");
+    interleaved_writes("H", '{7043, 7075, 7107, 7139, 7171}, 4, 700);
+
     // random mix over a few words with back-pressure
+    place_segment("random");
     tier_ready_percent[0] = 70;
     tier_ready_percent[1] = 60;
     tier_latency_max[0] = random_latency / 2;
@@ -990,6 +1299,9 @@ module core_smoke_tb #(
         errors++;
       end
       end
+
+    place_segment("");
+    $display("run: at most %0d of %0d waiting-write places taken", run_peak_places, MERGE_WAIT_DEPTH);
 
     if (issued != pushed || issued == 0) begin
       $error("%0d requests issued of %0d", issued, pushed);

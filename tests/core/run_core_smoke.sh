@@ -46,18 +46,48 @@ fi
 grep -q 'is not where its tag' "$log" || fail "the broken tag was not reported ($log)"
 echo "bad input failed, as it must"
 
+# the second bad input: two waiting-write places that no write shares, so a third write holds cycle 3
+bad_rtl=$out/two_places
+mkdir -p "$bad_rtl" || fail "cannot make $bad_rtl"
+cp "$rtl"/*.sv "$bad_rtl"/ || fail "cannot copy the RTL"
+patch --quiet "$bad_rtl/rse_tracker.sv" "$root/tests/cases/tracker_two_waiting_places.patch" || fail "bad-input patch does not apply"
+sed "s|^$rtl/|$bad_rtl/|" "$list" > "$out/two_places.f"
+log=$out/two_places.log
+"$simulate" "$out/two_places.f" core_smoke_tb 1 > "$log" 2>&1
+if grep -q '^PASS core smoke' "$log"; then
+  fail "the test passed a tracker with two waiting-write places ($log)"
+fi
+for name in D E F G H; do
+  grep -q "case $name: .*unrelated reads not answered\|case $name: request .* was not accepted while" "$log" ||
+    fail "case $name did not find the requests held behind a third waiting write ($log)"
+done
+echo "bad input with two waiting-write places failed, as it must"
+
 misses=0
 for seed in $seeds; do
   log=$out/seed$seed.log
   "$simulate" "$list" core_smoke_tb "$seed" > "$log" 2>&1
   status=$?
-  if [ $status -eq 0 ] && grep -q '^PASS core smoke' "$log"; then
+  silent=""
+  for name in A B C D E F G H; do
+    grep -q "^case $name: [0-9]* unrelated reads answered within" "$log" || silent="$silent $name"
+  done
+  for name in basic A B C D E F G H random; do
+    grep -q "^case $name: at most [0-9]* waiting-write places taken" "$log" || silent="$silent $name"
+  done
+  grep -q '^run: at most [0-9]* of [0-9]* waiting-write places taken' "$log" || silent="$silent run"
+  if [ $status -ne 0 ] || ! grep -q '^PASS core smoke' "$log"; then
+    echo "  seed $seed: fail, exit $status ($log)"
+    grep -m 8 -E 'ERROR|FAIL' "$log" | sed 's/^/    /'
+    misses=$((misses + 1))
+  elif [ -n "$silent" ]; then
+    echo "  seed $seed: fail, cases$silent gave no result ($log)"
+    misses=$((misses + 1))
+  else
     echo "  seed $seed: pass"
     grep '^FIGURE' "$log" | sed 's/^/    /'
-  else
-    echo "  seed $seed: fail, exit $status ($log)"
-    grep -m 3 -E 'ERROR|FAIL' "$log" | sed 's/^/    /'
-    misses=$((misses + 1))
+    grep -E '^case [A-H]: (both tiers|at most [0-9]* requests|[0-9]* requests outstanding|[0-9]* unrelated reads)' "$log" | sed 's/^/    /'
+    grep -E '^(case [a-zA-Z]*|run): at most [0-9]* (of [0-9]* )?waiting-write places' "$log" | sed 's/^/    /'
   fi
 done
 [ $misses -eq 0 ] || fail "$misses seeds failed"
