@@ -707,6 +707,7 @@ module offing_rse
   ) u_issue_fast (
     .clk         (clk_mc),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .hold_ports  (hold_ports),
     .swap_push   (swap_fast_push),
     .swap_write  (swap_fast_write),
@@ -754,6 +755,7 @@ module offing_rse
   ) u_issue_slow (
     .clk         (clk_mc),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .hold_ports  (hold_ports),
     .swap_push   (swap_slow_push),
     .swap_write  (swap_slow_write),

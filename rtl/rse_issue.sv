@@ -5,6 +5,7 @@ module rse_issue
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         hold_ports,
 
   input  logic         swap_push,
@@ -342,15 +343,23 @@ module rse_issue
     end
   end
 
-  // the wide fields load whenever the port is free, so that the late ready
-  // meets one gate before their enable. they are read only with cmd_valid.
-  always_ff @(posedge clk) begin
-    if (port_free) begin
-      cmd_addr <= next_addr;
-      cmd_tag <= next_tag;
-      cmd_data <= next_data;
-      cmd_mask <= next_mask;
-    end
+  // the wide fields load whenever the port is free, and the late ready reaches
+  // them through one clock gate instead of a tree of load enables. they are read
+  // only with cmd_valid.
+  logic field_clock;
+
+  rse_icg u_field_gate (
+    .clk         (clk),
+    .enable      (port_free),
+    .test_enable (scan_en),
+    .gated_clk   (field_clock)
+  );
+
+  always_ff @(posedge field_clock) begin
+    cmd_addr <= next_addr;
+    cmd_tag <= next_tag;
+    cmd_data <= next_data;
+    cmd_mask <= next_mask;
   end
 
   assign idle = buffer_empty && !command_valid && !second_pending;
