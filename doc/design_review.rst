@@ -322,5 +322,15 @@ Faults found in the RTL of release 2.1 (R39 to R41).
    * - R41
      - A write to a swapping line that waits for an older read holds cycle 3, and with it every later request, until that read's tier data returns.
      - serious
-     - The write waits in one of two waiting-write places with its data. A third such write still holds cycle 3, which the specification states.
+     - The write waits with its data in a waiting-write place beside the pipeline (see R42 for the number of places).
      - core smoke test cases with a swap read held for 600 cycles (lines A and B, and the five requests of M1 followed by ten unrelated reads)
+   * - R42
+     - With two waiting-write places, a third write that must wait holds cycle 3 and every later request until a place frees, a slow-tier round trip. Three reads of slow lines, each followed by a write of its line, are enough.
+     - serious
+     - Writes of one line with no read of it between them share a place, and there are ``TRACKER_DEPTH`` / 2 + 2 (14) places, more than a 24-entry tracker can keep taken while a write waits for one.
+     - core smoke test cases D to H (three writes of one line, one write on each of three lines, twelve writes of one line, and alternating reads and writes of one and of five held lines, each with ten unrelated reads), failing on ``tests/cases/tracker_two_waiting_places.patch``; the test fails if every place is ever taken
+   * - R43
+     - A register write whose request ``fab_rst_n`` clears in the first cycle of its crossing, after the ``clk_mc`` side took it, is taken a second time after the reset whenever its acknowledge rose and fell between two ``clk_fab`` edges, which happens at 900 and 850 MHz. A counter write then clears its counter twice.
+     - serious
+     - Each crossing carries a turn bit that changes as a crossing ends. The ``clk_mc`` side acknowledges a request whose turn it has already taken without carrying it out.
+     - register unit test (``fab_rst_n`` at eight phases of the first data-phase cycle and of the three cycles after the crossing begins, at 900, 850 and 600 MHz, counting the register file's accesses), failing on ``tests/cases/regs_repeated_request_taken.patch``

@@ -261,7 +261,7 @@ Normal operation
 
 The block behaves as one memory of 2^30 lines. A write stores the bytes that its masks enable. A read returns, for every byte of the line, the value of the newest write to that byte among the requests accepted before it, or the initial content of the line if there is none. Requests are ordered by the cycle in which their first beat was accepted.
 
-A write response is sent once the write has completed at its tier or has been merged into a swap's line buffer. A read response is sent once the data is complete. Neither response waits for unrelated requests. The one exception is a third write that must wait to merge into a swapping line while two others already wait, which holds later requests until one of them has merged.
+A write response is sent once the write has completed at its tier or has been merged into a swap's line buffer. A read response is sent once the data is complete. Neither response waits for unrelated requests.
 
 The initial content of member ``m`` of group ``g`` is what its tier holds at the member's location under the tag that the metadata region holds when the block is enabled. Software initializes the metadata region (all tags 0 means that every member is at home) before it sets ``CTRL.ENABLE``.
 
@@ -486,7 +486,7 @@ Both resets assert asynchronously and release through a synchronizer in every cl
 
 ``mc_rst_n`` is shared with the mesh stop's side of the host port and with both channel controllers' engine-side interfaces, and it returns the controllers to the high bin, so no transfer survives it and both sides restart on ``clk_mc_hi``. No register write survives it, even one whose crossing had started; such an access ends with ERROR, unless it ends within three ``clk_fab`` edges of the assertion, which the AHB side sees through a two-flop synchronizer. A read that ends OKAY then returns its register's value, and a write that ends OKAY then was taken before the reset and is cleared by it. For up to 13 ns after its release a register access can still end with ERROR, while the reset is released in both clock domains. After its release the block invalidates all 256 sets (about 260 cycles of ``clk_mc``), sets STATUS.READY, and stays disabled with ``host_req_ready`` low until software has written META_BASE and set ENABLE. The two lines of a swap in flight at that reset hold undefined data. Every other line stays valid, because tags are written through only once both lines of an exchange have been read.
 
-``fab_rst_n`` alone leaves the engine running. An access in flight at that reset is abandoned on the bus, but a register write that has begun to cross keeps its address and data until it is acknowledged, and the next access waits for that acknowledge. A write begins to cross at the end of its first data-phase cycle, and not if ``fab_rst_n`` has asserted by then.
+``fab_rst_n`` alone leaves the engine running. An access in flight at that reset is abandoned on the bus, but a register write that has begun to cross keeps its address and data until it is acknowledged, and the next access waits for that acknowledge. A write begins to cross at the end of its first data-phase cycle, and not if ``fab_rst_n`` has asserted by then. A write that has begun to cross is carried out exactly once.
 
 Performance
 -----------

@@ -72,7 +72,7 @@ A request that cannot leave cycle 2 when its SRAM rows are out drops them. It lo
 
 Cycle 2 keeps the SRAM data path short. The cache tags of the SRAM row and of both held rows are compared at once, and the held-row match, which comes from registers, only chooses among the compare results. The hits are one-hot, because a tag word is cached in one way at most, so the way and the 2-bit tag are formed by AND-OR and not by a priority chain. The probe of the swap slots also registers the slot's line A and B members and its bank into ``s3``, since these cannot change while cycle 2 or 3 holds the slot.
 
-The request store entries, the host response queue, the response input buffers, the swap merge masks and the tracker fields that load together take their clock through ``rse_icg``, one gate to a byte column of a beat, with ``scan_en`` as the test enable. A free entry of the request store, of the queue and of the response input buffers loads its port's data in every cycle, so that each gate's enable comes from the entry's own valid flop and no port handshake reaches a gate. Outputs are unchanged while their valid is high. While ``fast_cmd_valid`` or ``slow_cmd_valid`` is low, the command data pins follow idle host data.
+The request store entries, the host response queue, the response input buffers, the swap merge masks, the waiting-write places and the tracker fields that load together take their clock through ``rse_icg``, one gate to a byte column of a beat, with ``scan_en`` as the test enable. The wide fields of each tier command port (address, tag, data and mask) load through one gate whose enable is the port's free signal, so the late ``cmd_ready`` reaches one gate instead of a tree of load enables. A free entry of the request store, of the queue and of the response input buffers loads its port's data in every cycle, so that each gate's enable comes from the entry's own valid flop and no port handshake reaches a gate. Outputs are unchanged while their valid is high. While ``fast_cmd_valid`` or ``slow_cmd_valid`` is low, the command data pins follow idle host data.
 
 Each macro clock pin also has its own ``rse_icg``, in the macro's wrapper. ``clk`` of a 256x128 macro passes in the cycles in which its ``enable`` is high, and ``wclk`` and ``rclk`` of a register file in the cycles of its write and read enables. The enables reach the macro's ``ce_in``, ``wen_in`` and ``ren_in`` as before. A stopped macro holds its read data, and no logic reads a macro output except in the cycle after an access of that macro, so the read data that the logic sees is the same as with a free-running clock. The register file wrapper keeps its assertion that no row is read and written in the same cycle.
 
@@ -187,7 +187,9 @@ The tracker holds every host request from cycle 1 until its last response beat h
      - the deferred swap is settled
    * - ``ENTRY_MERGE``
      - write waiting in a waiting-write place to merge into its swap line
-     - its second beat merges
+     - its place's second beat merges
+
+The states are registered from their next value, and so is the flag that no entry is free, which feeds ``CNT_TRACKER_FULL`` from a register of the tracker instead of from a decode of every state.
 
 In cycle 1 every entry compares its group and member with the new request, and the result travels with the request as ``s2_same_line`` and ``s3_same_line``. The entries that a bit names are all older than the request. A stale bit can only name an entry that was freed and allocated again to a younger request, which is still in cycle 2 and never in a waiting state, so the vector needs no clearing.
 
@@ -205,7 +207,8 @@ Cycle 3 is the single point at which requests are ordered against swaps, and it 
 The swapping-line rules for a request to line ``L`` of slot ``s``:
 
 * Before ``L`` has been written out, a read goes to ``ENTRY_BUFFER``, or straight to ``ENTRY_ANSWER`` when ``L`` is already complete and no write waits on it. A write with no older reader of the line and no waiting write on it merges its two beats into the buffer in two consecutive cycles, adds its byte masks to the line's merge mask, and goes to ``ENTRY_ANSWER``. The older readers are taken from a register (``s3_older_reader``), one cycle late. While a request is in cycle 3 no younger entry can start to wait, and none starts in the cycle that it enters, so the late copy can only delay a merge by one cycle.
-* A write that must wait for an older reader of ``L``, still waiting for its data or being answered from the buffer, or for an older waiting write to ``L``, leaves cycle 3 for one of ``MERGE_WAIT_DEPTH`` (2) waiting-write places with both beats and masks, and its entry goes to ``ENTRY_MERGE``. A place keeps the set of older readers, which only shrinks, and the older places of the same line. It merges once both are empty, ahead of a merge from cycle 3 but never between that merge's two beats, and its entry then goes to ``ENTRY_ANSWER``. A read of ``L`` in cycle 3 records the places waiting on ``L`` and stays in ``ENTRY_BUFFER`` until they have merged. A waiting write holds its slot like the request in cycle 3, so the slot neither writes ``L`` out nor frees before the merge. With both places taken, a further write that must wait stays in cycle 3 and holds later requests until a place frees.
+* A write that must wait for an older reader of ``L``, still waiting for its data or being answered from the buffer, or for an older waiting write to ``L``, leaves cycle 3 for a waiting-write place with the bytes and masks of both beats, and its entry goes to ``ENTRY_MERGE``. It joins the youngest place of ``L`` when no read of ``L`` has come since that place was taken and the place has not been chosen to merge: its bytes replace the place's bytes under its masks, and the masks are ORed. Otherwise it takes a free place, which keeps the set of older readers of ``L`` and the older places of ``L``. The set of readers only shrinks, and a write that joins has no older reader outside it. A place merges once both are empty, chosen a cycle ahead among the ready places, ahead of a merge from cycle 3 but never between that merge's two beats. Every entry of the place then goes to ``ENTRY_ANSWER``. A read of ``L`` in cycle 3 records the places waiting on ``L``, closes them to later writes, and stays in ``ENTRY_BUFFER`` until they have merged. A waiting write holds its slot like the request in cycle 3, so the slot neither writes ``L`` out nor frees before the merge.
+* There are ``MERGE_WAIT_DEPTH`` places, ``TRACKER_DEPTH`` / 2 + 2 (14). A place whose older readers have not all been answered is kept by one of them and by at least one write, and no read keeps two places, because a new place of a line is taken only after a read of that line has closed the last one. Every other place is ready, or waits only for the older place of its line that is merging. Places become ready as their last reader is answered, one answer of two beats at a time, and the merge port takes one place every two cycles, so no more than three such places are taken at once. A write in cycle 3 holds an entry of its own, so with 24 entries at most 13 places are taken when it needs one, and it never waits for a place. The argument is not proved formally. The core smoke test fails if all places are ever taken, and its cases with alternating reads and writes of held lines take 12.
 * After ``L`` has been written out, the request is sent to the line's new location (line A to the fast slot, line B to slow slot ``k``, or the old slots after a failed exchange). The port's command buffer places it behind the write-out.
 
 A write merges in two consecutive cycles, and a younger read of the line waits for it in cycle 3 or in ``ENTRY_BUFFER``, so it always finds both beats merged.
@@ -338,7 +341,7 @@ Resets and idle
 
 ``rst_n`` is ``mc_rst_n`` through ``u_mc_rst_sync``. ``host_req_ready``, ``host_rsp_valid``, ``fast_cmd_valid``, ``slow_cmd_valid``, ``fast_rsp_ready`` and ``slow_rsp_ready`` are cleared asynchronously by it and drive only their pins. The logic reads a copy of each with a synchronous reset, so that no register whose next value it decides sees the reset between clock edges. Every other control register has a synchronous reset, and registers that only carry data, addresses or tags have none and load without the reset in their enable. The same rule holds in ``clk_fab``: ``ahb_hreadyout`` is cleared asynchronously by ``fab_rst_n`` and drives only its pin, and the bus logic reads a copy. ``make check-reset-cones`` checks the rule on the elaborated RTL for both resets. The macro enables are gated with ``rst_n`` so that no macro sees an unknown enable during reset.
 
-The AHB side sees a reset of the ``clk_mc`` domain only through ``mc_alive``, the register file's state and the raw ``mc_rst_n`` through a two-flop synchronizer. The request flag of the register handshake is cleared while ``mc_alive`` is low, no crossing starts, and an access waiting for its acknowledge ends with ERROR even if the acknowledge arrives in the same cycle. An access can therefore end OKAY up to three ``clk_fab`` edges after ``mc_rst_n`` asserts. The read word on the ``clk_mc`` side is held from its access to the next one, through the reset too, so such a read still returns its register. The crossing's address and data load at the end of the first data-phase cycle with no reset in their enable, and the request rises there only while ``fab_rst_n`` is high, so ``fab_rst_n`` cannot start a crossing in part. The request is cleared by ``fab_rst_n``, and ``request_held``, set an edge after it and kept through that reset, raises it again once the reset ends, so a crossing that had started keeps its request until it is acknowledged.
+The AHB side sees a reset of the ``clk_mc`` domain only through ``mc_alive``, the register file's state and the raw ``mc_rst_n`` through a two-flop synchronizer. The request flag of the register handshake is cleared while ``mc_alive`` is low, no crossing starts, and an access waiting for its acknowledge ends with ERROR even if the acknowledge arrives in the same cycle. An access can therefore end OKAY up to three ``clk_fab`` edges after ``mc_rst_n`` asserts. The read word on the ``clk_mc`` side is held from its access to the next one, through the reset too, so such a read still returns its register. The crossing's address and data load at the end of the first data-phase cycle with no reset in their enable, and the request rises there only while ``fab_rst_n`` is high, so ``fab_rst_n`` cannot start a crossing in part. The request is cleared by ``fab_rst_n``, and ``request_held``, set an edge after it and kept through that reset, raises it again once the reset ends, so a crossing that had started keeps its request until it is acknowledged. The request can therefore fall, after the ``clk_mc`` side has taken the access, before its acknowledge has been seen on the ``clk_fab`` side. Each crossing carries a turn bit (``cross_turn``), which changes as a crossing ends with its acknowledge seen. The ``clk_mc`` side keeps the turn of the access it last took, and a request with that turn is acknowledged again without being carried out, so a write is taken once. ``mc_rst_n`` clears both.
 
 ``engine_idle`` is the registered AND of the idle outputs of every unit: empty request store and response queue, no tracker entry and no request in cycles 2 or 3, no fill, location engine or held row, no active slot or buffer read, empty command buffers and port registers, and empty response buffers with no answer in progress and no beat in the router's register.
 
