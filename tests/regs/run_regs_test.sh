@@ -127,6 +127,20 @@ else
   echo "bad input failed on the write taken twice, as it must"
 fi
 
+# the fourth bad input: the clk_mc side never records the turn it took, as a mutant of sign-off's run
+bad_file=$out/rse_regs_turn_never_taken.sv
+cp "$rtl/rse_regs.sv" "$bad_file" || fail "cannot copy the register block"
+patch --quiet "$bad_file" "$root/tests/cases/regs_turn_never_taken.patch" || fail "bad-input patch does not apply"
+echo "bad input: turn never recorded (tests/cases/regs_turn_never_taken.patch)"
+if run_seeds turn_never_taken "$bad_file"; then
+  fail "the test passed a register block that never records the turn it took"
+fi
+for seed in $seeds; do
+  grep -q -E 'write taken [0-9]+ times' "$out/turn_never_taken.seed$seed.log" ||
+    fail "seed $seed did not find the write taken twice"
+done
+echo "bad input failed on the write taken twice, as it must"
+
 echo "design: $rtl/rse_regs.sv"
 run_seeds regs "$rtl/rse_regs.sv" || fail "register block test failed"
 
