@@ -985,6 +985,156 @@ module core_smoke_tb #(
     tier_latency_fixed[1] = 0;
   endtask
 
+  // a held read answered now instead of at the end of its hold
+  task automatic release_now(input int port, input logic [39:0] addr);
+    hold_armed[port][addr] = 1'b0;
+    foreach (pending[port][i])
+      if (pending[port][i].held && pending[port][i].addr == addr)
+        pending[port][i].due = cycle;
+  endtask
+
+  // a place that becomes ready in the cycle of a higher place's first merge beat
+  logic [MERGE_WAIT_DEPTH-1:0] ready_before = '0;
+  logic [MERGE_WAIT_DEPTH-1:0] ready_last = '0;
+  logic [MERGE_WAIT_DEPTH-1:0] second_last = '0;
+  logic                        lower_ready_seen = 1'b0;
+
+  always @(posedge clk)
+    if (mc_rst_n) begin
+      logic [MERGE_WAIT_DEPTH-1:0] rising;
+      rising = dut.u_tracker.wait_second & ~second_last;
+      if (rising != '0 && (ready_last & ~ready_before & (rising - 1'b1)) != '0)
+        lower_ready_seen = 1'b1;
+      ready_before = ready_last;
+      ready_last = dut.u_tracker.wait_ready;
+      second_last = dut.u_tracker.wait_second;
+    end
+
+  // per iteration three fresh groups, each with a write of member 1 behind a held swap read.
+  // a second write of the first line, issued at a swept cycle, takes the freed lowest place
+  // when it reaches cycle 3 just as the first line's place is chosen to merge. that place
+  // then becomes ready under the first beat of the second line's place.
+  task automatic lower_place_writes(input string name, input int first_word, input int spacings [$], input int offsets [$],
+                                    input int first_label);
+    int latency;
+    int iterations;
+    int hazards;
+
+    fix_latency(name, latency);
+    iterations = 0;
+    hazards = 0;
+    foreach (spacings[s])
+      foreach (offsets[o]) begin
+        int label;
+        int groups [3];
+        int waited;
+        int first_step;
+        int last_step;
+        logic [39:0] held [3];
+        logic [511:0] line;
+        logic ready;
+
+        label = first_label + 10 * iterations;
+        for (int i = 0; i < 3; i++) begin
+          groups[i] = (first_word + iterations) * 32 + 3 + i;
+          held[i] = 40'(groups[i]);
+        end
+        read(line_address(0, groups[0]));
+        drain();
+
+        // reads of member 1 of the third, first and second group, then a write of each
+        foreach (held[i])
+          hold(1, held[i]);
+        read(line_address(1, groups[2]), 1'b0, label);
+        read(line_address(1, groups[0]), 1'b0, label + 1);
+        read(line_address(1, groups[1]), 1'b0, label + 2);
+        write(line_address(1, groups[2]), '1, 1'b0, label + 3);
+        write(line_address(1, groups[0]), '1, 1'b0, label + 4);
+        write(line_address(1, groups[1]), '1, 1'b0, label + 5);
+        ready = 1'b0;
+        for (waited = 0; waited < 4 * ANSWER_BOUND && !ready; waited++) begin
+          @(posedge clk);
+          ready = requests.size() == 0 && dut.u_tracker.wait_valid == MERGE_WAIT_DEPTH'(3'b111);
+        end
+        foreach (held[i])
+          if (!hold_start[1].exists(held[i]) || hold_start[1][held[i]] < 0) begin
+            $error("case %s: iteration %0d: no swap read of member 1 of group %0d reached the slow tier", name, iterations, groups[i]);
+            errors++;
+            ready = 1'b0;
+          end
+        if (!ready) begin
+          $error("case %s: iteration %0d: the three writes were not in places 0 to 2 within %0d cycles (places %b)", name, iterations,
+            4 * ANSWER_BOUND, dut.u_tracker.wait_valid);
+          errors++;
+        end
+
+        // free place 0
+        release_now(1, held[2]);
+        for (waited = 0; waited < 4 * ANSWER_BOUND && !(all_answered(label, 1) && all_answered(label + 3, 1)); waited++)
+          @(posedge clk);
+        if (!(all_answered(label, 1) && all_answered(label + 3, 1)) || dut.u_tracker.wait_valid[0]) begin
+          $error("case %s: iteration %0d: the third group's read and write were not answered within %0d cycles of the release (places %b)",
+            name, iterations, 4 * ANSWER_BOUND, dut.u_tracker.wait_valid);
+          errors++;
+        end
+
+        // the tiers finish the third group's swap first, so that the answer of a held read
+        // never queues behind another and the release cycle fixes when the places are ready
+        ready = 1'b0;
+        for (waited = 0; waited < 10 * ANSWER_BOUND && !ready; waited++) begin
+          @(posedge clk);
+          ready = sending[0] < 0 && sending[1] < 0 && pending[0].size() == 0 && pending[1].size() == 2;
+        end
+        if (!ready) begin
+          $error("case %s: iteration %0d: the tiers still had %0d and %0d commands besides the two held reads after %0d cycles", name,
+            iterations, pending[0].size(), pending[1].size() - 2, 10 * ANSWER_BOUND);
+          errors++;
+        end
+
+        // release the first group, then the second, and issue the second write of the first
+        lower_ready_seen = 1'b0;
+        first_step = offsets[o] < 0 ? offsets[o] : 0;
+        last_step = spacings[s] > offsets[o] ? spacings[s] : offsets[o];
+        for (int step = first_step; step <= last_step; step++) begin
+          if (step == 0)
+            release_now(1, held[0]);
+          if (step == spacings[s])
+            release_now(1, held[1]);
+          if (step == offsets[o])
+            write(line_address(1, groups[0]), '1, 1'b0, label + 6);
+          @(posedge clk);
+        end
+        drain();
+        if (lower_ready_seen) begin
+          hazards++;
+          $display("case %s: iteration %0d, reads released %0d cycles apart, write issued %0d cycles after the first: a lower place became ready at a first beat",
+            name, iterations, spacings[s], offsets[o]);
+        end
+
+        read(line_address(1, groups[0]), 1'b0, label + 7);
+        read(line_address(1, groups[1]), 1'b0, label + 8);
+        drain();
+        for (int i = 0; i < 3; i++)
+          check_line(name, label + (i + 1) % 3, host_initial(30'(line_address(1, groups[i]))),
+            $sformatf("the old data of member 1 of group %0d (iteration %0d)", groups[i], iterations));
+        line = merge_writes(host_initial(30'(line_address(1, groups[0]))), label + 4, 1);
+        line = merge_writes(line, label + 6, 1);
+        check_line(name, label + 7, line, $sformatf("both writes of member 1 of group %0d in age order (iteration %0d)", groups[0], iterations));
+        line = merge_writes(host_initial(30'(line_address(1, groups[1]))), label + 5, 1);
+        check_line(name, label + 8, line, $sformatf("the write of member 1 of group %0d over its old data (iteration %0d)", groups[1],
+          iterations));
+        iterations++;
+      end
+
+    $display("case %s: %0d of %0d iterations with a lower place ready at a first beat", name, hazards, iterations);
+    if (hazards == 0) begin
+      $error("case %s: in no iteration did a lower place become ready at another place's first beat, so the case missed its hazard", name);
+      errors++;
+    end
+    tier_latency_fixed[0] = 0;
+    tier_latency_fixed[1] = 0;
+  endtask
+
   // directed cases and a random mix
   int random_count = RANDOM_COUNT;
   int random_words = 4;
@@ -1229,6 +1379,10 @@ module core_smoke_tb #(
     // the same on five swapping lines, two writes each, then a full tracker
     place_segment("H");
     interleaved_writes("H", '{7043, 7075, 7107, 7139, 7171}, 4, 700);
+
+    // a place that becomes ready below a place between its two merge beats
+    place_segment("I");
+    lower_place_writes("I", 320, '{1, 2}, '{-3, -2, -1, 0, 1, 2, 3, 4, 5, 6, 7, 8}, 1000);
 
     // random mix over a few words with back-pressure
     place_segment("random");

@@ -63,6 +63,37 @@ for name in D E F G H; do
 done
 echo "bad input with two waiting-write places failed, as it must"
 
+# the third bad input: the place to merge may change between its two beats, so a lower place
+# that becomes ready at the first beat gives the second
+bad_rtl=$out/pick_moves
+mkdir -p "$bad_rtl" || fail "cannot make $bad_rtl"
+cp "$rtl"/*.sv "$bad_rtl"/ || fail "cannot copy the RTL"
+patch --quiet "$bad_rtl/rse_tracker.sv" "$root/tests/cases/tracker_pick_moves_between_beats.patch" || fail "bad-input patch does not apply"
+sed "s|^$rtl/|$bad_rtl/|" "$list" > "$out/pick_moves.f"
+log=$out/pick_moves.log
+"$simulate" "$out/pick_moves.f" core_smoke_tb 1 > "$log" 2>&1
+if grep -q '^PASS core smoke' "$log"; then
+  fail "the test passed a tracker whose merge choice moves between the two beats ($log)"
+fi
+grep -q "case I: the read did not return the write of member 1 of group [0-9]* over its old data" "$log" ||
+  fail "case I did not find a second beat taken from another place ($log)"
+echo "bad input with a merge choice that moves between beats failed, as it must"
+
+# the fourth bad input: one bit of a place's first beat lost on its way to the line buffer
+bad_rtl=$out/data_bit
+mkdir -p "$bad_rtl" || fail "cannot make $bad_rtl"
+cp "$rtl"/*.sv "$bad_rtl"/ || fail "cannot copy the RTL"
+patch --quiet "$bad_rtl/rse_tracker.sv" "$root/tests/cases/tracker_place_data_bit_stuck.patch" || fail "bad-input patch does not apply"
+sed "s|^$rtl/|$bad_rtl/|" "$list" > "$out/data_bit.f"
+log=$out/data_bit.log
+"$simulate" "$out/data_bit.f" core_smoke_tb 1 > "$log" 2>&1
+if grep -q '^PASS core smoke' "$log"; then
+  fail "the test passed a tracker that loses a bit of a waiting write ($log)"
+fi
+grep -q "did not return the writes of member 1 merged in age order" "$log" ||
+  fail "case D did not find the lost bit of a waiting write ($log)"
+echo "bad input with a lost bit of a waiting write failed, as it must"
+
 misses=0
 for seed in $seeds; do
   log=$out/seed$seed.log
@@ -72,7 +103,8 @@ for seed in $seeds; do
   for name in A B C D E F G H; do
     grep -q "^case $name: [0-9]* unrelated reads answered within" "$log" || silent="$silent $name"
   done
-  for name in basic A B C D E F G H random; do
+  grep -q '^case I: [1-9][0-9]* of [0-9]* iterations with a lower place ready at a first beat' "$log" || silent="$silent I"
+  for name in basic A B C D E F G H I random; do
     grep -q "^case $name: at most [0-9]* waiting-write places taken" "$log" || silent="$silent $name"
   done
   grep -q '^run: at most [0-9]* of [0-9]* waiting-write places taken' "$log" || silent="$silent run"
@@ -86,7 +118,7 @@ for seed in $seeds; do
   else
     echo "  seed $seed: pass"
     grep '^FIGURE' "$log" | sed 's/^/    /'
-    grep -E '^case [A-H]: (both tiers|at most [0-9]* requests|[0-9]* requests outstanding|[0-9]* unrelated reads)' "$log" | sed 's/^/    /'
+    grep -E '^case [A-I]: (both tiers|at most [0-9]* requests|[0-9]* requests outstanding|[0-9]* unrelated reads|[0-9]* of [0-9]* iterations)' "$log" | sed 's/^/    /'
     grep -E '^(case [a-zA-Z]*|run): at most [0-9]* (of [0-9]* )?waiting-write places' "$log" | sed 's/^/    /'
   fi
 done
