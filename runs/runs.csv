@@ -161,3 +161,12 @@ ci-fb11bea,CI from a fresh clone,,,,,,,.ci/run with an empty HOME passes in 9 mi
 signoff-fb11bea,release 2.2 run from a clean checkout,10.4,0.0,10.0,,0,10324,"make signoff: release 2.0 rebuilt (DEF 94e29a5d) and release 2.2 (DEF 3f2183cb as mends-t2); SIGNOFF OPEN with 28 passed and the die area goal open; power 48.83 mW against the goal of 54.0; IR 0.93% and 1.16%; make signoff 1 h 49 min; release checks pass but the bench's rate-write latency case with delays (runs/crossing_and_tracker_mends.rst)"
 window-2.2,sign-off power on the release 2.2 layout over the mixed traffic window,,,,,,,"power_mw 51.139 (signoff/offing_rse_window.toml, activity 2774.9 to 12665.4 ns); DEF equal to signoff-fb11bea's"
 ci-b6074c6,CI from a fresh clone,,,,,,,.ci/run with an empty HOME passes in 9 min 21 s at the release record commit
+regs-fab-2.2,register unit test with the fab_rst_n sweep on release 2.2's RTL,,,,,,,"2 to 9 of 64 writes a seed taken twice at 900 and 850 MHz, none at 600 MHz (runs/waiting_places_and_crossing_turn.rst)"
+core-waits-2.2,core smoke cases D to F on release 2.2's RTL,,,,,,,"10 of 10 unrelated reads answered only after the held swap read, slowest 614 to 632 cycles; in F the fifth to twelfth writes accepted only after it"
+places-24,flow to repair with a waiting-write place per entry,-111.6,-67414.2,8.2,,,,"flow timer; 81514 cells and 28169 registers after synthesis, 128657 placed against the ceiling of 100000; clk_mc insertion 431.0 ps at SS"
+places-13,flow to GDS with 13 shared places and the merge chosen a cycle ahead,-98.8,-24464.4,9.8,,,,"flow timer; 74246 cells, 21175 registers; 90050 placed; worst path slow_cmd_ready into the slow command register, 12 levels; insertion 326.6 ps"
+places-14-gate,flow to GDS with 14 places and the command fields behind a clock gate,-25.0,-45.2,10.0,,,,"flow timer on seven threads; 76217 cells, 21859 registers; 96219 placed; worst path entry states to CNT_TRACKER_FULL; insertion 355.5 ps, 339.9 after the gate upsizing"
+places-6-gate,flow to GDS with 6 places and the command fields behind a clock gate (trial),6.0,0.0,10.1,,,,"flow timer on seven threads; 60576 cells, 16443 registers; 74509 placed; insertion 292.3 ps"
+places-14-full,flow to GDS of the mended RTL with the tracker-full flag registered,5.7,0.0,10.1,,,,"flow timer; 71912 cells, 21860 registers after synthesis; 92179 placed; insertion 334.1 ps"
+ci-5fc38ef,CI from a fresh clone,,,,,,,".ci/run with an empty HOME passes in 16 min 17 s at commit 5fc38ef, while signoff-5fc38ef shared the machine"
+signoff-5fc38ef,release 2.3 run from a clean checkout,17.1,0.0,10.0,,0,15289,"make signoff: release 2.0 rebuilt (DEF 94e29a5d) and release 2.3 (DEF e2b3fa80); SIGNOFF FAIL with 28 passed, the power goal missed (54.38 mW against 54.0) and the die area goal open; IR 1.10% and 1.36%; 71905 cells after synthesis, 92172 placed; make signoff 2 h 36 min; release checks fail on the func_lo clk_mc insertion at SS (364.8 ps against 350) and the bench's rate-write latency case with delays (runs/waiting_places_and_crossing_turn.rst)"
