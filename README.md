@@ -117,7 +117,7 @@ It runs sign-off's lock, design, bench, coverage and mutant checks of `signoff/o
 
 `make signoff` is the release run. It rebuilds release 2.0 from its commit in a work tree of its own (`make release-2.0`, for the footprint comparison), builds the current release to GDS, runs the whole sign-off of `signoff/offing_rse.toml` in its four modes, recorded in `runs/signoff.csv`, and then the project's own checks on the final layout (`make release-checks`: scan shift, clocks in the three functional modes, the floorplan, the rate switch at both grades, the four-state reset, the hand-off views with their comparison, and pin order).
 
-Flow targets: `make synth`, `floorplan`, `scan`, `global-place`, `place`, `clock-tree`, `route`, `repair` (the last timing repair on extracted parasitics), `final` (DEF, database and GDS). Other targets: `worklist` (release 1.2's layout timed at 900 MHz, every short endpoint by unit and kind), `handoff` (GDS, abstract LEF, Liberty for each functional mode and corner, SPEF, netlist, SDC and pin order), `check-views` (the views against the block), `pin-order`, `check-rate-switch` (the rate switch on the RTL and on the final netlist without delays and with SS and FF delays, at each grade of `RATE_GRADES`), `check-counters`, `check-reset-cones` (no flop takes its next value from a reset's assertion unless that reset clears it, on the elaborated RTL), `equivalence`, `early`, `check-floorplan`, `check-clocks`, `check-scan-shift`, `picture`, `sram-turned-trial` (the turned SRAM trial), `model`, `model-faults` and `mutant-proofs` (the equivalence set-ups of the mutant survivor, whose block proofs end undecided, so the target fails). `scripts/run_bench.sh` builds and runs the locked bench alone. `scripts/access_duty.sh` measures each macro clock pin's access duty on the RTL workload, and `scripts/power_groups.py` splits a sign-off power check by group; `signoff/offing_rse_window.toml` takes the power over the bench's mixed traffic window, and `-D flow=FOLDER` judges a trial layout in its own build folder. Releases 1.0 (`dc5a3cc`), 1.1 (`1e855c2`), 1.2 (`a4b5537`), 2.0 (`b4f4965`), 2.1 (`da28090`) and 2.2 (`fb11bea`) build from their own commits. The flow takes about 8 minutes from synthesis to GDS on eight threads (run `places-14-full`), and `make signoff` about 2 h 36 min (run `signoff-5fc38ef`), with up to about 36 GB of memory and about 10 GB of disk.
+Flow targets: `make synth`, `floorplan`, `scan`, `global-place`, `place`, `clock-tree`, `route`, `repair` (the last timing repair on extracted parasitics), `final` (DEF, database and GDS). Other targets: `worklist` (release 1.2's layout timed at 900 MHz, every short endpoint by unit and kind), `handoff` (GDS, abstract LEF, Liberty for each functional mode and corner, SPEF, netlist, SDC and pin order), `check-views` (the views against the block), `pin-order`, `check-rate-switch` (the rate switch on the RTL and on the final netlist without delays and with SS and FF delays, at each grade of `RATE_GRADES`), `check-counters`, `check-reset-cones` (no flop takes its next value from a reset's assertion unless that reset clears it, on the elaborated RTL), `equivalence`, `early`, `check-floorplan`, `check-clocks`, `check-scan-shift`, `picture`, `sram-turned-trial` (the turned SRAM trial), `model`, `model-faults` and `mutant-proofs` (the equivalence set-ups of the mutant survivor, whose block proofs end undecided, so the target fails). `scripts/run_bench.sh` builds and runs the locked bench alone. `scripts/access_duty.sh` measures each macro clock pin's access duty on the RTL workload, and `scripts/power_groups.py` splits a sign-off power check by group; `signoff/offing_rse_window.toml` takes the power over the bench's mixed traffic window, and `-D flow=FOLDER` judges a trial layout in its own build folder. Releases 1.0 (`dc5a3cc`), 1.1 (`1e855c2`), 1.2 (`a4b5537`), 2.0 (`b4f4965`), 2.1 (`da28090`) and 2.2 (`fb11bea`) build from their own commits. The flow takes about 5 minutes from synthesis to GDS on eight threads (run `places-14-full`), and `make signoff` about 2 h 36 min (run `signoff-5fc38ef`), with up to about 36 GB of memory and about 10 GB of disk.
 
 ## Layout of the repository
 
