@@ -87,7 +87,7 @@ Closed in release 2.3: writes of one line with no read of it between them share 
 
 Open:
 
-- The power goal. The workload draws 54.38 mW against 54.0 mW, 5.55 mW more than release 2.2. The waiting-write places' 910 byte-column gates are clocked from the free tree on every edge, and the tree grew by some 760 buffers to reach them. Hanging each place's byte gates behind the place's own gate, so that the free tree clocks 14 gates instead of 910, is the mend in view. It was tried only in the flow and is not in this release.
+- The power goal. The workload draws 54.38 mW against 54.0 mW, 5.55 mW more than release 2.2. The waiting-write places' 910 byte-column gates are clocked from the free tree on every edge, and the tree grew by some 760 buffers to reach them. A flow trial that hung each place's byte gates behind the place's own gate, so that the free tree clocks 14 gates instead of 910, raised the `clk_mc` insertion to 412.4 ps at SS and missed `func_hi_7200` setup by 11.7 ps (run `trial-nested-gates`, `runs/nested_place_gates_trial.patch`), and its power was not measured. It is not in this release.
 - The `clk_mc` insertion in `func_lo` at SS is 364.8 ps against the 350 ps limit (334.1 ps in `func_hi` and `func_hi_7200`, 320.8 ps in `func_lo` in release 2.2). The latest register sits behind the single clock gate of a command port's fields, whose branch of some 340 registers is deeper than an ungated one. Gates of one byte column each would shorten it, and the flow's gate upsizing targets `func_hi_7200` only.
 - The outline. The die is 40,662 um2 against the goal of 27,200, at 43.0% utilization at the start against 52% (rows of `signoff/pending`). The upright 84 um SRAM with its halos sets the 88 um core (design review row R31), and the footprint is kept by requirement.
 - Size. 71,905 cells after synthesis and 92,172 placed, under the ceiling of 100,000 but well over the specification's estimate of about 50,000. The 14 waiting-write places hold 8,064 data and mask flops.
