@@ -26,7 +26,7 @@ Figures come from the runs named. `runs/runs.csv` lists every run, the records i
 | Hit latency | at most 6 `clk_mc` cycles | 4 cycles | 4 cycles | met |
 | Line rate on remap hits | one line per 2 cycles | 2.00 cycles per line, writes and reads | 2.00 cycles per line, writes and reads, tier latencies of 20 to 28 cycles | met |
 | Line-rate window (2 x TRACKER_DEPTH - 6 cycles of tier round trip) | stated in the specification | 42 cycles, 46.7 ns at 900 MHz (49.4 ns at 850 MHz) | 42 cycles, 46.7 ns at 900 MHz (49.4 ns at 850 MHz) | stated, see Status |
-| Unrelated requests while a swap read is held | answered at their own latency | the ten unrelated reads of each of cases D to I answered within the tier latency plus 9 cycles with the swap reads held 600 cycles, up to 12 of the 14 waiting-write places taken (core smoke test) | the ten reads within 25 cycles with up to two writes waiting; a third waiting write held every later request for the swap read's 600 cycles | met |
+| Unrelated requests while a swap read is held | answered at their own latency | the ten unrelated reads of each of cases D to H answered within the tier latency plus 9 cycles with the swap reads held 600 cycles, up to 12 of the 14 waiting-write places taken (core smoke test) | the ten reads within 25 cycles with up to two writes waiting; a third waiting write held every later request for the swap read's 600 cycles | met |
 | Register access cut by `mc_rst_n` | ERROR, except one ending within three `clk_fab` edges of the assertion; a read ending OKAY returns its register | every access of the sweep (160 a seed, four seeds) as stated (register unit test) | every access of the sweep (160 a seed, four seeds) as stated (register unit test) | met |
 | Register write cut by `fab_rst_n` after its crossing began | carried out once | every write of the sweep (64 a clock at 850 or 900 MHz and at 600 MHz, four seeds) taken once if it began to cross and not at all otherwise (register unit test) | 2 to 9 of 64 taken twice at 900 and 850 MHz | met |
 | No flop takes its next value from a reset's assertion unless that reset clears it | none (`make check-reset-cones`) | none for either reset | none for either reset | met by the project's check, see Status |
