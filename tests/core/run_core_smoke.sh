@@ -46,52 +46,40 @@ fi
 grep -q 'is not where its tag' "$log" || fail "the broken tag was not reported ($log)"
 echo "bad input failed, as it must"
 
-# the second bad input: two waiting-write places that no write shares, so a third write holds cycle 3
-bad_rtl=$out/two_places
-mkdir -p "$bad_rtl" || fail "cannot make $bad_rtl"
-cp "$rtl"/*.sv "$bad_rtl"/ || fail "cannot copy the RTL"
-patch --quiet "$bad_rtl/rse_tracker.sv" "$root/tests/cases/tracker_two_waiting_places.patch" || fail "bad-input patch does not apply"
-sed "s|^$rtl/|$bad_rtl/|" "$list" > "$out/two_places.f"
-log=$out/two_places.log
-"$simulate" "$out/two_places.f" core_smoke_tb 1 > "$log" 2>&1
-if grep -q '^PASS core smoke' "$log"; then
-  fail "the test passed a tracker with two waiting-write places ($log)"
-fi
+# a tracker with a bad-input patch, run on seed 1, must not pass
+run_bad_tracker() {
+  local name=$1
+  local patch_file=$root/tests/cases/$2
+  local bad_rtl=$out/$name
+  mkdir -p "$bad_rtl" || fail "cannot make $bad_rtl"
+  cp "$rtl"/*.sv "$bad_rtl"/ || fail "cannot copy the RTL"
+  patch --quiet "$bad_rtl/rse_tracker.sv" "$patch_file" || fail "bad-input patch $2 does not apply"
+  sed "s|^$rtl/|$bad_rtl/|" "$list" > "$out/$name.f"
+  "$simulate" "$out/$name.f" core_smoke_tb 1 > "$out/$name.log" 2>&1
+  if grep -q '^PASS core smoke' "$out/$name.log"; then
+    fail "the test passed the tracker of tests/cases/$2 ($out/$name.log)"
+  fi
+}
+
+# two waiting-write places that no write shares, so a third write holds cycle 3
+run_bad_tracker two_places tracker_two_waiting_places.patch
 for name in D E F G H; do
-  grep -q "case $name: .*unrelated reads not answered\|case $name: request .* was not accepted while" "$log" ||
-    fail "case $name did not find the requests held behind a third waiting write ($log)"
+  grep -q "case $name: .*unrelated reads not answered\|case $name: request .* was not accepted while" "$out/two_places.log" ||
+    fail "case $name did not find the requests held behind a third waiting write ($out/two_places.log)"
 done
 echo "bad input with two waiting-write places failed, as it must"
 
-# the third bad input: the place to merge may change between its two beats, so a lower place
-# that becomes ready at the first beat gives the second
-bad_rtl=$out/pick_moves
-mkdir -p "$bad_rtl" || fail "cannot make $bad_rtl"
-cp "$rtl"/*.sv "$bad_rtl"/ || fail "cannot copy the RTL"
-patch --quiet "$bad_rtl/rse_tracker.sv" "$root/tests/cases/tracker_pick_moves_between_beats.patch" || fail "bad-input patch does not apply"
-sed "s|^$rtl/|$bad_rtl/|" "$list" > "$out/pick_moves.f"
-log=$out/pick_moves.log
-"$simulate" "$out/pick_moves.f" core_smoke_tb 1 > "$log" 2>&1
-if grep -q '^PASS core smoke' "$log"; then
-  fail "the test passed a tracker whose merge choice moves between the two beats ($log)"
-fi
-grep -q "case I: the read did not return the write of member 1 of group [0-9]* over its old data" "$log" ||
-  fail "case I did not find a second beat taken from another place ($log)"
+# the place to merge may change between its two beats, so a lower place that becomes ready at the
+# first beat gives the second
+run_bad_tracker pick_moves tracker_pick_moves_between_beats.patch
+grep -q "case I: the read did not return the write of member 1 of group [0-9]* over its old data" "$out/pick_moves.log" ||
+  fail "case I did not find a second beat taken from another place ($out/pick_moves.log)"
 echo "bad input with a merge choice that moves between beats failed, as it must"
 
-# the fourth bad input: one bit of a place's first beat lost on its way to the line buffer
-bad_rtl=$out/data_bit
-mkdir -p "$bad_rtl" || fail "cannot make $bad_rtl"
-cp "$rtl"/*.sv "$bad_rtl"/ || fail "cannot copy the RTL"
-patch --quiet "$bad_rtl/rse_tracker.sv" "$root/tests/cases/tracker_place_data_bit_stuck.patch" || fail "bad-input patch does not apply"
-sed "s|^$rtl/|$bad_rtl/|" "$list" > "$out/data_bit.f"
-log=$out/data_bit.log
-"$simulate" "$out/data_bit.f" core_smoke_tb 1 > "$log" 2>&1
-if grep -q '^PASS core smoke' "$log"; then
-  fail "the test passed a tracker that loses a bit of a waiting write ($log)"
-fi
-grep -q "did not return the writes of member 1 merged in age order" "$log" ||
-  fail "case D did not find the lost bit of a waiting write ($log)"
+# one bit of a place's first beat lost on its way to the line buffer
+run_bad_tracker data_bit tracker_place_data_bit_stuck.patch
+grep -q "did not return the writes of member 1 merged in age order" "$out/data_bit.log" ||
+  fail "case D did not find the lost bit of a waiting write ($out/data_bit.log)"
 echo "bad input with a lost bit of a waiting write failed, as it must"
 
 misses=0
