@@ -172,3 +172,4 @@ ci-5fc38ef,CI from a fresh clone,,,,,,,".ci/run with an empty HOME passes in 16 
 signoff-5fc38ef,release 2.3 run from a clean checkout,17.1,0.0,10.0,,0,15289,"make signoff: release 2.0 rebuilt (DEF 94e29a5d) and release 2.3 (DEF e2b3fa80); SIGNOFF FAIL with 28 passed, the power goal missed (54.38 mW against 54.0) and the die area goal open; IR 1.10% and 1.36%; 71905 cells after synthesis, 92172 placed; make signoff 2 h 36 min; release checks fail on the func_lo clk_mc insertion at SS (364.8 ps against 350) and the bench's rate-write latency case with delays (runs/waiting_places_and_crossing_turn.rst)"
 trial-nested-gates,flow to GDS of release 2.3 with each place's byte gates behind the place's gate and the command data behind byte-column gates (runs/nested_place_gates_trial.patch),-11.7,-15.9,7.0,,,,"flow timer; clk_mc insertion 401.6 ps at SS, 412.4 after the gate upsizing, against 334.1 in places-14-full; power not measured; not taken"
 ci-241c845,CI from a fresh clone,,,,,,,".ci/run with an empty HOME passes in 17 min 15 s at the release record commit, partly beside the flow run trial-nested-gates; sign-off's mutants 1032 s"
+ci-73ec7ae,CI from a fresh clone,,,,,,,".ci/run with an empty HOME passes in 17 min 44 s at commit 73ec7ae on an otherwise idle machine; sign-off's mutants 1062 s"

@@ -101,7 +101,7 @@ Open:
 - The hold buffers grew from 3,132 to 6,535 (flop to flop 768 to 2,954, scan inputs 2,068 to 3,430) with the new registers and a new placement. They were not traced by group.
 - The mixed traffic window's power was not run on this layout.
 - The gated power figures rest on the kit's abstract views, which charge every clock-pin transition at 1.345 pJ. They are estimates.
-- CI took 16 min 17 s from a clean clone at commit `5fc38ef` while the release run shared the machine (run `ci-5fc38ef`), and 17 min 15 s at the release record commit `241c845`, partly beside a flow run (run `ci-241c845`). Sign-off's mutant check alone took about 17 minutes of it.
+- CI took 16 min 17 s from a clean clone at commit `5fc38ef` while the release run shared the machine (run `ci-5fc38ef`), 17 min 15 s at the release record commit `241c845`, partly beside a flow run (run `ci-241c845`), and 17 min 44 s at `73ec7ae` on an otherwise idle machine (run `ci-73ec7ae`). Sign-off's mutant check takes about 17 minutes of it.
 
 The design has one level, so sign-off's own timing is flat.
 
