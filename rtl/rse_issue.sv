@@ -344,22 +344,57 @@ module rse_issue
   end
 
   // the wide fields load whenever the port is free, and the late ready reaches
-  // them through one clock gate instead of a tree of load enables. they are read
-  // only with cmd_valid.
-  logic field_clock;
+  // them through a clock gate to each byte instead of a tree of load enables, so
+  // that each gate stands beside its registers. they are read only with cmd_valid.
+  logic [4:0]  addr_clock;
+  logic        tag_clock;
+  logic [3:0]  mask_clock;
+  logic [31:0] data_clock;
 
-  rse_icg u_field_gate (
+  rse_icg u_addr_gate [4:0] (
+    .clk         (clk),
+    .enable      ({5{port_free}}),
+    .test_enable (scan_en),
+    .gated_clk   (addr_clock)
+  );
+
+  rse_icg u_tag_gate (
     .clk         (clk),
     .enable      (port_free),
     .test_enable (scan_en),
-    .gated_clk   (field_clock)
+    .gated_clk   (tag_clock)
   );
 
-  always_ff @(posedge field_clock) begin
-    cmd_addr <= next_addr;
+  rse_icg u_mask_gate [3:0] (
+    .clk         (clk),
+    .enable      ({4{port_free}}),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clock)
+  );
+
+  rse_icg u_data_gate [31:0] (
+    .clk         (clk),
+    .enable      ({32{port_free}}),
+    .test_enable (scan_en),
+    .gated_clk   (data_clock)
+  );
+
+  always_ff @(posedge tag_clock)
     cmd_tag <= next_tag;
-    cmd_data <= next_data;
-    cmd_mask <= next_mask;
+
+  for (genvar b = 0; b < 5; b++) begin : g_addr_byte
+    always_ff @(posedge addr_clock[b])
+      cmd_addr[8*b +: 8] <= next_addr[8*b +: 8];
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_mask_byte
+    always_ff @(posedge mask_clock[b])
+      cmd_mask[8*b +: 8] <= next_mask[8*b +: 8];
+  end
+
+  for (genvar b = 0; b < 32; b++) begin : g_data_byte
+    always_ff @(posedge data_clock[b])
+      cmd_data[8*b +: 8] <= next_data[8*b +: 8];
   end
 
   assign idle = buffer_empty && !command_valid && !second_pending;

@@ -659,25 +659,6 @@ module rse_tracker
     end
   end
 
-  // the older readers only leave the set, and an entry that leaves is not taken
-  // back into it when it is reused. a write that joins a place has no older reader
-  // outside its set.
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < MERGE_WAIT_DEPTH; k++) begin
-      if (wait_new[k]) begin
-        wait_slot[k] <= s3_slot;
-        wait_line[k] <= line_b;
-        wait_older[k] <= s3_same_line & reader_waiting;
-        wait_ahead[k] <= wait_on_line;
-      end else begin
-        wait_older[k] <= wait_older[k] & reader_waiting;
-        wait_ahead[k] <= wait_ahead[k] & ~wait_done;
-      end
-      if (wait_load[k])
-        wait_entries[k] <= (wait_new[k] ? '0 : wait_entries[k]) | (TRACKER_DEPTH'(1) << s3_entry);
-    end
-  end
-
   // place data, a clock gate to each byte column of a beat, so that a write that
   // joins a place loads only its own bytes. the places see write data only while
   // a write to a swapping line is in cycle 3.
@@ -693,43 +674,76 @@ module rse_tracker
   assign wait_in_data1 = data_beat1 & {256{wait_feed}};
   assign wait_in_mask1 = data_mask1 & {32{wait_feed}};
 
+  // a place's registers load through clock gates, since places are rarely taken:
+  // its slot, line and entries as a write enters it, its older readers and the
+  // places ahead of it while it is taken, and its bytes and their masks by byte
+  // column, each gate near its own registers. a write that takes a new place
+  // loads every byte column, and a byte that it does not write gets a clear mask
+  // bit, so that a column whose mask bit is set holds a written byte.
   for (genvar k = 0; k < MERGE_WAIT_DEPTH; k++) begin : g_wait_data
-    logic        mask_clock;
+    logic        place_clock;
+    logic        busy_clock;
     logic [31:0] data0_clock;
     logic [31:0] data1_clock;
 
-    rse_icg u_mask_gate (
+    rse_icg u_place_gate (
       .clk         (clk),
       .enable      (wait_load[k]),
       .test_enable (scan_en),
-      .gated_clk   (mask_clock)
+      .gated_clk   (place_clock)
     );
+
+    rse_icg u_busy_gate (
+      .clk         (clk),
+      .enable      (wait_valid[k] || wait_new[k]),
+      .test_enable (scan_en),
+      .gated_clk   (busy_clock)
+    );
+
+    // a write that joins a place is of the place's slot and line
+    always_ff @(posedge place_clock) begin
+      wait_slot[k] <= s3_slot;
+      wait_line[k] <= line_b;
+      wait_entries[k] <= (wait_new[k] ? '0 : wait_entries[k]) | (TRACKER_DEPTH'(1) << s3_entry);
+    end
+
+    // the older readers only leave the set, and an entry that leaves is not taken
+    // back into it when it is reused. a write that joins a place has no older
+    // reader outside its set. a free place's sets are not read.
+    always_ff @(posedge busy_clock) begin
+      if (wait_new[k]) begin
+        wait_older[k] <= s3_same_line & reader_waiting;
+        wait_ahead[k] <= wait_on_line;
+      end else begin
+        wait_older[k] <= wait_older[k] & reader_waiting;
+        wait_ahead[k] <= wait_ahead[k] & ~wait_done;
+      end
+    end
 
     rse_icg u_data0_gate [31:0] (
       .clk         (clk),
-      .enable      ({32{wait_load[k]}} & wait_in_mask0),
+      .enable      ({32{wait_load[k]}} & (wait_in_mask0 | {32{wait_new[k]}})),
       .test_enable (scan_en),
       .gated_clk   (data0_clock)
     );
 
     rse_icg u_data1_gate [31:0] (
       .clk         (clk),
-      .enable      ({32{wait_load[k]}} & wait_in_mask1),
+      .enable      ({32{wait_load[k]}} & (wait_in_mask1 | {32{wait_new[k]}})),
       .test_enable (scan_en),
       .gated_clk   (data1_clock)
     );
 
-    always_ff @(posedge mask_clock) begin
-      wait_mask0[k] <= wait_in_mask0 | (wait_new[k] ? '0 : wait_mask0[k]);
-      wait_mask1[k] <= wait_in_mask1 | (wait_new[k] ? '0 : wait_mask1[k]);
-    end
-
     for (genvar b = 0; b < 32; b++) begin : g_byte
-      always_ff @(posedge data0_clock[b])
+      always_ff @(posedge data0_clock[b]) begin
         wait_data0[k][8*b +: 8] <= wait_in_data0[8*b +: 8];
+        wait_mask0[k][b] <= wait_in_mask0[b];
+      end
 
-      always_ff @(posedge data1_clock[b])
+      always_ff @(posedge data1_clock[b]) begin
         wait_data1[k][8*b +: 8] <= wait_in_data1[8*b +: 8];
+        wait_mask1[k][b] <= wait_in_mask1[b];
+      end
     end
   end
 
