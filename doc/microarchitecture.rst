@@ -72,7 +72,7 @@ A request that cannot leave cycle 2 when its SRAM rows are out drops them. It lo
 
 Cycle 2 keeps the SRAM data path short. The cache tags of the SRAM row and of both held rows are compared at once, and the held-row match, which comes from registers, only chooses among the compare results. The hits are one-hot, because a tag word is cached in one way at most, so the way and the 2-bit tag are formed by AND-OR and not by a priority chain. The probe of the swap slots also registers the slot's line A and B members and its bank into ``s3``, since these cannot change while cycle 2 or 3 holds the slot.
 
-The request store entries, the host response queue, the response input buffers, the swap merge masks, the waiting-write places and the tracker fields that load together take their clock through ``rse_icg``, one gate to a byte column of a beat, with ``scan_en`` as the test enable. The wide fields of each tier command port (address, tag, data and mask) load through one gate whose enable is the port's free signal, so the late ``cmd_ready`` reaches one gate instead of a tree of load enables. A free entry of the request store, of the queue and of the response input buffers loads its port's data in every cycle, so that each gate's enable comes from the entry's own valid flop and no port handshake reaches a gate. Outputs are unchanged while their valid is high. While ``fast_cmd_valid`` or ``slow_cmd_valid`` is low, the command data pins follow idle host data.
+The request store entries, the host response queue, the response input buffers, the swap merge masks, the waiting-write places and the tracker fields that load together take their clock through ``rse_icg``, one gate to a byte column of a beat, with ``scan_en`` as the test enable. A waiting-write place loads each byte column and its mask bit through the column's gate, its slot, line and entries through a gate that opens as a write enters it, and its sets of older readers and of places ahead through a gate that is open while the place is taken, so a free place draws no clock. The wide fields of each tier command port (address, tag, data and mask) load through a gate to each byte whose enable is the port's free signal, so the late ``cmd_ready`` reaches 42 gates instead of a tree of some 340 load enables, and no gate's branch spans the port. A free entry of the request store, of the queue and of the response input buffers loads its port's data in every cycle, so that each gate's enable comes from the entry's own valid flop and no port handshake reaches a gate. Outputs are unchanged while their valid is high. While ``fast_cmd_valid`` or ``slow_cmd_valid`` is low, the command data pins follow idle host data.
 
 Each macro clock pin also has its own ``rse_icg``, in the macro's wrapper. ``clk`` of a 256x128 macro passes in the cycles in which its ``enable`` is high, and ``wclk`` and ``rclk`` of a register file in the cycles of its write and read enables. The enables reach the macro's ``ce_in``, ``wen_in`` and ``ren_in`` as before. A stopped macro holds its read data, and no logic reads a macro output except in the cycle after an access of that macro, so the read data that the logic sees is the same as with a free-running clock. The register file wrapper keeps its assertion that no row is read and written in the same cycle.
 
