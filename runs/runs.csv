@@ -173,3 +173,9 @@ signoff-5fc38ef,release 2.3 run from a clean checkout,17.1,0.0,10.0,,0,15289,"ma
 trial-nested-gates,flow to GDS of release 2.3 with each place's byte gates behind the place's gate and the command data behind byte-column gates (runs/nested_place_gates_trial.patch),-11.7,-15.9,7.0,,,,"flow timer; clk_mc insertion 401.6 ps at SS, 412.4 after the gate upsizing, against 334.1 in places-14-full; power not measured; not taken"
 ci-241c845,CI from a fresh clone,,,,,,,".ci/run with an empty HOME passes in 17 min 15 s at the release record commit, partly beside the flow run trial-nested-gates; sign-off's mutants 1032 s"
 ci-73ec7ae,CI from a fresh clone,,,,,,,".ci/run with an empty HOME passes in 17 min 44 s at commit 73ec7ae on an otherwise idle machine; sign-off's mutants 1062 s"
+places-busy-gate,flow to GDS with the places' sets behind gates of their place and the command fields behind ten gates,24.1,0.0,8.0,,,,"flow timer; 71679 cells after synthesis; the mask gates drove 93 flops with 140 to 186 ps behind them; clk_mc insertion 356.3 ps at SS in func_hi_7200, 362.3 after the gate upsizing; the upsizing timed in func_lo touched 1369 gates and made the worst 394.5 ps against 388.0 (trial, not kept); its power check was stopped before a figure, for place-byte-gates"
+cts-trial-rel22,clock trees on release 2.2's placed database (trial script outside the flow),,,,,,,"func_lo at SS on placement parasitics: 13648 registers, insertion 310.8 to 332.1 ps (mean 318.0), 980 SLVT buffers"
+cts-trial-5fc38ef,clock trees on the candidate's placed database (trial script outside the flow),,,,,,,"func_lo at SS on placement parasitics: 21785 registers, insertion 334.1 to 360.2 ps (mean 343.8), 1656 SLVT buffers; latest a place's mask bits"
+cts-trial-busy,clock trees on the placed database of places-busy-gate (trial script outside the flow),,,,,,,"func_lo at SS on placement parasitics: insertion 363.8 to 402.7 ps (mean 375.6), 1801 SLVT buffers; with the gates of up to 16 registers left out of the first pass 363.2 to 399.5 ps and 1250 buffers (not kept)"
+place-byte-gates,flow to GDS of commit 4c7ef15 (every place and command-field gate beside its registers),42.6,0.0,10.2,,,,"flow timer; 70384 cells, 21860 registers after synthesis; 86549 instances with signal pins routed; project clock check 264.2 to 300.0 ps at SS in func_hi, 295.9 to 331.7 ps in func_lo, skew 35.8 ps, all six sessions pass; 3433 hold buffers"
+power-place-byte-gates,sign-off's power check on place-byte-gates (signoff run --only power),,,,,,,"power_mw 52.227 against the goal of 54; clock tree buffers 7.149 mW (2129 cells), bank gates 1.727 mW (1426), registers behind a gate 3.684 mW, on the free tree 8.324 mW; 13 min on six threads"

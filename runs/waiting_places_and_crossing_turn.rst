@@ -165,6 +165,94 @@ The latest registers are the fast port's command fields behind their single gate
 for the latest place flop). The rate-write latency case of the locked bench with delays also counted 7 edges in
 the write to the low bin at 900 MHz, where release 2.2 counted 7 only in the write back to the high bin.
 
+Clock gates of the places and the command fields
+------------------------------------------------
+
+Two findings of the candidate's power groups and clock trees (layout of ``signoff-5fc38ef``, power from its
+``instances.tsv``) set the next change. The free tree clocked about 1,000 flops of the places in every cycle
+(``wait_older``, ``wait_entries``, ``wait_ahead`` and ``wait_slot``, 1.0 mW), although a free place's sets are
+never read. And the latest registers sat behind gates whose branch spans a long stretch of the datapath: each
+place's mask gate drove its 64 mask flops, one beside each byte column, and each command port's field gate its
+336 field flops along the port's pins.
+
+In run ``places-busy-gate`` the sets moved behind gates of their own place: slot, line and entries behind the
+mask gate, which then drove 93 flops, and the older readers and places ahead behind a gate that is open while
+the place is taken; the command fields took ten gates. The tree builder's log showed what a wide branch costs:
+
+.. code-block:: text
+
+   [INFO CTS-0010]  Clock net "_022580_" has 93 sinks.
+   [INFO CTS-0901]  Latency 183.6 - 185.7 ps, skew 2.1 ps, largest slew at a register 24.7 ps, wire 1024 um
+   [INFO CTS-0010]  Clock net "_022577_" has 93 sinks.
+   [INFO CTS-0901]  Latency 139.0 - 140.8 ps, skew 1.8 ps, largest slew at a register 22.1 ps, wire 924 um
+
+The main tree feeds such a gate early, down to 136.8 ps for the mask gate of place 3 against 370.7 ps for its
+registers, and balances the rest of the tree against the branch, so every register came later: ``clk_mc``
+insertion 356.3 ps at SS in ``func_hi_7200`` (334.1 ps in the candidate). Upsizing the gates behind the late
+registers, timed in ``func_lo`` as a trial, touched 1,369 gates and made the worst 394.5 ps against 388.0 ps
+before, because the whole tree was late, and was not kept. Clock trees built on the placed databases with the
+same settings and timed in ``func_lo`` on placement parasitics (a trial script outside the flow, four threads)
+rank the layouts alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed database
+     - ``clk_mc`` registers
+     - Insertion at SS, ``func_lo``, estimate (min, mean, max)
+     - Latest registers
+   * - release 2.2 (``signoff-fb11bea``)
+     - 13,648
+     - 310.8, 318.0, 332.1 ps
+     - a place's data
+   * - candidate ``5fc38ef``
+     - 21,785
+     - 334.1, 343.8, 360.2 ps
+     - a place's mask bits
+   * - ``places-busy-gate``
+     - 21,785
+     - 363.8, 375.6, 402.7 ps
+     - a place's line, mask bits and entries
+
+Leaving the gates of up to 16 registers out of the first pass of the tree builder saved 551 buffers but only
+3 ps of insertion (399.5 ps) and was not kept. In run ``place-byte-gates`` (the RTL of commit ``4c7ef15``) every
+gate stands beside its registers: a place's mask bits load through their byte column's gate, which a write that
+takes a new place opens in every column, so that a byte it does not write gets a clear mask bit; the slot, line
+and entries through a gate that opens as a write enters the place; and each command port's fields through a
+gate to each byte. The core smoke test, the register and counter tests, the other RTL checks and the locked
+bench pass on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Candidate ``5fc38ef`` (``signoff-5fc38ef``)
+     - ``place-byte-gates``
+   * - Cells after synthesis
+     - 71,905
+     - 70,384
+   * - Instances with signal pins in the routed layout (cells and macros)
+     - 92,179
+     - 86,549
+   * - ``func_hi_7200`` setup and hold after repair (flow)
+     - +17.1 ps, +10.0 ps (sign-off)
+     - +42.6 ps, +10.2 ps
+   * - ``clk_mc`` insertion at SS, ``func_hi`` and ``func_lo`` (project clock check)
+     - 281.3 to 334.1 ps; 312.0 to 364.8 ps
+     - 264.2 to 300.0 ps; 295.9 to 331.7 ps
+   * - Skew at SS
+     - 52.8 ps
+     - 35.8 ps
+   * - Power on the workload (sign-off's power check)
+     - 54.38 mW
+     - 52.23 mW
+   * - Clock tree buffers, bank gates, registers behind a gate, registers on the free tree
+     - 7.78, 1.34, 3.68, 9.33 mW
+     - 7.15, 1.73, 3.68, 8.32 mW
+   * - Hold buffers
+     - 6,535
+     - 3,433
+
 Unchecked
 ---------
 
