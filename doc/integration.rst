@@ -94,7 +94,7 @@ Clocks
 
 The block takes both memory PLL outputs at the south centre and makes ``clk_mc`` with its own glitch-free mux. ``clk_mc`` is a generated clock of divide ratio 1 on the output of the mux's combining stage (``u_clk_mux/u_combine/Y``, an inverter after an AOI21 gate), with ``clk_mc_hi`` as its master in ``func_hi_7200`` (900 MHz) and ``func_hi`` (850 MHz) and ``clk_mc_lo`` in ``func_lo``. Chip-level constraints must create it in the same way. The channel controllers must clock their engine-side interfaces with the source that STATUS.SOURCE_LO reports. ``clk_fab`` clocks only the AHB-Lite slave.
 
-The ``clk_mc`` insertion delay from the pin through the mux to the registers is 281.3 to 334.1 ps (mean 307.0 ps) at SS and 172.6 to 213.9 ps (mean 185.7 ps) at FF in ``func_hi_7200`` and ``func_hi``, and 312.0 to 364.8 ps (mean 337.8 ps) at SS in ``func_lo``, whose source passes one more gate of the combining stage. The latest registers, over the 350 ps limit in ``func_lo``, are the fast command port's fields behind their single clock gate. The eleven SRAM clock pins, each behind its own clock gate, arrive at 282.9 to 304.5 ps at SS and 167.0 to 178.1 ps at FF. These are the project's clock check on the release layout with parasitics extracted from the routing (``make check-clocks`` in run ``signoff-5fc38ef``). The channel controllers that share the clock must be balanced to it. The timing views carry the tree as the clock pin's clock tree paths, without derate. The earliest path of ``clk_mc_hi`` reaches the mux's own enable flops, which take the raw clock.
+The ``clk_mc`` insertion delay from the pin through the mux to the registers is 264.2 to 300.0 ps (mean 283.2 ps) at SS and 162.0 to 183.1 ps (mean 173.2 ps) at FF in ``func_hi_7200`` and ``func_hi``, and 295.9 to 331.7 ps (mean 314.9 ps) at SS in ``func_lo``, whose source passes one more gate of the combining stage, within the 350 ps limit in every mode. The eleven SRAM clock pins, each behind its own clock gate, arrive at 281.0 to 288.5 ps at SS and 167.2 to 173.8 ps at FF. These are the project's clock check on the release layout with parasitics extracted from the routing (``make check-clocks`` in run ``signoff-7b7c2e7``). The channel controllers that share the clock must be balanced to it. The timing views carry the tree as the clock pin's clock tree paths, without derate. The earliest path of ``clk_mc_hi`` reaches the mux's own enable flops, which take the raw clock.
 
 Port budgets
 ------------
@@ -154,21 +154,21 @@ The block is idle on every port between PAUSED and RESUME, and its mux switches 
 Power and IR drop
 -----------------
 
-The M8 and M9 straps of the block's mesh are its supply pins: VDD has 8 straps on M8 and 21 on M9, and VSS 8 and 21, each 1.6 um wide across the core, and the chip grid connects to them. On the workload of the testbench at 900 MHz the block draws 54.38 mW at TT (22.19 mW of it in the SRAMs), over the specification's 54.0 mW, and its static IR drop is 1.10% of the supply on VDD and 1.36% on VSS, against its own share of 3% per rail, which counts 2.0 mW for each 256x128 macro and 0.8 mW for each 64x64 macro (sign-off run ``signoff-5fc38ef`` of release 2.3). The chip's power budget must carry the excess until a later release removes it. The chip's own drop adds to these. The power figures rest on the kit's abstract SRAM views, which charge 1.345 pJ on every clock-pin transition, and are estimates. Since release 2.1 each macro clock stops in the cycles that do not access it, which on these views saves about 15 mW against release 2.0's 64.09 mW. The chip's power budget should take the SRAMs' own figures once compiled memories replace the abstract views.
+The M8 and M9 straps of the block's mesh are its supply pins: VDD has 8 straps on M8 and 21 on M9, and VSS 8 and 21, each 1.6 um wide across the core, and the chip grid connects to them. On the workload of the testbench at 900 MHz the block draws 52.23 mW at TT (22.17 mW of it in the SRAMs), within the specification's 54.0 mW, and its static IR drop is 0.99% of the supply on VDD and 1.11% on VSS, against its own share of 3% per rail, which counts 2.0 mW for each 256x128 macro and 0.8 mW for each 64x64 macro (sign-off run ``signoff-7b7c2e7`` of release 2.3). Over the bench's mixed traffic window alone it draws 54.56 mW (run ``window-2.3``), which the chip's budget for such traffic should carry. The chip's own drop adds to these. The power figures rest on the kit's abstract SRAM views, which charge 1.345 pJ on every clock-pin transition, and are estimates. Since release 2.1 each macro clock stops in the cycles that do not access it, which on these views saves about 15 mW against release 2.0's 64.09 mW. The chip's power budget should take the SRAMs' own figures once compiled memories replace the abstract views.
 
 Sign-off status
 ---------------
 
 .. admonition:: Sign-off verdict (replaced with the result of each whole sign-off run)
 
-   Release 2.3 is commit ``5fc38ef``, release 2.2's clocks, modes and footprint with two faults of its RTL mended: writes waiting to merge into a swapping line no longer stop unrelated requests, however many wait, and a register write cut by ``fab_rst_n`` in the first cycle of its crossing is carried out once. In its release run ``signoff-5fc38ef`` it ended SIGNOFF FAIL: 28 checks passed, the power goal is missed (54.38 mW against 54.0) and the die area goal is open (40,662 um2 against 27,200 um2). The project's clock check also finds the ``clk_mc`` insertion in ``func_lo`` at SS at 364.8 ps, over its 350 ps limit. The block is not signed off. Releases 2.2 (``fb11bea``), 2.1 (``da28090``), 2.0 (``b4f4965``), 1.2 (``a4b5537``), 1.1 (``1e855c2``) and 1.0 (``dc5a3cc``) ended SIGNOFF OPEN on the die area goal.
+   Release 2.3 is commit ``7b7c2e7``, release 2.2's clocks, modes and footprint with two faults of its RTL mended: writes waiting to merge into a swapping line no longer stop unrelated requests, however many wait, and a register write cut by ``fab_rst_n`` in the first cycle of its crossing is carried out once. In its release run ``signoff-7b7c2e7`` it ended SIGNOFF OPEN: 28 checks passed, and only the die area goal is open (40,662 um2 against 27,200 um2). The project's rate switch check with delays finds the mux output's phases 1 ps under their floors (587.0 ps against 588 at 850 MHz, 554.0 ps against 555 at 900 MHz) and the locked bench's rate-write latency case at 7 edges. The block is not signed off. Releases 2.2 (``fb11bea``), 2.1 (``da28090``), 2.0 (``b4f4965``), 1.2 (``a4b5537``), 1.1 (``1e855c2``) and 1.0 (``dc5a3cc``) ended SIGNOFF OPEN on the die area goal.
 
-Release 2.3 keeps release 2.0's outline, every pin's layer, shape and place, and the pin order, which sign-off's frozen check compared with release 2.0's final layout rebuilt in the same run, so the chip's integration is unchanged and the hand-off LEF differs only in its obstructions. Setup and hold are met in every mode at SS, TT and FF (``func_hi_7200`` setup +17.1 ps at SS, ``func_hi`` +65.3 ps, hold +10.0 ps at FF), and the constraints, slew, load and port buffers, sign-off's clock checks, IR drop, DRC, LVS, routing and power grid pass. Timing through the SRAMs rests on the kit's typical-only macro views and is an estimate. The block now holds 92,172 placed cells, against about 67,500 in release 2.2.
+Release 2.3 keeps release 2.0's outline, every pin's layer, shape and place, and the pin order, which sign-off's frozen check compared with release 2.0's final layout rebuilt in the same run, so the chip's integration is unchanged and the hand-off LEF differs only in its obstructions. Setup and hold are met in every mode at SS, TT and FF (``func_hi_7200`` setup +52.8 ps at SS, ``func_hi`` +97.9 ps, hold +9.8 ps at FF), and the constraints, slew, load and port buffers, sign-off's clock checks, IR drop, DRC, LVS, routing and power grid pass. Timing through the SRAMs rests on the kit's typical-only macro views and is an estimate. The block now holds 86,542 placed cells, against about 67,500 in release 2.2.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final database into ``build/flow/handoff``, one layout session for each functional mode and corner, for ``func_hi_7200``, ``func_hi`` and ``func_lo``. ``make check-views`` then compares them with the block's own timing and DEF, and ``make pin-order`` writes the pin order. On the release layout of release 2.3 every arc of the six views agrees with the block within 2 ps (worst +1.12 ps), and sign-off's frozen check finds the pins and pin order unchanged against release 2.0 (run ``signoff-5fc38ef``). Earlier releases' views are built from their own commits.
+``make handoff`` builds the views from the final database into ``build/flow/handoff``, one layout session for each functional mode and corner, for ``func_hi_7200``, ``func_hi`` and ``func_lo``. ``make check-views`` then compares them with the block's own timing and DEF, and ``make pin-order`` writes the pin order. On the release layout of release 2.3 every arc of the six views agrees with the block within 2 ps (worst +1.12 ps), and sign-off's frozen check finds the pins and pin order unchanged against release 2.0 (run ``signoff-7b7c2e7``). Earlier releases' views are built from their own commits.
 
 .. list-table::
    :header-rows: 1

@@ -179,3 +179,6 @@ cts-trial-5fc38ef,clock trees on the candidate's placed database (trial script o
 cts-trial-busy,clock trees on the placed database of places-busy-gate (trial script outside the flow),,,,,,,"func_lo at SS on placement parasitics: insertion 363.8 to 402.7 ps (mean 375.6), 1801 SLVT buffers; with the gates of up to 16 registers left out of the first pass 363.2 to 399.5 ps and 1250 buffers (not kept)"
 place-byte-gates,flow to GDS of commit 4c7ef15 (every place and command-field gate beside its registers),42.6,0.0,10.2,,,,"flow timer; 70384 cells, 21860 registers after synthesis; 86549 instances with signal pins routed; project clock check 264.2 to 300.0 ps at SS in func_hi, 295.9 to 331.7 ps in func_lo, skew 35.8 ps, all six sessions pass; 3433 hold buffers"
 power-place-byte-gates,sign-off's power check on place-byte-gates (signoff run --only power),,,,,,,"power_mw 52.227 against the goal of 54; clock tree buffers 7.149 mW (2129 cells), bank gates 1.727 mW (1426), registers behind a gate 3.684 mW, on the free tree 8.324 mW; 13 min on six threads"
+ci-7b7c2e7,CI from a fresh clone,,,,,,,".ci/run with an empty HOME passes in 22 min 30 s at commit 7b7c2e7, beside the release run's flow and sign-off; sign-off's mutants 1348 s, the same four survivors"
+window-2.3,sign-off power on the release 2.3 layout over the mixed traffic window,,,,,,,"power_mw 54.559 (signoff/offing_rse_window.toml, activity 2774.9 to 12916.7 ns, on the flow run place-byte-gates, whose DEF equals the release run's, sha256 19ee9d56...); 15 min on four threads"
+signoff-7b7c2e7,release 2.3 run from a clean checkout,52.8,0.0,9.8,,0,14878,"make signoff: release 2.0 rebuilt (DEF 94e29a5d) and release 2.3 (DEF 19ee9d56, equal to place-byte-gates); SIGNOFF OPEN with 28 passed and the die area goal open; power 52.23 mW; IR 0.99% and 1.11%; 70377 cells after synthesis, 86542 placed; make signoff 2 h 52 min; release checks pass on scan shift, clocks (func_lo 331.7 ps at SS), floorplan, four-state, views and pin order, and fail on the rate switch with delays: the bench's rate-write latency case (7 edges) and the mux phases 1 ps under their floors (587.0 and 554.0 ps) (runs/waiting_places_and_crossing_turn.rst)"

@@ -5,19 +5,19 @@ offing_rse,bench_hit_write_cycles_per_line,2
 offing_rse,bench_power_window_end_ns,12137.2
 offing_rse,bench_power_window_start_ns,2777.4
 offing_rse,bench_rate_switch_bound_lo_cycles,32.7
-offing_rse,cell_area_um2,15289.1
+offing_rse,cell_area_um2,14878.2
 offing_rse,core_area_um2,37839.3
 offing_rse,die_area_um2,40662.2
 offing_rse,excepted_endpoints,10827
 offing_rse,exceptions,34
-offing_rse,hold_slack_ns,0.009956
+offing_rse,hold_slack_ns,0.009841
 offing_rse,max_delays_ns,6.287
 offing_rse,period_ns,1.111
-offing_rse,power_mw,54.3773
-offing_rse,setup_slack_ns,0.017145
-offing_rse,synth_cells,71905
-offing_rse,timed_endpoints,187859
-offing_rse,wire_length_um,896456
+offing_rse,power_mw,52.2266
+offing_rse,setup_slack_ns,0.052771
+offing_rse,synth_cells,70377
+offing_rse,timed_endpoints,188243
+offing_rse,wire_length_um,880909
 offing_rse_eco,bench_hit_latency_cycles,4
 offing_rse_eco,bench_hit_read_cycles_per_line,2
 offing_rse_eco,bench_hit_write_cycles_per_line,2

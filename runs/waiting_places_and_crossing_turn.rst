@@ -136,8 +136,8 @@ places. The test fails if every place is ever taken, and on ``tests/cases/tracke
    case G: at most 12 waiting-write places taken
    run: at most 12 of 14 waiting-write places taken
 
-Release run
------------
+First release run
+-----------------
 
 ``make signoff`` from a clean checkout of commit ``5fc38ef`` (run ``signoff-5fc38ef``, 2 h 36 min, of which the
 exception audits of the four modes took over two hours) ended SIGNOFF FAIL. Timing is met in every mode and
@@ -252,6 +252,39 @@ bench pass on it.
    * - Hold buffers
      - 6,535
      - 3,433
+
+Release run
+-----------
+
+``make signoff`` from a clean checkout of commit ``7b7c2e7`` (run ``signoff-7b7c2e7``, 2 h 52 min; sign-off's exception audits
+ended 8,657 s into its run, 57 min after the next-latest check) ended SIGNOFF OPEN: 28 checks passed and only
+the die area goal is open, on its pending row. Its final DEF equals that of ``place-byte-gates`` (sha256
+``19ee9d56...``), and release 2.0's DEF was rebuilt byte for byte (``94e29a5d...``).
+
+.. code-block:: text
+
+   power_mw   52.227 (at most 54)
+   setup func_hi_7200 SS +52.8 ps (u_tracker/entry_state[28] to u_tracker/tracker_full), hold FF +9.8 ps
+   clk_mc insertion at SS: func_hi 264.2 to 300.0 ps, func_lo 295.9 to 331.7 ps, skew 35.8 ps (project check)
+   SIGNOFF OPEN offing_rse (not signed off): 28 passed; open: goals
+
+The project's release checks passed on scan shift, clocks, floorplan, four-state reset, hand-off views (worst
++1.12 ps) and pin order, and failed on the rate switch with delays, as the pending row ``rate_switch_phases``
+lists. The locked bench's rate-write latency case counted 7 edges as in the first run. The mux output missed its
+phase floors by 1 ps in all four runs with delays, where the first run met them:
+
+.. code-block:: text
+
+   850 MHz, SS delays: clk_mc_min_high_ps 587.0, clk_mc_min_low_ps 589.0 (floor 588)
+   850 MHz, FF delays: clk_mc_min_high_ps 589.0, clk_mc_min_low_ps 587.0
+   900 MHz, SS delays: clk_mc_min_high_ps 554.0, clk_mc_min_low_ps 556.0 (floor 555)
+   900 MHz, FF delays: clk_mc_min_high_ps 556.0, clk_mc_min_low_ps 554.0
+
+The monitor counts the short phase in nearly every cycle of ``clk_mc_hi`` (6,758 of 6,758 at 850 MHz with SS
+delays), so it is a steady duty distortion of the mux's path, whose cells' rising and falling delays differ by
+about 2 ps on this layout (the output inverter ``u_clk_mux/u_combine`` alone 13.8 ps rising and 12.0 ps falling
+at SS), and not a glitch of the switch. The RTL and the netlist without delays meet both floors. No layout change
+was made for it in this release.
 
 Unchecked
 ---------

@@ -1,12 +1,12 @@
 # Offing-RSE
 
-Offing-RSE is the two-tier memory remap and swap engine of one DDR5 sub-channel. It presents the host with one flat space of 64-byte lines, four times the size of the local DDR5, and keeps each line either in local DDR5 (the fast tier) or in CXL-attached memory (the slow tier). Lines form groups of four, and a 2-bit tag per group names the line in the fast slot. A read of a slow line swaps it into the fast slot, while an ordering tracker of 24 entries keeps every request to the swapping lines in order. The block is one flat level, `offing_rse`, in ASAP7, with seven SRAM macros, 1,330 clock gates on its register banks, eleven on its macro clock pins and one glitch-free mux for its memory clocks. Since release 2.0 it runs `clk_mc_hi` at 900 MHz for DDR5-7200 and still at 850 MHz, in four modes on one layout (`func_hi_7200` at 900 MHz, `func_hi` at 850 MHz, `func_lo` at 600 MHz and `scan_shift`), and is taken here from RTL to a routed GDS.
+Offing-RSE is the two-tier memory remap and swap engine of one DDR5 sub-channel. It presents the host with one flat space of 64-byte lines, four times the size of the local DDR5, and keeps each line either in local DDR5 (the fast tier) or in CXL-attached memory (the slow tier). Lines form groups of four, and a 2-bit tag per group names the line in the fast slot. A read of a slow line swaps it into the fast slot, while an ordering tracker of 24 entries keeps every request to the swapping lines in order. The block is one flat level, `offing_rse`, in ASAP7, with seven SRAM macros, 1,426 clock gates on its register banks, eleven on its macro clock pins and one glitch-free mux for its memory clocks. Since release 2.0 it runs `clk_mc_hi` at 900 MHz for DDR5-7200 and still at 850 MHz, in four modes on one layout (`func_hi_7200` at 900 MHz, `func_hi` at 850 MHz, `func_lo` at 600 MHz and `scan_shift`), and is taken here from RTL to a routed GDS.
 
 ![Routed layout](doc/images/offing_rse_routed.png)
 
-Routed layout, signal layers M2 to M7 (release 2.3, commit `5fc38ef`, run `signoff-5fc38ef`, 450.90 x 90.18 um as releases 1.2 to 2.2): the remap SRAMs at the east end, the port pins along the north and south edges, and the logic in the middle of the core. The upright SRAMs, 84 um tall, set the core height of 88 um.
+Routed layout, signal layers M2 to M7 (release 2.3, commit `7b7c2e7`, run `signoff-7b7c2e7`, 450.90 x 90.18 um as releases 1.2 to 2.2): the remap SRAMs at the east end, the port pins along the north and south edges, and the logic in the middle of the core. The upright SRAMs, 84 um tall, set the core height of 88 um.
 
-**Release 2.3** is commit `5fc38ef`, release 2.2 with two faults of its RTL mended and the layout made anew. Writes that must wait to merge into a swapping line share 14 waiting-write places, so no number of them stops unrelated requests, and a register write cut by `fab_rst_n` in the first cycle of its crossing is carried out once (run record on the waiting-write places and the crossing's turn bit). Its release run `signoff-5fc38ef` was made as `make signoff` in a clean checkout and ended SIGNOFF FAIL: 28 checks passed, and the goals check failed on the power goal (54.38 mW against 54.0 mW) as well as on the die area goal, which is on its pending row. The project's release checks failed on the `clk_mc` insertion in `func_lo` at SS (364.8 ps against 350 ps) and on the listed rate-write latency case. The block is not signed off, and it draws 5.55 mW more than release 2.2. The same run rebuilt release 2.0's final DEF from its commit byte for byte (sha256 `94e29a5d...`), and release 2.3's DEF is `e2b3fa80...`. No ECO script of an earlier release runs in its flow, and release 1.2's functional ECO runs only in its own work tree at `a4b5537`. Later commits change tests, documents and records only.
+**Release 2.3** is commit `7b7c2e7`, release 2.2 with two faults of its RTL mended and the layout made anew. Writes that must wait to merge into a swapping line share 14 waiting-write places, so no number of them stops unrelated requests, and a register write cut by `fab_rst_n` in the first cycle of its crossing is carried out once (run record on the waiting-write places and the crossing's turn bit). Its release run `signoff-7b7c2e7` was made as `make signoff` in a clean checkout and ended SIGNOFF OPEN: 28 checks passed, and only the die area goal is open, on its pending row. The block is not signed off. The project's release checks failed on the rate switch runs with delays, in the locked bench's rate-write latency case and, by 1 ps, on the mux output's phase floors (row `rate_switch_phases`), so `make signoff` exits non-zero. A first release run of the mends, at commit `5fc38ef` (run `signoff-5fc38ef`), ended SIGNOFF FAIL on the power goal (54.38 mW) and missed the `clk_mc` insertion limit in `func_lo` (364.8 ps); the clock gates of the waiting-write places and of the command ports' fields were changed after it. The release run rebuilt release 2.0's final DEF from its commit byte for byte (sha256 `94e29a5d...`), and release 2.3's DEF is `19ee9d56...`. No ECO script of an earlier release runs in its flow, and release 1.2's functional ECO runs only in its own work tree at `a4b5537`. Later commits change tests, documents and records only.
 
 **Release 2.2** is commit `fb11bea`, release 2.1 with three faults of its RTL mended (run `signoff-fb11bea`, SIGNOFF OPEN on the die area goal).
 
@@ -16,12 +16,12 @@ Routed layout, signal layers M2 to M7 (release 2.3, commit `5fc38ef`, run `signo
 
 ## Targets and results
 
-Figures come from the runs named. `runs/runs.csv` lists every run, the records in `runs/` give the reports behind them, and `runs/signoff.csv` holds sign-off's figures of `signoff-5fc38ef`. Timing and power figures rest on the kit's typical-only, abstract SRAM views, so every figure through the SRAMs is an estimate. A compiled SRAM draws far less clock energy with its enable low than these views charge, so most of the macro clock gates' saving is a property of the model.
+Figures come from the runs named. `runs/runs.csv` lists every run, the records in `runs/` give the reports behind them, and `runs/signoff.csv` holds sign-off's figures of `signoff-7b7c2e7`. Timing and power figures rest on the kit's typical-only, abstract SRAM views, so every figure through the SRAMs is an estimate. A compiled SRAM draws far less clock energy with its enable low than these views charge, so most of the macro clock gates' saving is a property of the model.
 
-| Target (specification) | Limit | Release 2.3 (`signoff-5fc38ef`) | Release 2.2 (`signoff-fb11bea`) | Status |
+| Target (specification) | Limit | Release 2.3 (`signoff-7b7c2e7`) | Release 2.2 (`signoff-fb11bea`) | Status |
 |---|---|---|---|---|
-| Power on the workload at 900 MHz, TT | at most 54.0 mW | 54.38 mW, 22.19 mW of it in the SRAMs | 48.83 mW, 22.08 mW of it in the SRAMs | missed, see Status |
-| Power over the bench's mixed traffic window (not a goal) | recorded | not run | 51.14 mW (run `window-2.2`, the release layout) | not run |
+| Power on the workload at 900 MHz, TT | at most 54.0 mW | 52.23 mW, 22.17 mW of it in the SRAMs | 48.83 mW, 22.08 mW of it in the SRAMs | met |
+| Power over the bench's mixed traffic window (not a goal) | recorded | 54.56 mW (run `window-2.3`, the release layout) | 51.14 mW (run `window-2.2`, the release layout) | recorded |
 | Bench on the RTL and both netlists | every run passes | 12 runs, 18 of 18 items; gate-level simulation 24 of 24 | 12 runs, 18 of 18 items; gate-level simulation 24 of 24 | met |
 | Hit latency | at most 6 `clk_mc` cycles | 4 cycles | 4 cycles | met |
 | Line rate on remap hits | one line per 2 cycles | 2.00 cycles per line, writes and reads | 2.00 cycles per line, writes and reads, tier latencies of 20 to 28 cycles | met |
@@ -30,26 +30,26 @@ Figures come from the runs named. `runs/runs.csv` lists every run, the records i
 | Register access cut by `mc_rst_n` | ERROR, except one ending within three `clk_fab` edges of the assertion; a read ending OKAY returns its register | every access of the sweep (160 a seed, four seeds) as stated (register unit test) | every access of the sweep (160 a seed, four seeds) as stated (register unit test) | met |
 | Register write cut by `fab_rst_n` after its crossing began | carried out once | every write of the sweep (64 a clock at 850 or 900 MHz and at 600 MHz, four seeds) taken once if it began to cross and not at all otherwise (register unit test) | 2 to 9 of 64 taken twice at 900 and 850 MHz | met |
 | No flop takes its next value from a reset's assertion unless that reset clears it | none (`make check-reset-cones`) | none for either reset | none for either reset | met by the project's check, see Status |
-| Rate switch after the drain, under traffic | at most 16 `clk_mc_lo` cycles | at most 4.55 cycles to the new source's first edge and 5.76 to the mux's report at 850 MHz, 4.82 and 6.04 at 900 MHz (SS delays) | at most 4.32 cycles to the new source's first edge and 5.54 to the mux's report at 850 MHz, 4.67 and 5.89 at 900 MHz (SS delays) | met |
-| Mux output phases | none under 555 ps (900 MHz) and 588 ps (850 MHz) | every phase 588 ps and 555 ps with SS and with FF delays | every phase 588 ps and 555 ps with SS and with FF delays | met |
+| Rate switch after the drain, under traffic | at most 16 `clk_mc_lo` cycles | at most 4.55 cycles to the new source's first edge and 5.78 to the mux's report at 850 MHz, 4.25 and 5.47 at 900 MHz (SS delays) | at most 4.32 cycles to the new source's first edge and 5.54 to the mux's report at 850 MHz, 4.67 and 5.89 at 900 MHz (SS delays) | met |
+| Mux output phases | none under 555 ps (900 MHz) and 588 ps (850 MHz) | 587.0 ps and 554.0 ps, the high phases with SS delays and the low phases with FF delays; 588 ps and 555 ps on the RTL and the netlist without delays | every phase 588 ps and 555 ps with SS and with FF delays | missed by 1 ps, pending |
 | Rate-write latency of the locked bench with delays | 6 `clk_mc` edges | 7 edges in the write back to the high bin at both grades and, at 900 MHz, in the write to the low bin, with SS and FF delays (6 on the RTL and the netlist without delays) | 7 edges in the write back to the high bin, with SS and FF delays at both grades (6 on the RTL and the netlist without delays) | missed, pending |
-| Size | about 50,000 instances (ceiling 100,000) | 71,905 cells after synthesis (21,860 registers), 92,172 placed | 54,836 cells after synthesis (13,722 registers), 67,530 placed | under the ceiling, see Status |
-| SLVT share | at most 28% of cells | 1.87% after synthesis (run `ci-5fc38ef`), 3.28% routed (3,022 of 92,172 cells, the clock path and the 1,343 clock gates) | 0.80% after synthesis, 2.03% routed (the clock path) | met |
+| Size | about 50,000 instances (ceiling 100,000) | 70,377 cells after synthesis (21,860 registers), 86,542 placed | 54,836 cells after synthesis (13,722 registers), 67,530 placed | under the ceiling, see Status |
+| SLVT share | at most 28% of cells | 2.05% after synthesis (run `ci-7b7c2e7`), 4.13% routed (3,578 of 86,542 cells, the clock path and the 1,439 clock gates) | 0.80% after synthesis, 2.03% routed (the clock path) | met |
 | Footprint | release 2.0's outline, pins, pin layers, shapes and places, and pin order | no change against release 2.0's final DEF rebuilt in the run (sha256 `94e29a5d...`) | no change against release 2.0's final DEF rebuilt in the run (sha256 `94e29a5d...`) | met |
-| Outline | 5:1 at 52% utilization | 450.90 x 90.18 um, 40,662 um2 against the goal of 27,200, 43.0% utilization at the start | 450.90 x 90.18 um, 40,662 um2 against the goal of 27,200, 33.9% utilization at the start | open, pending |
-| `func_hi_7200` setup at SS, TT, FF | met, with OCV and uncertainty | +17.1, +182.0, +259.7 ps | +10.4, +140.3, +206.7 ps | met |
-| `func_hi` setup at SS, TT, FF | met | +65.3, +209.2, +286.9 ps | +37.7, +167.5, +233.9 ps | met |
-| `func_lo` setup at SS, TT, FF | met | +271.1, +415.0, +492.7 ps | +243.5, +373.3, +439.7 ps | met |
-| `scan_shift` setup at SS, TT, FF | met | +745.8, +797.6, +819.6 ps | +770.0, +805.6, +824.8 ps | met |
-| Hold at SS, TT, FF, functional modes | met | +34.3, +17.3, +10.0 ps | +34.5, +17.0, +10.0 ps | met |
-| Hold at SS, TT, FF, `scan_shift` | met | +37.6, +19.6, +10.8 ps | +38.1, +19.5, +10.3 ps | met |
+| Outline | 5:1 at 52% utilization | 450.90 x 90.18 um, 40,662 um2 against the goal of 27,200, 42.8% utilization at the start | 450.90 x 90.18 um, 40,662 um2 against the goal of 27,200, 33.9% utilization at the start | open, pending |
+| `func_hi_7200` setup at SS, TT, FF | met, with OCV and uncertainty | +52.8, +198.5, +257.3 ps | +10.4, +140.3, +206.7 ps | met |
+| `func_hi` setup at SS, TT, FF | met | +97.9, +225.8, +284.5 ps | +37.7, +167.5, +233.9 ps | met |
+| `func_lo` setup at SS, TT, FF | met | +303.7, +431.6, +490.3 ps | +243.5, +373.3, +439.7 ps | met |
+| `scan_shift` setup at SS, TT, FF | met | +747.2, +795.8, +818.4 ps | +770.0, +805.6, +824.8 ps | met |
+| Hold at SS, TT, FF, functional modes | met | +34.9, +17.6, +9.8 ps | +34.5, +17.0, +10.0 ps | met |
+| Hold at SS, TT, FF, `scan_shift` | met | +33.2, +20.0, +9.8 ps | +38.1, +19.5, +10.3 ps | met |
 | Constraints, exceptions, slew, load, port buffers | every endpoint timed, every exception matched with its reason, Liberty's 320 ps | 34 exceptions, every one matched; no pin over the slew or load limits in any mode and corner; every switching input meets a buffer | 34 exceptions, every one matched; no pin over the slew or load limits in any mode and corner; every switching input meets a buffer | met |
-| `clk_mc` insertion and skew, registers | 350 ps from the pin through the mux; 80 ps | 281.3 to 334.1 ps, 52.8 ps skew at SS; 172.6 to 213.9 ps, 41.2 ps at FF; `func_lo` 312.0 to 364.8 ps at SS | 253.8 to 290.8 ps, 37.0 ps skew at SS; 154.7 to 176.1 ps, 21.3 ps at FF; `func_lo` 283.8 to 320.8 ps at SS | missed in `func_lo` at SS, see Status |
-| `clk_mc` insertion, the eleven SRAM clock pins | the same limits, with the registers | 282.9 to 304.5 ps at SS, 167.0 to 178.1 ps at FF, -24.1 to -2.5 ps from the register mean at SS | 267.1 to 279.4 ps at SS, 155.7 to 164.7 ps at FF, -6.0 to +6.3 ps from the register mean at SS | met |
-| Port registers against the mean arrival | within 55.6 ps (900 MHz) and 59 ps (850 MHz) | +27.1 ps at SS, +28.1 ps at FF by the project's check | -19.3 ps at SS, -11.1 ps at FF by the project's check | met |
-| Sign-off's clock figures | clock slew 60 ps at TT | register skew 51.8 ps, port skew 33.6 ps, clock slew 28.6 ps | register skew 36.5 ps, port skew 20.0 ps, clock slew 30.1 ps | met |
-| Static IR drop | 3% per rail | 1.10% on VDD, 1.36% on VSS (9.5 mV) | 0.93% on VDD, 1.16% on VSS (8.1 mV) | met |
-| Hold buffers by endpoint class | counted | 6,535: 2,954 flop to flop, 3,430 scan inputs, 151 flop to macro, and 709 port delay cells | 3,132: 768 flop to flop, 2,068 scan inputs, 296 flop to macro, and 812 port delay cells | recorded |
+| `clk_mc` insertion and skew, registers | 350 ps from the pin through the mux; 80 ps | 264.2 to 300.0 ps, 35.8 ps skew at SS; 162.0 to 183.1 ps, 21.2 ps at FF; `func_lo` 295.9 to 331.7 ps at SS | 253.8 to 290.8 ps, 37.0 ps skew at SS; 154.7 to 176.1 ps, 21.3 ps at FF; `func_lo` 283.8 to 320.8 ps at SS | met |
+| `clk_mc` insertion, the eleven SRAM clock pins | the same limits, with the registers | 281.0 to 288.5 ps at SS, 167.2 to 173.8 ps at FF, -2.2 to +5.3 ps from the register mean at SS | 267.1 to 279.4 ps at SS, 155.7 to 164.7 ps at FF, -6.0 to +6.3 ps from the register mean at SS | met |
+| Port registers against the mean arrival | within 55.6 ps (900 MHz) and 59 ps (850 MHz) | -18.1 ps at SS, -10.2 ps at FF by the project's check | -19.3 ps at SS, -11.1 ps at FF by the project's check | met |
+| Sign-off's clock figures | clock slew 60 ps at TT | register skew 32.9 ps, port skew 18.0 ps, clock slew 35.0 ps | register skew 36.5 ps, port skew 20.0 ps, clock slew 30.1 ps | met |
+| Static IR drop | 3% per rail | 0.99% on VDD, 1.11% on VSS (7.7 mV) | 0.93% on VDD, 1.16% on VSS (8.1 mV) | met |
+| Hold buffers by endpoint class | counted | 3,433: 258 flop to flop, 2,972 scan inputs, 203 flop to macro, and 689 port delay cells | 3,132: 768 flop to flop, 2,068 scan inputs, 296 flop to macro, and 812 port delay cells | recorded |
 | DRC, LVS, routing, grid, placement, crossings, macros | pass | pass | pass, 0 router violations, 0 DRC violations | met |
 | Coverage | 90% of lines and branches | 99.39% of lines, 98.79% of branches | 99.37% of lines, 98.88% of branches | met |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, control 18 of 20; the survivors are listed below | 29 of 30, control 20 of 20; the survivor is listed below | met |
@@ -63,45 +63,44 @@ Sign-off's instance table of each release run's power check, read by `scripts/po
 
 | Group | Release 2.2 (mW) | Release 2.3 (mW) |
 |---|---|---|
-| seven macros, with the specification's 9.2 mW | 22.08 | 22.19 |
+| seven macros, with the specification's 9.2 mW | 22.08 | 22.17 |
 | of it, the eleven macro clock pins | 11.75 | 11.77 |
-| clock tree buffers, muxes and scan clock entry | 5.34 (929 cells) | 7.80 (1,688 cells) |
-| bank and macro clock gates | 0.88 | 1.41 |
+| clock tree buffers, muxes and scan clock entry | 5.34 (929 cells) | 7.17 (2,147 cells) |
+| bank and macro clock gates | 0.88 | 1.80 |
 | registers behind a clock gate | 2.67 | 3.68 |
-| registers on the free tree | 9.08 | 9.33 |
-| hold buffers and port delay cells | 0.44 | 1.03 |
-| the rest (logic, repair and port buffers) | 8.35 | 8.94 |
-| total | 48.83 | 54.38 |
+| registers on the free tree | 9.08 | 8.32 |
+| hold buffers and port delay cells | 0.44 | 0.34 |
+| the rest (logic, repair and port buffers) | 8.35 | 8.75 |
+| total | 48.83 | 52.23 |
 
-By kind (release 2.3, release 2.2 in brackets, mW): internal 30.67 (27.54), switching 13.50 (11.14), leakage 1.01 (0.95), clock 9.20 (6.21), sequential 13.02 (11.75), combinational 9.97 (8.79), macro 22.19 (22.08).
+By kind (release 2.3, release 2.2 in brackets, mW): internal 29.10 (27.54), switching 12.90 (11.14), leakage 1.03 (0.95), clock 8.96 (6.21), sequential 12.01 (11.75), combinational 9.08 (8.79), macro 22.17 (22.08).
 
-Most of the rise is in the clock: the 910 byte-column gates of the waiting-write places are clocked on every edge from the free tree, which grew by some 760 buffers to reach them, and the ports' command fields now count behind a gate.
+Most of the rise is in the clock: the 14 waiting-write places add 924 byte-column and place gates, which the free tree clocks on every edge although a place loads rarely, and the tree has some 1,200 more buffers than release 2.2's, which also reach the command ports' 84 byte gates, open whenever their port is free. A free place's sets, slot, line and entries draw no clock; only its four state flags do. The 3,433 hold buffers (3,132 in release 2.2) and the port delay cells draw 0.34 mW.
 
 The macro clock pins' access duty over the workload, measured on the RTL (run `duty-2.0`), is 36.9% for the tag SRAM, 56.3% and 34.7% for the two location SRAMs, and 43.6% (write) and 43.8% (read) for the register files; the gate-level run gives the same within one point.
 
 ## Status
 
-Only SIGNOFF PASS is signed off, so release 2.3 is not: in run `signoff-5fc38ef` it ended SIGNOFF FAIL, with 28 checks passed and the goals check failed on the power goal, besides the die area goal on its pending row.
+Only SIGNOFF PASS is signed off, so release 2.3 is not: in run `signoff-7b7c2e7` it ended SIGNOFF OPEN, with 28 checks passed and only the die area goal open, on its pending row.
 
-Closed in release 2.3: writes of one line with no read of it between them share a waiting-write place, and the 14 places are more than a 24-entry tracker can keep taken while a write waits for one, so no write that must wait holds cycle 3. A register crossing carries a turn bit, and the `clk_mc` side acknowledges a request of the turn that it has already taken without carrying it out, so a write whose request `fab_rst_n` cleared after the `clk_mc` side took it is not taken again after the reset. The ports' command fields load through one clock gate each, and the tracker-full flag is registered from the entries' next state, which together kept `func_hi_7200` setup at SS positive. Each mend has a test that failed on release 2.2: the core smoke test's cases D to H and the register unit test's `fab_rst_n` sweep.
+Closed in release 2.3: writes of one line with no read of it between them share a waiting-write place, and the 14 places are more than a 24-entry tracker can keep taken while a write waits for one, so no write that must wait holds cycle 3. A register crossing carries a turn bit, and the `clk_mc` side acknowledges a request of the turn that it has already taken without carrying it out, so a write whose request `fab_rst_n` cleared after the `clk_mc` side took it is not taken again after the reset. Each mend has a test that failed on release 2.2: the core smoke test's cases D to H and the register unit test's `fab_rst_n` sweep. A free place's sets, slot, line and entries draw no clock, and the clock gates of the places' bytes and of the command ports' fields stand beside their registers, one to a byte, so the power goal and the `clk_mc` insertion limit are met (52.23 mW; 331.7 ps at SS in `func_lo`). The tracker-full flag is registered from the entries' next state.
 
 Open:
 
-- The power goal. The workload draws 54.38 mW against 54.0 mW, 5.55 mW more than release 2.2. The waiting-write places' 910 byte-column gates are clocked from the free tree on every edge, and the tree grew by some 760 buffers to reach them. A flow trial that hung each place's byte gates behind the place's own gate, so that the free tree clocks 14 gates instead of 910, raised the `clk_mc` insertion to 412.4 ps at SS and missed `func_hi_7200` setup by 11.7 ps (run `trial-nested-gates`, `runs/nested_place_gates_trial.patch`), and its power was not measured. It is not in this release.
-- The `clk_mc` insertion in `func_lo` at SS is 364.8 ps against the 350 ps limit (334.1 ps in `func_hi` and `func_hi_7200`, 320.8 ps in `func_lo` in release 2.2). The latest register sits behind the single clock gate of a command port's fields, whose branch of some 340 registers is deeper than an ungated one. Gates of one byte column each would shorten it, and the flow's gate upsizing targets `func_hi_7200` only.
-- The outline. The die is 40,662 um2 against the goal of 27,200, at 43.0% utilization at the start against 52% (rows of `signoff/pending`). The upright 84 um SRAM with its halos sets the 88 um core (design review row R31), and the footprint is kept by requirement.
-- Size. 71,905 cells after synthesis and 92,172 placed, under the ceiling of 100,000 but well over the specification's estimate of about 50,000. The 14 waiting-write places hold 8,064 data and mask flops.
-- The locked bench's rate-write latency case fails in every run with delays: `host_req_ready` falls 7 `clk_mc` edges after the crossing starts, against 6, in the write back to the high bin at both grades and, at 900 MHz, also in the write to the low bin. The bench counts the agents' clock, 0.8 ns late in those runs (row `rate_switch_phases`, `make check-rate-switch` in run `signoff-5fc38ef`). The mux output phases meet their floors with SS and with FF delays at both grades, and no timing check fired outside the switch pauses and the synchronizers' first stages.
+- The outline. The die is 40,662 um2 against the goal of 27,200, at 42.8% utilization at the start against 52% (rows of `signoff/pending`). The upright 84 um SRAM with its halos sets the 88 um core (design review row R31), and the footprint is kept by requirement.
+- Size. 70,377 cells after synthesis and 86,542 placed, under the ceiling of 100,000 but well over the specification's estimate of about 50,000. The 14 waiting-write places hold 8,064 data and mask flops.
+- The rate switch with delays (row `rate_switch_phases`, `make check-rate-switch` in run `signoff-7b7c2e7`). The locked bench's rate-write latency case fails in every run with delays: `host_req_ready` falls 7 `clk_mc` edges after the crossing starts, against 6, in the write back to the high bin at both grades and, at 900 MHz, also in the write to the low bin. The bench counts the agents' clock, 0.8 ns late in those runs. The mux output misses its phase floors by 1 ps with delays: with SS delays the high phases of `clk_mc_hi` are 587.0 ps against 588 at 850 MHz and 554.0 ps against 555 at 900 MHz, and with FF delays the low phases are. The rising and falling delays of the mux's path differ by about 2 ps on this layout, and release 2.2's layout met both floors. The RTL and the netlist without delays meet them, the switch itself takes at most 4.55 `clk_mc_lo` cycles to the new source's first edge, and no timing check fired outside the switch pauses and the synchronizers' first stages.
+- The command ports' 84 field gates are open whenever their port is free, most cycles, so they save no power; the architecture's plan gates only banks that are idle most of the time. They stand for the load enables that the late `cmd_ready` would otherwise drive.
 - The number of waiting-write places rests on an argument (microarchitecture, decision of cycle 3) and on the core smoke test's cases, which take at most 12 of the 14, not on a proof. No random case takes more than one place.
 - A register access cut by `mc_rst_n` ends OKAY if it ends within three `clk_fab` edges of the assertion, as the interface specification states. The AHB side sees that reset through the two-flop synchronizer of `mc_alive`.
 - The reset cone rule is checked only by the project's own check. Sign-off's crossing check leaves reset-domain crossings unjudged (`tool:` row `reset_assertion_cones`).
 - The line-rate window at 900 MHz is 42 cycles of tier round trip, 46.7 ns (49.4 ns at 850 MHz). TRACKER_DEPTH cannot rise, since the locked bench's reference model fixes it at 24. No bench run of this project at a round trip at the window's edge was made, and no run of this project measures the swapping read rate of about one line every 6 cycles that the specification states.
 - Mutants. Sign-off's run on the locked bench leaves four survivors. `rse_tracker.sv` line 298, `s3_broadcast_match` held at 0, stays a weakness: by the reasoning in the run record on the mutant proofs no port can show it, and the equivalence checker's block proofs end undecided (`make mutant-proofs` fails). The other three are killed by the project's own tests, each kept as a bad input: line 593 (one bit of a place's first beat) by the core smoke test's case D, line 434 (the merge choice moving between two beats) by its case I, and `rse_regs.sv` line 291 (the turn never recorded) by the register unit test.
 - Weaknesses of the benches: the locked bench bounds CNT_TRACKER_FULL only from above once swaps occur, never cuts a register crossing with `fab_rst_n` and never makes a write wait for a place, and its rate-write latency case pins a figure that the specification states but that came from the RTL. The counter unit test covers a clear in an event's cycle, which the bench cannot see. The core smoke test's held swap reads run with the tiers and the host always ready, its case I reaches the hazard of two places in 2 of 24 iterations only, and case G's unrelated reads go one at a time under its host limit. The register unit test runs the register block alone, without the reset tree's delay, reaches `clk_mc_lo` only through a rate switch, and sweeps neither both resets together nor writes of RATE or RESUME under `fab_rst_n`.
-- The hold buffers grew from 3,132 to 6,535 (flop to flop 768 to 2,954, scan inputs 2,068 to 3,430) with the new registers and a new placement. They were not traced by group.
-- The mixed traffic window's power was not run on this layout.
+- The hold buffers (3,433, of them 2,972 at scan inputs) were counted by endpoint class only, not traced by path.
+- The mixed traffic window draws 54.56 mW on the release layout (run `window-2.3`), over the 54.0 mW of the power goal, which the specification sets on the whole workload.
 - The gated power figures rest on the kit's abstract views, which charge every clock-pin transition at 1.345 pJ. They are estimates.
-- CI took 16 min 17 s from a clean clone at commit `5fc38ef` while the release run shared the machine (run `ci-5fc38ef`), 17 min 15 s at the release record commit `241c845`, partly beside a flow run (run `ci-241c845`), and 17 min 44 s at `73ec7ae` on an otherwise idle machine (run `ci-73ec7ae`). Sign-off's mutant check takes about 17 minutes of it.
+- CI took 22 min 30 s from a clean clone at commit `7b7c2e7` beside the release run (run `ci-7b7c2e7`). Sign-off's mutant check takes about 22 minutes of it.
 
 The design has one level, so sign-off's own timing is flat.
 
@@ -117,7 +116,7 @@ It runs sign-off's lock, design, bench, coverage and mutant checks of `signoff/o
 
 `make signoff` is the release run. It rebuilds release 2.0 from its commit in a work tree of its own (`make release-2.0`, for the footprint comparison), builds the current release to GDS, runs the whole sign-off of `signoff/offing_rse.toml` in its four modes, recorded in `runs/signoff.csv`, and then the project's own checks on the final layout (`make release-checks`: scan shift, clocks in the three functional modes, the floorplan, the rate switch at both grades, the four-state reset, the hand-off views with their comparison, and pin order).
 
-Flow targets: `make synth`, `floorplan`, `scan`, `global-place`, `place`, `clock-tree`, `route`, `repair` (the last timing repair on extracted parasitics), `final` (DEF, database and GDS). Other targets: `worklist` (release 1.2's layout timed at 900 MHz, every short endpoint by unit and kind), `handoff` (GDS, abstract LEF, Liberty for each functional mode and corner, SPEF, netlist, SDC and pin order), `check-views` (the views against the block), `pin-order`, `check-rate-switch` (the rate switch on the RTL and on the final netlist without delays and with SS and FF delays, at each grade of `RATE_GRADES`), `check-counters`, `check-reset-cones` (no flop takes its next value from a reset's assertion unless that reset clears it, on the elaborated RTL), `equivalence`, `early`, `check-floorplan`, `check-clocks`, `check-scan-shift`, `picture`, `sram-turned-trial` (the turned SRAM trial), `model`, `model-faults` and `mutant-proofs` (the equivalence set-ups of the mutant survivor, whose block proofs end undecided, so the target fails). `scripts/run_bench.sh` builds and runs the locked bench alone. `scripts/access_duty.sh` measures each macro clock pin's access duty on the RTL workload, and `scripts/power_groups.py` splits a sign-off power check by group; `signoff/offing_rse_window.toml` takes the power over the bench's mixed traffic window, and `-D flow=FOLDER` judges a trial layout in its own build folder. Releases 1.0 (`dc5a3cc`), 1.1 (`1e855c2`), 1.2 (`a4b5537`), 2.0 (`b4f4965`), 2.1 (`da28090`) and 2.2 (`fb11bea`) build from their own commits. The flow takes about 5 minutes from synthesis to GDS on eight threads (run `places-14-full`), and `make signoff` about 2 h 36 min (run `signoff-5fc38ef`), with up to about 36 GB of memory and about 10 GB of disk.
+Flow targets: `make synth`, `floorplan`, `scan`, `global-place`, `place`, `clock-tree`, `route`, `repair` (the last timing repair on extracted parasitics), `final` (DEF, database and GDS). Other targets: `worklist` (release 1.2's layout timed at 900 MHz, every short endpoint by unit and kind), `handoff` (GDS, abstract LEF, Liberty for each functional mode and corner, SPEF, netlist, SDC and pin order), `check-views` (the views against the block), `pin-order`, `check-rate-switch` (the rate switch on the RTL and on the final netlist without delays and with SS and FF delays, at each grade of `RATE_GRADES`), `check-counters`, `check-reset-cones` (no flop takes its next value from a reset's assertion unless that reset clears it, on the elaborated RTL), `equivalence`, `early`, `check-floorplan`, `check-clocks`, `check-scan-shift`, `picture`, `sram-turned-trial` (the turned SRAM trial), `model`, `model-faults` and `mutant-proofs` (the equivalence set-ups of the mutant survivor, whose block proofs end undecided, so the target fails). `scripts/run_bench.sh` builds and runs the locked bench alone. `scripts/access_duty.sh` measures each macro clock pin's access duty on the RTL workload, and `scripts/power_groups.py` splits a sign-off power check by group; `signoff/offing_rse_window.toml` takes the power over the bench's mixed traffic window, and `-D flow=FOLDER` judges a trial layout in its own build folder. Releases 1.0 (`dc5a3cc`), 1.1 (`1e855c2`), 1.2 (`a4b5537`), 2.0 (`b4f4965`), 2.1 (`da28090`) and 2.2 (`fb11bea`) build from their own commits. The flow takes about 7 minutes from synthesis to GDS on eight threads (run `signoff-7b7c2e7`), and `make signoff` about 2 h 52 min (run `signoff-7b7c2e7`), with up to about 36 GB of memory and about 10 GB of disk.
 
 ## Layout of the repository
 
