@@ -6,7 +6,7 @@ Offing-RSE is the two-tier memory remap and swap engine of one DDR5 sub-channel.
 
 Routed layout, signal layers M2 to M7 (release 2.3, commit `7b7c2e7`, run `signoff-7b7c2e7`, 450.90 x 90.18 um as releases 1.2 to 2.2): the remap SRAMs at the east end, the port pins along the north and south edges, and the logic in the middle of the core. The upright SRAMs, 84 um tall, set the core height of 88 um.
 
-**Release 2.3** is commit `7b7c2e7`, release 2.2 with two faults of its RTL mended and the layout made anew. Writes that must wait to merge into a swapping line share 14 waiting-write places, so no number of them stops unrelated requests, and a register write cut by `fab_rst_n` in the first cycle of its crossing is carried out once (run record on the waiting-write places and the crossing's turn bit). Its release run `signoff-7b7c2e7` was made as `make signoff` in a clean checkout and ended SIGNOFF OPEN: 28 checks passed, and only the die area goal is open, on its pending row. The block is not signed off. The project's release checks failed on the rate switch runs with delays, in the locked bench's rate-write latency case and, by 1 ps, on the mux output's phase floors (row `rate_switch_phases`), so `make signoff` exits non-zero. A first release run of the mends, at commit `5fc38ef` (run `signoff-5fc38ef`), ended SIGNOFF FAIL on the power goal (54.38 mW) and missed the `clk_mc` insertion limit in `func_lo` (364.8 ps); the clock gates of the waiting-write places and of the command ports' fields were changed after it. The release run rebuilt release 2.0's final DEF from its commit byte for byte (sha256 `94e29a5d...`), and release 2.3's DEF is `19ee9d56...`. No ECO script of an earlier release runs in its flow, and release 1.2's functional ECO runs only in its own work tree at `a4b5537`. Later commits change tests, documents and records only.
+**Release 2.3** is commit `7b7c2e7`, release 2.2 with two faults of its RTL mended and the layout made anew. Writes that must wait to merge into a swapping line share 14 waiting-write places, so no number of them stops unrelated requests, and a register write cut by `fab_rst_n` in the first cycle of its crossing is carried out once (run record on the waiting-write places and the crossing's turn bit). Its release run `signoff-7b7c2e7` was made as `make signoff` in a clean checkout and ended SIGNOFF OPEN: 28 checks passed, and only the die area goal is open, on its pending row. The block is not signed off. The project's release checks failed on the rate switch runs with delays, in the locked bench's rate-write latency case and, by 1 ps, on the mux output's phase floors (row `rate_switch_phases`), so `make signoff` exits non-zero. The release run rebuilt release 2.0's final DEF from its commit byte for byte (sha256 `94e29a5d...`), and release 2.3's DEF is `19ee9d56...`. No ECO script of an earlier release runs in its flow, and release 1.2's functional ECO runs only in its own work tree at `a4b5537`. Later commits change tests, documents and records only.
 
 **Release 2.2** is commit `fb11bea`, release 2.1 with three faults of its RTL mended (run `signoff-fb11bea`, SIGNOFF OPEN on the die area goal).
 
