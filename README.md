@@ -100,7 +100,7 @@ Open:
 - The hold buffers (3,433, of them 2,972 at scan inputs) were counted by endpoint class only, not traced by path.
 - The mixed traffic window draws 54.56 mW on the release layout (run `window-2.3`), over the 54.0 mW of the power goal, which the specification sets on the whole workload.
 - The gated power figures rest on the kit's abstract views, which charge every clock-pin transition at 1.345 pJ. They are estimates.
-- CI took 22 min 30 s from a clean clone at commit `7b7c2e7` beside the release run (run `ci-7b7c2e7`). Sign-off's mutant check takes about 22 minutes of it.
+- CI took 22 min 30 s from a clean clone at commit `7b7c2e7` beside the release run (run `ci-7b7c2e7`) and 19 min 15 s at the release record commit `0478c6e` on an otherwise idle machine (run `ci-0478c6e`). Sign-off's mutant check takes 19 to 22 minutes of it.
 
 The design has one level, so sign-off's own timing is flat.
 
