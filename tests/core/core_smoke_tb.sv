@@ -1135,6 +1135,106 @@ module core_smoke_tb #(
     tier_latency_fixed[1] = 0;
   endtask
 
+  // a read of a slow line that finds every swap slot taken is sent to its slow slot and
+  // defers its swap in its tracker entry, which it keeps after its response until the swap
+  // is settled. sixteen held swaps take every slot, a read of member 2 of a further group
+  // defers its swap, and a read issued after its answer must not take its entry, so that
+  // the swap is carried out once the slots free: member 2 ends in the fast slot and the
+  // swap counter counts it. the tracker's deferral flags are read only to know that the
+  // case reached its hazard.
+  localparam int SLOT_TOTAL = 16;
+
+  logic deferred_seen = 1'b0;
+  logic watch_deferred = 1'b0;
+
+  always @(posedge clk)
+    if (mc_rst_n && watch_deferred && dut.u_tracker.entry_defer != '0)
+      deferred_seen = 1'b1;
+
+  task automatic deferred_swap(input string name, input int first_word, input int first_label);
+    int groups [SLOT_TOTAL + 1];
+    int deferred_group;
+    int waited;
+    logic [39:0] held [SLOT_TOTAL];
+    logic [39:0] meta_addr;
+    logic [511:0] meta_line;
+    logic [1:0] tag;
+    logic [31:0] swaps_before;
+    logic [31:0] swaps_after;
+    logic [31:0] status;
+    logic reached;
+
+    foreach (groups[i])
+      groups[i] = (first_word + i) * 32 + 11;
+    deferred_group = groups[SLOT_TOTAL];
+    foreach (groups[i])
+      read(line_address(0, groups[i]));
+    drain();
+    register_read(12'h030, swaps_before);
+
+    // every slot taken by a swap whose slow read is held, then the read that must defer
+    foreach (held[i]) begin
+      held[i] = 40'(groups[i]);
+      hold(1, held[i]);
+    end
+    deferred_seen = 1'b0;
+    watch_deferred = 1'b1;
+    foreach (held[i])
+      read(line_address(1, groups[i]), 1'b0, first_label + i);
+    read(line_address(2, deferred_group), 1'b0, first_label + SLOT_TOTAL);
+    for (waited = 0; waited < HOLD_CYCLES / 2 && !all_answered(first_label + SLOT_TOTAL, 1); waited++)
+      @(posedge clk);
+    if (!all_answered(first_label + SLOT_TOTAL, 1)) begin
+      $error("case %s: the read of member 2 of group %0d was not answered within %0d cycles while the slots were held", name,
+        deferred_group, HOLD_CYCLES / 2);
+      errors++;
+    end
+
+    // a request after the answer takes the lowest free entry, while the slots are still held
+    repeat (4) @(posedge clk);
+    read(line_address(0, deferred_group), 1'b0, first_label + SLOT_TOTAL + 1);
+    drain();
+    watch_deferred = 1'b0;
+    foreach (held[i])
+      check_hold(name, 1, held[i], first_label + i);
+    reached = deferred_seen && label_answer.exists(first_label + SLOT_TOTAL + 1) &&
+      label_answer[first_label + SLOT_TOTAL + 1] < first_release(1, held);
+    if (!deferred_seen) begin
+      $error("case %s: no read deferred its swap, so the case missed its hazard", name);
+      errors++;
+    end else if (!reached) begin
+      $error("case %s: the later read was answered at cycle %0d, after the held reads were released at cycle %0d, so the case missed its hazard",
+        name, label_answer.exists(first_label + SLOT_TOTAL + 1) ? label_answer[first_label + SLOT_TOTAL + 1] : -1, first_release(1, held));
+      errors++;
+    end
+
+    // the deferred swap is settled once the slots free, and the block then goes idle
+    status = 0;
+    for (int poll = 0; poll < 200 && !status[5]; poll++)
+      register_read(12'h014, status);
+    if (!status[5]) begin
+      $error("case %s: STATUS.IDLE low 200 register reads after the held reads were released", name);
+      errors++;
+    end
+    register_read(12'h030, swaps_after);
+    meta_addr = {12'd0, META_BASE, 20'(deferred_group >> 8)};
+    meta_line = tier_read(0, meta_addr);
+    tag = meta_line[64 * deferred_group[7:5] + 2 * deferred_group[4:0] +: 2];
+    if (tag != 2'd2 || swaps_after - swaps_before != 32'(SLOT_TOTAL + 1)) begin
+      $error("case %s: the deferred swap of member 2 of group %0d was not carried out: its tag is %0d, and %0d swaps were counted, not %0d",
+        name, deferred_group, tag, swaps_after - swaps_before, SLOT_TOTAL + 1);
+      errors++;
+    end else if (reached) begin
+      $display("case %s: the read of member 2 of group %0d deferred its swap with all %0d slots taken, and the swap was carried out after they freed",
+        name, deferred_group, SLOT_TOTAL);
+    end
+    read(line_address(2, deferred_group), 1'b0, first_label + SLOT_TOTAL + 2);
+    read(line_address(0, deferred_group), 1'b0, first_label + SLOT_TOTAL + 3);
+    drain();
+    check_line(name, first_label + SLOT_TOTAL, host_initial(30'(line_address(2, deferred_group))), "the old data of member 2");
+    check_line(name, first_label + SLOT_TOTAL + 2, host_initial(30'(line_address(2, deferred_group))), "member 2 after its swap");
+  endtask
+
   // directed cases and a random mix
   int random_count = RANDOM_COUNT;
   int random_words = 4;
@@ -1383,6 +1483,10 @@ module core_smoke_tb #(
     // a place that becomes ready below a place between its two merge beats
     place_segment("I");
     lower_place_writes("I", 320, '{1, 2}, '{-3, -2, -1, 0, 1, 2, 3, 4, 5, 6, 7, 8}, 1000);
+
+    // a read that defers its swap with every slot taken keeps its entry until the swap is settled
+    place_segment("J");
+    deferred_swap("J", 400, 1400);
 
     // random mix over a few words with back-pressure
     place_segment("random");

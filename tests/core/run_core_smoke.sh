@@ -82,6 +82,13 @@ grep -q "did not return the writes of member 1 merged in age order" "$out/data_b
   fail "case D did not find the lost bit of a waiting write ($out/data_bit.log)"
 echo "bad input with a lost bit of a waiting write failed, as it must"
 
+# a deferred swap's entry freed at its last response beat whenever cycle 3 last held that entry or
+# settled another deferred swap in that cycle, so a later request takes the entry and the swap is lost
+run_bad_tracker finish_frees tracker_finish_frees_deferred.patch
+grep -q "case J: the deferred swap of member 2 of group [0-9]* was not carried out" "$out/finish_frees.log" ||
+  fail "case J did not find the deferred swap lost with its entry ($out/finish_frees.log)"
+echo "bad input that frees the entry of a deferred swap failed, as it must"
+
 misses=0
 for seed in $seeds; do
   log=$out/seed$seed.log
@@ -92,7 +99,9 @@ for seed in $seeds; do
     grep -q "^case $name: [0-9]* unrelated reads answered within" "$log" || silent="$silent $name"
   done
   grep -q '^case I: [1-9][0-9]* of [0-9]* iterations with a lower place ready at a first beat' "$log" || silent="$silent I"
-  for name in basic A B C D E F G H I random; do
+  grep -q '^case J: the read of member 2 of group [0-9]* deferred its swap with all [0-9]* slots taken, and the swap was carried out' "$log" ||
+    silent="$silent J"
+  for name in basic A B C D E F G H I J random; do
     grep -q "^case $name: at most [0-9]* waiting-write places taken" "$log" || silent="$silent $name"
   done
   grep -q '^run: at most [0-9]* of [0-9]* waiting-write places taken' "$log" || silent="$silent run"
@@ -106,7 +115,7 @@ for seed in $seeds; do
   else
     echo "  seed $seed: pass"
     grep '^FIGURE' "$log" | sed 's/^/    /'
-    grep -E '^case [A-I]: (both tiers|at most [0-9]* requests|[0-9]* requests outstanding|[0-9]* unrelated reads|[0-9]* of [0-9]* iterations)' "$log" | sed 's/^/    /'
+    grep -E '^case [A-J]: (both tiers|at most [0-9]* requests|[0-9]* requests outstanding|[0-9]* unrelated reads|[0-9]* of [0-9]* iterations|the read of member 2)' "$log" | sed 's/^/    /'
     grep -E '^(case [a-zA-Z]*|run): at most [0-9]* (of [0-9]* )?waiting-write places' "$log" | sed 's/^/    /'
   fi
 done
