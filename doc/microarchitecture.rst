@@ -373,7 +373,7 @@ Synthesis of the RTL at ``TRACKER_DEPTH`` 32 with the project's synthesis script
 Verification
 ------------
 
-The core smoke test (``tests/core/core_smoke_tb.sv``, run by ``tests/core/run_core_smoke.sh``) drives the whole ``offing_rse`` with tier models that take commands at once and answer in random order after random delays, and checks every response against a flat model of memory. Its directed part covers a miss and fill, back-to-back writes and reads of one line, a read that starts a swap followed by reads and writes of both swapping lines, a restore and promote with writes during it, out-of-range and reserved requests, swaps in adjacent groups of one tag word, a failing fill, a failing host read and write, and failing reads of line A and of line B of a swap with merged writes. A random mix over 72 to 216 groups then runs with back-pressure on every port, and the test ends by reading back every line and by checking every member of every group used against the tags in the metadata region. A run with one tag bit flipped in the metadata region (``tests/cases/core_smoke_broken_tag.sv``) must fail, and does.
+The core smoke test (``tests/core/core_smoke_tb.sv``, run by ``tests/core/run_core_smoke.sh``) drives the whole ``offing_rse`` with tier models that take commands at once and answer in random order after random delays, and checks every response against a flat model of memory. Its directed part covers a miss and fill, back-to-back writes and reads of one line, a read that starts a swap followed by reads and writes of both swapping lines, a restore and promote with writes during it, out-of-range and reserved requests, swaps in adjacent groups of one tag word, a failing fill, a failing host read and write, and failing reads of line A and of line B of a swap with merged writes. Later directed cases hold swap reads at the slow tier: cases A to I cover writes that wait to merge (design review rows R41 and R42), and case J takes all 16 swap slots, has a read of a slow line defer its swap, sends one more request after that read's answer, and checks that the swap is carried out once the slots free (the tag in the metadata region and CNT_SWAP). A random mix over 72 to 216 groups then runs with back-pressure on every port, and the test ends by reading back every line and by checking every member of every group used against the tags in the metadata region. A run with one tag bit flipped in the metadata region (``tests/cases/core_smoke_broken_tag.sv``) must fail, and does.
 
 .. list-table::
    :header-rows: 1

@@ -95,8 +95,8 @@ Open:
 - A register access cut by `mc_rst_n` ends OKAY if it ends within three `clk_fab` edges of the assertion, as the interface specification states. The AHB side sees that reset through the two-flop synchronizer of `mc_alive`.
 - The reset cone rule is checked only by the project's own check. Sign-off's crossing check leaves reset-domain crossings unjudged (`tool:` row `reset_assertion_cones`).
 - The line-rate window at 900 MHz is 42 cycles of tier round trip, 46.7 ns (49.4 ns at 850 MHz). TRACKER_DEPTH cannot rise, since the locked bench's reference model fixes it at 24. No bench run of this project at a round trip at the window's edge was made, and no run of this project measures the swapping read rate of about one line every 6 cycles that the specification states.
-- Mutants. Sign-off's run on the locked bench leaves four survivors. `rse_tracker.sv` line 298, `s3_broadcast_match` held at 0, stays a weakness: by the reasoning in the run record on the mutant proofs no port can show it, and the equivalence checker's block proofs end undecided (`make mutant-proofs` fails). The other three are killed by the project's own tests, each kept as a bad input: line 593 (one bit of a place's first beat) by the core smoke test's case D, line 434 (the merge choice moving between two beats) by its case I, and `rse_regs.sv` line 291 (the turn never recorded) by the register unit test.
-- Weaknesses of the benches: the locked bench bounds CNT_TRACKER_FULL only from above once swaps occur, never cuts a register crossing with `fab_rst_n` and never makes a write wait for a place, and its rate-write latency case pins a figure that the specification states but that came from the RTL. The counter unit test covers a clear in an event's cycle, which the bench cannot see. The core smoke test's held swap reads run with the tiers and the host always ready, its case I reaches the hazard of two places in 2 of 24 iterations only, and case G's unrelated reads go one at a time under its host limit. The register unit test runs the register block alone, without the reset tree's delay, reaches `clk_mc_lo` only through a rate switch, and sweeps neither both resets together nor writes of RATE or RESUME under `fab_rst_n`.
+- Mutants. Sign-off's run on the locked bench leaves four survivors. `rse_tracker.sv` line 298, `s3_broadcast_match` held at 0, stays a weakness: by the reasoning in the run record on the mutant proofs no port can show it, and the equivalence checker's block proofs end undecided (`make mutant-proofs` fails). The other three are killed by the project's own tests, each kept as a bad input: line 593 (one bit of a place's first beat) by the core smoke test's case D, line 434 (the merge choice moving between two beats) by its case I, and `rse_regs.sv` line 291 (the turn never recorded) by the register unit test. A one-line fault outside sign-off's set, `rse_tracker.sv` line 866 with `||` in place of the last `&&` of `finish_parks`, is killed by the core smoke test's case J and kept as its bad input `tests/cases/tracker_finish_frees_deferred.patch`. It frees the entry of a deferred swap at its last response beat whenever cycle 3 last held that entry or settles another deferred swap in that cycle, so a later request can take the entry and the swap is then never carried out. Case J takes all 16 swap slots with held swaps, has a read of a slow line defer its swap, sends one more request after its answer, and checks that once the slots free the line is in the fast slot and CNT_SWAP has counted 17 swaps; the bad input leaves the tag at 0 with 16 (run `core-deferred-swap`).
+- Weaknesses of the benches: the locked bench bounds CNT_TRACKER_FULL only from above once swaps occur, never cuts a register crossing with `fab_rst_n` and never makes a write wait for a place, and its rate-write latency case pins a figure that the specification states but that came from the RTL. The counter unit test covers a clear in an event's cycle, which the bench cannot see. The core smoke test's held swap reads run with the tiers and the host always ready, its case I reaches the hazard of two places in 2 of 24 iterations only, and case G's unrelated reads go one at a time under its host limit. Case J settles one deferred swap at one timing: no test settles a deferred swap in the cycle of the last response beat of its own entry or of another deferred read, and case J loses the bad input's swap only because that design gives the later request the lowest free entry. The register unit test runs the register block alone, without the reset tree's delay, reaches `clk_mc_lo` only through a rate switch, and sweeps neither both resets together nor writes of RATE or RESUME under `fab_rst_n`.
 - The hold buffers (3,433, of them 2,972 at scan inputs) were counted by endpoint class only, not traced by path.
 - The mixed traffic window draws 54.56 mW on the release layout (run `window-2.3`), over the 54.0 mW of the power goal, which the specification sets on the whole workload.
 - The gated power figures rest on the kit's abstract views, which charge every clock-pin transition at 1.345 pJ. They are estimates.
