@@ -184,3 +184,4 @@ window-2.3,sign-off power on the release 2.3 layout over the mixed traffic windo
 signoff-7b7c2e7,release 2.3 run from a clean checkout,52.8,0.0,9.8,,0,14878,"make signoff: release 2.0 rebuilt (DEF 94e29a5d) and release 2.3 (DEF 19ee9d56, equal to place-byte-gates); SIGNOFF OPEN with 28 passed and the die area goal open; power 52.23 mW; IR 0.99% and 1.11%; 70377 cells after synthesis, 86542 placed; make signoff 2 h 52 min; release checks pass on scan shift, clocks (func_lo 331.7 ps at SS), floorplan, four-state, views and pin order, and fail on the rate switch with delays: the bench's rate-write latency case (7 edges) and the mux phases 1 ps under their floors (587.0 and 554.0 ps) (runs/waiting_places_and_crossing_turn.rst)"
 ci-0478c6e,CI from a fresh clone,,,,,,,".ci/run with an empty HOME passes in 19 min 15 s at the release record commit 0478c6e on an otherwise idle machine; sign-off's mutants 1152 s"
 core-deferred-swap,core smoke test at commit 2a19ab2,,,,,,,"tests/core/run_core_smoke.sh: seeds 1 to 3 pass, case J carries out the deferred swap of member 2 of group 13323 with all 16 slots taken; the bad input tests/cases/tracker_finish_frees_deferred.patch fails (tag 0, 16 swaps counted, not 17); 4 min 48 s"
+ci-8aa0f27,CI from a fresh clone,,,,,,,".ci/run with an empty HOME passes in 20 min 44 s at commit 8aa0f27 on an otherwise idle machine; the core smoke test fails its five bad inputs, tracker_finish_frees_deferred.patch among them, and passes seeds 1 to 3; sign-off mutants 1242 s, the same four survivors"
